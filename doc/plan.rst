@@ -1,0 +1,589 @@
+yambio-tl1 plan
+===============
+
+yambio-tl1 is the texture L1 cache of one shader core in an automotive safety
+GPU. In every cycle it can accept a quad of four 40-bit texel addresses, look
+the texels up in four banks that are interleaved by line address, and return
+the four 32-bit texels of each quad in request order on a 128-bit port. A
+CRC-32 over the texels of every tile is compared with a reference loaded by
+configuration packets, and a mismatch raises the safety flag. The chip places
+one copy of the block beside each of its eight shader cores.
+
+We build the block in ASAP7 for 1.1 GHz (909 ps) as a top level that holds four
+copies of one hardened bank partition. This plan gives the structure, the
+floorplan and the clocking. Port-level behaviour, and the outcome wherever two
+requests meet, are specified in yambio-tl1 interface, which is authoritative
+where it says more than this plan.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Cells (estimate)
+     - Macros
+   * - partition
+     - ``tl1_bank``
+     - 4
+     - 22,000
+     - 4 ``fakeram7_64x28`` (tags), 4 ``fakeram_256x128`` (data)
+   * - top
+     - ``yambio_tl1``
+     - 1
+     - 16,000
+     - 2 ``fakeregfile_128x64`` (reorder buffer), 1 ``fakeram7_256x32``
+       (signature references)
+
+The whole block is about 104,000 cells and 35 macros. The pending-request
+queue depth per bank (``PRQ_DEPTH``) sets the size of the partition. We plan
+16 entries, and any depth from 8 to 32 is acceptable. Each level has its own
+sign-off configuration (``tl1_bank`` and ``yambio_tl1``), which includes the
+locked limits of the same name.
+
+Clocks, modes and reset
+-----------------------
+
+``core_clk`` is the only functional clock. It enters at the southwest corner
+from the cluster clock spine. A clock multiplexer near that corner switches
+every flop to ``test_clk`` while ``test_mode`` and ``scan_en`` are both high.
+The partition has a single clock port ``clk``, on which the SDC of each mode
+creates ``core_clk`` or ``test_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clock at the flops
+     - Period
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``
+     - 909 ps
+   * - ``shift``
+     - 1
+     - 1
+     - ``test_clk``
+     - 10 ns
+   * - ``capture``
+     - 1
+     - 0
+     - ``core_clk``
+     - 909 ps
+
+``func`` is the main mode and comes first in every configuration. Clock
+gating uses one wrapper around the kit's ICG cell, whose test enable is
+driven by ``scan_en``. There is no asynchronous crossing.
+
+The reset ``rst_n`` is active low and synchronous to ``core_clk``, because the
+ASAP7 scan flops have no asynchronous reset. It is registered at the pin and
+carried to each partition through a short register pipeline, and the bank
+registers it once more. Control state is reset and wide datapath registers
+are not. A bank raises ``breq_ready`` in the first cycle after its own reset
+ends. The top keeps its control logic in reset while ``rst_n`` is low at the
+pin register or at any stage of the pipeline, and after that until all four
+banks are ready. A reset pulse of one cycle therefore reaches every register
+before any port accepts a transfer. The chip's side of reset is given in
+yambio-tl1 integration notes.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address bits
+     - Field
+   * - ``[39:14]``
+     - tag, 26 bits
+   * - ``[13:8]``
+     - set, 64 sets
+   * - ``[7:6]``
+     - bank
+   * - ``[5:2]``
+     - 32-bit word within the 64-byte line
+   * - ``[1:0]``
+     - ignored, since texels are word aligned
+
+Data flow
+---------
+
+A hit passes through the registers below. Edge 0 is the clock edge at which
+the request port accepts the quad, and the count ends at the edge at which the
+texel port transfers its texels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - request input
+     - top, west ring
+   * - 1
+     - coalescer (line compares, bank map, conflict split, ROB entry)
+     - top, west arm
+   * - 2
+     - crossbar output, driving ``breq_*``
+     - top, centre
+   * - 3
+     - bank input slot (request, fill, drain or scrub)
+     - bank
+   * - 4
+     - tag macros read the set
+     - bank
+   * - 5
+     - tag compare, parity, hit way, miss check
+     - bank
+   * - 6
+     - data macros read the line
+     - bank
+   * - 7
+     - texel extraction into the response queue
+     - bank
+   * - 8
+     - response register
+     - top, centre
+   * - 9
+     - ROB macros written
+     - top, west ring
+   * - 10
+     - ROB macros read at the head
+     - top, west ring
+   * - 11
+     - texel output register
+     - top, west ring
+   * - 12
+     - texels transferred (``tex_valid`` and ``tex_ready`` high)
+     - west port
+
+The nominal hit latency is therefore 12 cycles against the limit of 13, which
+leaves one stage for a long wire. If timing needs more, the write merger can
+load the texel output register directly whenever its write completes the head
+entry, which is what happens in a stream of hits. The interface specification
+defines how the latency is counted (section Latency and throughput).
+
+The coalescer groups a quad's lanes by line and sends all of its bank requests
+in one cycle, so the hit responses of one quad reach the ROB together and merge
+into a single write. A quad with two or more distinct lines in one bank is a
+bank conflict. It takes one pass per line in that bank while ``req_ready``
+stays low. Without conflicts and misses the block sustains one quad per cycle.
+
+The data macros are interleaved by 16-byte chunk and not by way. Macro *k*
+holds bytes 16\ *k* to 16\ *k* + 15 of every line at row {set, way}, so a read
+of the four macros at the hit way returns the whole 512-bit line and a fill
+writes it in one cycle. A data macro is enabled only when some lane reads its
+chunk. The tag macros are one per way with the set as row, and a lookup reads
+all four.
+
+Units
+-----
+
+The top contains the request input and opcode split, the coalescer, the 4 x 4
+crossbar, the reorder buffer (ROB), the signature unit, the miss arbiter, the
+fill router, the configuration logic, the reset pipeline and the clock
+multiplexer. The ROB keeps texels in its two macros and everything else in
+flops (pending-lane masks and tile fields), and ends in an output skid buffer.
+Its write merger writes the oldest pending index each cycle. The miss arbiter
+serves the four banks round-robin, and the fill router picks the bank from
+``l2_fill_id[7:6]`` and broadcasts one fill data register to all banks.
+
+The bank contains the input arbiter with its credits, the tag stage (four tag
+macros, compare and parity), the valid flops (one per way and set, 256 in all)
+and the pseudo-LRU bits (3 per set), the pending-request queue (PRQ) with its
+miss tracking, a 512-bit fill buffer, the data stage (four data macros and the
+extraction muxes), the response queue, the miss queue and the scrubber.
+
+A way hits only if its valid flop is set and its tag entry has a set valid bit,
+a matching tag and good parity. Reset clears the valid flops, so the tag macros
+need no clearing pass. A parity error clears the valid flop and writes no macro,
+and the next access fetches the line again. The scrubber checks tag sets in
+idle slots in the same way.
+
+Two paths are held to one cycle by the requirements. The first is the tag read,
+compare and parity check from edge 4 to edge 5. The second is the CRC-32 over
+128 bits, whose state feeds back on every quad. We compute the data term of the
+next CRC state one stage earlier from the texels read at the ROB head, so the
+loop holds only the 32-bit state term and one XOR.
+
+Configuration packets take a ROB entry like a quad. Reference writes and flag
+clears act when they leave the ROB head, where the signature unit also takes
+each quad's texels and an end-of-tile quad reads its reference. A flag clear
+and a reference write travel through the same stages as the comparison and
+update the flag or the table at the same stage, so every update keeps request
+order. Scrubber control and parity injection go to their bank through the
+crossbar in order with that bank's quads.
+
+The miss handling rules (PRQ reservation, primary and secondary misses, fill
+slots, drains and the release of a request ID) are in yambio-tl1 interface,
+section Miss handling. They are model-checked in Murphi, and yambio-tl1
+protocol models describes the models, their sizes and what they leave out.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Area each (um²)
+     - Power each (mW)
+   * - ``fakeram7_64x28``
+     - tags, one per way
+     - 16
+     - 14.63 x 6.00
+     - 87.78
+     - 1.0
+   * - ``fakeram_256x128``
+     - data, one 16-byte chunk of every line
+     - 16
+     - 16.72 x 84.00
+     - 1,404.48
+     - 4.0
+   * - ``fakeregfile_128x64``
+     - ROB texels, lanes 0 and 1 or 2 and 3
+     - 2
+     - 8.36 x 33.60
+     - 280.90
+     - 2.5
+   * - ``fakeram7_256x32``
+     - signature references by tile ID
+     - 1
+     - 8.36 x 42.00
+     - 351.12
+     - 1.5
+
+A bank therefore holds 5,969 um² of macros and draws an estimated 20 mW in
+them. The top's macros take 913 um² and 6.5 mW, and the block's 35 macros
+86.5 mW. Every macro is single-port except the 1R1W register file. Each one sits
+behind a wrapper and has a behavioural model of our own, because the kit's
+models are missing, have the wrong ports, or merge a write into the old row
+contents by OR.
+
+All pins of these macros are on the left edge on M4, and the macros block M1 to
+M4. They are placed R0 or MY only, with the pin edge facing the logic that
+drives and reads them. Their Liberty views are typical only (218 ps access,
+50 ps setup and hold on every input), so the SDC derates them by 10% and every
+figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition starts at 54% utilization, counting macros and standard cells,
+and this fixes its outline at RTL freeze. The macros take
+4 x 87.78 + 4 x 1,404.48 = 5,969 um². For the cells we take the estimate of
+22,000 cells at 0.132 um² each. That average comes from Yosys and ABC mapping
+the bank's main structures (fill buffer, PRQ with its line match, tag compare
+and parity, valid and LRU flops, extraction muxes, response queue) to the RVT
+cells at the slow corner, which gave 16,792 cells in 2,218 um² with 18% of them
+flops. The cells then take 2,906 um², and the outline needs
+(5,969 + 2,906) / 0.54 = 16,436 um². This is an estimate, and the count of the
+first synthesis of the bank replaces it. Scan flops (0.073 um² larger than
+plain ones), the clock tree and timing repair come out of the free area.
+
+The shape follows from the die. With the channel widths below, the die is
+2\ *w* + 30 um wide and 2\ *h* + 24 um tall for a partition of *w* x *h*, and
+1.2:1 gives *w* = 1.2\ *h* − 0.6. Together with *w* x *h* = 16,436 um² this
+gives *h* = 117.3 um and *w* = 140.1 um. On the placement grid (0.054 um sites,
+0.27 um rows) the partition is 140.13 x 117.18 um, which is 2,595 sites by 434
+rows and 16,420 um² at 54.05% utilization.
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The four partitions sit 2 x 2 around a cross-shaped spine, inside a ring of
+top-level area along the die edge. No channel is wider than 12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - On the grid
+   * - west ring
+     - 11.988
+     - 222 sites
+   * - vertical spine arm
+     - 11.988
+     - 222 sites
+   * - horizontal spine arm
+     - 11.880
+     - 44 rows
+   * - east ring
+     - 6.156
+     - 114 sites
+   * - north and south rings
+     - 6.210
+     - 23 rows
+
+The die is 11.988 + 2 x 140.13 + 11.988 + 6.156 = 310.392 um wide and
+2 x 6.21 + 2 x 117.18 + 11.88 = 258.66 um tall, exactly 1.2:1 and 80,286 um².
+We chose the three narrow rings on the grid so that the ratio comes out exact.
+The top keeps 14,604 um² between the partitions. Its 16,000 cells (about
+2,114 um² at the same average) and its 913 um² of macros fill 21% of that.
+
+The west ring is 12 um wide because the top's three macros must stand in it.
+They are 8.36 um wide, their pins are on one long edge, and R0 or MY keeps
+them upright, so only a vertical channel can hold them. The spine arms carry
+partition ports on both sides, so the macros go in the west ring, beside the
+outer edges of the west partitions, which carry no ports. Each macro has
+3.63 um beside it for its pin connections.
+
+The spine arms carry the partition ports and the buses between the partitions
+and the top. In the vertical arm north of the centre, the fill bus (263 bits,
+with a valid and ready per bank) and the four miss ports (40 bits each) make
+about 430 nets, against about 770 tracks on M3, M5 and M7 in 12 um. The west
+arm is tighter. The responses from the centre to the write merger
+(4 x 139 bits), the bank requests from the coalescer to the crossbar and the
+west banks' own request and response ports add up to about 1,200 nets, against
+about 760 horizontal tracks on M2, M4 and M6, many of which the cells in the
+arm use. These buses therefore run on M6 over the west
+partitions, which route only up to M5. The rings of about 6 um hold the port
+registers of their edge. The 311 port registers of the north edge, for
+example, take about 110 um² of the 1,900 um² in the north ring.
+
+Partition placement and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is designed once, in the northwest orientation, with all of its
+ports on its east and south edges. Its copies are mirrored so that every port
+faces the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Position
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_bank0``
+     - northwest
+     - R0
+     - (11.988, 135.270)
+   * - ``u_bank1``
+     - northeast
+     - MY
+     - (164.106, 135.270)
+   * - ``u_bank2``
+     - southwest
+     - MX
+     - (11.988, 6.210)
+   * - ``u_bank3``
+     - southeast
+     - R180
+     - (164.106, 6.210)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition edge (northwest orientation)
+     - Faces
+     - Ports
+     - Pins
+   * - east, 117.18 um
+     - vertical arm
+     - ``fill_*``, ``miss_*``
+     - 305
+   * - south, 140.13 um
+     - horizontal arm
+     - ``breq_*``, ``bresp_*``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 226
+   * - centre, on M5
+     - the H-tree above
+     - ``clk``
+     - 1
+
+The east edge has one pin per 0.38 um and the south edge one per 0.62 um, far
+wider than the M4 and M5 pitch of 0.048 um.
+
+Inside the partition, the data macros are 84 um tall, which is 72% of the
+partition's height, so they can only stand in one row along the north edge.
+They form two mirrored pairs (MY and R0), starting at the west edge, and the
+pin edges of a pair face a channel between its two macros that opens south
+toward the logic. The channel carries the 534 signal pins of its pair. M3 and
+M5 give 49 vertical tracks per um, and we count on half of them beside the M5
+straps and the pin access, so a channel is 534 / 24 = 22 um wide. The row then
+takes 4 x 16.72 + 2 x 22 = 110.9 um, and leaves a pocket 29.2 um wide at its
+east end and a strip 33.2 um tall below it. The tag macros sit beside the
+compare logic near the mouths of the channels.
+
+Top regions and layers
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west ring
+     - request input and texel output registers, both ROB macros (one on
+       either side of the horizontal arm), the signature table near the
+       southwest corner, the signature unit
+   * - west arm
+     - coalescer, ROB control and write merger
+   * - centre
+     - crossbar, response registers, fill broadcast
+   * - north arm and north ring
+     - miss arbiter, L2 port registers
+   * - south ring
+     - safety flag and test pin registers
+   * - southwest corner
+     - ``core_clk`` pin, clock multiplexer, start of the trunk
+
+The top's ports follow the edges of the interface specification. The west edge
+has 304 pins (one per 0.85 um), the north edge 311 (one per 1.0 um) and the
+south edge 84, and ``core_clk`` is at the southwest corner. Partitions route on
+M1 to M5. The top routes on M1 to M7 and may cross the partitions on M6 and M7.
+M8 and M9 carry power only.
+
+Clock tree
+----------
+
+We build the clock tree with our own script on M6 and M7. The trunk runs from
+the corner pin through the clock multiplexer, up the west ring to the
+horizontal arm and east along that arm to the centre of the spine. The spine
+centre lies at (158.112, 129.33), 2.9 um east of the die centre because the
+west ring is wider than the east ring, so the trunk is 129.3 + 158.1 = 287 um
+long. Its buffers stand in top-level area.
+
+From the centre the H-tree runs on M6 along the horizontal arm to the middle of
+each partition column, 76.1 um away, and then on M7 over the partitions to the
+four partition clock pins, 64.5 um further. The partition's clock pin is on M5
+at its centre, which stays at the centre in every orientation, so the four
+branches are 140.6 um long each and equal by construction. If the abstract or
+the router cannot serve an inner pin, the pin moves to the middle of a
+spine-facing edge, and the run record says why.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Budget (ps)
+   * - clock multiplexer and trunk
+     - 200
+   * - H-tree to the taps
+     - 120
+   * - local tree in the partition or the top
+     - 200
+   * - margin
+     - 75
+   * - total, corner pin to any flop
+     - 595
+
+The trunk spends much of the budget ahead of the tree. Its 200 ps for 287 um
+allow about 0.7 ps per um, multiplexer included. The top's own flops hang from
+taps at the same depth as the partition pins, and their local trees are built
+to the partition's internal insertion delay. The skew limit is 100 ps across
+the flops of both levels, and the taps may spread by at most 20 ps.
+
+The top's flops at a partition boundary are clocked from the branch that feeds
+that partition. Their clock path then shares most of its length with the
+partition's flops. With 5% OCV on both sides, every 100 ps of clock path that
+two flops do not share costs 10 ps of hold margin, so a long common path keeps
+the hold across each boundary closable.
+
+A bank has 4 x (128 + 8 + 2) + 4 x (28 + 6 + 2) = 696 macro inputs, each
+with 50 ps of hold. About 25 ps of that remains beyond the driving flop's own
+clock-to-output at the fast corner. Plain buffers for it would take about 10%
+of the cell area. We therefore tap the macros' clock pins 30 to 40 ps ahead of
+the flops that drive them (yambio-tl1 design review, R10). Their inputs come
+straight from registers, so setup can spare that time, and the read paths gain
+it. The kit's HB delay cells are released for the remaining hold repair, and we
+expect hold buffers near 3% of the cell area. The early macro pins are not
+flops, so they stay out of the skew figure and are listed in the record of tap
+arrivals.
+
+Power
+-----
+
+A partition has M1 and M2 rails and M5 straps, and the M5 straps are its power
+pins. The top has rails in the channels, M6 and M7 straps over the whole die,
+and an M8 and M9 mesh whose straps are the block's supply pins.
+
+The static IR limit is 2.5% of 0.63 V per rail. A partition's cells draw their
+current through the top's grid down to the partition's M5 pins, and then
+through the partition's own straps and rails. Each level is analysed with
+sources at its own pins, so the drop at a partition cell is the sum of the two.
+We therefore share the limit between the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop at 0.63 V
+   * - partition
+     - 1.0%
+     - 6.3 mV
+   * - top
+     - 1.5%
+     - 9.45 mV
+   * - both
+     - 2.5%
+     - 15.75 mV
+
+The macro power estimates (20 mW per bank, 6.5 mW at the top) are in the
+locked limits of each level. The cells' power comes from the activity of the
+testbench's sustained workload.
+
+Test
+----
+
+The design has full scan, with 40 chains on ``scan_in`` and ``scan_out``.
+Chains 0 to 7 are in the top, and bank *b* has chains 8 + 8\ *b* to
+15 + 8\ *b*. If 18% of its cells are flops, as in the estimate above, a bank
+has some 4,000 flops or 500 per chain, so one chain load in ``shift`` mode
+takes about 5 us at 100 MHz. Synthesis maps plain flops to ``DFFHQN`` cells,
+and the flow swaps them for ``SDFH`` scan flops, which have only an inverted
+output, so the chains invert. ``capture`` mode is launch-on-capture at the
+functional period, for path-delay and transition-fault test. In the test modes
+the chip holds ``core_clk`` low except for the launch and capture pulses, as
+yambio-tl1 integration notes state, so the plain clock multiplexer cannot
+glitch.
+
+Verification
+------------
+
+This plan, yambio-tl1 interface and a reference model come before the RTL. The
+miss handling is model-checked in Murphi with two models at the smallest size
+at which requests collide. One covers the messages between a bank and the L2,
+and the other follows the bank pipeline and its tables cycle by cycle.
+``make model`` runs them outside CI.
+
+The self-checking top-level testbench is written from the specification by
+someone other than the RTL's author, and the bank is tested where it stands,
+inside the top. A bench L2 returns fills out of order. The sustained workload
+prints ``FIGURE hit_quads_per_cycle`` over at least 1,000 cycles of
+conflict-free hits with ``tex_ready`` high, and every run that measures latency
+prints ``FIGURE hit_latency_cycles`` as the largest latency seen. Every case of
+yambio-tl1 design review has a run or check that covers it.
+
+``signoff`` judges the testbench on RTL and netlists, coverage, mutants,
+equivalence, timing in every mode at both corners, the electrical rules, the
+layout, the power grid with its static IR drop, DRC and LVS. Our own scripts
+cover the rest:
+
+- a scan shift simulation through every chain
+- a four-state simulation in which no control output is unknown after reset
+- flat timing across both levels with extracted parasitics
+- insertion delay, skew across both levels and tap spread
+- hold buffer area and the SLVT share of the cells
+- channel widths and partition utilization
+
+In CI, the design and bench checks, the flow through global placement and the
+early sign-off check run on every landing, together with a check that holds
+the placed design to this floorplan and to the scan structure.
