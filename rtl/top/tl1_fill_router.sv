@@ -1,0 +1,101 @@
+// L2 fill beats pass an input register, which doubles as the skid slot behind the registered
+// l2_fill_ready, into one fill register that is broadcast to the four banks. The bank in
+// l2_fill_id[7:6] sees fill_valid, and the register waits for that bank's fill_ready.
+module tl1_fill_router
+  import tl1_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 port_reset,
+  input  logic                 scan_en,
+  input  logic                 l2_fill_valid,
+  output logic                 l2_fill_ready,
+  input  logic [7:0]           l2_fill_id,
+  input  logic                 l2_fill_beat,
+  input  logic [BEAT_BITS-1:0] l2_fill_data,
+  output logic [BANKS-1:0]     fill_valid,
+  input  logic [BANKS-1:0]     fill_ready,
+  output logic [5:0]           fill_id,
+  output logic                 fill_beat,
+  output logic [BEAT_BITS-1:0] fill_data
+);
+
+  localparam int PAYLOAD_WIDTH = 8 + 1 + BEAT_BITS;
+
+  logic                     transfer;
+  logic                     input_valid;
+  logic                     input_valid_next;
+  logic [PAYLOAD_WIDTH-1:0] input_payload;
+  logic [PAYLOAD_WIDTH-1:0] port_payload;
+  logic [PAYLOAD_WIDTH-1:0] fill_source;
+  logic [BANKS-1:0]         fill_valid_next;
+  logic                     fill_free;
+  logic [1:0]               fill_bank;
+  logic                     fill_clk;
+
+  assign transfer = l2_fill_valid & l2_fill_ready;
+  assign port_payload = {l2_fill_id, l2_fill_beat, l2_fill_data};
+  assign fill_free = ~|(fill_valid & ~fill_ready);
+
+  // Input register, held while the fill register is busy
+  assign input_valid_next = fill_free ? input_valid & transfer : input_valid | transfer;
+
+  always_ff @(posedge clk) begin
+    if (!input_valid || fill_free) begin
+      input_payload <= port_payload;
+    end
+  end
+
+  // Fill register
+  assign fill_source = input_valid ? input_payload : port_payload;
+  assign fill_bank = fill_source[PAYLOAD_WIDTH-1 -: 2];
+
+  always_comb begin
+    fill_valid_next = fill_valid & ~fill_ready;
+    if (fill_free) begin
+      fill_valid_next = '0;
+      if (input_valid || transfer) begin
+        fill_valid_next[fill_bank] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+      fill_valid <= '0;
+    end else begin
+      input_valid <= input_valid_next;
+      fill_valid <= fill_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      l2_fill_ready <= 1'b0;
+    end else begin
+      l2_fill_ready <= ~(input_valid_next & (|fill_valid_next));
+    end
+  end
+
+  // A beat is never taken with both registers full.
+  always_ff @(posedge clk) begin
+    if (!reset && transfer) begin
+      assert (!input_valid || fill_free);
+    end
+  end
+
+  tl1_clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (fill_free),
+    .scan_en   (scan_en),
+    .gated_clk (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_id <= fill_source[BEAT_BITS+1 +: 6];
+    fill_beat <= fill_source[BEAT_BITS];
+    fill_data <= fill_source[BEAT_BITS-1:0];
+  end
+
+endmodule
