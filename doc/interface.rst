@@ -241,7 +241,8 @@ request that waits on the line, so at most one request per ID is outstanding.
 The L2 may return fills in any order. Each fill is two beats, beat 0 first,
 with no other fill's beat between them, and both carry the same
 ``l2_fill_id``. Gaps between the beats are allowed. A fill whose ID has no
-outstanding request is accepted and dropped. ``l2_fill_ready`` can fall between
+outstanding request when its beat 0 is taken is accepted and dropped. Once the
+request for an ID is out, a fill for that ID is taken as its answer. ``l2_fill_ready`` can fall between
 fills while the bank of the next fill is still answering from its fill buffer,
 and it falls only between beat 1 of one fill and beat 0 of the next.
 
@@ -289,7 +290,8 @@ tile has left the ROB head since reset. It stays high until a flag clear leaves
 the ROB head or reset. Reference writes, flag clears and comparisons take
 effect in request order. A reference write right behind an end-of-tile quad
 does not change that quad's comparison, and a flag clear right behind a
-mismatching end-of-tile quad leaves the flag low.
+mismatching end-of-tile quad leaves the flag low. In that last case the flag is
+high for the one cycle between the two updates.
 
 .. list-table:: Configuration state
    :header-rows: 1
@@ -503,7 +505,8 @@ The victim of a fill is the lowest-numbered way whose valid flop is clear, or
 else the way that the set's tree pseudo-LRU names. The tree has bit 0 choosing
 ways 0 and 1 (0) or ways 2 and 3 (1), bit 1 choosing way 0 (0) or 1 (1), bit 2
 choosing way 2 (0) or 3 (1). A hit at edge 5 and a fill at edge 4 point the
-bits on the path to their way away from it. The bits are 0 after reset.
+bits on the path to their way away from it. When both update one set on the
+same edge, the fill's update is applied last. The bits are 0 after reset.
 
 Miss handling
 ~~~~~~~~~~~~~
@@ -513,8 +516,9 @@ Miss handling
    outstanding primary entry for the same line. If there is one, it waits on
    that primary's ID. Otherwise it becomes a primary and its index joins the
    miss queue, to be sent on the miss port.
-3. A fill is accepted only for an ID whose primary has been sent on the miss
-   port and has no fill yet. Any other fill is accepted and dropped.
+3. A fill is kept only if, when its beat 0 is accepted, its ID names a primary
+   that has been sent on the miss port and has no fill yet. Beat 1 follows
+   the decision made at beat 0. Any other fill is accepted and dropped.
 4. When beat 1 arrives the fill takes a slot. Lookups with an earlier slot see
    the old line in both macros, lookups with a later slot see the new one.
 5. After the fill's slot, every entry waiting on the ID, the primary itself
