@@ -526,7 +526,7 @@ Miss handling
    lowest index first. Each answered entry other than the primary is freed.
 6. The primary entry, and with it the ID and the fill buffer, is freed last:
    only when no entry waits on the ID, no drain slot for it is still in the
-   pipeline, and no lookup for the same line has read the tags but not yet
+   pipeline, and no lookup for the same line has started its slot but not yet
    made its miss check. Such a lookup either hits the new line or waits on the
    ID and is answered from the same fill buffer. The last case covers a lookup
    that read the tags after the fill's tag write and found a parity error on
