@@ -1,0 +1,51 @@
+# yambio_tl1: the top level with four copies of tl1_bank
+include = "signoff/yambio_tl1.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/yambio_tl1/results/1_synth.v"
+odb = "build/yambio_tl1/results/6_final.odb"
+gds = "build/yambio_tl1/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/yambio_tl1/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yambio_tl1/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/yambio_tl1/capture.sdc"]
+
+# Macros and their behavioural models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+# The hardened bank partition
+[[macro]]
+name = "tl1_bank"
+lef = "build/tl1_bank/views/tl1_bank.lef"
+gds = "build/tl1_bank/results/6_final.gds"
+lib = { slow = "build/tl1_bank/views/tl1_bank_slow.lib", fast = "build/tl1_bank/views/tl1_bank_fast.lib", typical = "build/tl1_bank/views/tl1_bank_typical.lib" }
+
+# Scan is stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
