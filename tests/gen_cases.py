@@ -1,0 +1,999 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+import zlib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import tl1_model as model  # noqa: E402
+
+PRQ_DEPTH = 16
+COMMAND = "python3 tests/gen_cases.py"
+
+
+def address(tag, set_index, bank, word=0, low=0):
+    return (tag << 14) | (set_index << 8) | (bank << 6) | (word << 2) | low
+
+
+def line(tag, set_index, bank):
+    return address(tag, set_index, bank) >> 6
+
+
+def line_address(line_number, word=0, low=0):
+    return (line_number << 6) | (word << 2) | low
+
+
+class Case:
+    def __init__(self, name, seed, strict=True):
+        self.name = name
+        self.strict = strict
+        self.random = random.Random(seed)
+        self.records = []
+        self.matches = []
+
+    def add(self, kind, arg=0, op=0, tile=0, eot=0, mark=0, lanes=(0, 0, 0, 0)):
+        value = 0
+        for lane, lane_address in enumerate(lanes):
+            value |= (lane_address & ((1 << 40) - 1)) << (40 * lane)
+        self.records.append(model.pack_stim(kind, arg, op, tile, eot, mark, value))
+        return len(self.records) - 1
+
+    # Requests
+
+    def quad(self, lanes, gap=0, tile=0, eot=0, mark=0):
+        return self.add(model.K_REQ, gap, model.OP_QUAD, tile, eot, mark, lanes)
+
+    def line_quad(self, line_number, gap=0, tile=0, eot=0, mark=0):
+        """Four lanes on one line at random words."""
+        lanes = [line_address(line_number, self.random.randrange(16), self.random.randrange(4))
+                 for _ in range(4)]
+        return self.quad(lanes, gap, tile, eot, mark)
+
+    def junk(self, bits):
+        return self.random.getrandbits(bits)
+
+    def config(self, command, lane0=0, lane1=0, tile=None, gap=0, keep0=0, keep1=0):
+        """Configuration packet with random contents in the fields its command ignores.
+
+        req_eot marks the last quad of a tile, so it is random here as well."""
+        lanes = [self.junk(40), self.junk(40), self.junk(40), self.junk(40)]
+        lanes[0] = (lanes[0] & ~(keep0 | 0xF)) | (lane0 & keep0) | command
+        lanes[1] = (lanes[1] & ~keep1) | (lane1 & keep1)
+        if tile is None:
+            tile = self.junk(8)
+        return self.add(model.K_REQ, gap, model.OP_CONFIG, tile, self.junk(1), 0, lanes)
+
+    def ref_write(self, tile, value=None, gap=0):
+        """Reference write; with no value it matches the next end of that tile."""
+        index = self.config(model.CMD_REF_WRITE, 0, value or 0, tile, gap, 0, 0xFFFFFFFF)
+        if value is None:
+            self.matches.append((index, tile))
+        return index
+
+    def flag_clear(self, gap=0):
+        return self.config(model.CMD_FLAG_CLEAR, gap=gap)
+
+    def scrub(self, bank, enable, gap=0):
+        return self.config(model.CMD_SCRUB_CONTROL, bank << 6, int(enable), gap=gap, keep0=0xC0, keep1=1)
+
+    def inject(self, line_number, way, gap=0):
+        return self.config(model.CMD_PARITY_INJECT, line_number << 6, way, gap=gap,
+                           keep0=((1 << 40) - 1) & ~0x3F, keep1=3)
+
+    def nop(self, command=0, gap=0):
+        return self.config(command, gap=gap)
+
+    def rejected(self, op, gap=0):
+        lanes = [self.junk(40) for _ in range(4)]
+        return self.add(model.K_REQ, gap, op, self.junk(8), self.random.randrange(2), 0, lanes)
+
+    # Bench control
+
+    def sync(self, check=False):
+        return self.add(model.K_SYNC, int(check))
+
+    def reset(self, cycles, stray_id=None):
+        arg = cycles
+        if stray_id is not None:
+            arg |= (1 << 16) | (stray_id << 18)
+        return self.add(model.K_RESET, arg)
+
+    def tex(self, mode, percent=100, duration=0):
+        return self.add(model.K_TEX, mode | (percent << 8) | (duration << 16))
+
+    def l2req(self, mode, percent=100, duration=0):
+        return self.add(model.K_L2REQ, mode | (percent << 8) | (duration << 16))
+
+    def l2fill(self, delay_min=8, delay_max=40, beat_gap=0, fill_gap=0, hold=False, in_order=False):
+        arg = delay_min | (delay_max << 8) | (beat_gap << 16) | (fill_gap << 20)
+        arg |= (int(hold) << 24) | (int(in_order) << 25)
+        return self.add(model.K_L2FILL, arg)
+
+    def wait(self, cycles):
+        return self.add(model.K_WAIT, cycles)
+
+    def release(self, line_number, delay=0):
+        return self.add(model.K_RELEASE, delay, lanes=(line_address(line_number), 0, 0, 0))
+
+    def release_all(self, delay=0, hold_off=True):
+        return self.add(model.K_RELEASE_ALL, delay | (int(hold_off) << 16))
+
+    def stray(self, fill_id):
+        return self.add(model.K_STRAY, fill_id)
+
+    def window(self, start):
+        return self.add(model.K_WINDOW, int(start))
+
+    def wait_l2(self, held):
+        return self.add(model.K_WAIT_L2, held)
+
+    # Output
+
+    def finish(self):
+        self.add(model.K_END)
+        crc = 0
+        ends = []
+        for index, value in enumerate(self.records):
+            record = model.StimRecord(value)
+            if record.kind == model.K_RESET:
+                crc = 0
+                ends.append((index, None))
+            elif record.kind == model.K_REQ and record.op == model.OP_QUAD:
+                request = record.request()
+                data = model.Outcome([model.texel(lane) for lane in request.lanes]).data
+                crc = zlib.crc32(data.to_bytes(16, "little"), crc)
+                if record.eot:
+                    ends.append((index, (record.tile, crc)))
+                    crc = 0
+        for write_index, tile in self.matches:
+            value = None
+            for end_index, end in ends:
+                if end_index <= write_index:
+                    continue
+                if end is None:
+                    break
+                if end[0] == tile:
+                    value = end[1]
+                    break
+            if value is None:
+                if self.strict:
+                    raise ValueError("%s: reference write %d has no end of tile to match" % (self.name, write_index))
+                value = self.junk(32)
+            record = self.records[write_index]
+            record &= ~(((1 << 32) - 1) << 40)
+            self.records[write_index] = record | (value << 40)
+
+    def write(self, folder):
+        self.finish()
+        stim_path = os.path.join(folder, self.name + ".stim.hex")
+        exp_path = os.path.join(folder, self.name + ".exp.hex")
+        results = model.expect(self.records)
+        model.write_hex(stim_path, self.records, model.STIM_DIGITS,
+                        "generated by %s (case %s), do not edit" % (COMMAND, self.name))
+        model.write_hex(exp_path, results, model.EXP_DIGITS,
+                        "generated by %s from model/tl1_model.py (case %s), do not edit" % (COMMAND, self.name))
+        return len(self.records)
+
+
+# Traffic shapes
+
+def conflict_free_lanes(case, lines_by_bank):
+    """Random conflict-free lanes over resident lines (one line per bank)."""
+    shape = case.random.randrange(3)
+    if shape == 0:
+        lanes = []
+        for bank in range(4):
+            chosen = case.random.choice(lines_by_bank[bank])
+            lanes.append(line_address(chosen, case.random.randrange(16), case.random.randrange(4)))
+        case.random.shuffle(lanes)
+        return lanes
+    if shape == 1:
+        chosen = case.random.choice(lines_by_bank[case.random.randrange(4)])
+        return [line_address(chosen, case.random.randrange(16)) for _ in range(4)]
+    first, second = case.random.sample(range(4), 2)
+    line_a = case.random.choice(lines_by_bank[first])
+    line_b = case.random.choice(lines_by_bank[second])
+    lanes = [line_address(line_a, case.random.randrange(16)), line_address(line_a, case.random.randrange(16)),
+             line_address(line_b, case.random.randrange(16)), line_address(line_b, case.random.randrange(16))]
+    case.random.shuffle(lanes)
+    return lanes
+
+
+def conflict_lanes(case, lines, count):
+    """Lanes on `count` distinct lines of one bank (lines all in that bank)."""
+    chosen = case.random.sample(lines, count)
+    lanes = [line_address(chosen[lane % count], case.random.randrange(16)) for lane in range(4)]
+    case.random.shuffle(lanes)
+    return lanes
+
+
+def warm_lines(case, tags, sets, check=True):
+    """One quad per (tag, set) with a lane in every bank, then a sync."""
+    for set_index in sets:
+        for tag in tags:
+            lanes = [address(tag, set_index, bank, case.random.randrange(16)) for bank in range(4)]
+            case.quad(lanes)
+    case.sync(check)
+
+
+def scrubber_check(case, tags, set_index, incoming_tag):
+    """A fault in a full set while a fill for it is held. An enabled scrubber clears the way,
+    so the fill goes there and the line in way 0 stays, else the tree evicts way 0."""
+    case.l2fill(10, 10, 0, 0, hold=True, in_order=True)
+    case.quad([address(incoming_tag, set_index, bank, case.random.randrange(16)) for bank in range(4)])
+    case.wait_l2(4)
+    for bank in range(4):
+        case.inject(line(tags[2], set_index, bank), 2)
+    case.wait(300)
+    case.release_all(0, hold_off=True)
+    case.l2fill(10, 10, 0, 0, in_order=True)
+    case.sync(True)
+    case.quad([address(tags[0], set_index, bank, case.random.randrange(16)) for bank in range(4)])
+    case.sync(True)
+
+
+def tile_run(case, tile, count, pool, end=True, gap_max=0):
+    for index in range(count):
+        lanes = conflict_free_lanes(case, pool)
+        last = end and index == count - 1
+        case.quad(lanes, case.random.randrange(gap_max + 1), tile=tile, eot=int(last))
+
+
+# Cases
+
+def case_workload():
+    case = Case("workload", 101)
+    case.reset(20)
+    case.l2fill(8, 40, 2, 2)
+    warm_tag = 0x0A5C3E1
+    warm_lines(case, [warm_tag], range(64))
+    pool = {bank: [line(warm_tag, set_index, bank) for set_index in range(64)] for bank in range(4)}
+
+    # Sustained hits
+    case.window(True)
+    for _ in range(1100):
+        case.quad(conflict_free_lanes(case, pool), mark=1)
+    case.window(False)
+    case.sync(True)
+
+    # Mixed traffic for power: misses, evictions, conflicts, tiles and configuration
+    case.tex(2, 85)
+    case.l2fill(8, 60, 3, 3)
+    new_tags = [0x1000 + index for index in range(6)]
+    tile = 0
+    for group in range(45):
+        case.ref_write(tile)
+        for index in range(16):
+            choice = case.random.random()
+            if choice < 0.6:
+                lanes = conflict_free_lanes(case, pool)
+            elif choice < 0.8:
+                bank = case.random.randrange(4)
+                fresh = line(case.random.choice(new_tags), case.random.randrange(64), bank)
+                lanes = [line_address(fresh, case.random.randrange(16)) for _ in range(4)]
+            else:
+                bank = case.random.randrange(4)
+                candidates = pool[bank][:8] + [line(tag, case.random.randrange(8), bank) for tag in new_tags[:2]]
+                lanes = conflict_lanes(case, candidates, case.random.randrange(2, 5))
+            case.quad(lanes, tile=tile, eot=int(index == 15))
+        if group % 9 == 4:
+            case.scrub(case.random.randrange(4), group % 2 == 0)
+        tile = (tile + 37) & 0xFF
+    case.tex(0)
+    case.sync()
+    return case
+
+
+def case_misses():
+    case = Case("misses", 202)
+    case.reset(20)
+    case.l2fill(4, 64, 4, 4)
+
+    # Lane shapes on new lines, one set each
+    tag = 0x2222
+    same = address(tag, 1, 0, 5, 3)
+    case.quad([same, same, same, same])
+    case.quad([address(tag, 2, 1, word) for word in (0, 7, 8, 15)])
+    case.quad([address(tag, 3, 2, 9, 1), address(tag, 3, 2, 9, 2), address(tag, 3, 2, 4), address(tag, 3, 2, 9)])
+    case.quad([address(tag, 4, bank, 3 * bank + 1) for bank in range(4)])
+    case.quad([address(tag, 5, 3, 0), address(tag, 5, 0, 1), address(tag, 5, 3, 14), address(tag, 5, 0, 2)])
+    case.sync(True)
+
+    # Bank conflicts: 2, 3 and 4 lines in one bank, 2 + 2 and 3 + 1 over two banks
+    tags = [0x3000 + index for index in range(4)]
+    shapes = [
+        [(tags[0], 8, 1), (tags[1], 9, 1), (tags[0], 8, 1), (tags[1], 9, 1)],
+        [(tags[0], 10, 2), (tags[1], 10, 2), (tags[2], 11, 2), (tags[2], 11, 2)],
+        [(tags[0], 12, 3), (tags[1], 13, 3), (tags[2], 14, 3), (tags[3], 15, 3)],
+        [(tags[0], 16, 0), (tags[1], 16, 1), (tags[2], 17, 0), (tags[3], 17, 1)],
+        [(tags[0], 18, 2), (tags[1], 18, 2), (tags[2], 18, 2), (tags[3], 19, 0)],
+    ]
+    for shape in shapes:
+        case.quad([address(t, s, b, case.random.randrange(16)) for t, s, b in shape])
+    case.sync(True)
+    for shape in shapes:
+        case.quad([address(t, s, b, case.random.randrange(16)) for t, s, b in shape])
+    case.sync(True)
+
+    # Hit under miss on one line
+    target = line(0x4444, 20, 2)
+    for _ in range(5):
+        case.line_quad(target)
+    case.sync(True)
+
+    # Tags that differ in their top or bottom bit only
+    base = 0x2AAAAAA & ((1 << 26) - 1)
+    near = [line(base, 21, 1), line(base ^ (1 << 25), 21, 1), line(base ^ 1, 21, 1)]
+    for near_line in near:
+        case.line_quad(near_line)
+    case.sync(True)
+    for near_line in near:
+        case.line_quad(near_line)
+    case.sync(True)
+    for _ in range(24):
+        case.line_quad(case.random.choice(near), mark=1)
+    case.sync(True)
+
+    # Random traffic over a small pool, with evictions, conflicts and rejected requests
+    pool_tags = [0x5000 + index for index in range(6)]
+    pool = {bank: [line(t, s, bank) for t in pool_tags for s in (30, 31, 32)] for bank in range(4)}
+    for index in range(520):
+        gap = case.random.choice([0, 0, 0, 0, 1, 3])
+        choice = case.random.random()
+        if choice < 0.05:
+            case.rejected(case.random.choice([2, 3]), gap)
+        elif choice < 0.08:
+            case.nop(case.random.choice([0, 5, 9, 15]), gap)
+        elif choice < 0.25:
+            bank = case.random.randrange(4)
+            case.quad(conflict_lanes(case, pool[bank], case.random.randrange(2, 5)), gap)
+        else:
+            case.quad(conflict_free_lanes(case, pool), gap)
+        if index % 130 == 129:
+            case.sync()
+    case.sync()
+    return case
+
+
+def case_prq_full():
+    case = Case("prq_full", 303)
+    case.reset(20)
+
+    # One bank: secondaries of one line, then new misses that wait for the freed entries
+    rounds = [(1, 7, 30), (2, 11, 20), (3, 14, 45), (0, 9, 10)]
+    for number, (bank, secondaries, delay) in enumerate(rounds):
+        case.l2fill(4, 30, 0, 0, hold=True)
+        primary = line(0x100 + number, 40 + number, bank)
+        case.line_quad(primary)
+        case.release(primary, delay)
+        for _ in range(secondaries):
+            case.line_quad(primary)
+        # More than the queue holds, but all fresh entries fit once the primary is freed
+        entries = 0
+        index = 0
+        while entries < PRQ_DEPTH - 2:
+            fresh = line(0x200 + number, index, bank)
+            case.line_quad(fresh)
+            entries += 1
+            if index % 4 == 3 and entries < PRQ_DEPTH - 2:
+                case.line_quad(fresh)
+                entries += 1
+            index += 1
+        case.release_all(60, hold_off=True)
+        case.sync(True)
+
+    # A full queue of primary misses in every bank behind a closed miss port
+    case.l2fill(4, 30, 0, 0)
+    case.l2req(1)
+    for index in range(PRQ_DEPTH):
+        case.quad([address(0x280, 48 + index % 16, bank, case.random.randrange(16)) for bank in range(4)])
+    case.wait(60)
+    case.l2req(0)
+    case.sync(True)
+
+    # All banks at once, fills in random order
+    case.l2fill(4, 30, 0, 0, hold=True)
+    primaries = [line(0x300, 50, bank) for bank in range(4)]
+    for bank in range(4):
+        case.line_quad(primaries[bank])
+    for _ in range(10):
+        for bank in range(4):
+            case.line_quad(primaries[bank])
+    case.release_all(30, hold_off=False)
+    for index in range(8):
+        for bank in range(4):
+            case.line_quad(line(0x400, index, bank))
+    case.release_all(40, hold_off=True)
+    case.sync(True)
+    return case
+
+
+def case_victim():
+    case = Case("victim", 404)
+    case.reset(20)
+    case.l2fill(12, 12, 0, 0, in_order=True)
+    tags = [0x700 + way for way in range(4)]
+    warm_lines(case, tags, range(64))
+    for _ in range(16):
+        lanes = [address(tags[case.random.randrange(4)], case.random.randrange(32), bank, case.random.randrange(16))
+                 for bank in range(4)]
+        case.quad(lanes, mark=1)
+    case.sync(True)
+
+    # Tree updates in every set of every bank. Each pair of hits fixes bit 0 and the bit
+    # that then picks the victim (1 then 2 leaves way 0, 0 then 3 way 1, 3 then 0 way 2,
+    # 2 then 1 way 3), and a chain of misses after the last pattern checks the updates
+    # of the fills themselves. Lookups of the lines that should remain find them.
+    case.l2fill(4, 30, 2, 2)
+    sets = range(64)
+    fresh_tags = iter(range(0x780, 0x7F0))
+
+    def hit_ways(ways):
+        for way in ways:
+            predictor = replay(case)
+            for set_index in sets:
+                lanes = [line_address(predictor.cache_set(bank, set_index).lines[way], case.random.randrange(16))
+                         for bank in range(4)]
+                case.quad(lanes)
+        case.sync(True)
+
+    def miss_all():
+        tag = next(fresh_tags)
+        for set_index in sets:
+            case.quad([address(tag, set_index, bank, case.random.randrange(16)) for bank in range(4)])
+        case.sync(True)
+
+    def look_up_residents():
+        predictor = replay(case)
+        for set_index in sets:
+            residents = [predictor.cache_set(bank, set_index).lines for bank in range(4)]
+            for way in range(4):
+                case.quad([line_address(residents[bank][(way + bank) % 4], case.random.randrange(16))
+                           for bank in range(4)])
+        case.sync(True)
+
+    for ways in ((1, 2), (0, 3), (3, 0), (2, 1)):
+        hit_ways(ways)
+        miss_all()
+        look_up_residents()
+    hit_ways((1, 2))
+    for _ in range(4):
+        miss_all()
+    look_up_residents()
+
+    # Each sweep moves the fill's slot against a burst of lookups of its victim
+    sweeps = [(1, 0, range(16), False), (2, 8, range(16, 32), True)]
+    for bank, beat_gap, sets, alternate in sweeps:
+        for offset, set_index in enumerate(sets):
+            case.l2fill(4, 30, beat_gap, 0, hold=True)
+            victim = model_victim(case, bank, set_index)
+            incoming = line(0x7FF, set_index, bank)
+            case.line_quad(incoming)
+            case.wait_l2(1)
+            case.release(incoming, offset)
+            for index in range(6):
+                case.line_quad(incoming if alternate and index % 2 else victim)
+            case.release_all(30, hold_off=True)
+            case.sync()
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 505)
+    case.reset(20)
+    case.l2fill(10, 90, 6, 6)
+    case.l2req(2, 50)
+    warm_tag = 0x6060
+    warm_lines(case, [warm_tag], range(8))
+    pool = {bank: [line(warm_tag, s, bank) for s in range(8)] for bank in range(4)}
+    fresh_tags = iter(range(0x6100, 0x7000))
+
+    def mixed(count, miss_share, tile_base):
+        tile = tile_base
+        for index in range(count):
+            if index % 20 == 0:
+                case.ref_write(tile)
+            if case.random.random() < miss_share:
+                fresh = line(next(fresh_tags), case.random.randrange(8, 64), case.random.randrange(4))
+                lanes = [line_address(fresh, case.random.randrange(16)) for _ in range(4)]
+            else:
+                lanes = conflict_free_lanes(case, pool)
+            case.quad(lanes, tile=tile, eot=int(index % 20 == 19))
+            if index % 20 == 19:
+                tile += 1
+
+    # Texel port held low long enough for the reorder buffer to fill
+    case.tex(1, 0, 600)
+    mixed(300, 0.2, 10)
+    case.sync()
+
+    # Miss port held low: hits go on until the head waits on a miss
+    case.l2req(1, 0, 400)
+    mixed(200, 0.3, 30)
+    case.sync()
+
+    # Everything slow at once
+    case.tex(2, 30)
+    case.l2req(2, 30)
+    case.l2fill(40, 120, 12, 12)
+    mixed(240, 0.25, 50)
+    case.tex(0)
+    case.l2req(0)
+    case.sync()
+    return case
+
+
+def case_signature():
+    case = Case("signature", 606)
+    case.reset(20)
+    case.l2fill(4, 30, 2, 2)
+    warm_tag = 0x5151
+    warm_lines(case, [warm_tag], range(16))
+    pool = {bank: [line(warm_tag, s, bank) for s in range(16)] for bank in range(4)}
+    for _ in range(12):
+        case.quad(conflict_free_lanes(case, pool), mark=1)
+    case.sync()
+
+    # Match, mismatch, clear, no reference
+    case.ref_write(3)
+    tile_run(case, 3, 8, pool)
+    case.sync()
+    case.ref_write(9, 0x12345678)
+    tile_run(case, 9, 5, pool)
+    case.sync()
+    case.flag_clear()
+    case.sync()
+    tile_run(case, 200, 3, pool)
+    case.sync()
+    case.flag_clear()
+    case.sync()
+
+    # A reference rewritten right behind its end-of-tile quad, texel port held low
+    case.tex(1)
+    case.ref_write(5)
+    tile_run(case, 5, 6, pool)
+    case.ref_write(5)
+    tile_run(case, 5, 4, pool)
+    case.tex(0)
+    case.sync()
+
+    # A flag clear right behind a mismatching end-of-tile quad, held and flowing
+    for held in (True, False):
+        if held:
+            case.tex(1, 0, 80)
+        tile_run(case, 9, 3, pool)
+        case.flag_clear()
+        case.sync()
+    tile_run(case, 9, 2, pool)
+    case.flag_clear()
+    tile_run(case, 9, 2, pool)
+    case.sync()
+    case.flag_clear()
+
+    # An end-of-tile quad right behind the write of its reference
+    case.ref_write(7, 0xDEADBEEF)
+    tile_run(case, 7, 5, pool, end=False)
+    case.ref_write(7)
+    case.quad(conflict_free_lanes(case, pool), tile=7, eot=1)
+    case.sync()
+
+    # Rejected requests with end of tile set, inside a tile
+    case.ref_write(11)
+    tile_run(case, 11, 2, pool, end=False)
+    case.rejected(2)
+    case.rejected(3)
+    tile_run(case, 11, 2, pool)
+    case.sync()
+
+    # Random tiles with misses, back-pressure and clears
+    case.tex(2, 60)
+    fresh_tags = iter(range(0x5200, 0x6000))
+    for number in range(40):
+        tile = case.random.randrange(256)
+        kind = case.random.random()
+        count = case.random.randrange(1, 12)
+        write_at = case.random.randrange(count)
+        for index in range(count):
+            if index == write_at and kind < 0.9:
+                if kind < 0.7:
+                    case.ref_write(tile)
+                else:
+                    case.ref_write(tile, case.junk(32))
+            if case.random.random() < 0.25:
+                fresh = line(next(fresh_tags), case.random.randrange(16, 64), case.random.randrange(4))
+                lanes = [line_address(fresh, case.random.randrange(16)) for _ in range(4)]
+            else:
+                lanes = conflict_free_lanes(case, pool)
+            case.quad(lanes, case.random.choice([0, 0, 0, 2]), tile=tile, eot=int(index == count - 1))
+        if case.random.random() < 0.3:
+            case.flag_clear()
+        if number % 10 == 9:
+            case.sync()
+    case.tex(0)
+    case.flag_clear()
+    case.sync()
+    return case
+
+
+def case_parity():
+    case = Case("parity", 707)
+    case.reset(20)
+    case.l2fill(10, 10, 0, 0, in_order=True)
+    tags = [0x900 + way for way in range(4)]
+    warm_lines(case, tags, range(11))
+    for _ in range(12):
+        lanes = [address(tags[case.random.randrange(4)], case.random.randrange(10), bank, case.random.randrange(16))
+                 for bank in range(4)]
+        case.quad(lanes, mark=1)
+    case.sync(True)
+
+    def resident(set_index, way_tag, bank=2):
+        return line(tags[way_tag], set_index, bank)
+
+    # Every scrubber runs after reset
+    scrubber_check(case, tags, 10, 0x9D0)
+
+    case.scrub(2, False)
+    case.sync()
+
+    # Faults on two ways while quads stream to their set
+    case.inject(resident(1, 1), model_way(case, resident(1, 1)))
+    case.inject(resident(1, 3), model_way(case, resident(1, 3)))
+    for _ in range(40):
+        case.line_quad(resident(1, case.random.randrange(4)))
+    case.sync(True)
+
+    # A fault injected between quads of its own set
+    for _ in range(10):
+        case.line_quad(resident(2, case.random.randrange(4)))
+    case.inject(resident(2, 0), model_way(case, resident(2, 0)))
+    case.line_quad(resident(2, 0))
+    for _ in range(10):
+        case.line_quad(resident(2, case.random.randrange(4)))
+    case.sync(True)
+
+    # Another line's tag with bad parity never hits
+    stranger = line(0x9F0, 6, 2)
+    case.inject(stranger, model_way(case, resident(6, 1)))
+    case.line_quad(stranger)
+    case.sync(True)
+    case.line_quad(resident(6, 1))
+    case.sync(True)
+    for way_tag in (0, 2, 3):
+        case.line_quad(resident(6, way_tag))
+        case.sync(True)
+
+    # A fault on an invalid way has no effect
+    case.line_quad(line(0x9A0, 12, 2))
+    case.line_quad(line(0x9A1, 12, 2))
+    case.sync(True)
+    ghost = line(0x9A2, 12, 2)
+    case.inject(ghost, 3)
+    case.line_quad(ghost)
+    case.sync(True)
+    case.line_quad(line(0x9A3, 12, 2))
+    case.sync(True)
+    for tag in (0x9A0, 0x9A1, 0x9A2, 0x9A3):
+        case.line_quad(line(tag, 12, 2))
+    case.sync(True)
+
+    # Scrubber off, then on: a fault left alone keeps its way from the next fill
+    for set_index, enable_before, enable_after in ((3, False, False), (4, True, True), (5, False, True)):
+        case.scrub(2, enable_before)
+        case.l2fill(10, 10, 0, 0, hold=True, in_order=True)
+        incoming = line(0x9E0, set_index, 2)
+        case.line_quad(incoming)
+        case.wait_l2(1)
+        case.inject(resident(set_index, 2), 2)
+        case.scrub(2, enable_after)
+        case.wait(300)
+        case.release(incoming)
+        case.l2fill(10, 10, 0, 0, in_order=True)
+        case.sync(True)
+        case.line_quad(resident(set_index, 0))
+        case.sync(True)
+        case.line_quad(resident(set_index, 2))
+        case.sync(True)
+
+    # Scrubber on in bank 0 while quads with gaps stream to the faulty sets
+    case.scrub(0, True)
+    for set_index in range(4):
+        case.inject(line(tags[1], set_index, 0), model_way(case, line(tags[1], set_index, 0)))
+    for _ in range(30):
+        case.line_quad(line(tags[case.random.randrange(4)], case.random.randrange(4), 0), case.random.randrange(3))
+    case.wait(300)
+    case.sync()
+
+    # Random faults and scrubber control over bank 1 under traffic
+    case.l2fill(4, 40, 3, 3)
+    for _ in range(220):
+        choice = case.random.random()
+        if choice < 0.08:
+            faulty = line(tags[case.random.randrange(4)], case.random.randrange(10), 1)
+            case.inject(faulty, case.random.randrange(4))
+        elif choice < 0.11:
+            case.scrub(1, case.random.randrange(2))
+        else:
+            lanes = []
+            for _ in range(4):
+                bank = case.random.choice([1, 1, 1, 3])
+                lanes.append(address(tags[case.random.randrange(4)], case.random.randrange(10), bank,
+                                     case.random.randrange(16)))
+            case.quad(lanes, case.random.choice([0, 0, 0, 1, 4]))
+    case.scrub(1, True)
+    case.sync()
+    return case
+
+
+def replay(case):
+    """The model's cache state after the records so far."""
+    predictor = model.CachePredictor()
+    for value in case.records:
+        record = model.StimRecord(value)
+        if record.kind == model.K_REQ:
+            request = record.request()
+            if request.op == model.OP_QUAD:
+                predictor.quad(request)
+            elif request.op == model.OP_CONFIG and request.command == model.CMD_PARITY_INJECT:
+                predictor.inject(model.line_of(request.lanes[0]), request.lanes[1] & 3)
+            elif request.op == model.OP_CONFIG and request.command == model.CMD_SCRUB_CONTROL:
+                predictor.scrub_control((request.lanes[0] >> 6) & 3, bool(request.lanes[1] & 1))
+        elif record.kind == model.K_SYNC:
+            predictor.sync()
+        elif record.kind == model.K_RESET:
+            hold, in_order = predictor.hold, predictor.in_order
+            predictor.reset()
+            predictor.hold, predictor.in_order = hold, in_order
+        elif record.kind == model.K_L2FILL:
+            predictor.hold = bool((record.arg >> 24) & 1)
+            predictor.in_order = bool((record.arg >> 25) & 1)
+        elif record.kind == model.K_WAIT:
+            predictor.wait(record.arg)
+        elif record.kind == model.K_RELEASE:
+            predictor.release(model.line_of(record.address))
+        elif record.kind == model.K_RELEASE_ALL:
+            predictor.release_all(bool((record.arg >> 16) & 1))
+    return predictor
+
+
+def model_way(case, line_number):
+    """Way of a resident line."""
+    way = replay(case).way_of(line_number)
+    if way is None:
+        raise ValueError("line %09x is not resident" % line_number)
+    return way
+
+
+def model_victim(case, bank, set_index):
+    """Line that the next fill of a full set evicts."""
+    cache_set = replay(case).cache_set(bank, set_index)
+    if not (cache_set.known and cache_set.plru_known) or None in cache_set.lines:
+        raise ValueError("victim of bank %d set %d is not known" % (bank, set_index))
+    return cache_set.lines[cache_set.victim()]
+
+
+def case_drain_parity():
+    case = Case("drain_parity", 808)
+    case.reset(20)
+    case.l2fill(4, 30, 0, 0)
+    spacer_tags = [0x5D0 + way for way in range(4)]
+    for tag in spacer_tags:
+        case.quad([address(tag, 63, bank, case.random.randrange(16)) for bank in range(4)])
+    case.sync(True)
+
+    # The injection delay is swept against the fill of the target line, while the other banks
+    # drain older waiters so that the target's drains stall for response room. Hit lookups of
+    # other lines then shift the target's lookups against the end of its drains.
+    rounds = []
+    for inject_gap in (6, 10, 14, 18):
+        for spacers in (0, 1, 2, 3):
+            rounds.append((12, 12, inject_gap, spacers))
+    rounds += [(0, 12, 0, 0), (4, 9, 4, 1), (8, 6, 8, 2), (12, 12, 24, 0), (12, 12, 2, 4)]
+    for number, (others, waiters, inject_gap, spacers) in enumerate(rounds):
+        case.l2fill(4, 30, 0, 0, hold=True)
+        set_index = 4 + number
+        target_bank = (1, 3, 0, 2)[number % 4]
+        target = line(0x2A0 + number, set_index, target_bank)
+        neighbours = [line(0x3B0 + number, set_index, bank) for bank in range(4) if bank != target_bank]
+        for neighbour in neighbours:
+            case.line_quad(neighbour)
+        for _ in range(others):
+            for neighbour in neighbours:
+                case.line_quad(neighbour)
+        case.line_quad(target)
+        for _ in range(waiters):
+            case.line_quad(target)
+        case.wait_l2(4)
+        for neighbour in neighbours:
+            case.release(neighbour)
+        case.release(target)
+
+        # The fill of an empty set goes to way 0. More new misses than the drains free
+        # queue for the entries, so the primary's entry is taken as soon as it is freed.
+        case.inject(target, 0, inject_gap)
+        for index in range(spacers):
+            case.line_quad(line(spacer_tags[index % 4], 63, target_bank))
+        for _ in range(4):
+            case.line_quad(target)
+        case.release_all(80, hold_off=True)
+        for index in range(waiters + 6):
+            case.line_quad(line(0x4C0 + number, (36 + index) % 63, target_bank))
+        case.sync()
+    return case
+
+
+def case_reset():
+    case = Case("reset", 909)
+    case.reset(20)
+    case.l2fill(6, 40, 3, 3)
+    warm_tag = 0x8080
+    warm_lines(case, [warm_tag], range(8))
+    pool = {bank: [line(warm_tag, s, bank) for s in range(8)] for bank in range(4)}
+    case.ref_write(1)
+    tile_run(case, 1, 6, pool)
+    case.ref_write(2, 0x0BADF00D)
+    case.sync()
+
+    # Reset of the minimum length in mid-traffic, fills held, a stray fill waiting
+    case.l2fill(6, 40, 3, 3, hold=True)
+    for index in range(30):
+        if index % 3 == 0:
+            case.line_quad(line(0x8100 + index, 8 + index % 16, index % 4))
+        else:
+            case.quad(conflict_free_lanes(case, pool), tile=4, eot=int(index == 29))
+    case.ref_write(4, 0x44444444)
+    case.reset(16, stray_id=(2 << 6) | 63)
+    case.l2fill(6, 40, 3, 3)
+    case.line_quad(line(0x8200, 30, 1))
+    for index in range(40):
+        if index % 4 == 0:
+            case.line_quad(line(0x8201 + index, 31 + index % 8, index % 4))
+        else:
+            case.quad(conflict_free_lanes(case, pool))
+    case.quad(conflict_free_lanes(case, pool), tile=1, eot=1)
+    case.sync()
+    case.flag_clear()
+    case.sync()
+
+    # Stray fills in quiet time for every ID, used and freed or never used, change nothing:
+    # every resident line still hits with its own data
+    for bank in range(4):
+        for index in range(PRQ_DEPTH):
+            case.stray((bank << 6) | index)
+        case.stray((bank << 6) | 63)
+    predictor = replay(case)
+    for cache_set in predictor.sets.values():
+        if cache_set.known:
+            for resident in cache_set.lines:
+                if resident is not None:
+                    case.line_quad(resident)
+    case.sync(True)
+    for index in range(6):
+        case.line_quad(line(0x8300 + index, 40 + index, index % 4))
+    case.sync(True)
+
+    # One-cycle pulse with misses queued behind a closed miss port
+    case.l2req(1)
+    for index in range(24):
+        if index % 2 == 0:
+            case.line_quad(line(0x8400 + index, 48 + index % 8, index % 4))
+        else:
+            case.quad(conflict_free_lanes(case, pool))
+    case.wait(40)
+    case.reset(1)
+    case.l2req(0)
+    for index in range(20):
+        case.line_quad(line(0x8500 + index, index % 16, index % 4))
+    case.sync(True)
+
+    # Reset of the minimum length with the texel port closed and the reorder buffer full
+    case.ref_write(6)
+    tile_run(case, 6, 4, pool)
+    case.sync()
+    case.tex(1)
+    for index in range(110):
+        if index % 5 == 0:
+            case.line_quad(line(0x8600 + index, 16 + index % 32, index % 4))
+        else:
+            case.quad(conflict_free_lanes(case, pool))
+    case.reset(16)
+    case.tex(0)
+    case.line_quad(line(0x8700, 50, 2))
+    case.ref_write(6)
+    tile_run(case, 6, 5, pool)
+    case.sync()
+
+    # Scrubbers stopped before a reset run again after it
+    for bank in range(4):
+        case.scrub(bank, False)
+    case.sync()
+    case.reset(16)
+    case.l2fill(10, 10, 0, 0, in_order=True)
+    tags = [0x8800 + way for way in range(4)]
+    warm_lines(case, tags, [20])
+    scrubber_check(case, tags, 20, 0x8810)
+    return case
+
+
+def case_random():
+    case = Case("random", 1001, strict=False)
+    case.reset(20)
+    case.l2fill(4, 80, 5, 5)
+    tags = [0xB00 + index for index in range(7)]
+    pool = {bank: [line(t, s, bank) for t in tags for s in range(6)] for bank in range(4)}
+    tile = 0
+    for index in range(1300):
+        gap = case.random.choice([0] * 6 + [1, 2, 5])
+        choice = case.random.random()
+        if choice < 0.03:
+            case.rejected(case.random.choice([2, 3]), gap)
+        elif choice < 0.06:
+            case.ref_write(case.random.randrange(256), case.junk(32), gap)
+        elif choice < 0.08:
+            case.flag_clear(gap)
+        elif choice < 0.10:
+            case.inject(case.random.choice(pool[case.random.randrange(4)]), case.random.randrange(4), gap)
+        elif choice < 0.11:
+            case.scrub(case.random.randrange(4), case.random.randrange(2), gap)
+        elif choice < 0.12:
+            case.nop(case.random.randrange(5, 16), gap)
+        elif choice < 0.27:
+            bank = case.random.randrange(4)
+            case.quad(conflict_lanes(case, pool[bank], case.random.randrange(2, 5)), gap)
+        else:
+            end = case.random.random() < 0.08
+            case.quad(conflict_free_lanes(case, pool), gap, tile=tile, eot=int(end))
+            if end:
+                tile = case.random.randrange(256)
+                if case.random.random() < 0.7:
+                    case.ref_write(tile)
+        if index % 200 == 100:
+            case.tex(2, case.random.choice([20, 50, 90]))
+            case.l2req(2, case.random.choice([30, 70, 100]))
+        if index == 650:
+            case.reset(16 + case.random.randrange(8))
+            tile = 0
+        if index == 1000:
+            case.reset(1)
+            tile = 0
+    case.quad(conflict_free_lanes(case, pool), tile=tile, eot=1)
+    case.tex(0)
+    case.l2req(0)
+    case.sync()
+    return case
+
+
+CASES = {
+    "workload": case_workload,
+    "misses": case_misses,
+    "prq_full": case_prq_full,
+    "victim": case_victim,
+    "backpressure": case_backpressure,
+    "signature": case_signature,
+    "parity": case_parity,
+    "drain_parity": case_drain_parity,
+    "reset": case_reset,
+    "random": case_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (all by default)")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.names or CASES:
+        case = CASES[name]()
+        count = case.write(arguments.out)
+        print("%-14s %5d records" % (name, count))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
