@@ -2,7 +2,7 @@
 package tl1_tb_pkg;
 
   // Pending-request queue entries per bank, as planned (PRQ_DEPTH of the design)
-  localparam int PRQ_DEPTH = 16;
+  localparam int PRQ_DEPTH = 24;
 
   localparam int STIM_DEPTH = 4096;
   localparam int STIM_BITS = 208;

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import tl1_model as model  # noqa: E402
 
-PRQ_DEPTH = 16
+PRQ_DEPTH = 24
 COMMAND = "python3 tests/gen_cases.py"
 
 

@@ -2,7 +2,7 @@
 package tl1_pkg;
 
   // Pending-request queue entries per bank, accepted from 8 to 32
-  localparam int PRQ_DEPTH = 16;
+  localparam int PRQ_DEPTH = 24;
   localparam int PRQ_INDEX_WIDTH = $clog2(PRQ_DEPTH);
 
   // Address fields
