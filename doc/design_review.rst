@@ -29,7 +29,7 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        the line at its own edge 6, and reads no macro. Lookups ahead of it see
        the old line in both macros, and lookups behind it the new one.
      - The bank pipeline model, in which no lookup may return another line's
-       data. The fill-victim run, with hits to the victim line in the slots
+       data. The ``victim`` run, with hits to the victim line in the slots
        right behind each fill into a full set.
    * - R2
      - medium
@@ -37,7 +37,7 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        entry invalid. On a single-port macro that write took the edge of a
        later lookup's tag read, so either the repair or the read was lost.
      - A parity error clears the way's valid flop and writes no macro.
-     - The parity run, which injects tag parity errors by configuration
+     - The ``parity`` run, which injects tag parity errors by configuration
        packets while quads stream to the same bank and lets the scrubber find
        others.
    * - R3
@@ -61,7 +61,7 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        reports ready once its own reset has ended, and the top holds
        ``req_ready`` and ``l2_fill_ready`` low until all four banks are ready.
      - Every run that resets presents a request in the first cycle after reset
-       ends. The reset runs reset the block in mid-traffic.
+       ends. The ``reset`` run and both ``random`` runs reset the block in mid-traffic.
    * - R5
      - high
      - A drain freed the primary's PRQ entry first. A new request took that
@@ -71,9 +71,9 @@ by a test or run. The models are described in yambio-tl1 protocol models.
      - The primary's entry, and with it the ID, is freed last. That happens
        only when no entry waits on the ID and no lookup of the line that read
        the tags before the fill's tag write is still short of its miss check.
-     - The message model, which checks ID reuse and data ownership. The miss
-       run, with many secondary misses on one line while new misses to other
-       lines arrive at a full PRQ.
+     - The message model, which checks ID reuse and data ownership. The
+       ``prq_full`` run, with many secondary misses on one line while new
+       misses to other lines arrive at a full PRQ.
    * - R6
      - high
      - Configuration packets acted as they left the ROB head, but the
@@ -84,7 +84,7 @@ by a test or run. The models are described in yambio-tl1 protocol models.
      - The signature unit and the configuration packets act at one point, as
        entries leave the ROB head in order. An end-of-tile quad reads its
        reference as it leaves the head.
-     - The configuration run, which rewrites a tile's reference right behind
+     - The ``signature`` run, which rewrites a tile's reference right behind
        its end-of-tile quad with ``tex_ready`` held low, and clears the flag
        right behind a mismatching tile.
    * - R7
@@ -99,7 +99,7 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        survives reset was rejected, because it leaves the ID unknown in
        four-state simulation. A chip that breaks the rule can still get a
        stale line installed.
-     - The reset runs, whose bench L2 drops its outstanding fills at reset. A
+     - The ``reset`` run and the ``random`` runs, whose bench L2 drops its outstanding fills at reset. A
        stray fill for an unused ID after reset must be dropped and change
        nothing.
    * - R8
@@ -150,7 +150,7 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        check. Such a lookup either hits the new line or waits on the ID and is
        answered from the same fill buffer.
      - The bank pipeline model with parity errors and injection, which finds
-       this case when the weaker rule is selected. The draining-parity run,
+       this case when the weaker rule is selected. The ``drain_parity`` run,
        which corrupts a new line's tag while its secondary misses are still
        being drained and then looks the line up again.
    * - R12
@@ -162,7 +162,7 @@ by a test or run. The models are described in yambio-tl1 protocol models.
      - The top holds its control logic in reset while any register of the
        reset pipeline is low and until every bank reports ready. ``rst_n``
        must stay low for at least 16 cycles (yambio-tl1 integration notes).
-     - The reset runs, with a reset pulse of one cycle and one of 16 cycles,
+     - The ``reset`` run and the ``random`` runs, with a reset pulse of one cycle and one of 16 cycles,
        each in mid-traffic with misses queued. No miss from before a reset may
        reach the L2 port after it.
    * - R13
@@ -172,5 +172,5 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        The flag ended high, against request order.
      - The flag clear travels through the same stages as the comparison, and
        both update the flag at one stage.
-     - The configuration run, with the clear directly behind the mismatching
+     - The ``signature`` run, with the clear directly behind the mismatching
        quad. The flag must end low.
