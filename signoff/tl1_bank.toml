@@ -3,9 +3,41 @@ include = "signoff/tl1_bank.limits.toml"
 design = "designs/tl1_bank.json"
 
 [files]
-synth = "build/tl1_bank/results/1_synth.v"
+synth = "build/tl1_bank/1_synth.v"
 odb = "build/tl1_bank/results/6_final.odb"
 gds = "build/tl1_bank/results/6_final.gds"
+
+# Port budgets of the partition, from the plan's pipeline: breq_* leave the top's crossbar
+# registers at edge 2, bresp_*, miss_* and breq_credit reach top registers, fill_* come from the
+# top's fill register in the centre, and scan and test pins pass through the top.
+[[timing.port]]
+name = ["breq_*", "bresp_*", "miss_*", "rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "capture"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 [[mode]]
 name = "func"

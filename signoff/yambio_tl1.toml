@@ -3,7 +3,7 @@ include = "signoff/yambio_tl1.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/yambio_tl1/results/1_synth.v"
+synth = "build/yambio_tl1/1_synth.v"
 odb = "build/yambio_tl1/results/6_final.odb"
 gds = "build/yambio_tl1/results/6_final.gds"
 

@@ -1,0 +1,63 @@
+# yambio-tl1 build and check targets
+
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+SIGNOFF_JOBS ?= 8
+
+include flow/flow.mk
+
+.PHONY: help ci function function-bank function-top model cases cases-check early early-bank early-top
+
+help:
+	@echo "make ci            the checks that CI runs on every landing"
+	@echo "make function      signoff design and bench checks at both levels"
+	@echo "make model         protocol models (rumur, outside CI)"
+	@echo "make cases         regenerate the bench's cases from the reference model"
+	@echo "make bank-place    bank flow through detailed placement"
+
+# Reference model and generated bench cases
+cases:
+	python3 tests/gen_cases.py
+
+cases-check:
+	python3 model/tl1_model.py --self-test
+	python3 tests/gen_cases.py --check
+
+# Protocol models
+model:
+	bash formal/run_models.sh
+
+# Function checks by sign-off, at each level
+function: function-bank function-top
+
+function-bank:
+	signoff run signoff/tl1_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function-tl1_bank
+
+function-top:
+	signoff run signoff/yambio_tl1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function-yambio_tl1
+
+# Function checks with mutants, as CI runs them
+.PHONY: function-ci
+function-ci:
+	signoff run signoff/tl1_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-tl1_bank
+	signoff run signoff/yambio_tl1.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-yambio_tl1
+
+# Bank flow through global placement, with its constraints, placement and supplies checked
+.PHONY: bank-global-check
+bank-global-check: $(BANK_BUILD)/3_1_global.odb scripts/check_floorplan.tcl
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_global STAGE_INPUT=$(CURDIR)/$< CHECK_CI=1
+
+# Constraints and taps of every level before routing
+.PHONY: early
+early: early-bank early-top
+
+early-bank: $(BANK_BUILD)/3_1_global.odb
+	signoff run signoff/tl1_bank.toml --early $< --out build/signoff/early-tl1_bank
+
+early-top: $(TOP_BUILD)/1_synth.odb
+	signoff run signoff/yambio_tl1.toml --early $(TOP_BUILD)/1_synth.v --out build/signoff/early-yambio_tl1
+
+# Everything that CI runs on a landing
+.PHONY: ci
+ci: cases-check function-ci bank-global-check early

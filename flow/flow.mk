@@ -1,0 +1,151 @@
+# Physical flow of both levels: synthesis through ORFS, then the project's own stages
+
+# Runs repeat exactly only at a fixed thread count.
+FLOW_THREADS := 8
+
+# The platform overwrites DONT_USE_CELLS in its own config.mk, so only the command line can add to it.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps to LVT and RVT only. The SLVT cells are left to timing repair, which keeps
+# them well under the specification's share of 25% of the cells.
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# Die plan shared by both levels
+export DIE_ASPECT_RATIO := 1.2
+export WEST_RING_WIDTH := 12
+export SPINE_WIDTH := 12
+export OUTER_RING_WIDTH := 6
+
+# Design file lists
+design_files = $(filter-out rtl/macros/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+BANK_RTL_FILES ?= $(call design_files,designs/tl1_bank.json)
+TOP_RTL_FILES ?= $(call design_files,design.json) rtl/macros/fakeram_256x128.sv rtl/macros/fakeram7_64x28.sv
+
+BANK_BUILD := build/tl1_bank
+TOP_BUILD := build/yambio_tl1
+CHECK_CI ?= 0
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(if $(2),$(2),$(FLOW_DONT_USE))"
+
+# A stage's inputs file holds the content hash of its inputs and settings. It is rewritten only
+# when that hash changes, so a stage reruns only when the content of what it reads has changed.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run_stage,LEVEL,SCRIPT,INPUT) runs one of the project's stages in the ORFS environment.
+# The database is written under a temporary name, so a failed stage leaves no output behind.
+define run_stage
+	$(call orfs,$(1)) run \
+	  RUN_SCRIPT=$(CURDIR)/$(2) \
+	  RUN_LOG_NAME_STEM=$(basename $(@F)) \
+	  STAGE_INPUT=$(CURDIR)/$(3) \
+	  STAGE_OUTPUT=$(CURDIR)/$@.partial \
+	  STAGE_REPORTS=$(CURDIR)/$(@D)/reports
+	mv $@.partial $@
+endef
+
+FLOW_SETTINGS = $(FLOW_THREADS) $(FLOW_DONT_USE) $(SYNTH_DONT_USE) $(DIE_ASPECT_RATIO) $(WEST_RING_WIDTH) $(SPINE_WIDTH) $(OUTER_RING_WIDTH)
+STAGE_COMMON := flow/scripts/open.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Bank synthesis
+$(BANK_BUILD)/1_synth.inputs: $(BANK_RTL_FILES) flow/tl1_bank/config.mk constraints/tl1_bank/func.sdc constraints/tl1_bank/interface.sdc FORCE
+	$(call record_inputs,$(FLOW_SETTINGS) $(BANK_RTL_FILES))
+
+$(BANK_BUILD)/1_synth.odb: $(BANK_BUILD)/1_synth.inputs
+	$(call orfs,tl1_bank,$(SYNTH_DONT_USE)) clean_synth
+	$(call orfs,tl1_bank,$(SYNTH_DONT_USE)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(BANK_RTL_FILES))" synth
+	cp $(BANK_BUILD)/results/asap7/tl1_bank/base/1_2_yosys.v $(BANK_BUILD)/1_synth.v
+	cp $(BANK_BUILD)/results/asap7/tl1_bank/base/1_synth.odb $@
+
+# Bank stages, each from the database of the one before
+BANK_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail
+bank_script_2_1_scan := flow/scripts/scan_swap.tcl
+bank_script_2_2_floorplan := flow/tl1_bank/floorplan.tcl
+bank_script_2_3_macros := flow/tl1_bank/macros.tcl
+bank_script_2_4_pins := flow/tl1_bank/pins.tcl
+bank_script_2_5_pdn := flow/tl1_bank/pdn.tcl
+bank_script_3_1_global := flow/scripts/global_place.tcl
+bank_script_3_2_stitch := flow/scripts/scan_stitch.tcl
+bank_script_3_3_detail := flow/scripts/detail_place.tcl
+bank_input_2_1_scan := 1_synth
+bank_input_2_2_floorplan := 2_1_scan
+bank_input_2_3_macros := 2_2_floorplan
+bank_input_2_4_pins := 2_3_macros
+bank_input_2_5_pdn := 2_4_pins
+bank_input_3_1_global := 2_5_pdn
+bank_input_3_2_stitch := 3_1_global
+bank_input_3_3_detail := 3_2_stitch
+
+define bank_stage
+$(BANK_BUILD)/$(1).inputs: $(BANK_BUILD)/$(bank_input_$(1)).odb $(bank_script_$(1)) $(STAGE_COMMON) flow/tl1_bank/config.mk constraints/tl1_bank/func.sdc constraints/tl1_bank/interface.sdc FORCE
+	$$(call record_inputs,$$(FLOW_SETTINGS))
+
+$(BANK_BUILD)/$(1).odb: $(BANK_BUILD)/$(1).inputs
+	$$(call run_stage,tl1_bank,$(bank_script_$(1)),$(BANK_BUILD)/$(bank_input_$(1)).odb)
+endef
+$(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(stage))))
+
+# Placed timing of the bank in the functional mode at the slow corner
+$(BANK_BUILD)/reports/place_func.rpt: $(BANK_BUILD)/3_3_detail.odb flow/scripts/report_timing.tcl constraints/tl1_bank/func.sdc
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_place_func \
+	  STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/tl1_bank/func.sdc \
+	  REPORT_FILE=$(CURDIR)/$@
+
+# Abstract of the placed bank: LEF, and Liberty for each corner from a session of its own
+BANK_VIEWS := $(addprefix $(BANK_BUILD)/views/tl1_bank,.lef _slow.lib _fast.lib _typical.lib)
+
+$(BANK_BUILD)/views/tl1_bank.lef: $(BANK_BUILD)/3_3_detail.odb flow/scripts/abstract.tcl
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_lef STAGE_INPUT=$(CURDIR)/$< ABSTRACT_VIEW=lef ABSTRACT_FILE=$(CURDIR)/$@
+
+$(BANK_BUILD)/views/tl1_bank_%.lib: $(BANK_BUILD)/3_3_detail.odb flow/scripts/abstract.tcl constraints/tl1_bank/views.sdc
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$* STAGE_INPUT=$(CURDIR)/$< ABSTRACT_VIEW=$* ABSTRACT_FILE=$(CURDIR)/$@ \
+	  CORNERS=$* MODE_SDC=constraints/tl1_bank/views.sdc
+
+$(BANK_BUILD)/reports/%.png: $(BANK_BUILD)/%.odb flow/scripts/layout_image.tcl flow/scripts/layout_image.py
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=image_$* STAGE_INPUT=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@
+
+# Floorplan and scan targets of the placed bank, and with CHECK_CI=1 its constraints, placement and supply
+bank-check: $(BANK_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan STAGE_INPUT=$(CURDIR)/$< CHECK_CI=$(CHECK_CI)
+
+.PHONY: bank-synth bank-scan bank-floorplan bank-macros bank-pins bank-pdn bank-place bank-report bank-image bank-check bank-abstract
+bank-synth: $(BANK_BUILD)/1_synth.odb
+bank-scan: $(BANK_BUILD)/2_1_scan.odb
+bank-floorplan: $(BANK_BUILD)/2_5_pdn.odb
+bank-macros: $(BANK_BUILD)/2_3_macros.odb
+bank-pins: $(BANK_BUILD)/2_4_pins.odb
+bank-pdn: $(BANK_BUILD)/2_5_pdn.odb
+bank-place: $(BANK_BUILD)/3_3_detail.odb
+bank-report: $(BANK_BUILD)/reports/place_func.rpt
+bank-image: $(BANK_BUILD)/reports/3_3_detail.png
+bank-abstract: $(BANK_VIEWS)
+
+# Top synthesis, with the bank as a black box that the bank's abstract stands for
+
+$(TOP_BUILD)/1_synth.inputs: $(TOP_RTL_FILES) $(BANK_VIEWS) flow/yambio_tl1/config.mk flow/yambio_tl1/synth_blackbox.tcl constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc FORCE
+	$(call record_inputs,$(FLOW_SETTINGS) $(TOP_RTL_FILES))
+
+$(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.inputs
+	$(call orfs,yambio_tl1,$(SYNTH_DONT_USE)) clean_synth
+	$(call orfs,yambio_tl1,$(SYNTH_DONT_USE)) VERILOG_FILES="$(addprefix $(CURDIR)/,$(TOP_RTL_FILES))" synth
+	cp $(TOP_BUILD)/results/asap7/yambio_tl1/base/1_2_yosys.v $(TOP_BUILD)/1_synth.v
+	cp $(TOP_BUILD)/results/asap7/yambio_tl1/base/1_synth.odb $@
+
+.PHONY: top-synth
+top-synth: $(TOP_BUILD)/1_synth.odb

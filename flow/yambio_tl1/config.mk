@@ -1,0 +1,60 @@
+# Top level yambio_tl1 with four copies of the hardened bank, settings by stage of the flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = yambio_tl1
+export DESIGN_NICKNAME = yambio_tl1
+
+# Synthesis
+# VERILOG_FILES comes from flow.mk, which reads the design's file list. The bank's RTL stays in it
+# for its ports, with the models of the bank's macros so that it elaborates. Synthesis keeps
+# tl1_bank as a black box for the hardened partition.
+export SDC_FILE = constraints/yambio_tl1/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_BLACKBOXES = tl1_bank fakeram_256x128 fakeram7_64x28
+export SYNTH_CANONICALIZE_TCL = flow/yambio_tl1/synth_blackbox.tcl
+export CORNER = WC
+# SLVT is loaded for timing repair only; flow.mk bars it in synthesis.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+
+# Macros and the hardened bank, whose views flow.mk writes from the placed bank
+BANK_VIEWS = $(WORK_HOME)/../tl1_bank/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(BANK_VIEWS)/tl1_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Timing corners; the macros have one typical view for both, the bank one view each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/tl1_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/tl1_bank_fast.lib
+
+# Floorplan
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2
+
+# Routing layers; M8 and M9 carry the supply mesh only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export SCAN_CHAINS = 8
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Setup repair before the clock tree leaves this much slack in ps for the tree and the wires.
+export SETUP_SLACK_MARGIN = 20
+
+# Clock tree
+# The macros' clock pins are tapped this much ahead of the flops that drive them (hold at FF).
+export MACRO_CLOCK_ADVANCE_PS = 35
+
+# Hold repair, and only hold repair, may use the HB delay cells, which the platform's
+# DONT_USE_CELLS bars. The repair step frees them just before it runs.
+export HOLD_REPAIR_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*

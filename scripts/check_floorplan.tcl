@@ -1,0 +1,361 @@
+# Holds a placed level and the flow's settings to the floorplan and scan targets of the plan.
+# With CHECK_CI=1 it also fails on an unconstrained endpoint, an SDC name that matches nothing,
+# an illegal placement or an unconnected supply.
+
+set failures {}
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "FAIL $message"
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+# Targets by level
+set targets {
+  tl1_bank {
+    utilization 54
+    top_layer M5
+    supply_layers {M1 M2 M3 M4 M5}
+    scan_chains 8
+  }
+  yambio_tl1 {
+    utilization {}
+    top_layer M7
+    supply_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+    scan_chains 8
+  }
+}
+set design $::env(DESIGN_NAME)
+set target [dict get $targets $design]
+
+# The database, with the functional constraints captured so that unmatched names show
+sta::redirect_string_begin
+if {![info exists ::env(CHECK_SDC)]} {
+  set ::env(CHECK_SDC) constraints/$design/func.sdc
+}
+set ::env(MODE_SDC) $::env(CHECK_SDC)
+source flow/scripts/open.tcl
+set session_log [sta::redirect_string_end]
+
+set micron [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+# Routing layers
+set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set top_layer [dict get $target top_layer]
+if {$::env(MAX_ROUTING_LAYER) eq $top_layer} {
+  pass "routing layers up to $top_layer"
+} else {
+  fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), the plan gives $top_layer"
+}
+set highest_signal [lsearch $layer_order $top_layer]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[lsearch $layer_order $layer] > $highest_signal && [$bterm getSigType] ni {POWER GROUND}} {
+        fail "port [$bterm getName] has a pin on $layer"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni [dict get $target supply_layers]} {
+          fail "supply [$net getName] has a strap on $layer"
+          break
+        }
+      }
+    }
+  }
+}
+
+# Utilization: the outline is fixed at the starting figure, and placement adds at most a few points
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]]}]
+set utilization [expr {100 * ($macro_area + $cell_area) / $core_area}]
+set starting [dict get $target utilization]
+if {$starting ne ""} {
+  if {$::env(CORE_UTILIZATION) != $starting} {
+    fail "CORE_UTILIZATION is $::env(CORE_UTILIZATION), the plan gives $starting"
+  }
+  if {$utilization < $starting - 1 || $utilization > $starting + 12} {
+    fail [format "utilization %.1f %% is outside %d to %d %%" $utilization [expr {$starting - 1}] [expr {$starting + 12}]]
+  } else {
+    pass [format "utilization %.1f %% from a start of %d %%" $utilization $starting]
+  }
+}
+
+# Macros: R0 or MY inside the core, apart from each other, with no cell in their halo
+set halo [expr {$::env(MACRO_HALO) * $micron}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {[$macro getOrient] ni {R0 MY}} {
+    fail "macro $name is [$macro getOrient], its pins need R0 or MY"
+  }
+  if {![$macro isFixed]} {
+    fail "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name reaches outside the core"
+  }
+  foreach other $macros {
+    if {$other eq $macro} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "macro $name overlaps [$other getName]"
+    }
+  }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep_out [$macro getBBox]
+    if {[$box xMin] < [$keep_out xMax] + $halo && [$keep_out xMin] - $halo < [$box xMax] \
+        && [$box yMin] < [$keep_out yMax] + $halo && [$keep_out yMin] - $halo < [$box yMax]} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "cell [$inst getName] lies in the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+if {[llength $macros] && !$intruders} {
+  pass "[llength $macros] macros R0 or MY, fixed, inside the core, with clear keep-outs"
+}
+
+# Pin sides
+proc pin_edges {bterm} {
+  global die_width die_height
+  set edges {}
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x0 [um [$box xMin]]
+      set y0 [um [$box yMin]]
+      set x1 [um [$box xMax]]
+      set y1 [um [$box yMax]]
+      if {$x0 <= 0.001} { lappend edges west }
+      if {$x1 >= $die_width - 0.001} { lappend edges east }
+      if {$y0 <= 0.001} { lappend edges south }
+      if {$y1 >= $die_height - 0.001} { lappend edges north }
+      if {![llength $edges]} { lappend edges [list inside [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] }
+    }
+  }
+  return $edges
+}
+if {$design eq "tl1_bank"} {
+  set sides {clk centre * {east south}}
+} else {
+  set sides {
+    core_clk southwest
+    {req_* tex_* rst_n} west
+    l2_* north
+    {safety_flag test_* scan_*} south
+  }
+}
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set edges [pin_edges $bterm]
+  foreach {patterns allowed} $sides {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    if {$allowed eq "centre"} {
+      lassign [lindex $edges 0] where x y
+      set good [expr {$where eq "inside" && abs($x - $die_width / 2) < 5 && abs($y - $die_height / 2) < 5}]
+    } elseif {$allowed eq "southwest"} {
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set good [expr {[um [$box xMax]] < $::env(WEST_RING_WIDTH) && [um [$box yMax]] < $::env(OUTER_RING_WIDTH) + $::env(WEST_RING_WIDTH)}]
+    } else {
+      set good [expr {[llength $edges] && [lindex $edges 0] in $allowed}]
+    }
+    if {!$good} {
+      incr misplaced
+      if {$misplaced <= 5} {
+        fail "port $name lies at $edges, the plan gives $allowed"
+      }
+    }
+    break
+  }
+}
+if {!$misplaced} {
+  pass "[llength [$block getBTerms]] ports on their edges"
+}
+
+# Scan: no register without a scan twin, every SE on scan_en, and each chain from its scan_in to its scan_out
+proc driven_through_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend loads {*}[driven_through_buffers [$output getNet]]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    lappend loads $bterm
+  }
+  return $loads
+}
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+  } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+    lappend plain_flops [$inst getName]
+  }
+}
+if {[llength $plain_flops]} {
+  fail "[llength $plain_flops] registers without scan, such as [lindex $plain_flops 0]"
+}
+set enabled 0
+foreach iterm [driven_through_buffers [[$block findBTerm scan_en] getNet]] {
+  if {[string match *dbITerm* $iterm] && [[$iterm getMTerm] getName] eq "SE"} {
+    incr enabled
+  }
+}
+set clock_gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr clock_gates
+  }
+}
+if {$enabled != $scan_flops + $clock_gates} {
+  fail "scan_en reaches $enabled SE pins of $scan_flops scan flops and $clock_gates clock gates"
+}
+set chained 0
+for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fail "chain $chain has no scan_in or scan_out port"
+    continue
+  }
+  set length 0
+  set net [$scan_in getNet]
+  while 1 {
+    set next {}
+    set reached_out 0
+    foreach load [driven_through_buffers $net] {
+      if {$load eq $scan_out} {
+        set reached_out 1
+      } elseif {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
+        lappend next [$load getInst]
+      }
+    }
+    if {$reached_out || [llength $next] != 1 || $length > 100000} {
+      break
+    }
+    incr length
+    set net [[[lindex $next 0] findITerm QN] getNet]
+  }
+  if {!$reached_out} {
+    fail "chain $chain stops after $length flops before scan_out\[$chain\]"
+  }
+  incr chained $length
+}
+if {$scan_flops && $chained == $scan_flops && ![llength $plain_flops]} {
+  pass "$scan_flops scan flops in [dict get $target scan_chains] chains from scan_in to scan_out, $enabled SE pins on scan_en"
+} elseif {$chained != $scan_flops} {
+  fail "the chains hold $chained of $scan_flops scan flops"
+}
+
+# Continuous integration: constraints, legal placement and supply
+if {[info exists ::env(CHECK_CI)] && $::env(CHECK_CI)} {
+  set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $session_log]
+  if {$unmatched} {
+    foreach line [split $session_log "\n"] {
+      if {[regexp {not found\.$} $line]} {
+        fail "constraint: $line"
+      }
+    }
+  } else {
+    pass "every name in [file tail $::env(MODE_SDC)] matches"
+  }
+
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  set setup_log [string trim [sta::redirect_string_end]]
+  if {$setup_log ne ""} {
+    fail "check_setup:\n$setup_log"
+  } else {
+    pass "check_setup clean"
+  }
+
+  if {[catch {check_placement -verbose} message]} {
+    fail "check_placement: $message"
+  } else {
+    pass "placement legal"
+  }
+
+  foreach supply {VDD VSS} {
+    if {[catch {check_power_grid -net $supply} message] || $message == 0} {
+      fail "supply $supply does not reach every cell: $message"
+    } else {
+      pass "supply $supply connected"
+    }
+  }
+}
+
+if {[llength $failures]} {
+  puts "CHECK FAIL: [llength $failures] failures on $::env(STAGE_INPUT)"
+  exit 1
+}
+puts "CHECK PASS: $::env(STAGE_INPUT)"
