@@ -21,7 +21,9 @@ cases:
 
 cases-check:
 	python3 model/tl1_model.py --self-test
-	python3 tests/gen_cases.py --check
+	rm -rf build/cases-check
+	python3 tests/gen_cases.py --out build/cases-check
+	diff -r tests/cases build/cases-check
 
 # Protocol models
 model:
