@@ -44,17 +44,16 @@ function-ci:
 	signoff run signoff/tl1_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-tl1_bank
 	signoff run signoff/yambio_tl1.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-yambio_tl1
 
-# Bank flow through global placement, with its constraints, placement and supplies checked
-.PHONY: bank-global-check
-bank-global-check: $(BANK_BUILD)/3_1_global.odb scripts/check_floorplan.tcl
-	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-	  RUN_LOG_NAME_STEM=check_global STAGE_INPUT=$(CURDIR)/$< CHECK_CI=1
+# Bank flow through placement, with its floorplan, scan, constraints, placement and supplies checked
+.PHONY: bank-place-check
+bank-place-check:
+	$(MAKE) bank-check CHECK_CI=1
 
 # Constraints and taps of every level before routing
 .PHONY: early
 early: early-bank early-top
 
-early-bank: $(BANK_BUILD)/3_1_global.odb
+early-bank: $(BANK_BUILD)/3_3_detail.odb
 	signoff run signoff/tl1_bank.toml --early $< --out build/signoff/early-tl1_bank
 
 early-top: $(TOP_BUILD)/1_synth.odb
@@ -62,4 +61,4 @@ early-top: $(TOP_BUILD)/1_synth.odb
 
 # Everything that CI runs on a landing
 .PHONY: ci
-ci: cases-check function-ci bank-global-check early
+ci: cases-check function-ci bank-place-check early
