@@ -457,7 +457,9 @@ slot starts per cycle, chosen in this order: a fill whose two beats are in the
 fill buffer, a drain that answers one waiting entry from the fill buffer, the
 oldest waiting request (lookup or command), and a scrub. A lookup or drain
 takes its slot only with a response queue entry reserved. Once in the
-pipeline nothing stalls.
+pipeline nothing stalls. Reset sets each bank's scrubber to set 0. It checks
+one set per scrub slot in increasing order, wrapping from set 63 to set 0, and
+stopping and starting it keeps its place.
 
 .. list-table::
    :header-rows: 1

@@ -37,6 +37,16 @@ K_WAIT_L2 = 12
 # An idle stretch this long lets an enabled scrubber walk all 64 sets
 SCRUB_WAIT_CYCLES = 200
 
+# A release whose fill takes its slot after the requests that follow it. The bench
+# times those requests from a calibration of the fill's slot.
+RELEASE_LATE = 1 << 16
+
+# Sync record flag: the bench calibrates the fill's slot from the count
+SYNC_CALIBRATE = 1 << 2
+
+# Request record flag: the bench adds the calibrated gap
+REQUEST_ALIGNED = 1 << 16
+
 STIM_DIGITS = 52
 EXP_DIGITS = 34
 
@@ -455,9 +465,14 @@ def expect(stim_values, trace=None):
     model = Tl1Model()
     predictor = CachePredictor()
     results = []
+    late_releases = []
     for index, value in enumerate(stim_values):
         record = StimRecord(value)
         kind = record.kind
+        if late_releases and kind != K_REQ and not (kind == K_RELEASE and record.arg & RELEASE_LATE):
+            for late_line in late_releases:
+                predictor.release(late_line)
+            late_releases = []
         if kind == K_REQ:
             request = record.request()
             mark = 0
@@ -507,6 +522,8 @@ def expect(stim_values, trace=None):
                 predictor.in_order = bool((record.arg >> 25) & 1)
             elif kind == K_WAIT:
                 predictor.wait(record.arg)
+            elif kind == K_RELEASE and record.arg & RELEASE_LATE:
+                late_releases.append(line_of(record.address))
             elif kind == K_RELEASE:
                 predictor.release(line_of(record.address))
             elif kind == K_RELEASE_ALL:

@@ -6,7 +6,7 @@ module tl1_tb;
   localparam int FLAG_LAG_CYCLES = 8;
   localparam int SETTLE_CYCLES = 30;
   localparam int SYNC_TIMEOUT_CYCLES = 20000;
-  localparam longint WATCHDOG_CYCLES = 80000;
+  localparam longint WATCHDOG_CYCLES = 150000;
   localparam int ERROR_LIMIT = 20;
 
   // Clock, reset and cycle count
@@ -95,6 +95,8 @@ module tl1_tb;
   int window_stop_index;
   int unsigned sync_base;
   int unsigned sync_count;
+  int aligned_gap;
+  int calibration_late;
 
   // Scoreboard state
   typedef struct {
@@ -472,8 +474,19 @@ module tl1_tb;
   endfunction
 
   task automatic present(input int index);
+    logic [31:0] arg;
+    int gap;
+    arg = arg_of(index);
+    gap = int'(arg & 32'hFFFF);
+    if (arg[16]) begin
+      if (aligned_gap < 0) begin
+        fail($sformatf("record %0d needs the calibrated gap, but no calibration found the fill's slot", index));
+      end else begin
+        gap += aligned_gap;
+      end
+    end
     if (prepresented_index != index) begin
-      queue_request(index, int'(arg_of(index) & 32'hFFFF));
+      queue_request(index, gap);
     end
     prepresented_index = -1;
     while (request_queue.size() >= 2) begin
@@ -522,7 +535,34 @@ module tl1_tb;
                        expected[index][31:0]));
       end
     end
+    if (arg[2]) begin
+      calibrate(index, arg[15:8], int'(count) - int'(arg[23:16]));
+    end
     sync_base = request_total;
+  endtask
+
+  // Fill slot calibration. A round's lookups of its fills' victims, sent after a request gap
+  // of offset cycles, hit while their slots come before the fills' and fetch the victims again
+  // after. The gap one below the first offset that fetches one puts a lookup's tag compare on
+  // the edge of its fill's tag write. Later offsets must fetch at least as many.
+  task automatic calibrate(input int index, input int offset, input int late);
+    if (late < 0 || late > 4) begin
+      fail($sformatf("record %0d: %0d victim lookups fetched again, out of 4", index, late));
+    end else if (late < calibration_late) begin
+      fail($sformatf("record %0d: %0d victim lookups after their fills at gap %0d, but %0d at a shorter gap", index,
+                     late, offset, calibration_late));
+    end
+    if (late > 0 && aligned_gap < 0) begin
+      if (offset == 0) begin
+        fail($sformatf("record %0d: victim lookups come after their fills even at gap 0", index));
+      end else begin
+        aligned_gap = offset - 1;
+        $display("fill slot calibration: gap %0d, %0d of 4 banks at the edge of the fill", aligned_gap, late);
+      end
+    end
+    if (late > calibration_late) begin
+      calibration_late = late;
+    end
   endtask
 
   task automatic reset_block(input int index, input logic first);
@@ -657,6 +697,8 @@ module tl1_tb;
     window_stop_index = -1;
     sync_base = 0;
     sync_count = 0;
+    aligned_gap = -1;
+    calibration_late = 0;
     last_accepted = 0;
     for (int slot = 0; slot < 16; slot++) begin
       retired[slot] = 0;

@@ -4,7 +4,7 @@ package tl1_tb_pkg;
   // Pending-request queue entries per bank, as planned (PRQ_DEPTH of the design)
   localparam int PRQ_DEPTH = 24;
 
-  localparam int STIM_DEPTH = 4096;
+  localparam int STIM_DEPTH = 16384;
   localparam int STIM_BITS = 208;
   localparam int EXP_BITS = 136;
   localparam int HIT_LATENCY_LIMIT = 13;

@@ -13,6 +13,11 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import tl1_model as model  # noqa: E402
 
 PRQ_DEPTH = 24
+
+# Release delay of the first of four fills sent back to back, and the request gaps that
+# the calibration tries after it
+FILL_RELEASE_DELAY = 4
+CALIBRATION_OFFSETS = 21
 COMMAND = "python3 tests/gen_cases.py"
 
 
@@ -45,14 +50,15 @@ class Case:
 
     # Requests
 
-    def quad(self, lanes, gap=0, tile=0, eot=0, mark=0):
-        return self.add(model.K_REQ, gap, model.OP_QUAD, tile, eot, mark, lanes)
+    def quad(self, lanes, gap=0, tile=0, eot=0, mark=0, aligned=False):
+        arg = gap | (model.REQUEST_ALIGNED if aligned else 0)
+        return self.add(model.K_REQ, arg, model.OP_QUAD, tile, eot, mark, lanes)
 
-    def line_quad(self, line_number, gap=0, tile=0, eot=0, mark=0):
+    def line_quad(self, line_number, gap=0, tile=0, eot=0, mark=0, aligned=False):
         """Four lanes on one line at random words."""
         lanes = [line_address(line_number, self.random.randrange(16), self.random.randrange(4))
                  for _ in range(4)]
-        return self.quad(lanes, gap, tile, eot, mark)
+        return self.quad(lanes, gap, tile, eot, mark, aligned)
 
     def junk(self, bits):
         return self.random.getrandbits(bits)
@@ -97,6 +103,11 @@ class Case:
     def sync(self, check=False):
         return self.add(model.K_SYNC, int(check))
 
+    def calibration_sync(self, offset, misses):
+        """Sync whose extra L2 requests, beyond the round's own misses, tell the bench
+        whether the round's lookups came after their fills."""
+        return self.add(model.K_SYNC, model.SYNC_CALIBRATE | (offset << 8) | (misses << 16))
+
     def reset(self, cycles, stray_id=None):
         arg = cycles
         if stray_id is not None:
@@ -117,8 +128,9 @@ class Case:
     def wait(self, cycles):
         return self.add(model.K_WAIT, cycles)
 
-    def release(self, line_number, delay=0):
-        return self.add(model.K_RELEASE, delay, lanes=(line_address(line_number), 0, 0, 0))
+    def release(self, line_number, delay=0, late=False):
+        arg = delay | (model.RELEASE_LATE if late else 0)
+        return self.add(model.K_RELEASE, arg, lanes=(line_address(line_number), 0, 0, 0))
 
     def release_all(self, delay=0, hold_off=True):
         return self.add(model.K_RELEASE_ALL, delay | (int(hold_off) << 16))
@@ -480,7 +492,102 @@ def case_victim():
                 case.line_quad(incoming if alternate and index % 2 else victim)
             case.release_all(30, hold_off=True)
             case.sync()
+
+    # A reset clears the valid flops, so every line of every set is fetched again after each
+    # of the resets below. The first filling also finds the fill's slot against the request port.
+    tags = [0x6C0 + way for way in range(4)]
+    case.reset(16)
+    case.l2fill(10, 10, 0, 0, in_order=True)
+    warm_lines(case, tags, range(64))
+    fill_slot_calibration(case, range(CALIBRATION_OFFSETS))
+
+    # A hit and a fill updating one set's tree on the same edge, every way filled in every
+    # set of every bank over four passes
+    for number in range(4):
+        case.reset(16)
+        case.l2fill(10, 10, 0, 0, in_order=True)
+        warm_lines(case, tags, range(64))
+        same_edge_rounds(case, tags, [(number + bank) % 4 for bank in range(4)], 0x6D0 + number)
     return case
+
+
+def fill_slot_calibration(case, offsets):
+    """Finds the request gap at which a lookup of a fill's victim first comes after the fill.
+
+    Each round holds one miss per bank, releases the four fills back to back and looks up
+    each victim, the lookups spaced like the fills. A lookup with an earlier slot than its
+    fill hits, a later one fetches the victim again."""
+    predictor = replay(case)
+    for offset in offsets:
+        set_index = offset
+        victims = []
+        for bank in range(4):
+            cache_set = predictor.cache_set(bank, set_index)
+            if not (cache_set.known and cache_set.plru_known) or None in cache_set.lines:
+                raise ValueError("victim of bank %d set %d is not known" % (bank, set_index))
+            victims.append(cache_set.lines[cache_set.victim()])
+        incoming = [line(0x6E0 + offset, set_index, bank) for bank in range(4)]
+        case.l2fill(10, 10, 0, 0, hold=True, in_order=True)
+        case.quad([line_address(incoming[bank], case.random.randrange(16)) for bank in range(4)])
+        case.wait_l2(4)
+        for bank in range(4):
+            case.release(incoming[bank], FILL_RELEASE_DELAY + 2 * bank)
+        for bank in range(4):
+            case.line_quad(victims[bank], offset if bank == 0 else 1)
+        case.release_all(0, hold_off=True)
+        case.l2fill(10, 10, 0, 0, in_order=True)
+        case.calibration_sync(offset, 4)
+
+
+# For each way that a fill writes, the way hit on the same edge and the order in which the
+# original lines are looked up afterwards. With every tree bit 0 before, these orders show a
+# swapped order of the two updates and any bit of either update stuck at 0 or 1.
+SAME_EDGE_PLANS = {0: (1, (2, 0, 1, 3)), 1: (0, (2, 0, 1, 3)), 2: (0, (0, 1, 2, 3)), 3: (0, (0, 1, 2, 3))}
+
+
+def same_edge_rounds(case, tags, fill_ways, new_tag):
+    """A hit in every set at the edge at which a fill writes another way of that set.
+
+    Sets are full, with line tags[w] in way w and every tree bit 0. A parity fault clears the
+    way that bank b refills (fill_ways[b]), so the refetch of its line goes there, and the
+    hit is timed from the calibration. The hit's tree update is applied first and the fill's
+    last. A new line in every set and lookups of the original lines then show the tree."""
+    predictor = replay(case)
+    for set_index in range(64):
+        for bank in range(4):
+            cache_set = predictor.cache_set(bank, set_index)
+            if cache_set.lines != [line(tag, set_index, bank) for tag in tags] or cache_set.plru != [0, 0, 0]:
+                raise ValueError("set %d of bank %d is not filled in way order" % (set_index, bank))
+
+    for set_index in range(64):
+        refetched = []
+        hits = []
+        for bank in range(4):
+            refetched.append(line(tags[fill_ways[bank]], set_index, bank))
+            hits.append(line(tags[SAME_EDGE_PLANS[fill_ways[bank]][0]], set_index, bank))
+        case.l2fill(10, 10, 0, 0, hold=True, in_order=True)
+        for bank in range(4):
+            case.inject(refetched[bank], fill_ways[bank])
+        case.quad([line_address(refetched[bank], case.random.randrange(16)) for bank in range(4)])
+        case.wait_l2(4)
+        for bank in range(4):
+            case.release(refetched[bank], FILL_RELEASE_DELAY + 2 * bank, late=True)
+        for bank in range(4):
+            case.line_quad(hits[bank], 0 if bank == 0 else 1, aligned=bank == 0)
+        case.l2fill(10, 10, 0, 0, in_order=True)
+        case.sync(True)
+
+    for set_index in range(64):
+        case.quad([address(new_tag, set_index, bank, case.random.randrange(16)) for bank in range(4)])
+    case.sync(True)
+    for step in range(4):
+        for set_index in range(64):
+            lanes = []
+            for bank in range(4):
+                way = SAME_EDGE_PLANS[fill_ways[bank]][1][step]
+                lanes.append(address(tags[way], set_index, bank, case.random.randrange(16)))
+            case.quad(lanes)
+        case.sync(True)
 
 
 def case_backpressure():
@@ -733,8 +840,14 @@ def case_parity():
 def replay(case):
     """The model's cache state after the records so far."""
     predictor = model.CachePredictor()
+    late_releases = []
     for value in case.records:
         record = model.StimRecord(value)
+        late = record.kind == model.K_RELEASE and record.arg & model.RELEASE_LATE
+        if late_releases and record.kind != model.K_REQ and not late:
+            for late_line in late_releases:
+                predictor.release(late_line)
+            late_releases = []
         if record.kind == model.K_REQ:
             request = record.request()
             if request.op == model.OP_QUAD:
@@ -754,10 +867,14 @@ def replay(case):
             predictor.in_order = bool((record.arg >> 25) & 1)
         elif record.kind == model.K_WAIT:
             predictor.wait(record.arg)
+        elif record.kind == model.K_RELEASE and record.arg & model.RELEASE_LATE:
+            late_releases.append(model.line_of(record.address))
         elif record.kind == model.K_RELEASE:
             predictor.release(model.line_of(record.address))
         elif record.kind == model.K_RELEASE_ALL:
             predictor.release_all(bool((record.arg >> 16) & 1))
+    for late_line in late_releases:
+        predictor.release(late_line)
     return predictor
 
 
