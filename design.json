@@ -4,6 +4,7 @@
     "rtl/common/tl1_pkg.sv",
     "rtl/common/tl1_clock_gate.sv",
     "rtl/bank/tl1_bank_arbiter.sv",
+    "rtl/bank/tl1_bank_data_channel.sv",
     "rtl/bank/tl1_bank_data_stage.sv",
     "rtl/bank/tl1_bank_fill_buffer.sv",
     "rtl/bank/tl1_bank_miss_queue.sv",

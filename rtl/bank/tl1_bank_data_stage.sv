@@ -1,10 +1,9 @@
 // Data stage. Macro k holds bytes 16k to 16k+15 of every line at row
 // {set, way}, so one read of the hit way gives the whole line and a fill
-// writes it in one cycle. At edge 7 each lane of the mask takes its word from
-// the line, read from the macros for a lookup or from the fill buffer for a
-// drain. Each chunk of the line comes from its macro when that macro was
-// read and from the fill buffer otherwise, which splits the source select
-// into four registers of 128 loads each.
+// writes it in one cycle. Macros 0 and 1 hold fill beat 0 and stand in
+// channel 0, macros 2 and 3 hold beat 1 and stand in channel 1. At edge 7 each
+// channel offers one word per lane from its own chunks, and each lane of the
+// mask takes the word of the channel that holds it.
 module tl1_bank_data_stage
   import tl1_pkg::*;
 (
@@ -35,28 +34,28 @@ module tl1_bank_data_stage
   output logic [LANES*TEXEL_WIDTH-1:0] response_data
 );
 
-  localparam int CHUNK_BITS = LINE_BITS / WAYS;
-  localparam int LINE_WORDS = LINE_BITS / TEXEL_WIDTH;
+  logic [3*LANES-1:0]           channel_words;
+  logic [LANES*TEXEL_WIDTH-1:0] channel_data [2];
+  logic [LANES-1:0]             lane_channel;
+  logic                         data_hit;
 
-  logic [CHUNK_BITS-1:0]  chunk_data [WAYS];
-  logic [WAYS-1:0]        chunk_from_macro;
-  logic [LINE_BITS-1:0]   line;
-  logic [TEXEL_WIDTH-1:0] line_words [LINE_WORDS];
-  logic                   data_hit;
-  logic [4*LANES-1:0]     data_words;
+  // Word within the channel, per lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_channel_word
+    assign channel_words[3*lane +: 3] = check_words[4*lane +: 3];
+  end
 
-  // Data macros
-  for (genvar k = 0; k < WAYS; k++) begin : g_chunk
-    tl1_data_ram u_data_ram (
-      .clk        (clk),
-      .enable     (check_data_enable[k]),
-      .write      (check_data_write),
-      .address    ({check_set, check_way}),
-      .write_data (fill_line[CHUNK_BITS*k +: CHUNK_BITS]),
-      .read_data  (chunk_data[k])
+  // Data channels
+  for (genvar c = 0; c < 2; c++) begin : g_channel
+    tl1_bank_data_channel u_channel (
+      .clk               (clk),
+      .check_data_enable (check_data_enable[2*c +: 2]),
+      .check_data_write  (check_data_write),
+      .check_set         (check_set),
+      .check_way         (check_way),
+      .check_words       (channel_words),
+      .fill_half         (fill_line[BEAT_BITS*c +: BEAT_BITS]),
+      .lane_data         (channel_data[c])
     );
-
-    assign line[CHUNK_BITS*k +: CHUNK_BITS] = chunk_from_macro[k] ? chunk_data[k] : fill_line[CHUNK_BITS*k +: CHUNK_BITS];
   end
 
   // Data register
@@ -73,17 +72,19 @@ module tl1_bank_data_stage
   always_ff @(posedge clk) begin
     response_rob <= check_rob;
     response_lanes <= check_lanes;
-    data_words <= check_words;
-    chunk_from_macro <= check_data_enable;
   end
 
-  // Word mux per lane
-  for (genvar w = 0; w < LINE_WORDS; w++) begin : g_word
-    assign line_words[w] = line[TEXEL_WIDTH*w +: TEXEL_WIDTH];
-  end
-
+  // Channel of each lane's word
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    assign response_data[TEXEL_WIDTH*lane +: TEXEL_WIDTH] = line_words[data_words[4*lane +: 4]];
+    logic [TEXEL_WIDTH-1:0] channel_word [2];
+
+    always_ff @(posedge clk) begin
+      lane_channel[lane] <= check_words[4*lane+3];
+    end
+
+    assign channel_word[0] = channel_data[0][TEXEL_WIDTH*lane +: TEXEL_WIDTH];
+    assign channel_word[1] = channel_data[1][TEXEL_WIDTH*lane +: TEXEL_WIDTH];
+    assign response_data[TEXEL_WIDTH*lane +: TEXEL_WIDTH] = channel_word[lane_channel[lane]];
   end
 
   assign response_push = data_hit | data_drain;
