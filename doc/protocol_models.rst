@@ -329,8 +329,8 @@ outstanding request when its beat 0 is transferred is dropped. Once the
 request is out, a stray fill for that ID cannot be told from its answer, and
 the model assumes none is sent then.
 
-Bench test: after a reset, the bench L2 sends beat 0 of a stray fill for ID 0
-of a bank and holds beat 1 back. Lookups then miss in that bank, and beat 1
+Bench test (three rounds in the ``reset`` run): the bench L2 sends beat 0 of
+a stray fill for an ID of a bank and holds beat 1 back. Lookups then miss in that bank, and beat 1
 follows only after a request with ID 0 has gone out. The stray is dropped,
 the real fill is kept, and the texels are those of the line.
 

@@ -47,6 +47,12 @@ SYNC_CALIBRATE = 1 << 2
 # Request record flag: the bench adds the calibrated gap
 REQUEST_ALIGNED = 1 << 16
 
+# Stray fill flags of stray and reset records: the bench L2 holds beat 1 until the
+# request for the fill's ID is out
+STRAY_HOLD = 1 << 8
+RESET_STRAY = 1 << 16
+RESET_STRAY_HOLD = 1 << 17
+
 STIM_DIGITS = 52
 EXP_DIGITS = 34
 

@@ -124,6 +124,8 @@ module tl1_tb;
   int unsigned request_total;
   int unsigned refetch_total;
   int unsigned stray_total;
+  int unsigned stray_start_total;
+  logic stray_waiting;
   int unsigned reuse_total;
   int unsigned l2_errors;
   int unsigned monitor_errors;
@@ -158,43 +160,45 @@ module tl1_tb;
   );
 
   tl1_tb_l2 u_l2 (
-    .clk             (core_clk),
-    .rst_n           (rst_n),
-    .checks_on       (checks_on),
-    .seed            (seed),
-    .cycle           (cycle),
-    .req_valid       (req_valid),
-    .req_ready       (req_ready),
-    .req_op          (req_op),
-    .req_addr        (req_addr),
-    .l2_req_valid    (l2_req_valid),
-    .l2_req_ready    (l2_req_ready),
-    .l2_req_line     (l2_req_line),
-    .l2_req_id       (l2_req_id),
-    .l2_fill_valid   (l2_fill_valid),
-    .l2_fill_ready   (l2_fill_ready),
-    .l2_fill_id      (l2_fill_id),
-    .l2_fill_beat    (l2_fill_beat),
-    .l2_fill_data    (l2_fill_data),
-    .req_mode        (l2_req_mode),
-    .req_percent     (l2_req_percent),
-    .req_until       (l2_req_until),
-    .delay_min       (delay_min),
-    .delay_max       (delay_max),
-    .beat_gap        (beat_gap),
-    .fill_gap        (fill_gap),
-    .hold            (fill_hold),
-    .in_order        (fill_in_order),
-    .fill_generation (fill_generation),
-    .command_ring    (command_ring),
-    .command_count   (command_count),
-    .held_count      (held_count),
-    .busy            (l2_busy),
-    .request_total   (request_total),
-    .refetch_total   (refetch_total),
-    .stray_total     (stray_total),
-    .reuse_total     (reuse_total),
-    .error_count     (l2_errors)
+    .clk               (core_clk),
+    .rst_n             (rst_n),
+    .checks_on         (checks_on),
+    .seed              (seed),
+    .cycle             (cycle),
+    .req_valid         (req_valid),
+    .req_ready         (req_ready),
+    .req_op            (req_op),
+    .req_addr          (req_addr),
+    .l2_req_valid      (l2_req_valid),
+    .l2_req_ready      (l2_req_ready),
+    .l2_req_line       (l2_req_line),
+    .l2_req_id         (l2_req_id),
+    .l2_fill_valid     (l2_fill_valid),
+    .l2_fill_ready     (l2_fill_ready),
+    .l2_fill_id        (l2_fill_id),
+    .l2_fill_beat      (l2_fill_beat),
+    .l2_fill_data      (l2_fill_data),
+    .req_mode          (l2_req_mode),
+    .req_percent       (l2_req_percent),
+    .req_until         (l2_req_until),
+    .delay_min         (delay_min),
+    .delay_max         (delay_max),
+    .beat_gap          (beat_gap),
+    .fill_gap          (fill_gap),
+    .hold              (fill_hold),
+    .in_order          (fill_in_order),
+    .fill_generation   (fill_generation),
+    .command_ring      (command_ring),
+    .command_count     (command_count),
+    .held_count        (held_count),
+    .busy              (l2_busy),
+    .request_total     (request_total),
+    .refetch_total     (refetch_total),
+    .stray_total       (stray_total),
+    .stray_start_total (stray_start_total),
+    .stray_waiting     (stray_waiting),
+    .reuse_total       (reuse_total),
+    .error_count       (l2_errors)
   );
 
   tl1_tb_monitor u_monitor (
@@ -352,6 +356,7 @@ module tl1_tb;
     int low;
     int high;
     int unsigned ones;
+    logic stray_word;
 
     if (!tex_ready) begin
       tex_low_total++;
@@ -384,6 +389,13 @@ module tl1_tb;
         fail($sformatf("texel transfer %h with no quad outstanding", tex_data));
       end else begin
         quad = pending.pop_front();
+        for (int lane = 0; lane < 4; lane++) begin
+          stray_word = tex_data[32*lane+8 +: 24] == STRAY_MARK;
+          if (stray_word && tex_data[32*lane +: 32] != expected[quad.index][32*lane +: 32]) begin
+            fail($sformatf("record %0d lane %0d: texel %h is data of a stray fill", quad.index, lane,
+                           tex_data[32*lane +: 32]));
+          end
+        end
         if (tex_data !== expected[quad.index][127:0]) begin
           fail($sformatf("record %0d: texels %h, expected %h", quad.index, tex_data, expected[quad.index][127:0]));
         end
@@ -513,6 +525,9 @@ module tl1_tb;
       if (cycle - start > SYNC_TIMEOUT_CYCLES) begin
         fail($sformatf("%s: %0d quads and %0d held fills still outstanding after %0d cycles", what,
                        pending.size(), held_count, SYNC_TIMEOUT_CYCLES));
+        if (stray_waiting) begin
+          fail("beat 1 of a stray fill still waits, because no request with its ID went out");
+        end
         finish_run();
       end
     end
@@ -593,7 +608,7 @@ module tl1_tb;
       prepresented_index = next;
     end
     if (arg[16]) begin
-      push_command(L2_STRAY, '0, '0, arg[25:18], 1'b0);
+      push_command(L2_STRAY, '0, '0, arg[25:18], arg[17]);
     end
     repeat (cycles) @(negedge core_clk);
     rst_n <= 1;
@@ -776,9 +791,9 @@ module tl1_tb;
         end
         K_STRAY: begin
           wait_accepted();
-          strays = stray_total + 1;
-          push_command(L2_STRAY, '0, '0, arg[7:0], 1'b0);
-          while (stray_total < strays) begin
+          strays = arg[8] ? stray_start_total + 1 : stray_total + 1;
+          push_command(L2_STRAY, '0, '0, arg[7:0], arg[8]);
+          while ((arg[8] ? stray_start_total : stray_total) < strays) begin
             @(negedge core_clk);
           end
         end

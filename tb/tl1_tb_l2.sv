@@ -45,6 +45,8 @@ module tl1_tb_l2
   output int unsigned  request_total,
   output int unsigned  refetch_total,
   output int unsigned  stray_total,
+  output int unsigned  stray_start_total,
+  output logic         stray_waiting,
   output int unsigned  reuse_total,
   output int unsigned  error_count
 );
@@ -71,7 +73,7 @@ module tl1_tb_l2
   int unsigned hold_cleared_generation;
 
   longint filled_at [256];
-  logic [7:0] stray_queue [$];
+  logic [8:0] stray_queue [$];
   bit epoch_lines [logic [33:0]];
   bit filled_lines [logic [33:0]];
 
@@ -87,6 +89,8 @@ module tl1_tb_l2
   longint order_counter;
   logic fill_active;
   logic fill_stray;
+  logic stray_hold;
+  longint stray_beat0_cycle;
   logic beat0_done;
   logic hold_active;
   longint reset_window_end;
@@ -176,6 +180,8 @@ module tl1_tb_l2
     order_counter = 0;
     fill_active = 0;
     fill_stray = 0;
+    stray_hold = 0;
+    stray_beat0_cycle = 0;
     beat0_done = 0;
     reset_window_end = 0;
     notes = 0;
@@ -184,6 +190,8 @@ module tl1_tb_l2
     request_total = 0;
     refetch_total = 0;
     stray_total = 0;
+    stray_start_total = 0;
+    stray_waiting = 0;
     reuse_total = 0;
     error_count = 0;
     l2_req_ready = 0;
@@ -281,6 +289,13 @@ module tl1_tb_l2
     if (l2_fill_valid && l2_fill_ready) begin
       if (!l2_fill_beat) begin
         beat0_done = 1;
+        if (fill_stray) begin
+          stray_start_total++;
+          stray_beat0_cycle = cycle;
+        end
+        if (checks_on && fill_stray && stray_hold && entry_state[l2_fill_id] != FREE) begin
+          fail($sformatf("beat 0 of the stray fill for ID %h taken while a request for that ID is out", l2_fill_id));
+        end
       end else begin
         if (!fill_stray) begin
           entry_state[l2_fill_id] = FREE;
@@ -288,9 +303,14 @@ module tl1_tb_l2
           filled_at[l2_fill_id] = cycle;
         end else begin
           stray_total++;
+          if (stray_hold) begin
+            $display("NOTE cycle %0d: stray fill for ID %h, beat 0 at cycle %0d, request for line %h, beat 1 now",
+                     cycle, l2_fill_id, stray_beat0_cycle, entry_line[l2_fill_id]);
+          end
         end
         fill_active = 0;
         fill_stray = 0;
+        stray_hold = 0;
         beat0_done = 0;
       end
     end
@@ -314,7 +334,7 @@ module tl1_tb_l2
         beat0_done = 0;
         if (fill_stray) begin
           l2_fill_beat_next <= 0;
-          l2_fill_data_next <= {8{24'hBAD5EE, l2_fill_id}};
+          l2_fill_data_next <= {8{STRAY_MARK, l2_fill_id}};
         end
       end
       reset_window_end = cycle + 16;
@@ -343,7 +363,7 @@ module tl1_tb_l2
         release_all_time = cycle + longint'(word[25:10]);
         release_all_hold_off = word[0];
       end else if (command == L2_STRAY) begin
-        stray_queue.push_back(word[9:2]);
+        stray_queue.push_back({word[0], word[9:2]});
       end
       command_read++;
     end
@@ -376,20 +396,23 @@ module tl1_tb_l2
       release_all_armed = 0;
     end
 
+    // A held stray's beat 1 waits until the request for its ID is out
+    stray_waiting = fill_active && fill_stray && stray_hold && beat0_done && entry_state[l2_fill_id] == FREE;
+
     // Next fill beat: a sender keeps valid and payload until the transfer
     if (!(l2_fill_valid && !l2_fill_ready)) begin
       l2_fill_valid_next <= 0;
       if (fill_active && beat0_done) begin
-        if (!chance(100 * beat_gap / 16)) begin
+        if (!stray_waiting && !chance(100 * beat_gap / 16)) begin
           l2_fill_valid_next <= 1;
           l2_fill_beat_next <= 1;
-          l2_fill_data_next <= fill_stray ? {8{24'hBAD5EE, l2_fill_id}} : fill_beat(entry_line[l2_fill_id], 1'b1);
+          l2_fill_data_next <= fill_stray ? {8{STRAY_MARK, l2_fill_id}} : fill_beat(entry_line[l2_fill_id], 1'b1);
         end
       end else if (fill_active) begin
         l2_fill_valid_next <= 1;
       end else if (!fill_active && !chance(100 * fill_gap / 16)) begin
         if (stray_queue.size() != 0) begin
-          id = stray_queue.pop_front();
+          {stray_hold, id} = stray_queue.pop_front();
           if (entry_state[id] != FREE) begin
             fail($sformatf("stray fill for ID %h, which is in use", id));
           end
@@ -398,7 +421,7 @@ module tl1_tb_l2
           l2_fill_valid_next <= 1;
           l2_fill_id_next <= id;
           l2_fill_beat_next <= 0;
-          l2_fill_data_next <= {8{24'hBAD5EE, id}};
+          l2_fill_data_next <= {8{STRAY_MARK, id}};
         end else if (rst_n) begin
           id = pick_fill(found);
           if (found) begin

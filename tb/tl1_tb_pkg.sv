@@ -25,6 +25,9 @@ package tl1_tb_pkg;
   localparam logic [3:0] K_WINDOW = 4'd11;
   localparam logic [3:0] K_WAIT_L2 = 4'd12;
 
+  // Upper bits of every word of a stray fill
+  localparam logic [23:0] STRAY_MARK = 24'hBAD5EE;
+
   // Commands from the sequencer to the bench L2
   localparam logic [3:0] L2_RELEASE = 4'd1;
   localparam logic [3:0] L2_RELEASE_ALL = 4'd2;

@@ -108,10 +108,12 @@ class Case:
         whether the round's lookups came after their fills."""
         return self.add(model.K_SYNC, model.SYNC_CALIBRATE | (offset << 8) | (misses << 16))
 
-    def reset(self, cycles, stray_id=None):
+    def reset(self, cycles, stray_id=None, stray_hold=False):
         arg = cycles
         if stray_id is not None:
-            arg |= (1 << 16) | (stray_id << 18)
+            arg |= model.RESET_STRAY | (stray_id << 18)
+            if stray_hold:
+                arg |= model.RESET_STRAY_HOLD
         return self.add(model.K_RESET, arg)
 
     def tex(self, mode, percent=100, duration=0):
@@ -135,8 +137,8 @@ class Case:
     def release_all(self, delay=0, hold_off=True):
         return self.add(model.K_RELEASE_ALL, delay | (int(hold_off) << 16))
 
-    def stray(self, fill_id):
-        return self.add(model.K_STRAY, fill_id)
+    def stray(self, fill_id, hold=False):
+        return self.add(model.K_STRAY, fill_id | (model.STRAY_HOLD if hold else 0))
 
     def window(self, start):
         return self.add(model.K_WINDOW, int(start))
@@ -1024,6 +1026,34 @@ def case_reset():
     case.ref_write(6)
     tile_run(case, 6, 5, pool)
     case.sync()
+
+    # Stray fills judged at beat 0. Beat 0 of a stray comes while its ID has no request, and
+    # the bench L2 holds beat 1 back until the request with that ID is out. Every miss is a
+    # primary and its fill waits behind the stray, so the bank's queue fills up and the ID
+    # goes out whichever index the bank takes. The stray must be dropped and the real fill
+    # kept. The first round starts right after a reset, the second with the misses queued
+    # behind a closed miss port, the third with an open one.
+    rounds = [(1, 0, 0x8900, "reset"), (3, PRQ_DEPTH - 1, 0x8980, "closed"), (0, 11, 0x8A00, "open")]
+    for bank, stray_index, tag, start in rounds:
+        stray_id = (bank << 6) | stray_index
+        if start == "reset":
+            case.reset(16, stray_id=stray_id, stray_hold=True)
+        elif start == "closed":
+            case.l2req(1)
+        else:
+            case.stray(stray_id, hold=True)
+        case.l2fill(6, 40, 3, 3)
+        primaries = [line(tag, set_index, bank) for set_index in range(PRQ_DEPTH)]
+        for primary in primaries:
+            case.line_quad(primary, case.random.choice([0, 0, 1, 3]))
+        if start == "closed":
+            case.wait(20)
+            case.stray(stray_id, hold=True)
+            case.l2req(0)
+        case.sync(True)
+        for primary in primaries:
+            case.line_quad(primary)
+        case.sync(True)
 
     # Scrubbers stopped before a reset run again after it
     for bank in range(4):
