@@ -149,3 +149,57 @@ $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.inputs
 
 .PHONY: top-synth
 top-synth: $(TOP_BUILD)/1_synth.odb
+
+# Top stages, each from the database of the one before
+TOP_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail
+top_script_2_1_scan := flow/scripts/scan_swap.tcl
+top_script_2_2_floorplan := flow/yambio_tl1/floorplan.tcl
+top_script_2_3_macros := flow/yambio_tl1/macros.tcl
+top_script_2_4_pins := flow/yambio_tl1/pins.tcl
+top_script_2_5_pdn := flow/yambio_tl1/pdn.tcl
+top_script_3_1_global := flow/yambio_tl1/global_place.tcl
+top_script_3_2_stitch := flow/scripts/scan_stitch.tcl
+top_script_3_3_detail := flow/scripts/detail_place.tcl
+top_input_2_1_scan := 1_synth
+top_input_2_2_floorplan := 2_1_scan
+top_input_2_3_macros := 2_2_floorplan
+top_input_2_4_pins := 2_3_macros
+top_input_2_5_pdn := 2_4_pins
+top_input_3_1_global := 2_5_pdn
+top_input_3_2_stitch := 3_1_global
+top_input_3_3_detail := 3_2_stitch
+
+define top_stage
+$(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(top_input_$(1)).odb $(top_script_$(1)) $(STAGE_COMMON) flow/yambio_tl1/config.mk $(BANK_VIEWS) constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc FORCE
+	$$(call record_inputs,$$(FLOW_SETTINGS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
+	$$(call run_stage,yambio_tl1,$(top_script_$(1)),$(TOP_BUILD)/$(top_input_$(1)).odb)
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# Placed timing of the top in the functional mode at the slow corner, the banks by their views
+$(TOP_BUILD)/reports/place_func.rpt: $(TOP_BUILD)/3_3_detail.odb flow/scripts/report_timing.tcl constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=report_place_func \
+	  STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/yambio_tl1/func.sdc \
+	  REPORT_FILE=$(CURDIR)/$@
+
+$(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.odb flow/yambio_tl1/image.tcl
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/yambio_tl1/image.tcl \
+	  RUN_LOG_NAME_STEM=image_$* STAGE_INPUT=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@
+
+# Floorplan and scan targets of the placed top, and with CHECK_CI=1 its constraints, placement and supply
+top-check: $(TOP_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan STAGE_INPUT=$(CURDIR)/$< CHECK_CI=$(CHECK_CI)
+
+.PHONY: top-scan top-floorplan top-macros top-pins top-pdn top-place top-report top-image top-check
+top-scan: $(TOP_BUILD)/2_1_scan.odb
+top-floorplan: $(TOP_BUILD)/2_2_floorplan.odb
+top-macros: $(TOP_BUILD)/2_3_macros.odb
+top-pins: $(TOP_BUILD)/2_4_pins.odb
+top-pdn: $(TOP_BUILD)/2_5_pdn.odb
+top-place: $(TOP_BUILD)/3_3_detail.odb
+top-report: $(TOP_BUILD)/reports/place_func.rpt
+top-image: $(TOP_BUILD)/reports/3_3_detail.png

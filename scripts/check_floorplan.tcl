@@ -110,18 +110,23 @@ if {$starting ne ""} {
   }
 }
 
-# Macros: R0 or MY inside the core, apart from each other, with no cell in their halo
-set halo [expr {$::env(MACRO_HALO) * $micron}]
+# Macros: oriented, fixed, inside the core, apart from each other, with no cell in their keep-out
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   }
 }
+# A bank copy takes the orientation of its corner, so that its ports face the spine.
+set bank_orientations {u_bank0 R0 u_bank1 MY u_bank2 MX u_bank3 R180}
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
-  if {[$macro getOrient] ni {R0 MY}} {
+  if {[[$macro getMaster] getName] eq "tl1_bank"} {
+    if {![dict exists $bank_orientations $name] || [$macro getOrient] ne [dict get $bank_orientations $name]} {
+      fail "bank $name is [$macro getOrient]"
+    }
+  } elseif {[$macro getOrient] ni {R0 MY}} {
     fail "macro $name is [$macro getOrient], its pins need R0 or MY"
   }
   if {![$macro isFixed]} {
@@ -140,6 +145,12 @@ foreach macro $macros {
     }
   }
 }
+proc keep_out_of {macro} {
+  if {[[$macro getMaster] getName] eq "tl1_bank"} {
+    return [expr {round($::env(BANK_HALO) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  return [expr {round($::env(MACRO_HALO) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
@@ -148,6 +159,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach macro $macros {
     set keep_out [$macro getBBox]
+    set halo [keep_out_of $macro]
     if {[$box xMin] < [$keep_out xMax] + $halo && [$keep_out xMin] - $halo < [$box xMax] \
         && [$box yMin] < [$keep_out yMax] + $halo && [$keep_out yMin] - $halo < [$box yMax]} {
       incr intruders
@@ -158,7 +170,63 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $macros] && !$intruders} {
-  pass "[llength $macros] macros R0 or MY, fixed, inside the core, with clear keep-outs"
+  pass "[llength $macros] macros fixed and oriented, inside the core, with clear keep-outs"
+}
+
+# Top: die ratio, channels between the banks and to the die edge, top macros in the west ring
+if {$design eq "yambio_tl1"} {
+  set bank_box {}
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst isPlaced]} {
+      fail "bank $name is missing or not placed"
+      set bank_box {}
+      break
+    }
+    set box [$inst getBBox]
+    dict set bank_box $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set ratio [expr {$die_width / $die_height}]
+  if {abs($ratio - $::env(DIE_ASPECT_RATIO)) > 0.001} {
+    fail [format "die ratio %.4f, the plan gives %s" $ratio $::env(DIE_ASPECT_RATIO)]
+  } else {
+    pass [format "die %.3f x %.3f um, ratio %.4f" $die_width $die_height $ratio]
+  }
+  if {[llength $bank_box]} {
+    lassign [dict get $bank_box u_bank0] nw_x0 nw_y0 nw_x1 nw_y1
+    lassign [dict get $bank_box u_bank1] ne_x0 ne_y0 ne_x1 ne_y1
+    lassign [dict get $bank_box u_bank2] sw_x0 sw_y0 sw_x1 sw_y1
+    lassign [dict get $bank_box u_bank3] se_x0 se_y0 se_x1 se_y1
+    set channels [list \
+      "west ring" [expr {min($nw_x0, $sw_x0)}] \
+      "vertical arm" [expr {min($ne_x0, $se_x0) - max($nw_x1, $sw_x1)}] \
+      "east ring" [expr {$die_width - max($ne_x1, $se_x1)}] \
+      "south ring" [expr {min($sw_y0, $se_y0)}] \
+      "horizontal arm" [expr {min($nw_y0, $ne_y0) - max($sw_y1, $se_y1)}] \
+      "north ring" [expr {$die_height - max($nw_y1, $ne_y1)}]]
+    set widths {}
+    set failed [llength $failures]
+    foreach {channel width} $channels {
+      lappend widths [format "%s %.3f" $channel $width]
+      if {$width > 12.0 + 1e-6 || $width <= 0} {
+        fail [format "%s is %.3f um wide, the plan allows 12 um at most" $channel $width]
+      }
+    }
+    if {$nw_x0 != $sw_x0 || $ne_x0 != $se_x0 || $nw_y0 != $ne_y0 || $sw_y0 != $se_y0} {
+      fail "the banks are not aligned in two columns and two rows"
+    }
+    if {[llength $failures] == $failed} {
+      pass "channels [join $widths {, }] um"
+    }
+    foreach macro $macros {
+      if {[[$macro getMaster] getName] eq "tl1_bank"} {
+        continue
+      }
+      if {[um [[$macro getBBox] xMax]] > min($nw_x0, $sw_x0)} {
+        fail "macro [$macro getName] lies outside the west ring"
+      }
+    }
+  }
 }
 
 # Pin sides
@@ -311,6 +379,36 @@ for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
   }
   incr chained $length
 }
+# Top: bank chains pass through the banks' own scan ports, scan_in[8 + 8b + i] to bank b's scan_in[i]
+if {$design eq "yambio_tl1"} {
+  set bank_chains 0
+  for {set bank 0} {$bank < 4} {incr bank} {
+    set inst [$block findInst u_bank$bank]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    for {set i 0} {$i < 8} {incr i} {
+      set chain [expr {8 + 8 * $bank + $i}]
+      set scan_in [$block findBTerm "scan_in\[$chain\]"]
+      set scan_out [$block findBTerm "scan_out\[$chain\]"]
+      set bank_in [$inst findITerm "scan_in\[$i\]"]
+      set bank_out [$inst findITerm "scan_out\[$i\]"]
+      if {$scan_in eq "NULL" || $scan_out eq "NULL" || $bank_in eq "NULL" || $bank_out eq "NULL" || [$bank_out getNet] eq "NULL"} {
+        fail "chain $chain has no port or bank pin"
+        continue
+      }
+      if {$bank_in ni [driven_through_buffers [$scan_in getNet]] || $scan_out ni [driven_through_buffers [$bank_out getNet]]} {
+        fail "chain $chain does not pass through u_bank$bank scan port $i"
+        continue
+      }
+      incr bank_chains
+    }
+  }
+  if {$bank_chains == 32} {
+    pass "chains 8 to 39 through the banks' scan ports"
+  }
+}
+
 if {$scan_flops && $chained == $scan_flops && ![llength $plain_flops]} {
   pass "$scan_flops scan flops in [dict get $target scan_chains] chains from scan_in to scan_out, $enabled SE pins on scan_en"
 } elseif {$chained != $scan_flops} {

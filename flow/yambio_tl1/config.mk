@@ -35,8 +35,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/tl
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/tl1_bank_fast.lib
 
 # Floorplan
+# The ring and arm widths are shared with the bank in flow.mk. The top's macros keep a halo on
+# their pin edge, the banks a narrower one, since their ports are on M4 and M5 at the edge.
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2
+export BANK_HALO = 1.08
+export ROW_MIN_WIDTH = 2
+
+# Power grid
+# M6 straps and the planned M7 pitch, and the pitch of the M8 and M9 mesh
+export PDN_TOP_STRAP_PITCH = 10.8
+export PDN_MESH_PITCH = 21.6
 
 # Routing layers; M8 and M9 carry the supply mesh only
 export MIN_ROUTING_LAYER = M2
@@ -46,7 +55,9 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 8
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The top's cells fill less than half of the channels' rows, but timing wants them packed
+# in the spine.
+export PLACE_DENSITY = 0.75
 
 # Setup repair before the clock tree leaves this much slack in ps for the tree and the wires.
 export SETUP_SLACK_MARGIN = 20

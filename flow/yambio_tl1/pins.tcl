@@ -1,0 +1,52 @@
+# Top ports on the edges of the plan, each group facing the banks or units that it serves
+source flow/scripts/open.tcl
+
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax]) / $micron}]
+set height [expr {double([$die yMax]) / $micron}]
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+proc span {edge from to} {
+  return [format "%s:%.3f-%.3f" $edge $from $to]
+}
+
+# Spine centre lines, from the banks as the macro stage placed them
+set bank0 [[$block findInst u_bank0] getBBox]
+set bank1 [[$block findInst u_bank1] getBBox]
+set bank2 [[$block findInst u_bank2] getBBox]
+set vertical_arm [expr {([$bank0 xMax] + [$bank1 xMin]) / 2.0 / $micron}]
+set horizontal_arm [expr {([$bank2 yMax] + [$bank0 yMin]) / 2.0 / $micron}]
+
+# West edge: requests enter beside the west arm, where the coalescer sits, and texels leave
+# beside the reorder buffer macros below it. Reset enters further south.
+set_io_pin_constraint -region [span left [expr {$horizontal_arm - 4}] [expr {$horizontal_arm + 50}]] \
+  -pin_names [port_names {req_*}]
+set_io_pin_constraint -region [span left [expr {$horizontal_arm - 48}] [expr {$horizontal_arm - 6}]] \
+  -pin_names [port_names {tex_*}]
+set_io_pin_constraint -region [span left [expr {$horizontal_arm - 60}] [expr {$horizontal_arm - 50}]] \
+  -pin_names [port_names {rst_n}]
+
+# North edge: misses and fills on either side of the vertical arm, where the miss arbiter and
+# the fill input registers sit
+set_io_pin_constraint -region [span top [expr {$vertical_arm - 70}] [expr {$vertical_arm + 70}]] \
+  -pin_names [port_names {l2_*}]
+
+# South edge: test and scan pins along the west half, the safety flag by the signature unit
+set_io_pin_constraint -region [span bottom 14 [expr {$vertical_arm + 30}]] \
+  -pin_names [port_names {safety_flag test_clk test_mode scan_en scan_in* scan_out*}]
+
+# The clock enters at the southwest corner, beside the clock multiplexer.
+place_pin -pin_name core_clk -layer M5 -location [list [expr {$::env(WEST_RING_WIDTH) / 2.0}] 0] \
+  -pin_size {0.024 0.240}
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+write_db $::env(STAGE_OUTPUT)
