@@ -284,63 +284,57 @@ Partition outline
 
 The partition starts at 54% utilization, counting macros and standard cells,
 and this fixes its outline at RTL freeze. The macros take
-4 x 87.78 + 4 x 1,404.48 = 5,969 um². For the cells we take the estimate of
-22,000 cells at 0.132 um² each. That average comes from Yosys and ABC mapping
-the bank's main structures (fill buffer, PRQ with its line match, tag compare
-and parity, valid and LRU flops, extraction muxes, response queue) to the RVT
-cells at the slow corner, which gave 16,792 cells in 2,218 um² with 18% of them
-flops. The cells then take 2,906 um², and the outline needs
-(5,969 + 2,906) / 0.54 = 16,436 um². This is an estimate, and the count of the
-first synthesis of the bank replaces it. Scan flops (0.073 um² larger than
-plain ones), the clock tree and timing repair come out of the free area.
+4 x 87.78 + 4 x 1,404.48 = 5,969 um². Before the first synthesis we estimated
+the cells from 22,000 cells at 0.132 um² each, a figure from Yosys and ABC
+mapping the bank's main structures to the RVT cells at the slow corner. That
+gave 2,906 um² of cells and a partition of about 140 x 117 um.
 
-The shape follows from the die. With the channel widths below, the die is
-2\ *w* + 30 um wide and 2\ *h* + 24 um tall for a partition of *w* x *h*, and
-1.2:1 gives *w* = 1.2\ *h* − 0.6. Together with *w* x *h* = 16,436 um² this
-gives *h* = 117.3 um and *w* = 140.1 um. On the placement grid (0.054 um sites,
-0.27 um rows) the partition is 140.13 x 117.18 um, which is 2,595 sites by 434
-rows and 16,420 um² at 54.05% utilization.
+The flow now derives the outline from the synthesised bank. At
+``PRQ_DEPTH`` = 24 the cells take 3,475 um² once the scan flops are swapped
+in, so the core needs (5,969 + 3,475) / 0.54 = 17,489 um². With a core margin
+of 1.08 um and the shape that the die asks for, the partition is
+147.312 x 123.120 um (core 145.152 x 120.960 um = 17,558 um², 53.8%). Scan
+flops are already counted, and the clock tree and timing repair come out of
+the free area. Placement brought the utilization to 55.1%.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
 The four partitions sit 2 x 2 around a cross-shaped spine, inside a ring of
-top-level area along the die edge. No channel is wider than 12 um.
+top-level area along the die edge. No channel is wider than 12 um. The flow
+reads the partition's size from its LEF and puts every width on the M4 and M5
+track grid, and the three narrow rings absorb what is left so that the die is
+exactly 1.2:1.
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
      - Width (um)
-     - On the grid
    * - west ring
-     - 11.988
-     - 222 sites
+     - 12.000
    * - vertical spine arm
-     - 11.988
-     - 222 sites
+     - 11.976
    * - horizontal spine arm
-     - 11.880
-     - 44 rows
+     - 11.976
    * - east ring
-     - 6.156
-     - 114 sites
-   * - north and south rings
-     - 6.210
-     - 23 rows
+     - 5.724
+   * - south ring
+     - 6.024
+   * - north ring
+     - 6.030
 
-The die is 11.988 + 2 x 140.13 + 11.988 + 6.156 = 310.392 um wide and
-2 x 6.21 + 2 x 117.18 + 11.88 = 258.66 um tall, exactly 1.2:1 and 80,286 um².
-We chose the three narrow rings on the grid so that the ratio comes out exact.
-The top keeps 14,604 um² between the partitions. Its 16,000 cells (about
-2,114 um² at the same average) and its 913 um² of macros fill 21% of that.
+The die is 12.000 + 2 x 147.312 + 11.976 + 5.724 = 324.324 um wide and
+6.024 + 2 x 123.120 + 11.976 + 6.030 = 270.270 um tall, 1.2:1 and 87,655 um².
+The top keeps about 15,100 um² outside the partitions, and its 21,600 cells
+and 913 um² of macros fill the channel rows to 40%.
 
 The west ring is 12 um wide because the top's three macros must stand in it.
 They are 8.36 um wide, their pins are on one long edge, and R0 or MY keeps
 them upright, so only a vertical channel can hold them. The spine arms carry
 partition ports on both sides, so the macros go in the west ring, beside the
-outer edges of the west partitions, which carry no ports. Each macro has
-3.63 um beside it for its pin connections.
+outer edges of the west partitions, which carry no ports. They stand R0 with
+their pins facing west, toward the port registers of the west ring.
 
 The spine arms carry the partition ports and the buses between the partitions
 and the top. In the vertical arm north of the centre, the fill bus (263 bits,
@@ -350,10 +344,8 @@ arm is tighter. The responses from the centre to the write merger
 (4 x 139 bits), the bank requests from the coalescer to the crossbar and the
 west banks' own request and response ports add up to about 1,200 nets, against
 about 760 horizontal tracks on M2, M4 and M6, many of which the cells in the
-arm use. These buses therefore run on M6 over the west
-partitions, which route only up to M5. The rings of about 6 um hold the port
-registers of their edge. The 311 port registers of the north edge, for
-example, take about 110 um² of the 1,900 um² in the north ring.
+arm use. These buses can run on M6 over the west partitions, which route only
+up to M5.
 
 Partition placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,54 +364,51 @@ faces the spine.
    * - ``u_bank0``
      - northwest
      - R0
-     - (11.988, 135.270)
+     - (12.000, 141.120)
    * - ``u_bank1``
      - northeast
      - MY
-     - (164.106, 135.270)
+     - (171.288, 141.120)
    * - ``u_bank2``
      - southwest
      - MX
-     - (11.988, 6.210)
+     - (12.000, 6.024)
    * - ``u_bank3``
      - southeast
      - R180
-     - (164.106, 6.210)
+     - (171.288, 6.024)
 
 .. list-table::
    :header-rows: 1
 
    * - Partition edge (northwest orientation)
      - Faces
-     - Ports
-     - Pins
-   * - east, 117.18 um
-     - vertical arm
-     - ``fill_*``, ``miss_*``
-     - 305
-   * - south, 140.13 um
+     - Ports, from the spine's centre outward
+   * - south, 147.312 um
      - horizontal arm
-     - ``breq_*``, ``bresp_*``, ``rst_n``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-     - 226
+     - ``breq_*``, then ``fill_*`` below the mouths of the data channels,
+       then ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - east, 123.120 um
+     - vertical arm
+     - ``bresp_*``, then ``miss_*``
    * - centre, on M5
      - the H-tree above
      - ``clk``
-     - 1
 
-The east edge has one pin per 0.38 um and the south edge one per 0.62 um, far
-wider than the M4 and M5 pitch of 0.048 um.
+The ``fill_*`` pins sit below the data channels because the fill buffer
+halves feed the macros in those channels, and the responses leave on the east
+edge toward the centre of the die, where the response registers are.
 
-Inside the partition, the data macros are 84 um tall, which is 72% of the
+Inside the partition, the data macros are 84 um tall, which is 68% of the
 partition's height, so they can only stand in one row along the north edge.
 They form two mirrored pairs (MY and R0), starting at the west edge, and the
-pin edges of a pair face a channel between its two macros that opens south
-toward the logic. The channel carries the 534 signal pins of its pair. M3 and
-M5 give 49 vertical tracks per um, and we count on half of them beside the M5
-straps and the pin access, so a channel is 534 / 24 = 22 um wide. The row then
-takes 4 x 16.72 + 2 x 22 = 110.9 um, and leaves a pocket 29.2 um wide at its
-east end and a strip 33.2 um tall below it. The tag macros sit beside the
-compare logic near the mouths of the channels.
+pin edges of a pair face a 16 um channel between its two macros that opens
+south toward the logic. Each pair holds the two chunks of one fill beat
+(chunks 0 and 1 in the west pair, 2 and 3 in the east pair), and the logic of
+that channel picks every lane's word from its own chunks, so only 128 bits
+leave a channel. Soft placement blockages keep other logic out of the
+channels. The tag macros sit east of the data macros, beside the compare
+logic.
 
 Top regions and layers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -456,15 +445,15 @@ Clock tree
 We build the clock tree with our own script on M6 and M7. The trunk runs from
 the corner pin through the clock multiplexer, up the west ring to the
 horizontal arm and east along that arm to the centre of the spine. The spine
-centre lies at (158.112, 129.33), 2.9 um east of the die centre because the
-west ring is wider than the east ring, so the trunk is 129.3 + 158.1 = 287 um
+centre lies at (165.300, 135.132), 3.1 um east of the die centre because the
+west ring is wider than the east ring, so the trunk is 135.1 + 165.3 = 300 um
 long. Its buffers stand in top-level area.
 
 From the centre the H-tree runs on M6 along the horizontal arm to the middle of
-each partition column, 76.1 um away, and then on M7 over the partitions to the
-four partition clock pins, 64.5 um further. The partition's clock pin is on M5
+each partition column, 79.6 um away, and then on M7 over the partitions to the
+four partition clock pins, 67.5 um further. The partition's clock pin is on M5
 at its centre, which stays at the centre in every orientation, so the four
-branches are 140.6 um long each and equal by construction. If the abstract or
+branches are 147.2 um long each and equal by construction. If the abstract or
 the router cannot serve an inner pin, the pin moves to the middle of a
 spine-facing edge, and the run record says why.
 
@@ -484,8 +473,8 @@ spine-facing edge, and the run record says why.
    * - total, corner pin to any flop
      - 595
 
-The trunk spends much of the budget ahead of the tree. Its 200 ps for 287 um
-allow about 0.7 ps per um, multiplexer included. The top's own flops hang from
+The trunk spends much of the budget ahead of the tree. Its 200 ps for 300 um
+allow about 0.67 ps per um, multiplexer included. The top's own flops hang from
 taps at the same depth as the partition pins, and their local trees are built
 to the partition's internal insertion delay. The skew limit is 100 ps across
 the flops of both levels, and the taps may spread by at most 20 ps.

@@ -1,0 +1,51 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input made bad on
+purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - ``scripts/check_floorplan.tcl`` on the bank
+     - a data macro turned R180, one scan input opened,
+       ``MAX_ROUTING_LAYER`` set to M6
+     - ``FAIL MAX_ROUTING_LAYER is M6, the plan gives M5``, ``FAIL macro ...
+       is R180, its pins need R0 or MY``, ``FAIL chain 0 stops after 319 flops
+       before scan_out[0]``, ``CHECK FAIL: 13 failures``, exit 2
+   * - the same, with ``CHECK_CI=1``
+     - an SDC naming a port that does not exist
+     - ``FAIL constraint: [WARNING STA-0366] port 'breq_opcode*' not found.``
+   * - the same, with ``CHECK_CI=1``
+     - the bank after global placement, before chains are stitched and cells
+       legalized
+     - ``FAIL the chains hold 0 of 4548 scan flops``, ``FAIL
+       check_placement: DPL-0033``, ``FAIL supply VDD does not reach every
+       cell: PSM-0069``
+   * - ``scripts/check_floorplan.tcl`` on the top
+     - ``u_bank1`` set to R0 and moved, a ROB macro set to MX, ``req_valid``
+       moved north
+     - ``FAIL bank u_bank1 is R0``, ``FAIL port req_valid lies at north, the
+       plan gives west``, ``CHECK FAIL: 11 failures``
+   * - ``formal/run_models.sh``
+     - the weaker release rule left on and the time limit cut to 5 s
+     - ``FAIL: timed out after 5 s``, ``FAIL: invariant "secondary waits on a
+       live primary of its line" failed``, ``MODELS FAIL``, exit 1
+   * - ``model/tl1_model.py --self-test``
+     - one pseudo-LRU tree bit inverted
+     - ``self-test FAILED (2 failures)``
+   * - ``make cases-check``
+     - any change to a generated case
+     - ``diff`` of the changed file, exit 1
+   * - the testbench
+     - one-line faults in copies of the RTL: parity ignored in the hit,
+       flag clear at head-leave, port reset one edge late, reset hold too
+       short, primary freed early, rule 6 guard removed, fill judged at
+       beat 1, valid bits not reset in one set, same-edge pseudo-LRU order
+       swapped
+     - ``BENCH FAIL`` in ``parity``, ``signature``, ``reset``, ``reset``,
+       every run, ``drain_parity``, ``reset``, ``victim`` and ``victim``
+       in turn
