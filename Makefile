@@ -14,6 +14,9 @@ help:
 	@echo "make model         protocol models (rumur, outside CI)"
 	@echo "make cases         regenerate the bench's cases from the reference model"
 	@echo "make bank-place    bank flow through detailed placement"
+	@echo "make top-place     top flow through detailed placement"
+	@echo "make xcheck        four-state reset check in Icarus"
+	@echo "make scan-sim      scan shift simulation of the placed levels"
 
 # Reference model and generated bench cases
 cases:
@@ -61,4 +64,20 @@ early-top: $(TOP_BUILD)/1_synth.odb
 
 # Everything that CI runs on a landing
 .PHONY: ci
-ci: cases-check function-ci bank-place-check early
+ci: cases-check xcheck function-ci bank-place-check scan-sim-bank early
+
+# Scan shift simulation of the placed levels. The top's chains 8 to 39 pass through the banks,
+# which are black boxes in its netlist, so only its own chains 0 to 7 are shifted there.
+.PHONY: scan-sim scan-sim-bank scan-sim-top
+scan-sim: scan-sim-bank scan-sim-top
+
+scan-sim-bank: $(BANK_BUILD)/3_3_detail.odb scripts/scan_sim.tcl scripts/scan_sim.py tests/scan/scan_tb.sv
+	python3 scripts/scan_sim.py --db $< --out build/scansim/tl1_bank --clock clk
+
+scan-sim-top: $(TOP_BUILD)/3_3_detail.odb scripts/scan_sim.tcl scripts/scan_sim.py tests/scan/scan_tb.sv
+	python3 scripts/scan_sim.py --db $< --out build/scansim/yambio_tl1 --clock test_clk --hold-low core_clk
+
+# Four-state reset check in Icarus
+.PHONY: xcheck
+xcheck:
+	bash scripts/xcheck.sh rtl build/xcheck
