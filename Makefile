@@ -30,6 +30,7 @@ cases-check:
 
 # Protocol models
 model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
 	bash formal/run_models.sh
 
 # Function checks by sign-off, at each level
