@@ -37,6 +37,20 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
    * - ``model/tl1_model.py --self-test``
      - one pseudo-LRU tree bit inverted
      - ``self-test FAILED (2 failures)``
+   * - ``scripts/xcheck.sh``
+     - the safety flag's reset removed in a copy of the RTL; then the ROB
+       count's reset removed
+     - ``XCHECK FAIL cycle 17: safety_flag is unknown (X)``, ``XCHECK FAIL:
+       57 unknown samples in 384 cycles after reset``; then ``XCHECK FAIL
+       cycle 28: tex_valid is unknown (X)``, exit 1 both times
+   * - ``scripts/scan_sim.py`` on the bank
+     - ``scan_in[2]`` and ``scan_in[5]`` swapped in a copy of the database;
+       then the SE pin of one flop of chain 3 left open
+     - ``SCAN FAIL 2 of 8 chains failed the shift, 2 wired wrongly``; then
+       ``chain 3: ... 200 mismatches, FAIL``, exit 1 both times
+   * - ``scripts/scan_sim.py`` on the top
+     - ``scan_in[0]`` and ``scan_in[1]`` swapped
+     - ``SCAN FAIL 2 of 8 chains failed the shift, 2 wired wrongly``
    * - ``make cases-check``
      - any change to a generated case
      - ``diff`` of the changed file, exit 1
