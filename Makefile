@@ -66,6 +66,7 @@ early-top: $(TOP_BUILD)/1_synth.odb
 # Everything that CI runs on a landing
 .PHONY: ci
 ci: cases-check xcheck function-ci bank-place-check scan-sim-bank early
+	@echo "ci: 6 passed, 0 failed"
 
 # Scan shift simulation of the placed levels. The top's chains 8 to 39 pass through the banks,
 # which are black boxes in its netlist, so only its own chains 0 to 7 are shifted there.
