@@ -402,12 +402,14 @@ edge toward the centre of the die, where the response registers are.
 Inside the partition, the data macros are 84 um tall, which is 68% of the
 partition's height, so they can only stand in one row along the north edge.
 They form two mirrored pairs (MY and R0), starting at the west edge, and the
-pin edges of a pair face a 16 um channel between its two macros that opens
+pin edges of a pair face a 24 um channel between its two macros that opens
 south toward the logic. Each pair holds the two chunks of one fill beat
 (chunks 0 and 1 in the west pair, 2 and 3 in the east pair), and the logic of
 that channel picks every lane's word from its own chunks, so only 128 bits
-leave a channel. Soft placement blockages keep other logic out of the
-channels. The tag macros sit east of the data macros, beside the compare
+leave a channel. That logic is fenced into its channel, next to the pins that
+it reads and writes, and no other cell may enter the fence. The channels were
+16 um wide at first, and global route then overflowed in and around them, as
+the bank's routing record shows. The tag macros sit east of the data macros, beside the compare
 logic.
 
 Top regions and layers

@@ -32,7 +32,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 export CORE_UTILIZATION = 54
 export CORE_MARGIN = 1.08
-export DATA_CHANNEL_WIDTH = 16
+export DATA_CHANNEL_WIDTH = 24
 export MACRO_HALO = 2
 
 # Power grid
@@ -46,7 +46,9 @@ export MAX_ROUTING_LAYER = M5
 export SCAN_CHAINS = 8
 
 # Placement
-export PLACE_DENSITY = 0.62
+# The cells take about a third of the free area. Spread at this density, the logic below the
+# channel mouths leaves room for the wires that leave the channels.
+export PLACE_DENSITY = 0.45
 
 # Setup repair before the clock tree leaves this much slack in ps for the tree and the wires.
 export SETUP_SLACK_MARGIN = 20

@@ -48,13 +48,31 @@ foreach {west east} $data_macros {
   set x [grid_up [expr {$x + $data_width}] 0.432]
 }
 
-# A channel filled with logic overflows at its mouth, so a soft blockage keeps global placement
-# out of it and leaves it to the macros' wires. Legalization and repair may still use it.
-foreach span $channels {
+# Each channel's own logic (its data_channel instance) is fenced into the channel, next to the
+# macro pins that it reads and writes, so that only its 128 lane bits and the fill data cross the
+# channel's mouth. Left outside, that logic spread east of the east pair, and global route then
+# overflowed across the macro, which has no horizontal track below M6.
+# The fence spans the macros' halos as well, so that a cell that global placement leaves there
+# joins the fence and is legalized inside it rather than far below the channel.
+foreach span $channels index {0 1} {
   lassign $span left right
-  set blockage [odb::dbBlockage_create $block [expr {round($left * $micron)}] [expr {round($data_bottom * $micron)}] \
-    [expr {round($right * $micron)}] [expr {round(($data_bottom + $data_height) * $micron)}]]
-  $blockage setSoft
+  set region [odb::dbRegion_create $block "data_channel_$index"]
+  odb::dbBox_create $region [expr {round($left * $micron)}] [expr {round($data_bottom * $micron)}] \
+    [expr {round($right * $micron)}] [expr {round(($data_bottom + $data_height) * $micron)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region "data_channel_$index"]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![[$inst getMaster] isBlock] && [string match "u_data_stage/g_channel?$index?.u_channel/*" $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "No cells found for data channel $index"
+  }
+  puts "Data channel $index: $members cells fenced in [format %.3f $left] to [format %.3f $right] um"
 }
 
 # Tag macros

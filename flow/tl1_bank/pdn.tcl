@@ -8,15 +8,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 set micron [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $micron}]
-set centre [expr {double([[$block getDieArea] xMax]) / $micron / 2}]
+set clock_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / $micron}]
 
-# Each strap pair is VDD and VSS side by side. The pairs are offset so that the clock pin at
-# the centre lies midway between two of them.
+# Each strap pair is VDD and VSS side by side. The pairs are offset so that
+# the clock pin lies midway between two of them.
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch $::env(PDN_STRAP_PITCH)
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set strap_offset [expr {fmod($centre - $core_left - ($strap_pitch + $pair_width) / 2 + 10 * $strap_pitch, $strap_pitch)}]
+set strap_offset [expr {fmod($clock_x - $core_left - ($strap_pitch + $pair_width) / 2 + 10 * $strap_pitch, $strap_pitch)}]
 
 # Rails and straps
 define_pdn_grid -name core -voltage_domains CORE -pins M5

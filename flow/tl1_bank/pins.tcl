@@ -39,9 +39,21 @@ set_io_pin_constraint -region [span right $height 0.47 0.65] \
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-# The clock pin sits at the centre on M5, where the top's tree reaches it from M6.
+# The clock pin sits on M5 in the middle of the data channel nearest the centre, where the top's
+# tree reaches it from M6. Over a macro it would leave the bank's own root no way out below M6.
 # The power grid keeps its M5 straps half a pitch away on either side.
-place_pin -pin_name clk -layer M5 -location [list [expr {$width / 2}] [expr {$height / 2}]] \
+set clock_x [expr {$width / 2}]
+set best_distance 1e9
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+    if {abs($middle - $width / 2) < $best_distance} {
+      set best_distance [expr {abs($middle - $width / 2)}]
+      set clock_x $middle
+    }
+  }
+}
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$height / 2}]] \
   -pin_size {0.024 0.240}
 
 write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,17 @@
+# Bank settings of the stages from the clock tree on, which flow.mk adds to config.mk.
+# They are kept apart so that a change here reruns only those stages.
+
+# Hold repair margin in ps. Hold inside a block reads a few ps worse flat at the top than alone.
+export HOLD_SLACK_MARGIN_PS = 10
+
+# Global route. The platform's 0.25 holds back a quarter of every layer, and left 689 overflows
+# at the channel mouths.
+export GRT_LAYER_ADJUSTMENT = 0.15
+
+# Clock tree buffers are SLVT, which keeps the insertion delay inside the partition's share of
+# the 595 ps limit. They are a few hundred cells against the 25% share allowed.
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+
+# The kit's fake macros have no layout, so the GDS merge leaves them as empty cells.
+export GDS_ALLOW_EMPTY = fake.*
