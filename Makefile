@@ -17,6 +17,8 @@ help:
 	@echo "make top-place     top flow through detailed placement"
 	@echo "make xcheck        four-state reset check in Icarus"
 	@echo "make scan-sim      scan shift simulation of the placed levels"
+	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make signoff       both levels from a clean checkout to GDS, signoff and the own checks"
 
 # Reference model and generated bench cases
 cases:
@@ -83,3 +85,35 @@ scan-sim-top: $(TOP_BUILD)/3_3_detail.odb scripts/scan_sim.tcl scripts/scan_sim.
 .PHONY: xcheck
 xcheck:
 	bash scripts/xcheck.sh rtl build/xcheck
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+.PHONY: handoff handoff-bank handoff-top
+handoff: handoff-bank handoff-top
+
+handoff-bank: $(BANK_FINAL)/6_final.gds $(BANK_VIEWS)
+	mkdir -p $(HANDOFF)/tl1_bank
+	cp $(BANK_FINAL)/6_final.gds $(HANDOFF)/tl1_bank/tl1_bank.gds
+	cp $(BANK_FINAL)/6_final.v $(HANDOFF)/tl1_bank/tl1_bank.v
+	cp $(BANK_FINAL)/6_final.spef $(HANDOFF)/tl1_bank/tl1_bank.spef
+	cp $(BANK_FINAL)/6_final.sdc $(HANDOFF)/tl1_bank/tl1_bank.sdc
+	cp $(BANK_VIEWS) $(HANDOFF)/tl1_bank/
+
+handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS)
+	mkdir -p $(HANDOFF)/yambio_tl1
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/yambio_tl1/yambio_tl1.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/yambio_tl1/yambio_tl1.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/yambio_tl1/yambio_tl1.spef
+	cp $(TOP_FINAL)/6_final.sdc $(HANDOFF)/yambio_tl1/yambio_tl1.sdc
+	cp $(TOP_VIEWS) $(HANDOFF)/yambio_tl1/
+
+# Sign-off of every level, then the own checks. Every step runs, and any failure fails the target.
+.PHONY: signoff signoff-bank signoff-top
+signoff:
+	$(MAKE) -k signoff-bank signoff-top own-checks scan-sim
+
+signoff-bank: handoff-bank
+	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: handoff-top signoff-bank
+	signoff run signoff/yambio_tl1.toml -j $(SIGNOFF_JOBS)

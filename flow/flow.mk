@@ -26,7 +26,7 @@ BANK_BUILD := build/tl1_bank
 TOP_BUILD := build/yambio_tl1
 CHECK_CI ?= 0
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/$(1)/route.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) \
   NUM_CORES=$(FLOW_THREADS) \
@@ -48,12 +48,16 @@ define run_stage
 	  RUN_LOG_NAME_STEM=$(basename $(@F)) \
 	  STAGE_INPUT=$(CURDIR)/$(3) \
 	  STAGE_OUTPUT=$(CURDIR)/$@.partial \
-	  STAGE_REPORTS=$(CURDIR)/$(@D)/reports
+	  STAGE_REPORTS=$(CURDIR)/$(@D)/reports \
+	  FINAL_RESULTS=$(CURDIR)/build/$(1)/results/asap7/$(1)/base
 	mv $@.partial $@
 endef
 
 FLOW_SETTINGS = $(FLOW_THREADS) $(FLOW_DONT_USE) $(SYNTH_DONT_USE) $(DIE_ASPECT_RATIO) $(WEST_RING_WIDTH) $(SPINE_WIDTH) $(OUTER_RING_WIDTH)
 STAGE_COMMON := flow/scripts/open.tcl
+
+# Stages that legalize cells read the fence procedures too.
+stage_fences = $(if $(filter 3_3_% 4_% 5_1_%,$(1)),flow/scripts/fences.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -69,7 +73,8 @@ $(BANK_BUILD)/1_synth.odb: $(BANK_BUILD)/1_synth.inputs
 	cp $(BANK_BUILD)/results/asap7/tl1_bank/base/1_synth.odb $@
 
 # Bank stages, each from the database of the one before
-BANK_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail
+BANK_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
+  4_1_cts 5_1_grt 5_2_route 6_1_final
 bank_script_2_1_scan := flow/scripts/scan_swap.tcl
 bank_script_2_2_floorplan := flow/tl1_bank/floorplan.tcl
 bank_script_2_3_macros := flow/tl1_bank/macros.tcl
@@ -78,6 +83,10 @@ bank_script_2_5_pdn := flow/tl1_bank/pdn.tcl
 bank_script_3_1_global := flow/scripts/global_place.tcl
 bank_script_3_2_stitch := flow/scripts/scan_stitch.tcl
 bank_script_3_3_detail := flow/scripts/detail_place.tcl
+bank_script_4_1_cts := flow/tl1_bank/cts.tcl
+bank_script_5_1_grt := flow/scripts/global_route.tcl
+bank_script_5_2_route := flow/scripts/detail_route.tcl
+bank_script_6_1_final := flow/scripts/final.tcl
 bank_input_2_1_scan := 1_synth
 bank_input_2_2_floorplan := 2_1_scan
 bank_input_2_3_macros := 2_2_floorplan
@@ -86,15 +95,28 @@ bank_input_2_5_pdn := 2_4_pins
 bank_input_3_1_global := 2_5_pdn
 bank_input_3_2_stitch := 3_1_global
 bank_input_3_3_detail := 3_2_stitch
+bank_input_4_1_cts := 3_3_detail
+bank_input_5_1_grt := 4_1_cts
+bank_input_5_2_route := 5_1_grt
+bank_input_6_1_final := 5_2_route
+
+# Stages from the clock tree on also read route.mk.
+bank_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/tl1_bank/route.mk)
 
 define bank_stage
-$(BANK_BUILD)/$(1).inputs: $(BANK_BUILD)/$(bank_input_$(1)).odb $(bank_script_$(1)) $(STAGE_COMMON) flow/tl1_bank/config.mk constraints/tl1_bank/func.sdc constraints/tl1_bank/interface.sdc FORCE
+$(BANK_BUILD)/$(1).inputs: $(BANK_BUILD)/$(bank_input_$(1)).odb $(bank_script_$(1)) $(STAGE_COMMON) $(call stage_fences,$(1)) flow/tl1_bank/config.mk $(call bank_route_settings,$(1)) constraints/tl1_bank/func.sdc constraints/tl1_bank/interface.sdc FORCE
 	$$(call record_inputs,$$(FLOW_SETTINGS))
 
 $(BANK_BUILD)/$(1).odb: $(BANK_BUILD)/$(1).inputs
 	$$(call run_stage,tl1_bank,$(bank_script_$(1)),$(BANK_BUILD)/$(bank_input_$(1)).odb)
 endef
 $(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(stage))))
+
+# GDS of the routed bank, merged with the kit's cell and macro layouts
+BANK_FINAL := $(BANK_BUILD)/results/asap7/tl1_bank/base
+$(BANK_FINAL)/6_final.gds: $(BANK_BUILD)/6_1_final.odb
+	cp $< $(BANK_FINAL)/6_final.odb
+	$(call orfs,tl1_bank) do-gds
 
 # Placed timing of the bank in the functional mode at the slow corner
 $(BANK_BUILD)/reports/place_func.rpt: $(BANK_BUILD)/3_3_detail.odb flow/scripts/report_timing.tcl constraints/tl1_bank/func.sdc
@@ -103,17 +125,18 @@ $(BANK_BUILD)/reports/place_func.rpt: $(BANK_BUILD)/3_3_detail.odb flow/scripts/
 	  STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/tl1_bank/func.sdc \
 	  REPORT_FILE=$(CURDIR)/$@
 
-# Abstract of the placed bank: LEF, and Liberty for each corner from a session of its own
+# Abstract of the routed bank: LEF, and Liberty for each corner from a session of its own,
+# with the extracted parasitics
 BANK_VIEWS := $(addprefix $(BANK_BUILD)/views/tl1_bank,.lef _slow.lib _fast.lib _typical.lib)
 
-$(BANK_BUILD)/views/tl1_bank.lef: $(BANK_BUILD)/3_3_detail.odb flow/scripts/abstract.tcl
+$(BANK_BUILD)/views/tl1_bank.lef: $(BANK_BUILD)/6_1_final.odb flow/scripts/abstract.tcl
 	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_lef STAGE_INPUT=$(CURDIR)/$< ABSTRACT_VIEW=lef ABSTRACT_FILE=$(CURDIR)/$@
 
-$(BANK_BUILD)/views/tl1_bank_%.lib: $(BANK_BUILD)/3_3_detail.odb flow/scripts/abstract.tcl constraints/tl1_bank/views.sdc
+$(BANK_BUILD)/views/tl1_bank_%.lib: $(BANK_BUILD)/6_1_final.odb flow/scripts/abstract.tcl constraints/tl1_bank/views.sdc
 	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$* STAGE_INPUT=$(CURDIR)/$< ABSTRACT_VIEW=$* ABSTRACT_FILE=$(CURDIR)/$@ \
-	  CORNERS=$* MODE_SDC=constraints/tl1_bank/views.sdc
+	  ABSTRACT_SPEF=$(CURDIR)/$(BANK_FINAL)/6_final.spef CORNERS=$* MODE_SDC=constraints/tl1_bank/views.sdc
 
 $(BANK_BUILD)/reports/%.png: $(BANK_BUILD)/%.odb flow/scripts/layout_image.tcl flow/scripts/layout_image.py
 	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl \
@@ -124,7 +147,8 @@ bank-check: $(BANK_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl
 	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan STAGE_INPUT=$(CURDIR)/$< CHECK_CI=$(CHECK_CI)
 
-.PHONY: bank-synth bank-scan bank-floorplan bank-macros bank-pins bank-pdn bank-place bank-report bank-image bank-check bank-abstract
+.PHONY: bank-synth bank-scan bank-floorplan bank-macros bank-pins bank-pdn bank-place bank-report bank-image bank-check bank-abstract \
+  bank-cts bank-grt bank-route bank-final bank-gds
 bank-synth: $(BANK_BUILD)/1_synth.odb
 bank-scan: $(BANK_BUILD)/2_1_scan.odb
 bank-floorplan: $(BANK_BUILD)/2_5_pdn.odb
@@ -135,6 +159,11 @@ bank-place: $(BANK_BUILD)/3_3_detail.odb
 bank-report: $(BANK_BUILD)/reports/place_func.rpt
 bank-image: $(BANK_BUILD)/reports/3_3_detail.png
 bank-abstract: $(BANK_VIEWS)
+bank-cts: $(BANK_BUILD)/4_1_cts.odb
+bank-grt: $(BANK_BUILD)/5_1_grt.odb
+bank-route: $(BANK_BUILD)/5_2_route.odb
+bank-final: $(BANK_BUILD)/6_1_final.odb
+bank-gds: $(BANK_FINAL)/6_final.gds
 
 # Top synthesis, with the bank as a black box that the bank's abstract stands for
 
@@ -151,7 +180,8 @@ $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.inputs
 top-synth: $(TOP_BUILD)/1_synth.odb
 
 # Top stages, each from the database of the one before
-TOP_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail
+TOP_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
+  4_1_cts 5_1_grt 5_2_route 6_1_final
 top_script_2_1_scan := flow/scripts/scan_swap.tcl
 top_script_2_2_floorplan := flow/yambio_tl1/floorplan.tcl
 top_script_2_3_macros := flow/yambio_tl1/macros.tcl
@@ -160,6 +190,10 @@ top_script_2_5_pdn := flow/yambio_tl1/pdn.tcl
 top_script_3_1_global := flow/yambio_tl1/global_place.tcl
 top_script_3_2_stitch := flow/scripts/scan_stitch.tcl
 top_script_3_3_detail := flow/scripts/detail_place.tcl
+top_script_4_1_cts := flow/yambio_tl1/cts.tcl
+top_script_5_1_grt := flow/scripts/global_route.tcl
+top_script_5_2_route := flow/scripts/detail_route.tcl
+top_script_6_1_final := flow/scripts/final.tcl
 top_input_2_1_scan := 1_synth
 top_input_2_2_floorplan := 2_1_scan
 top_input_2_3_macros := 2_2_floorplan
@@ -168,15 +202,39 @@ top_input_2_5_pdn := 2_4_pins
 top_input_3_1_global := 2_5_pdn
 top_input_3_2_stitch := 3_1_global
 top_input_3_3_detail := 3_2_stitch
+top_input_4_1_cts := 3_3_detail
+top_input_5_1_grt := 4_1_cts
+top_input_5_2_route := 5_1_grt
+top_input_6_1_final := 5_2_route
+
+top_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/yambio_tl1/route.mk)
 
 define top_stage
-$(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(top_input_$(1)).odb $(top_script_$(1)) $(STAGE_COMMON) flow/yambio_tl1/config.mk $(BANK_VIEWS) constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc FORCE
+$(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(top_input_$(1)).odb $(top_script_$(1)) $(STAGE_COMMON) $(call stage_fences,$(1)) flow/yambio_tl1/config.mk $(call top_route_settings,$(1)) $(BANK_VIEWS) constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc FORCE
 	$$(call record_inputs,$$(FLOW_SETTINGS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
 	$$(call run_stage,yambio_tl1,$(top_script_$(1)),$(TOP_BUILD)/$(top_input_$(1)).odb)
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# GDS of the routed top, merged with the kit's cells and the bank's GDS
+TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base
+$(TOP_FINAL)/6_final.gds: $(TOP_BUILD)/6_1_final.odb $(BANK_FINAL)/6_final.gds
+	cp $< $(TOP_FINAL)/6_final.odb
+	$(call orfs,yambio_tl1) do-gds
+
+# Abstract of the routed top for chip integration, as for the bank
+TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/yambio_tl1,.lef _slow.lib _fast.lib _typical.lib)
+
+$(TOP_BUILD)/views/yambio_tl1.lef: $(TOP_BUILD)/6_1_final.odb flow/scripts/abstract.tcl
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_lef STAGE_INPUT=$(CURDIR)/$< ABSTRACT_VIEW=lef ABSTRACT_FILE=$(CURDIR)/$@
+
+$(TOP_BUILD)/views/yambio_tl1_%.lib: $(TOP_BUILD)/6_1_final.odb flow/scripts/abstract.tcl constraints/yambio_tl1/views.sdc
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$* STAGE_INPUT=$(CURDIR)/$< ABSTRACT_VIEW=$* ABSTRACT_FILE=$(CURDIR)/$@ \
+	  ABSTRACT_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef CORNERS=$* MODE_SDC=constraints/yambio_tl1/views.sdc
 
 # Placed timing of the top in the functional mode at the slow corner, the banks by their views
 $(TOP_BUILD)/reports/place_func.rpt: $(TOP_BUILD)/3_3_detail.odb flow/scripts/report_timing.tcl constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc
@@ -194,7 +252,8 @@ top-check: $(TOP_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl
 	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan STAGE_INPUT=$(CURDIR)/$< CHECK_CI=$(CHECK_CI)
 
-.PHONY: top-scan top-floorplan top-macros top-pins top-pdn top-place top-report top-image top-check
+.PHONY: top-scan top-floorplan top-macros top-pins top-pdn top-place top-report top-image top-check \
+  top-cts top-grt top-route top-final top-gds
 top-scan: $(TOP_BUILD)/2_1_scan.odb
 top-floorplan: $(TOP_BUILD)/2_2_floorplan.odb
 top-macros: $(TOP_BUILD)/2_3_macros.odb
@@ -203,3 +262,8 @@ top-pdn: $(TOP_BUILD)/2_5_pdn.odb
 top-place: $(TOP_BUILD)/3_3_detail.odb
 top-report: $(TOP_BUILD)/reports/place_func.rpt
 top-image: $(TOP_BUILD)/reports/3_3_detail.png
+top-cts: $(TOP_BUILD)/4_1_cts.odb
+top-grt: $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_1_final.odb
+top-gds: $(TOP_FINAL)/6_final.gds

@@ -4,8 +4,8 @@ design = "designs/tl1_bank.json"
 
 [files]
 synth = "build/tl1_bank/1_synth.v"
-odb = "build/tl1_bank/results/6_final.odb"
-gds = "build/tl1_bank/results/6_final.gds"
+odb = "build/tl1_bank/results/asap7/tl1_bank/base/6_final.odb"
+gds = "build/tl1_bank/results/asap7/tl1_bank/base/6_final.gds"
 
 # Port budgets of the partition, from the plan's pipeline: breq_* leave the top's crossbar
 # registers at edge 2, bresp_*, miss_* and breq_credit reach top registers, fill_* come from the

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/yambio_tl1/1_synth.v"
-odb = "build/yambio_tl1/results/6_final.odb"
-gds = "build/yambio_tl1/results/6_final.gds"
+odb = "build/yambio_tl1/results/asap7/yambio_tl1/base/6_final.odb"
+gds = "build/yambio_tl1/results/asap7/yambio_tl1/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -40,7 +40,7 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 [[macro]]
 name = "tl1_bank"
 lef = "build/tl1_bank/views/tl1_bank.lef"
-gds = "build/tl1_bank/results/6_final.gds"
+gds = "build/tl1_bank/results/asap7/tl1_bank/base/6_final.gds"
 lib = { slow = "build/tl1_bank/views/tl1_bank_slow.lib", fast = "build/tl1_bank/views/tl1_bank_fast.lib", typical = "build/tl1_bank/views/tl1_bank_typical.lib" }
 
 # Scan is stitched by the flow after synthesis

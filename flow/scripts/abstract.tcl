@@ -1,4 +1,5 @@
-# Abstract of a placed level for the level above: its LEF, or its Liberty at one corner
+# Abstract of a routed level for the level above: its LEF, or its Liberty at one corner
+set ::clock_tree_built 1
 source flow/scripts/open.tcl
 file mkdir [file dirname $::env(ABSTRACT_FILE)]
 
@@ -9,7 +10,7 @@ if {$::env(ABSTRACT_VIEW) eq "lef"} {
   if {[llength $::env(CORNERS)] != 1} {
     error "A timing view needs a session with one corner, not $::env(CORNERS)"
   }
-  estimate_parasitics -placement
+  read_spef $::env(ABSTRACT_SPEF)
   write_timing_model -library_name $::env(DESIGN_NAME)_$::env(ABSTRACT_VIEW) \
     -cell_name $::env(DESIGN_NAME) $::env(ABSTRACT_FILE)
 }

@@ -20,7 +20,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 
-# Macros and the hardened bank, whose views flow.mk writes from the placed bank
+# Macros and the hardened bank, whose views flow.mk writes from the routed bank
 BANK_VIEWS = $(WORK_HOME)/../tl1_bank/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -33,6 +33,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/tl1_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/tl1_bank_fast.lib
+# The typical corner serves only the top's own timing view for power at the chip.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEWS)/tl1_bank_typical.lib
 
 # Floorplan
 # The ring and arm widths are shared with the bank in flow.mk. The top's macros keep a halo on

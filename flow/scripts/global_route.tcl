@@ -1,0 +1,34 @@
+# Global route, then repair with global-route parasitics
+# Port budgets count from the built tree.
+set ::clock_tree_built 1
+source flow/scripts/open.tcl
+source flow/scripts/fences.tcl
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
+global_route -congestion_iterations 50 \
+  -congestion_report_file $::env(STAGE_REPORTS)/congestion.rpt -verbose
+
+# Repair
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+unset_dont_use $::env(HOLD_REPAIR_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
+set_dont_use $::env(HOLD_REPAIR_CELLS)
+
+# Cells that repair moved or added are legalized and their nets routed again
+global_route -start_incremental
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_incremental.rpt
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+write_db $::env(STAGE_OUTPUT)
