@@ -68,16 +68,24 @@ early-top: $(TOP_BUILD)/1_synth.odb
 ci: cases-check xcheck function-ci bank-place-check scan-sim-bank early
 	@echo "ci: 6 passed, 0 failed"
 
-# Scan shift simulation of the placed levels. The top's chains 8 to 39 pass through the banks,
-# which are black boxes in its netlist, so only its own chains 0 to 7 are shifted there.
+# Scan shift simulation of the placed levels. The top's chains 8 to 39 pass through the banks, so
+# the top is simulated with the netlist of the bank database whose views it was built from.
+# Point SCAN_BANK_DB and SCAN_TOP_DB at later stages, such as the routed 6_1_final.odb.
+SCAN_BANK_DB ?= $(BANK_BUILD)/3_3_detail.odb
+SCAN_TOP_DB ?= $(TOP_BUILD)/3_3_detail.odb
+SCAN_SIM_FILES := scripts/scan_sim.tcl scripts/scan_sim.py tests/scan/scan_tb.sv
+
 .PHONY: scan-sim scan-sim-bank scan-sim-top
 scan-sim: scan-sim-bank scan-sim-top
 
-scan-sim-bank: $(BANK_BUILD)/3_3_detail.odb scripts/scan_sim.tcl scripts/scan_sim.py tests/scan/scan_tb.sv
+scan-sim-bank: $(SCAN_BANK_DB) $(SCAN_SIM_FILES)
 	python3 scripts/scan_sim.py --db $< --out build/scansim/tl1_bank --clock clk
 
-scan-sim-top: $(TOP_BUILD)/3_3_detail.odb scripts/scan_sim.tcl scripts/scan_sim.py tests/scan/scan_tb.sv
-	python3 scripts/scan_sim.py --db $< --out build/scansim/yambio_tl1 --clock test_clk --hold-low core_clk
+# The top's tree clocks each quadrant from its own tap, so the simulation delays the quadrants'
+# clocks against each other, and a chain that changes quadrant must pass through a lockup latch.
+scan-sim-top: $(SCAN_TOP_DB) $(SCAN_BANK_DB) $(SCAN_SIM_FILES)
+	python3 scripts/scan_sim.py --db $(SCAN_TOP_DB) --block tl1_bank=$(SCAN_BANK_DB) \
+	  --out build/scansim/yambio_tl1 --clock test_clk --hold-low core_clk --clock-quadrants
 
 # Four-state reset check in Icarus
 .PHONY: xcheck

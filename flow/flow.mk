@@ -158,7 +158,7 @@ top_script_2_3_macros := flow/yambio_tl1/macros.tcl
 top_script_2_4_pins := flow/yambio_tl1/pins.tcl
 top_script_2_5_pdn := flow/yambio_tl1/pdn.tcl
 top_script_3_1_global := flow/yambio_tl1/global_place.tcl
-top_script_3_2_stitch := flow/scripts/scan_stitch.tcl
+top_script_3_2_stitch := flow/yambio_tl1/scan_stitch.tcl
 top_script_3_3_detail := flow/scripts/detail_place.tcl
 top_input_2_1_scan := 1_synth
 top_input_2_2_floorplan := 2_1_scan
@@ -177,6 +177,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
 	$$(call run_stage,yambio_tl1,$(top_script_$(1)),$(TOP_BUILD)/$(top_input_$(1)).odb)
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+$(TOP_BUILD)/3_2_stitch.inputs: flow/yambio_tl1/scan_lockups.tcl
 
 # Placed timing of the top in the functional mode at the slow corner, the banks by their views
 $(TOP_BUILD)/reports/place_func.rpt: $(TOP_BUILD)/3_3_detail.odb flow/scripts/report_timing.tcl constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc

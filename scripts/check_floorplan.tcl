@@ -19,12 +19,14 @@ set targets {
     top_layer M5
     supply_layers {M1 M2 M3 M4 M5}
     scan_chains 8
+    clock_quadrants 0
   }
   yambio_tl1 {
     utilization {}
     top_layer M7
     supply_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
     scan_chains 8
+    clock_quadrants 1
   }
 }
 set design $::env(DESIGN_NAME)
@@ -321,11 +323,14 @@ proc driven_through_buffers {net} {
   return $loads
 }
 set scan_flops 0
+set lockup_latches 0
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
+  } elseif {[string match scan_lockup_* [$inst getName]] && [regexp {^(DLL|DHL)} $master]} {
+    incr lockup_latches
   } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
     lappend plain_flops [$inst getName]
   }
@@ -348,7 +353,68 @@ foreach inst [$block getInsts] {
 if {$enabled != $scan_flops + $clock_gates} {
   fail "scan_en reaches $enabled SE pins of $scan_flops scan flops and $clock_gates clock gates"
 }
+
+# The top's tree hangs every flop on the tap of its quadrant of the die, so a chain that changes
+# quadrant must pass through a lockup latch. The latch is transparent while its clock is low (DLL),
+# takes the clock of the flop before it with the same polarity, and lies in that flop's quadrant.
+# A cell on a centre line counts as east or north.
+proc quadrant {inst} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign [$inst getLocation] x y
+  set north [expr {2 * $y >= [$die yMin] + [$die yMax]}]
+  set east [expr {2 * $x >= [$die xMin] + [$die xMax]}]
+  return "[expr {$north ? {n} : {s}}][expr {$east ? {e} : {w}}]"
+}
+proc clock_path {iterm} {
+  set path {}
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $path] < 100} {
+    lappend path [$net getName] $inverted
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net NULL
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return $path
+}
+proc lockup_fault {latch flop} {
+  if {![string match DLL* [[$latch getMaster] getName]]} {
+    return "is [[$latch getMaster] getName], not a latch that is transparent while its clock is low"
+  }
+  if {[quadrant $latch] ne [quadrant $flop]} {
+    return "lies in [quadrant $latch], its flop [$flop getName] in [quadrant $flop]"
+  }
+  set flop_path [clock_path [$flop findITerm CLK]]
+  foreach {net inverted} [clock_path [$latch findITerm CLK]] {
+    if {[dict exists $flop_path $net]} {
+      if {[dict get $flop_path $net] != $inverted} {
+        return "is clocked in the opposite phase to its flop [$flop getName]"
+      }
+      return {}
+    }
+  }
+  return "shares no clock net with its flop [$flop getName]"
+}
+set clock_quadrants [dict get $target clock_quadrants]
+
 set chained 0
+set chained_latches 0
+set chain_lengths {}
 for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -358,26 +424,57 @@ for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
   }
   set length 0
   set net [$scan_in getNet]
+  set flop {}
+  set latch {}
   while 1 {
     set next {}
     set reached_out 0
     foreach load [driven_through_buffers $net] {
       if {$load eq $scan_out} {
         set reached_out 1
-      } elseif {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SI"} {
-        lappend next [$load getInst]
+      } elseif {[string match *dbITerm* $load]} {
+        set pin [[$load getMTerm] getName]
+        set master [[[$load getInst] getMaster] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [regexp {^(DLL|DHL)} $master])} {
+          lappend next $load
+        }
       }
     }
     if {$reached_out || [llength $next] != 1 || $length > 100000} {
       break
     }
+    set load [lindex $next 0]
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D"} {
+      if {$flop eq {} || $latch ne {}} {
+        fail "chain $chain: latch [$inst getName] does not follow a flop"
+      } elseif {[set fault [lockup_fault $inst $flop]] ne {}} {
+        fail "chain $chain: lockup latch [$inst getName] $fault"
+      }
+      set latch $inst
+      incr chained_latches
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    if {$clock_quadrants && $flop ne {} && $latch eq {} && [quadrant $inst] ne [quadrant $flop]} {
+      fail "chain $chain crosses from [quadrant $flop] to [quadrant $inst] without a lockup latch, [$flop getName] to [$inst getName]"
+    }
     incr length
-    set net [[[lindex $next 0] findITerm QN] getNet]
+    set flop $inst
+    set latch {}
+    set net [[$inst findITerm QN] getNet]
   }
   if {!$reached_out} {
     fail "chain $chain stops after $length flops before scan_out\[$chain\]"
   }
   incr chained $length
+  lappend chain_lengths $length
+}
+if {[llength $chain_lengths] && [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1} {
+  fail "chain lengths [join $chain_lengths {, }] differ by more than one flop"
+}
+if {$chained_latches != $lockup_latches} {
+  fail "the chains pass through $chained_latches of $lockup_latches lockup latches"
 }
 # Top: bank chains pass through the banks' own scan ports, scan_in[8 + 8b + i] to bank b's scan_in[i]
 if {$design eq "yambio_tl1"} {
@@ -410,7 +507,7 @@ if {$design eq "yambio_tl1"} {
 }
 
 if {$scan_flops && $chained == $scan_flops && ![llength $plain_flops]} {
-  pass "$scan_flops scan flops in [dict get $target scan_chains] chains from scan_in to scan_out, $enabled SE pins on scan_en"
+  pass "$scan_flops scan flops in [dict get $target scan_chains] chains of [join $chain_lengths {, }] from scan_in to scan_out, $lockup_latches lockup latches, $enabled SE pins on scan_en"
 } elseif {$chained != $scan_flops} {
   fail "the chains hold $chained of $scan_flops scan flops"
 }

@@ -88,8 +88,9 @@ foreach inst [$block getInsts] {
 }
 close $stub_file
 
-# Chains as the stitch left them. From a net, the scan loads are the SI pins, scan_out ports
-# and block scan inputs that it reaches through buffers and inverters, each with its inversion.
+# Chains as the stitch left them. From a net, the scan loads are the SI pins, latch D pins,
+# scan_out ports and block scan inputs that it reaches through buffers and inverters, each with
+# its inversion.
 proc scan_loads {net inverted} {
   set loads {}
   if {$net eq "NULL"} {
@@ -106,10 +107,13 @@ proc scan_loads {net inverted} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend loads [list flop $inst $inverted]
-    } elseif {[[$inst getMaster] isBlock] && [string match {scan_in\[*} [[$iterm getMTerm] getName]]} {
-      lappend loads [list block $inst $inverted]
+    } elseif {[regexp {^(DLL|DHL)} $master] && $pin eq "D"} {
+      lappend loads [list latch $inst $inverted]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+      lappend loads [list block [list $inst $index] $inverted]
     } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       set through [expr {[string match INV* $master] ? !$inverted : $inverted}]
       foreach output [$inst getITerms] {
@@ -122,35 +126,108 @@ proc scan_loads {net inverted} {
   return $loads
 }
 
-set chain_file [open $out_dir/chains.txt w]
-set chain 0
-while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
-  set net [$scan_in getNet]
+# With SCAN_QUADRANTS set, every clock sink is listed with its quadrant of the die, the one that
+# the top's clock tree hangs it on, and every change of quadrant along a chain is listed.
+set quadrants [expr {[info exists ::env(SCAN_QUADRANTS)] && $::env(SCAN_QUADRANTS)}]
+# A cell on a centre line counts as east or north.
+proc quadrant {inst} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign [$inst getLocation] x y
+  set north [expr {2 * $y >= [$die yMin] + [$die yMax]}]
+  set east [expr {2 * $x >= [$die xMin] + [$die xMax]}]
+  return "[expr {$north ? {n} : {s}}][expr {$east ? {e} : {w}}]"
+}
+
+# One chain segment, from a net to a scan_out port, a block's scan input or a break:
+# flops, latches, inversion, end, and the quadrant changes as "from to latch" triples
+proc trace {net label} {
+  global quadrants crossing_file
   set length 0
+  set latches 0
   set inverted 0
+  set previous {}
+  set latch {}
   while 1 {
     set loads [scan_loads $net $inverted]
     if {[llength $loads] != 1 || $length > 1000000} {
-      set status "broken [llength $loads]"
-      break
+      return [list $length $latches $inverted "broken [llength $loads]"]
     }
     lassign [lindex $loads 0] kind target inverted
-    if {$kind eq "scan_out"} {
-      set status "scan_out $target"
-      break
+    switch $kind {
+      scan_out {
+        return [list $length $latches $inverted "scan_out $target"]
+      }
+      block {
+        lassign $target inst index
+        return [list $length $latches $inverted "block [$inst getName] $index"]
+      }
+      latch {
+        incr latches
+        set latch $target
+        set net [[$target findITerm Q] getNet]
+      }
+      flop {
+        if {$quadrants && $previous ne {} && [quadrant $previous] ne [quadrant $target]} {
+          set through [expr {$latch eq {} ? "none" : [$latch getName]}]
+          puts $crossing_file "$label [quadrant $previous] [quadrant $target] $through"
+        }
+        incr length
+        set inverted [expr {!$inverted}]
+        set previous $target
+        set latch {}
+        set net [[$target findITerm QN] getNet]
+      }
     }
-    if {$kind eq "block"} {
-      set status "block [$target getName]"
-      break
-    }
-    incr length
-    set inverted [expr {!$inverted}]
-    set net [[$target findITerm QN] getNet]
   }
+}
 
-  # One line a chain: scan_in index, flops, inversion, and where the path ends
-  puts $chain_file "$chain $length $inverted $status"
+# One line a segment: where it starts, flops, latches, inversion, and where it ends
+set chain_file [open $out_dir/chains.txt w]
+set crossing_file [open $out_dir/crossings.txt w]
+set chain 0
+while {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+  puts $chain_file "scan_in $chain [join [trace [$scan_in getNet] "scan_in $chain"]]"
   incr chain
 }
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_out\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} {
+      set label "block_out [$inst getName] $index"
+      puts $chain_file "$label [join [trace [$iterm getNet] $label]]"
+    }
+  }
+}
 close $chain_file
-puts "Scan chains: $chain written to $out_dir/chains.txt"
+close $crossing_file
+
+# Scan cells of this level, and the clock sinks with their quadrants
+set flops 0
+set lockups 0
+set sink_file [open $out_dir/sinks.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr flops
+  } elseif {[regexp {^(DLL|DHL)} $master]} {
+    incr lockups
+  } else {
+    continue
+  }
+  if {$quadrants} {
+    puts $sink_file "[$inst getName] [quadrant $inst]"
+  }
+}
+close $sink_file
+set count_file [open $out_dir/counts.txt w]
+puts $count_file "flops $flops"
+puts $count_file "latches $lockups"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    puts $count_file "instance [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $count_file
+puts "Scan chains: $chain, $flops scan flops, $lockups latches, written to $out_dir"

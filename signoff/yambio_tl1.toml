@@ -49,3 +49,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+# Lockup latches where a scan chain passes from one clock quadrant's tap to another's
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, between flops on different clock taps; they sit on the scan path only"

@@ -121,9 +121,9 @@ module scan_tb;
                chain_port[chain], chain_length[chain], polarity, checked[chain], mismatches[chain], outcome);
     end
     if (failed == 0) begin
-      $display("SCAN PASS %0d chains", chain_count);
+      $display("SCAN PASS %0d chains, %0d shift cycles", chain_count, cycles);
     end else begin
-      $display("SCAN FAIL %0d of %0d chains", failed, chain_count);
+      $display("SCAN FAIL %0d of %0d chains, %0d shift cycles", failed, chain_count, cycles);
     end
     $finish;
   end
