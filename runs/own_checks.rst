@@ -51,6 +51,49 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
    * - ``scripts/scan_sim.py`` on the top
      - ``scan_in[0]`` and ``scan_in[1]`` swapped
      - ``SCAN FAIL 2 of 8 chains failed the shift, 2 wired wrongly``
+   * - ``scripts/scan_sim.py`` on the top with the banks' netlists and the
+       quadrant clocks delayed by 0 to 3 ns (``make scan-sim-top``)
+     - the placed top of the earlier stitch, ordered over the whole die
+       without lockup latches
+     - 585 lines such as ``scan_in 0: changes quadrant from sw to se without
+       a lockup latch``, ``chain 0: 690 flops, not inverting, 200 bits
+       checked, 104 mismatches, FAIL``, ``SCAN FAIL 8 of 40 chains failed
+       the shift, 585 wiring faults``, exit 1
+   * - the same
+     - chains grouped by each flop's own location instead of the clock gate
+       that it hangs behind, with latches at those changes only
+     - ``SCAN FAIL 6 of 40 chains failed the shift, 589 wiring faults``,
+       exit 1
+   * - the same
+     - ``scan_lockup_1`` made a ``DHLx1``, a latch that is transparent while
+       its clock is high
+     - ``chain 4: 691 flops, inverting, 200 bits checked, 96 mismatches,
+       FAIL``, ``SCAN FAIL 1 of 40 chains failed the shift, 0 wiring
+       faults``, exit 1
+   * - the same
+     - ``scan_lockup_0`` taken out and the chain joined around it
+     - ``scan_in 1: changes quadrant from nw to ne without a lockup latch``,
+       ``chain 1: 691 flops, inverting, 200 bits checked, 101 mismatches,
+       FAIL``, exit 1
+   * - the same
+     - the SI pin of the 300th flop of top chain 3 left open
+     - ``chain 3: broken 0 scan loads on the net after 299 flops``, ``this
+       level: the chains hold 5134 of its 5526 scan flops``, exit 1
+   * - the same
+     - the SI pin of the 100th flop of bank chain 2 left open in the bank's
+       database
+     - ``chain 10: broken 0 inside u_bank0 after 99 flops`` and the same for
+       chains 18, 26 and 34, ``tl1_bank: the chains hold 4089 of its 4560
+       scan flops``, exit 1
+   * - ``scripts/check_floorplan.tcl`` on the top
+     - the bad tops above: earlier stitch, stitch by flop location,
+       ``DHLx1`` lockup, lockup taken out
+     - ``CHECK FAIL: 585 failures`` with lines such as ``FAIL chain 0 crosses
+       from sw to se without a lockup latch``; ``CHECK FAIL: 589
+       failures``; ``FAIL chain 4: lockup latch scan_lockup_1 is
+       DHLx1_ASAP7_75t_R, not a latch that is transparent while its clock is
+       low``; ``FAIL chain 1 crosses from nw to ne without a lockup latch``,
+       exit 2 from make each time
    * - ``make cases-check``
      - any change to a generated case
      - ``diff`` of the changed file, exit 1
@@ -63,3 +106,10 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
      - ``BENCH FAIL`` in ``parity``, ``signature``, ``reset``, ``reset``,
        every run, ``drain_parity``, ``reset``, ``victim`` and ``victim``
        in turn
+
+The good top in these runs is the placed top of a build with the top's
+quadrant stitch, on the views of the placed bank. There ``make
+scan-sim-top`` shifted 200 random bits through all 40 chains in 891 shift
+cycles (149 s on a loaded machine): chains 0 to 7 hold 690 or 691 top flops and pass three
+lockup latches between them, and chains 8 to 39 hold 570 flops of a bank
+each. ``scripts/check_floorplan.tcl`` passed on the same database.

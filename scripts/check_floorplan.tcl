@@ -354,16 +354,47 @@ if {$enabled != $scan_flops + $clock_gates} {
   fail "scan_en reaches $enabled SE pins of $scan_flops scan flops and $clock_gates clock gates"
 }
 
-# The top's tree hangs every flop on the tap of its quadrant of the die, so a chain that changes
-# quadrant must pass through a lockup latch. The latch is transparent while its clock is low (DLL),
-# takes the clock of the flop before it with the same polarity, and lies in that flop's quadrant.
-# A cell on a centre line counts as east or north.
+# A chain that changes clock quadrant must pass through a lockup latch. The latch is transparent
+# while its clock is low (DLL), takes the clock of the flop before it with the same polarity, and
+# has that flop's clock quadrant.
+# The top's tree hangs every cell on the root clock net, a flop or a clock gate, on the tap of the
+# quadrant that holds the cell's centre, a centre on a centre line counting as east or north.
+# A flop behind a clock gate follows the outermost gate on its clock path.
 proc quadrant {inst} {
   set die [[ord::get_db_block] getDieArea]
-  lassign [$inst getLocation] x y
-  set north [expr {2 * $y >= [$die yMin] + [$die yMax]}]
-  set east [expr {2 * $x >= [$die xMin] + [$die xMax]}]
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] + [$box yMax] >= [$die yMin] + [$die yMax]}]
+  set east [expr {[$box xMin] + [$box xMax] >= [$die xMin] + [$die xMax]}]
   return "[expr {$north ? {n} : {s}}][expr {$east ? {e} : {w}}]"
+}
+proc clock_quadrant {inst} {
+  set cell $inst
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 100 && [$iterm getNet] ne "NULL"} {incr depth} {
+    set driver {}
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set cell $driver
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set iterm $input
+        }
+      }
+    } else {
+      break
+    }
+  }
+  return [quadrant $cell]
 }
 proc clock_path {iterm} {
   set path {}
@@ -396,8 +427,8 @@ proc lockup_fault {latch flop} {
   if {![string match DLL* [[$latch getMaster] getName]]} {
     return "is [[$latch getMaster] getName], not a latch that is transparent while its clock is low"
   }
-  if {[quadrant $latch] ne [quadrant $flop]} {
-    return "lies in [quadrant $latch], its flop [$flop getName] in [quadrant $flop]"
+  if {[clock_quadrant $latch] ne [clock_quadrant $flop]} {
+    return "is clocked in [clock_quadrant $latch], its flop [$flop getName] in [clock_quadrant $flop]"
   }
   set flop_path [clock_path [$flop findITerm CLK]]
   foreach {net inverted} [clock_path [$latch findITerm CLK]] {
@@ -456,8 +487,8 @@ for {set chain 0} {$chain < [dict get $target scan_chains]} {incr chain} {
       set net [[$inst findITerm Q] getNet]
       continue
     }
-    if {$clock_quadrants && $flop ne {} && $latch eq {} && [quadrant $inst] ne [quadrant $flop]} {
-      fail "chain $chain crosses from [quadrant $flop] to [quadrant $inst] without a lockup latch, [$flop getName] to [$inst getName]"
+    if {$clock_quadrants && $flop ne {} && $latch eq {} && [clock_quadrant $inst] ne [clock_quadrant $flop]} {
+      fail "chain $chain crosses from [clock_quadrant $flop] to [clock_quadrant $inst] without a lockup latch, [$flop getName] to [$inst getName]"
     }
     incr length
     set flop $inst

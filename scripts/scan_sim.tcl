@@ -126,16 +126,47 @@ proc scan_loads {net inverted} {
   return $loads
 }
 
-# With SCAN_QUADRANTS set, every clock sink is listed with its quadrant of the die, the one that
-# the top's clock tree hangs it on, and every change of quadrant along a chain is listed.
+# With SCAN_QUADRANTS set, every flop and latch is listed with the quadrant of the clock tap that
+# it hangs on, and every change of quadrant along a chain is listed.
 set quadrants [expr {[info exists ::env(SCAN_QUADRANTS)] && $::env(SCAN_QUADRANTS)}]
-# A cell on a centre line counts as east or north.
+# The top's tree hangs every cell on the root clock net, a flop or a clock gate, on the tap of the
+# quadrant that holds the cell's centre, a centre on a centre line counting as east or north.
+# A flop behind a clock gate follows the outermost gate on its clock path.
 proc quadrant {inst} {
   set die [[ord::get_db_block] getDieArea]
-  lassign [$inst getLocation] x y
-  set north [expr {2 * $y >= [$die yMin] + [$die yMax]}]
-  set east [expr {2 * $x >= [$die xMin] + [$die xMax]}]
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] + [$box yMax] >= [$die yMin] + [$die yMax]}]
+  set east [expr {[$box xMin] + [$box xMax] >= [$die xMin] + [$die xMax]}]
   return "[expr {$north ? {n} : {s}}][expr {$east ? {e} : {w}}]"
+}
+proc clock_quadrant {inst} {
+  set cell $inst
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 100 && [$iterm getNet] ne "NULL"} {incr depth} {
+    set driver {}
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set cell $driver
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set iterm $input
+        }
+      }
+    } else {
+      break
+    }
+  }
+  return [quadrant $cell]
 }
 
 # One chain segment, from a net to a scan_out port, a block's scan input or a break:
@@ -167,9 +198,9 @@ proc trace {net label} {
         set net [[$target findITerm Q] getNet]
       }
       flop {
-        if {$quadrants && $previous ne {} && [quadrant $previous] ne [quadrant $target]} {
+        if {$quadrants && $previous ne {} && [clock_quadrant $previous] ne [clock_quadrant $target]} {
           set through [expr {$latch eq {} ? "none" : [$latch getName]}]
-          puts $crossing_file "$label [quadrant $previous] [quadrant $target] $through"
+          puts $crossing_file "$label [clock_quadrant $previous] [clock_quadrant $target] $through"
         }
         incr length
         set inverted [expr {!$inverted}]
@@ -217,7 +248,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {$quadrants} {
-    puts $sink_file "[$inst getName] [quadrant $inst]"
+    puts $sink_file "[$inst getName] [clock_quadrant $inst]"
   }
 }
 close $sink_file

@@ -1,13 +1,49 @@
 # Lockup latches of the top's scan chains, wherever a chain changes clock quadrant
 
-# The top's tree hangs each flop on the tap of its quadrant, taken from the cell's location against
-# the die centre. A cell on a centre line counts as east or north.
+# The top's tree hangs every cell on the root clock net, a flop or a clock gate, on the tap of the
+# quadrant that holds the cell's centre. A flop behind a clock gate follows its gate, so its clock
+# quadrant is that of the outermost gate on its clock path. A centre on a centre line counts as
+# east or north.
 proc scan_quadrant {inst} {
   set die [[ord::get_db_block] getDieArea]
-  lassign [$inst getLocation] x y
-  set north [expr {2 * $y >= [$die yMin] + [$die yMax]}]
-  set east [expr {2 * $x >= [$die xMin] + [$die xMax]}]
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] + [$box yMax] >= [$die yMin] + [$die yMax]}]
+  set east [expr {[$box xMin] + [$box xMax] >= [$die xMin] + [$die xMax]}]
   return "[expr {$north ? {n} : {s}}][expr {$east ? {e} : {w}}]"
+}
+
+proc clock_quadrant {inst} {
+  set cell $inst
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set cell $driver
+      set iterm [$driver findITerm CLK]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set iterm $input
+        }
+      }
+    } else {
+      break
+    }
+  }
+  return [scan_quadrant $cell]
 }
 
 # Scan inputs on a net, through buffers: SI pins of flops and D pins of lockup latches
@@ -33,14 +69,22 @@ proc scan_inputs {net} {
   return $loads
 }
 
-# Beside the flop, on the side away from the vertical centre line, so that it keeps the flop's quadrant
+# Beside the flop, on the sides away from the centre lines, so that an ungated latch keeps the
+# flop's quadrant through legalization
 proc place_beside {latch flop} {
   set die [[ord::get_db_block] getDieArea]
+  set row_height [[$flop getMaster] getHeight]
   lassign [$flop getLocation] x y
-  if {2 * $x < [$die xMin] + [$die xMax]} {
+  if {[scan_quadrant $flop] in {nw sw}} {
     set x [expr {$x - [[$latch getMaster] getWidth]}]
   } else {
     set x [expr {$x + [[$flop getMaster] getWidth]}]
+  }
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  if {[scan_quadrant $flop] in {nw ne} && $y < $centre_y + $row_height} {
+    set y [expr {$y + $row_height}]
+  } elseif {[scan_quadrant $flop] in {sw se} && $y + $row_height > $centre_y - $row_height} {
+    set y [expr {$y - $row_height}]
   }
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
@@ -48,8 +92,10 @@ proc place_beside {latch flop} {
 
 # Walks every chain from scan_in[i] and brings the latches in line with the current placement.
 # A latch that is transparent while the clock is low holds the bit for the half cycle that the
-# other quadrant's tap may be late. It takes the clock net of the flop before it and sits in that
-# flop's quadrant. A latch between two flops of one quadrant is taken out again.
+# other quadrant's tap may be late. It takes the clock net of the flop before it, and so its
+# clock quadrant. A latch between two flops of one clock quadrant is taken out again. Cells that
+# legalization moves across a centre line can change quadrant, so this runs again wherever
+# the tree is about to read the quadrants.
 proc place_scan_lockups {chain_count} {
   set block [ord::get_db_block]
   set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
@@ -86,7 +132,7 @@ proc place_scan_lockups {chain_count} {
         set inst [$load getInst]
       }
 
-      set crossing [expr {$flop ne {} && [scan_quadrant $flop] ne [scan_quadrant $inst]}]
+      set crossing [expr {$flop ne {} && [clock_quadrant $flop] ne [clock_quadrant $inst]}]
       if {$crossing && $latch eq {}} {
         set name scan_lockup_$next_index
         incr next_index
@@ -96,7 +142,7 @@ proc place_scan_lockups {chain_count} {
         [$latch findITerm Q] connect $latch_output
         $load disconnect
         $load connect $latch_output
-        puts "Scan chain $chain: $name from [scan_quadrant $flop] to [scan_quadrant $inst] after [$flop getName]"
+        puts "Scan chain $chain: $name from [clock_quadrant $flop] to [clock_quadrant $inst] after [$flop getName]"
         incr added
       } elseif {!$crossing && $latch ne {}} {
         set latch_output [[$latch findITerm Q] getNet]
@@ -111,7 +157,7 @@ proc place_scan_lockups {chain_count} {
       }
       if {$latch ne {}} {
         [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
-        if {[$latch getPlacementStatus] eq "NONE" || [scan_quadrant $latch] ne [scan_quadrant $flop]} {
+        if {[$latch getPlacementStatus] eq "NONE" || [clock_quadrant $latch] ne [clock_quadrant $flop]} {
           place_beside $latch $flop
           incr moved
         }

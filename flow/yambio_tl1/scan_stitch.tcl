@@ -5,14 +5,14 @@ set micron [$block getDbUnitsPerMicron]
 
 source flow/yambio_tl1/scan_lockups.tcl
 
-# Legal places first: the quadrant of a flop near a centre line is decided by the row and site
+# Legal places first: the quadrant of a cell near a centre line is decided by the row and site
 # that the legalizer gives it, and later legalization moves cells much less.
 detailed_placement
 
 set flops_by_quadrant [dict create nw {} ne {} se {} sw {}]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    dict lappend flops_by_quadrant [scan_quadrant $inst] $inst
+    dict lappend flops_by_quadrant [clock_quadrant $inst] $inst
   }
 }
 
@@ -76,9 +76,7 @@ foreach ring {{nw ne se sw} {nw sw se ne}} {
 }
 set ordered {}
 foreach name $best_order {
-  foreach flop [serpentine [dict get $flops_by_quadrant $name]] {
-    lappend ordered [list $flop $name]
-  }
+  lappend ordered {*}[serpentine [dict get $flops_by_quadrant $name]]
 }
 puts "Scan order: [join $best_order { }], [join [lmap name $best_order {llength [dict get $flops_by_quadrant $name]}] { }] flops"
 
@@ -87,8 +85,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [lindex $chain_starts $chain]
   set last [expr {[lindex $chain_starts [expr {$chain + 1}]] - 1}]
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach entry [lrange $ordered $first $last] {
-    set flop [lindex $entry 0]
+  foreach flop [lrange $ordered $first $last] {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
