@@ -359,7 +359,9 @@ if {$enabled != $scan_flops + $clock_gates} {
 # has that flop's clock quadrant.
 # The top's tree hangs every cell on the root clock net, a flop or a clock gate, on the tap of the
 # quadrant that holds the cell's centre, a centre on a centre line counting as east or north.
-# A flop behind a clock gate follows the outermost gate on its clock path.
+# A flop behind a clock gate follows the outermost gate on its clock path. Once the tree is built,
+# the tap on the clock path (htree_tap_<quadrant>) names the quadrant, since legalization after
+# the tree can move a gate across a centre line.
 proc quadrant {inst} {
   set die [[ord::get_db_block] getDieArea]
   set box [$inst getBBox]
@@ -379,6 +381,9 @@ proc clock_quadrant {inst} {
     }
     if {$driver eq {}} {
       break
+    }
+    if {[regexp {^htree_tap_(\w\w)$} [$driver getName] -> corner]} {
+      return $corner
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {

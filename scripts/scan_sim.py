@@ -291,7 +291,7 @@ def main():
 
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    for name in ("shift_chains.txt", "cells.v", "scan_tb.vvp", "skewed_netlist.v", "iverilog.log", "vvp.log"):
+    for name in ("shift_chains.txt", "cells.v", "scan_tb.vvp", "shift_netlist.v", "iverilog.log", "vvp.log"):
         (out / name).unlink(missing_ok=True)
 
     # Netlists, black boxes and chain segments from each database
@@ -394,12 +394,12 @@ def main():
             if delays[quadrant] > 0:
                 sink_delays[name.replace("\\", "")] = delays[quadrant]
         netlist = skew_clocks(netlist, sink_delays)
-    (out / "skewed_netlist.v").write_text(netlist)
+    (out / "shift_netlist.v").write_text(netlist)
     (out / "shift_chains.txt").write_text("".join(f"{chain} {length} {inverted}\n"
                                                   for chain, length, inverted, _ in simulated))
 
     # Cell models from the kit's Liberty, stubs for the macros, and the blocks' netlists
-    netlists = [out / "skewed_netlist.v"] + [block["folder"] / "netlist.v" for block in blocks.values()]
+    netlists = [out / "shift_netlist.v"] + [block["folder"] / "netlist.v" for block in blocks.values()]
     texts = [path.read_text() for path in netlists]
     designs = set()
     for text in texts:

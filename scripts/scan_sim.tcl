@@ -29,8 +29,15 @@ foreach bterm [$block getBTerms] {
     $net rename [$bterm getName]
   }
 }
+# Verilog keeps nets and instances in one name space, so a net named like a cell is renamed too.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "scan_sim_renamed_$renamed"
+    incr renamed
+  }
+}
 if {$renamed} {
-  puts "Scan netlist: $renamed nets renamed so that each port's net has its name"
+  puts "Scan netlist: $renamed nets renamed so that each port's net has its name and no net a cell's"
 }
 
 # Netlist without supplies or the cells that have only supply pins, such as well taps
@@ -131,7 +138,9 @@ proc scan_loads {net inverted} {
 set quadrants [expr {[info exists ::env(SCAN_QUADRANTS)] && $::env(SCAN_QUADRANTS)}]
 # The top's tree hangs every cell on the root clock net, a flop or a clock gate, on the tap of the
 # quadrant that holds the cell's centre, a centre on a centre line counting as east or north.
-# A flop behind a clock gate follows the outermost gate on its clock path.
+# A flop behind a clock gate follows the outermost gate on its clock path. Once the tree is built,
+# the tap on the clock path (htree_tap_<quadrant>) names the quadrant, since legalization after
+# the tree can move a gate across a centre line.
 proc quadrant {inst} {
   set die [[ord::get_db_block] getDieArea]
   set box [$inst getBBox]
@@ -151,6 +160,9 @@ proc clock_quadrant {inst} {
     }
     if {$driver eq {}} {
       break
+    }
+    if {[regexp {^htree_tap_(\w\w)$} [$driver getName] -> corner]} {
+      return $corner
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {

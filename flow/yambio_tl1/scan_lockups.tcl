@@ -3,7 +3,7 @@
 # The top's tree hangs every cell on the root clock net, a flop or a clock gate, on the tap of the
 # quadrant that holds the cell's centre. A flop behind a clock gate follows its gate, so its clock
 # quadrant is that of the outermost gate on its clock path. A centre on a centre line counts as
-# east or north.
+# east or north. Once the tree is built, the tap on the clock path names the quadrant.
 proc scan_quadrant {inst} {
   set die [[ord::get_db_block] getDieArea]
   set box [$inst getBBox]
@@ -28,6 +28,9 @@ proc clock_quadrant {inst} {
     }
     if {$driver eq {}} {
       break
+    }
+    if {[regexp {^htree_tap_(\w\w)$} [$driver getName] -> corner]} {
+      return $corner
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
