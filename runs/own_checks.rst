@@ -71,6 +71,11 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        FAIL``, ``SCAN FAIL 1 of 40 chains failed the shift, 0 wiring
        faults``, exit 1
    * - the same
+     - the clock of ``scan_lockup_2`` taken through an inverter
+     - ``chain 6: 690 flops, not inverting, 200 bits checked, 97
+       mismatches, FAIL``, ``SCAN FAIL 1 of 40 chains failed the shift, 0
+       wiring faults``, exit 1
+   * - the same
      - ``scan_lockup_0`` taken out and the chain joined around it
      - ``scan_in 1: changes quadrant from nw to ne without a lockup latch``,
        ``chain 1: 691 flops, inverting, 200 bits checked, 101 mismatches,
@@ -87,12 +92,14 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        scan flops``, exit 1
    * - ``scripts/check_floorplan.tcl`` on the top
      - the bad tops above: earlier stitch, stitch by flop location,
-       ``DHLx1`` lockup, lockup taken out
+       ``DHLx1`` lockup, inverted lockup clock, lockup taken out
      - ``CHECK FAIL: 585 failures`` with lines such as ``FAIL chain 0 crosses
        from sw to se without a lockup latch``; ``CHECK FAIL: 589
        failures``; ``FAIL chain 4: lockup latch scan_lockup_1 is
        DHLx1_ASAP7_75t_R, not a latch that is transparent while its clock is
-       low``; ``FAIL chain 1 crosses from nw to ne without a lockup latch``,
+       low``; ``FAIL chain 6: lockup latch scan_lockup_2 is clocked in the
+       opposite phase to its flop ...``; ``FAIL chain 1 crosses from nw to ne
+       without a lockup latch``,
        exit 2 from make each time
    * - ``make cases-check``
      - any change to a generated case

@@ -95,8 +95,9 @@ proc place_beside {latch flop} {
 
 # Walks every chain from scan_in[i] and brings the latches in line with the current placement.
 # A latch that is transparent while the clock is low holds the bit for the half cycle that the
-# other quadrant's tap may be late. It takes the clock net of the flop before it, and so its
-# clock quadrant. A latch between two flops of one clock quadrant is taken out again. Cells that
+# other quadrant's tap may be late. It takes the clock net of the flop before it and sits beside
+# that flop, so it shares the flop's clock quadrant. A latch between two flops of one clock
+# quadrant is taken out again. Cells that
 # legalization moves across a centre line can change quadrant, so this runs again wherever
 # the tree is about to read the quadrants.
 proc place_scan_lockups {chain_count} {
