@@ -99,8 +99,7 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        DHLx1_ASAP7_75t_R, not a latch that is transparent while its clock is
        low``; ``FAIL chain 6: lockup latch scan_lockup_2 is clocked in the
        opposite phase to its flop ...``; ``FAIL chain 1 crosses from nw to ne
-       without a lockup latch``,
-       exit 2 from make each time
+       without a lockup latch``, exit 2 from make each time
    * - ``make cases-check``
      - any change to a generated case
      - ``diff`` of the changed file, exit 1
@@ -115,8 +114,9 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        in turn
 
 The good top in these runs is the placed top of a build with the top's
-quadrant stitch, on the views of the placed bank. There ``make
-scan-sim-top`` shifted 200 random bits through all 40 chains in 891 shift
-cycles (149 s on a loaded machine): chains 0 to 7 hold 690 or 691 top flops and pass three
-lockup latches between them, and chains 8 to 39 hold 570 flops of a bank
-each. ``scripts/check_floorplan.tcl`` passed on the same database.
+quadrant stitch, on the views of the placed bank. There ``make scan-sim``
+shifted 200 random bits through the bank's 8 chains in 770 shift cycles
+(20 s), and through all 40 chains of the top in 891 shift cycles (132 s).
+Chains 0 to 7 hold 690 or 691 top flops and pass three lockup latches
+between them, and chains 8 to 39 hold the 570 flops of one bank chain each.
+``scripts/check_floorplan.tcl`` passed on both databases.
