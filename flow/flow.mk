@@ -188,7 +188,7 @@ top_script_2_3_macros := flow/yambio_tl1/macros.tcl
 top_script_2_4_pins := flow/yambio_tl1/pins.tcl
 top_script_2_5_pdn := flow/yambio_tl1/pdn.tcl
 top_script_3_1_global := flow/yambio_tl1/global_place.tcl
-top_script_3_2_stitch := flow/scripts/scan_stitch.tcl
+top_script_3_2_stitch := flow/yambio_tl1/scan_stitch.tcl
 top_script_3_3_detail := flow/scripts/detail_place.tcl
 top_script_4_1_cts := flow/yambio_tl1/cts.tcl
 top_script_5_1_grt := flow/scripts/global_route.tcl
@@ -217,6 +217,7 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
 	$$(call run_stage,yambio_tl1,$(top_script_$(1)),$(TOP_BUILD)/$(top_input_$(1)).odb)
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+$(TOP_BUILD)/3_2_stitch.inputs: flow/yambio_tl1/scan_lockups.tcl
 
 # GDS of the routed top, merged with the kit's cells and the bank's GDS
 TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base
