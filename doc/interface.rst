@@ -10,11 +10,12 @@ outcome wherever two requests can meet on one address or resource. The
 structure behind it is in the plan.
 
 Every port is synchronous to ``core_clk`` (in the ``shift`` mode to
-``test_clk``). Every output is driven by a register and every input goes to
-registers through a few gates at most, so no path runs combinationally from an
-input to an output. A valid/ready transfer happens at a rising edge at which
-both signals are high. A sender never lowers valid, and never changes its
-payload, while valid is high and ready is low.
+``test_clk``). Every output is driven by a register (the ``l2_req_*`` outputs
+by a 2:1 multiplexer between two registers, selected by a third) and every
+input goes to registers through a few gates at most, so no path runs
+combinationally from an input to an output. A valid/ready transfer happens at
+a rising edge at which both signals are high. A sender never lowers valid, and
+never changes its payload, while valid is high and ready is low.
 
 Top-level ports
 ---------------

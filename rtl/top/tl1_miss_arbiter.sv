@@ -1,5 +1,8 @@
-// Miss arbiter with one holding register per bank behind the registered miss_ready, served
-// round-robin into the L2 request output register
+// Miss arbiter. Each bank's miss is taken into a holding register, and the banks are served
+// round-robin into a two-entry output queue whose head drives the L2 request port through a
+// 2:1 multiplexer. The queue is there so that l2_req_ready, which arrives late from the L2
+// crossbar, reaches only the read pointer and the two entry valid flops, never the load
+// enables of the 42 request bits.
 module tl1_miss_arbiter
   import tl1_pkg::*;
 (
@@ -26,8 +29,14 @@ module tl1_miss_arbiter
   logic [1:0]                      last_grant;
   logic [BANKS-1:0]                grant;
   logic [1:0]                      grant_bank;
-  logic                            output_free;
   logic                            send;
+  logic [1:0]                      entry_valid;
+  logic [1:0]                      entry_valid_next;
+  logic [LINE_WIDTH-1:0]           entry_line [2];
+  logic [7:0]                      entry_id [2];
+  logic                            write_pointer;
+  logic                            read_pointer;
+  logic                            pop;
 
   assign capture = miss_valid & miss_ready;
 
@@ -55,8 +64,7 @@ module tl1_miss_arbiter
     end
   end
 
-  assign output_free = ~l2_req_valid | l2_req_ready;
-  assign send = output_free & (|held_valid);
+  assign send = ~entry_valid[write_pointer] & (|held_valid);
   assign held_valid_next = (held_valid & ~({BANKS{send}} & grant)) | capture;
 
   always_ff @(posedge clk) begin
@@ -73,20 +81,44 @@ module tl1_miss_arbiter
     end
   end
 
-  // L2 request register
-  always_ff @(posedge clk) begin
-    if (port_reset) begin
-      l2_req_valid <= 1'b0;
-    end else if (output_free) begin
-      l2_req_valid <= |held_valid;
+  // Output queue control, the only logic that sees l2_req_ready
+  assign pop = entry_valid[read_pointer] & l2_req_ready;
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (pop) begin
+      entry_valid_next[read_pointer] = 1'b0;
+    end
+    if (send) begin
+      entry_valid_next[write_pointer] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send) begin
-      l2_req_line <= {held_tag[grant_bank], held_set[grant_bank], grant_bank};
-      l2_req_id <= {grant_bank, held_id[grant_bank]};
+    if (port_reset) begin
+      entry_valid <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      write_pointer <= write_pointer ^ send;
+      read_pointer <= read_pointer ^ pop;
     end
   end
+
+  // Queue entries
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (send && write_pointer == 1'(e)) begin
+        entry_line[e] <= {held_tag[grant_bank], held_set[grant_bank], grant_bank};
+        entry_id[e] <= {grant_bank, held_id[grant_bank]};
+      end
+    end
+  end
+
+  // L2 request port, from the head entry
+  assign l2_req_valid = entry_valid[read_pointer];
+  assign l2_req_line = entry_line[read_pointer];
+  assign l2_req_id = entry_id[read_pointer];
 
 endmodule
