@@ -65,6 +65,7 @@
       "+test=prq_full",
       "+test=victim",
       "+test=backpressure",
+      "+test=miss_order",
       "+test=signature",
       "+test=parity",
       "+test=drain_parity",

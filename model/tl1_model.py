@@ -53,6 +53,11 @@ STRAY_HOLD = 1 << 8
 RESET_STRAY = 1 << 16
 RESET_STRAY_HOLD = 1 << 17
 
+# Miss port record flags: the bench L2 checks the order of new misses per bank, and with
+# every miss of the phase waiting, the round-robin order over the banks
+L2REQ_ORDER = 1 << 2
+L2REQ_ROUND_ROBIN = 1 << 3
+
 STIM_DIGITS = 52
 EXP_DIGITS = 34
 

@@ -81,6 +81,8 @@ module tl1_tb;
   logic [1:0] l2_req_mode;
   logic [7:0] l2_req_percent;
   longint l2_req_until;
+  logic l2_req_order;
+  logic l2_req_round_robin;
   logic [7:0] delay_min;
   logic [7:0] delay_max;
   logic [3:0] beat_gap;
@@ -181,6 +183,8 @@ module tl1_tb;
     .req_mode          (l2_req_mode),
     .req_percent       (l2_req_percent),
     .req_until         (l2_req_until),
+    .req_order         (l2_req_order),
+    .req_round_robin   (l2_req_round_robin),
     .delay_min         (delay_min),
     .delay_max         (delay_max),
     .beat_gap          (beat_gap),
@@ -629,6 +633,8 @@ module tl1_tb;
         l2_req_mode = arg[1:0];
         l2_req_percent = arg[15:8];
         l2_req_until = (arg[31:16] != 0) ? cycle + longint'(arg[31:16]) : 0;
+        l2_req_order = arg[2];
+        l2_req_round_robin = arg[3];
       end
       K_L2FILL: begin
         delay_min = arg[7:0];
@@ -696,6 +702,8 @@ module tl1_tb;
     l2_req_mode = 2'd0;
     l2_req_percent = 8'd100;
     l2_req_until = 0;
+    l2_req_order = 0;
+    l2_req_round_robin = 0;
     delay_min = 8'd8;
     delay_max = 8'd40;
     beat_gap = 4'd0;

@@ -29,6 +29,8 @@ module tl1_tb_l2
   input  logic [1:0]   req_mode,
   input  logic [7:0]   req_percent,
   input  longint       req_until,
+  input  logic         req_order,
+  input  logic         req_round_robin,
   input  logic [7:0]   delay_min,
   input  logic [7:0]   delay_max,
   input  logic [3:0]   beat_gap,
@@ -76,6 +78,14 @@ module tl1_tb_l2
   logic [8:0] stray_queue [$];
   bit epoch_lines [logic [33:0]];
   bit filled_lines [logic [33:0]];
+
+  // Miss order check: the new lines of each bank in the order of their quads
+  logic [33:0] order_lines [4][$];
+  logic order_active;
+  logic [1:0] last_bank;
+  logic [1:0] expected_bank;
+  int unsigned order_position;
+  logic order_found;
 
   // Outputs for the next cycle, driven on the falling edge
   logic l2_req_ready_next;
@@ -153,6 +163,58 @@ module tl1_tb_l2
     return longint'(delay_min) + longint'(draw() % span);
   endfunction
 
+  // Low for req_percent cycles, then toggling every cycle for as many, over and over;
+  // toggling alone when req_percent is 0
+  function automatic logic stretch_ready();
+    longint position;
+    if (req_percent == 0) begin
+      return cycle[0];
+    end
+    position = cycle % (2 * longint'(req_percent));
+    return position >= longint'(req_percent) && cycle[0];
+  endfunction
+
+  // A request must be its bank's oldest line not yet requested. With req_round_robin set,
+  // every miss of the phase already waits in the design, so the bank must also be the first
+  // after the last one served that still has a line to send.
+  task automatic check_order(input logic [33:0] line);
+    logic [1:0] bank;
+    bank = line[1:0];
+    if (req_round_robin) begin
+      order_found = 0;
+      expected_bank = last_bank;
+      for (int offset = 1; offset <= 4; offset++) begin
+        if (!order_found && order_lines[2'(last_bank + 2'(offset))].size() != 0) begin
+          expected_bank = 2'(last_bank + 2'(offset));
+          order_found = 1;
+        end
+      end
+      if (order_found && bank != expected_bank) begin
+        fail($sformatf("round robin: bank %0d served after bank %0d while bank %0d had a miss waiting", bank,
+                       last_bank, expected_bank));
+      end
+    end
+    if (order_lines[bank].size() != 0 && order_lines[bank][0] == line) begin
+      void'(order_lines[bank].pop_front());
+      return;
+    end
+    order_found = 0;
+    order_position = 0;
+    for (int position = 0; position < order_lines[bank].size(); position++) begin
+      if (!order_found && order_lines[bank][position] == line) begin
+        order_found = 1;
+        order_position = position;
+      end
+    end
+    if (order_found) begin
+      fail($sformatf("bank %0d requested line %h before its older miss for line %h", bank, line,
+                     order_lines[bank][0]));
+      order_lines[bank].delete(order_position);
+    end else begin
+      fail($sformatf("request for line %h of bank %0d, which no quad of the phase left to request", line, bank));
+    end
+  endtask
+
   always_comb begin
     hold_active = hold && (hold_cleared_generation != fill_generation);
   end
@@ -184,6 +246,8 @@ module tl1_tb_l2
     stray_beat0_cycle = 0;
     beat0_done = 0;
     reset_window_end = 0;
+    order_active = 0;
+    last_bank = 2'd3;
     notes = 0;
     reuse_notes = 0;
     held_count = 0;
@@ -226,6 +290,34 @@ module tl1_tb_l2
     logic [63:0] word;
     logic [33:0] line;
 
+    // Miss order phase. Every line that no quad has touched since reset must miss and be
+    // requested exactly once, in quad order within its bank; the case keeps every other line of
+    // the phase resident. A phase ends after a sync, with every line requested.
+    if (req_order && !order_active) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        order_lines[bank].delete();
+      end
+      order_active = 1;
+    end
+    if (!req_order && order_active) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (order_lines[bank].size() != 0) begin
+          fail($sformatf("order phase ended with %0d misses of bank %0d never requested, the first for line %h",
+                         order_lines[bank].size(), bank, order_lines[bank][0]));
+        end
+      end
+      order_active = 0;
+    end
+    if (order_active && req_valid && req_ready && req_op == 2'd0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        line = req_addr[40*lane+6 +: 34];
+        if (!epoch_lines.exists(line)) begin
+          epoch_lines[line] = 1;
+          order_lines[line[1:0]].push_back(line);
+        end
+      end
+    end
+
     // Lines of quads accepted in this epoch
     if (req_valid && req_ready && req_op == 2'd0) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -236,6 +328,10 @@ module tl1_tb_l2
     // Miss port transfer
     if (l2_req_valid && l2_req_ready) begin
       request_total++;
+      if (order_active) begin
+        check_order(l2_req_line);
+      end
+      last_bank = l2_req_line[1:0];
       if (checks_on) begin
         if (l2_req_id[7:6] != l2_req_line[1:0]) begin
           fail($sformatf("request ID %h names bank %0d but line %h is in bank %0d", l2_req_id, l2_req_id[7:6],
@@ -325,6 +421,10 @@ module tl1_tb_l2
       end
       release_all_armed = 0;
       epoch_lines.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        order_lines[bank].delete();
+      end
+      last_bank = 2'd3;
       filled_lines.delete();
       for (int other = 0; other < 256; other++) begin
         filled_at[other] = -1000;
@@ -447,6 +547,8 @@ module tl1_tb_l2
       l2_req_ready_next <= 1;
     end else if (req_mode == 2'd1) begin
       l2_req_ready_next <= 0;
+    end else if (req_mode == 2'd3) begin
+      l2_req_ready_next <= stretch_ready();
     end else begin
       l2_req_ready_next <= chance(req_percent);
     end

@@ -119,8 +119,12 @@ class Case:
     def tex(self, mode, percent=100, duration=0):
         return self.add(model.K_TEX, mode | (percent << 8) | (duration << 16))
 
-    def l2req(self, mode, percent=100, duration=0):
-        return self.add(model.K_L2REQ, mode | (percent << 8) | (duration << 16))
+    def l2req(self, mode, percent=100, duration=0, order=False, round_robin=False):
+        """Miss port ready: 0 open, 1 closed, 2 open at random with the percent, 3 closed for
+        `percent` cycles and then toggling for as many, repeated (toggling alone at 0)."""
+        arg = mode | (percent << 8) | (duration << 16)
+        arg |= (model.L2REQ_ORDER if order else 0) | (model.L2REQ_ROUND_ROBIN if round_robin else 0)
+        return self.add(model.K_L2REQ, arg)
 
     def l2fill(self, delay_min=8, delay_max=40, beat_gap=0, fill_gap=0, hold=False, in_order=False):
         arg = delay_min | (delay_max << 8) | (beat_gap << 16) | (fill_gap << 20)
@@ -637,6 +641,60 @@ def case_backpressure():
     return case
 
 
+def case_miss_order():
+    case = Case("miss_order", 1111)
+    case.reset(20)
+    case.l2fill(4, 40, 2, 2)
+    warm_tag = 0x9090
+    warm_lines(case, [warm_tag], range(4))
+    pool = {bank: [line(warm_tag, s, bank) for s in range(4)] for bank in range(4)}
+
+    # New lines fill sets 8 to 63 one way at a time, so no line of the case is evicted and
+    # every one of them misses exactly once
+    counts = [0] * 4
+
+    def fresh(bank):
+        number = counts[bank]
+        counts[bank] += 1
+        return line(0x9100 + number // 56, 8 + number % 56, bank)
+
+    def fresh_quad(banks, gap=0):
+        chosen = [fresh(bank) for bank in banks]
+        lanes = [line_address(chosen[lane % len(chosen)], case.random.randrange(16)) for lane in range(4)]
+        case.random.shuffle(lanes)
+        case.quad(lanes, gap)
+
+    # Misses of all four banks queued behind a closed port, then served one per two cycles:
+    # strict round robin over the banks and quad order within each bank
+    case.l2req(1, order=True)
+    for _ in range(20):
+        fresh_quad(range(4))
+    case.wait(100)
+    case.l2req(3, 0, order=True, round_robin=True)
+    case.sync(True)
+    case.l2req(0)
+
+    # Misses of all banks arriving while the port is closed for 120 cycles and then toggles
+    # every cycle for 120, mixed with hits and with fills out of order
+    case.l2req(3, 120, order=True)
+    for _ in range(300):
+        gap = case.random.choice([0, 0, 0, 1, 2])
+        choice = case.random.random()
+        if choice < 0.4:
+            fresh_quad(range(4), gap)
+        elif choice < 0.6:
+            fresh_quad([case.random.randrange(4)], gap)
+        elif choice < 0.75:
+            fresh_quad(case.random.sample(range(4), 2), gap)
+        else:
+            case.quad(conflict_free_lanes(case, pool), gap)
+    case.sync(True)
+    case.l2req(0)
+    if max(counts) > 4 * 56:
+        raise ValueError("miss_order: more new lines than the ways of sets 8 to 63")
+    return case
+
+
 def case_signature():
     case = Case("signature", 606)
     case.reset(20)
@@ -1121,6 +1179,7 @@ CASES = {
     "prq_full": case_prq_full,
     "victim": case_victim,
     "backpressure": case_backpressure,
+    "miss_order": case_miss_order,
     "signature": case_signature,
     "parity": case_parity,
     "drain_parity": case_drain_parity,
