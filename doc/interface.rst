@@ -248,7 +248,9 @@ fills while the bank of the next fill is still answering from its fill buffer,
 and it falls only between beat 1 of one fill and beat 0 of the next.
 
 The miss port sends requests for one bank in the order of its primary misses
-and serves the four banks round-robin. ``l2_req_valid`` is low during reset.
+and serves the four banks round-robin. While misses of two or more banks are
+waiting and ``l2_req_ready`` is high, it sends one request per cycle.
+``l2_req_valid`` is low during reset.
 
 Reset
 -----

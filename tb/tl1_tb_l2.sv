@@ -86,6 +86,7 @@ module tl1_tb_l2
   logic [1:0] expected_bank;
   int unsigned order_position;
   logic order_found;
+  int unsigned waiting_banks;
 
   // Outputs for the next cycle, driven on the falling edge
   logic l2_req_ready_next;
@@ -322,6 +323,20 @@ module tl1_tb_l2
     if (req_valid && req_ready && req_op == 2'd0) begin
       for (int lane = 0; lane < 4; lane++) begin
         epoch_lines[req_addr[40*lane+6 +: 34]] = 1;
+      end
+    end
+
+    // With every miss of the phase waiting and two banks or more still to serve, the port
+    // sends one request per cycle
+    if (order_active && req_round_robin && l2_req_ready && !l2_req_valid) begin
+      waiting_banks = 0;
+      for (int bank = 0; bank < 4; bank++) begin
+        if (order_lines[bank].size() != 0) begin
+          waiting_banks++;
+        end
+      end
+      if (waiting_banks >= 2) begin
+        fail($sformatf("l2_req_valid low with l2_req_ready high while %0d banks have misses waiting", waiting_banks));
       end
     end
 

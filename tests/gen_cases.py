@@ -674,6 +674,15 @@ def case_miss_order():
     case.sync(True)
     case.l2req(0)
 
+    # The same with the port then open: one request per cycle
+    case.l2req(1, order=True)
+    for _ in range(20):
+        fresh_quad(range(4))
+    case.wait(100)
+    case.l2req(0, order=True, round_robin=True)
+    case.sync(True)
+    case.l2req(0)
+
     # Misses of all banks arriving while the port is closed for 120 cycles and then toggles
     # every cycle for 120, mixed with hits and with fills out of order
     case.l2req(3, 120, order=True)
