@@ -42,11 +42,11 @@ function-bank:
 function-top:
 	signoff run signoff/yambio_tl1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/function-yambio_tl1
 
-# Function checks with mutants, as CI runs them
+# Function checks with coverage and mutants, as CI runs them
 .PHONY: function-ci
 function-ci:
-	signoff run signoff/tl1_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-tl1_bank
-	signoff run signoff/yambio_tl1.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-yambio_tl1
+	signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-tl1_bank
+	signoff run signoff/yambio_tl1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function-yambio_tl1
 
 # Bank flow through placement, with its floorplan, scan, constraints, placement and supplies checked
 .PHONY: bank-place-check

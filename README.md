@@ -26,11 +26,11 @@ the design is not signed off; the figures below come from placement with ideal c
 | Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis with `PRQ_DEPTH` 24 (19,000 at 16); top 21,612 | Bank sizing by PRQ depth |
 | SLVT share | at most 25% of cells | bank 0.4%, top 4.1% (placed) | clean checkout |
 | Mutants caught | 85% of all, 70% of control | bank 96.7% and 95%, top 96.7% and 100% | CI |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, bank 100% and 100% (not yet in CI) | signoff coverage |
+| Coverage | 90% of lines and branches | top 99.7% and 99.7%, bank 100% and 100% | CI |
 | Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not measured: no clock tree yet | |
 | Hold buffers | under 10% of cell area | not measured: no hold repair yet (hold before the tree: bank -9.7 ps, top +3.0 ps) | |
 | Static IR | 2.5% per rail (1.0% partition, 1.5% top) | not measured: no routed database yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; `--only lock,design,bench,mutants` and `--early` pass at both levels | CI |
+| Sign-off | SIGNOFF PASS at both levels | not run whole; `--only lock,design,bench,coverage,mutants` and `--early` pass at both levels | CI |
 
 The flow figures come from a fresh clone of commit 05cfffb, built with `make ci` and then `make bank-report top-place top-report top-check CHECK_CI=1` on 8 threads; later commits change no RTL, constraint or flow script. The runs that gave them, and earlier ones, are in `runs/`. The picture above is `make top-image` of that run: banks in blue, SRAM macros in orange, flops in green, other cells in grey, ports in red.
 
@@ -71,7 +71,7 @@ package `rumur` for `make model`.
 | `make top-place top-report` | top flow through detailed placement |
 
 `make ci` runs the reference model's self-test and compares freshly generated cases with the
-committed ones, runs the four-state reset check, runs `signoff run --only lock,design,bench,mutants` on both levels, builds the
+committed ones, runs the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, builds the
 bank through detailed placement and checks it against the floorplan and scan targets and for
 unconstrained endpoints, unmatched constraints, illegal placement and unconnected supplies,
 shifts a pattern through its eight scan chains, and runs `signoff run --early` on the placed bank and on the synthesised top.
@@ -87,8 +87,9 @@ Open:
 
 - Nothing is routed. A scratch global route of the placed bank still overflows by 1,022, all at the
   pin edge of the east data macro pair; a global route of the top was not finished.
-- The top's worst paths (-16.8 ps) run from `l2_req_ready` into the load enables of the 42 miss
-  output registers; a skid register behind that port is the planned fix.
+- The top's worst paths (-16.8 ps) ran from `l2_req_ready` into the load enables of the 42 miss
+  output registers. The miss arbiter now has a two-entry output queue, so that port reaches three
+  flops, but the top has not been placed again since.
 - No clock tree yet: the H-tree, the macros' early clock taps and hold repair with the HB delay
   cells are set up in the configuration but not run. The clock multiplexer is placed by the placer,
   not fixed at the southwest corner.
