@@ -63,3 +63,12 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
      - ``BENCH FAIL`` in ``parity``, ``signature``, ``reset``, ``reset``,
        every run, ``drain_parity``, ``reset``, ``victim`` and ``victim``
        in turn
+   * - the testbench's miss order checks (``miss_order``)
+     - in copies of the RTL: the miss arbiter with fixed priority; a bank
+       miss queue that sends every other pair of primaries swapped; the
+       arbiter's output queue taking a miss only when it is empty
+     - ``round robin: bank 0 served after bank 0 while bank 1 had a miss
+       waiting``; ``bank 0 requested line 000910030 before its older miss
+       for line 00091002c``; ``l2_req_valid low with l2_req_ready high while
+       4 banks have misses waiting``. The other runs passed on the first
+       and third, so only ``miss_order`` sees them.
