@@ -650,13 +650,21 @@ def case_miss_order():
     pool = {bank: [line(warm_tag, s, bank) for s in range(4)] for bank in range(4)}
 
     # New lines fill sets 8 to 63 one way at a time, so no line of the case is evicted and
-    # every one of them misses exactly once
+    # every one of them misses exactly once. Their tags are random, so every address bit of
+    # the miss port is seen at 0 and at 1 for every bank.
     counts = [0] * 4
+    tags = set()
+    made = []
 
     def fresh(bank):
         number = counts[bank]
         counts[bank] += 1
-        return line(0x9100 + number // 56, 8 + number % 56, bank)
+        tag = case.random.getrandbits(26)
+        while tag in tags or tag == warm_tag:
+            tag = case.random.getrandbits(26)
+        tags.add(tag)
+        made.append((bank, tag))
+        return line(tag, 8 + number % 56, bank)
 
     def fresh_quad(banks, gap=0):
         chosen = [fresh(bank) for bank in banks]
@@ -701,6 +709,11 @@ def case_miss_order():
     case.l2req(0)
     if max(counts) > 4 * 56:
         raise ValueError("miss_order: more new lines than the ways of sets 8 to 63")
+    for bank in range(4):
+        seen = [tag for tag_bank, tag in made if tag_bank == bank]
+        for bit in range(26):
+            if len({(tag >> bit) & 1 for tag in seen}) != 2:
+                raise ValueError("miss_order: tag bit %d of bank %d takes one value only" % (bit, bank))
     return case
 
 
