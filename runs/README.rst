@@ -121,13 +121,28 @@ fakeregfile views are estimates, because those views are typical only.
      -
      - 3,911
      - Top-level placement
+   * - miss arbiter output queue, fresh clone, 4 threads
+     - top
+     - detailed placement
+     - -2.2
+     - -12.4
+     - +4.2
+     -
+     -
+     - 3,880
+     - Top-level placement
 
-The last two rows come from ``make ci`` followed by ``make bank-report
+The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
 threads, and repeat the figures of the working tree exactly. Their cell
 counts are 22,208 (bank) and 21,612 (top) at synthesis, and 22,672 and 23,364
 after placement, taps not counted. SLVT is 0.4% of the bank's cells and 4.1%
 of the top's.
+
+The last row comes from a fresh clone of the branch that adds the miss
+arbiter's output queue and its tests: ``make ci`` (840 s) and then ``make
+top-place top-report`` (254 s), with ``FLOW_THREADS=4`` and
+``SIGNOFF_JOBS=4``. The placed top has 23,457 cells, 3.8% of them SLVT.
 
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Top-level placement, and Own

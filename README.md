@@ -89,7 +89,8 @@ Open:
   pin edge of the east data macro pair; a global route of the top was not finished.
 - The top's worst paths (-16.8 ps) ran from `l2_req_ready` into the load enables of the 42 miss
   output registers. The miss arbiter now has a two-entry output queue, so that port reaches three
-  flops, but the top has not been placed again since.
+  flops, and a new placement gives +160.3 ps there. The top then fails by -2.2 ps (TNS -12.4 ps)
+  on six write-mask bits of the low ROB macro (Top-level placement).
 - No clock tree yet: the H-tree, the macros' early clock taps and hold repair with the HB delay
   cells are set up in the configuration but not run. The clock multiplexer is placed by the placer,
   not fixed at the southwest corner.
