@@ -10,11 +10,12 @@ outcome wherever two requests can meet on one address or resource. The
 structure behind it is in the plan.
 
 Every port is synchronous to ``core_clk`` (in the ``shift`` mode to
-``test_clk``). Every output is driven by a register and every input goes to
-registers through a few gates at most, so no path runs combinationally from an
-input to an output. A valid/ready transfer happens at a rising edge at which
-both signals are high. A sender never lowers valid, and never changes its
-payload, while valid is high and ready is low.
+``test_clk``). Every output is driven by a register (the ``l2_req_*`` outputs
+by a 2:1 multiplexer between two registers, selected by a third) and every
+input goes to registers through a few gates at most, so no path runs
+combinationally from an input to an output. A valid/ready transfer happens at
+a rising edge at which both signals are high. A sender never lowers valid, and
+never changes its payload, while valid is high and ready is low.
 
 Top-level ports
 ---------------
@@ -247,7 +248,9 @@ fills while the bank of the next fill is still answering from its fill buffer,
 and it falls only between beat 1 of one fill and beat 0 of the next.
 
 The miss port sends requests for one bank in the order of its primary misses
-and serves the four banks round-robin. ``l2_req_valid`` is low during reset.
+and serves the four banks round-robin. While misses of two or more banks are
+waiting and ``l2_req_ready`` is high, it sends one request per cycle.
+``l2_req_valid`` is low during reset.
 
 Reset
 -----
