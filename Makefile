@@ -5,6 +5,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help ci function function-bank function-top model cases cases-check early early-bank early-top
 
@@ -17,6 +18,7 @@ help:
 	@echo "make top-place     top flow through detailed placement"
 	@echo "make xcheck        four-state reset check in Icarus"
 	@echo "make scan-sim      scan shift simulation of the placed levels"
+	@echo "make own-checks    flat timing, clock, hold-buffer, SLVT and outline checks of the routed levels"
 
 # Reference model and generated bench cases
 cases:

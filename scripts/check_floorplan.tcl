@@ -84,11 +84,15 @@ foreach net [$block getNets] {
   }
 }
 
-# Utilization: the outline is fixed at the starting figure, and placement adds at most a few points
+# Utilization: the outline is fixed at the starting figure, and placement adds at most a few points.
+# Filler and decap cells of a routed database only fill the rows, so they are not counted.
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]

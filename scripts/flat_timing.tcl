@@ -1,0 +1,251 @@
+# Flat timing of both levels from their routed netlists and extracted parasitics, one mode and
+# one corner a session, in sta. In the functional mode at the slow corner it also measures the
+# clock: insertion delay and skew at every flop of both levels, and the spread of the taps.
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set report_dir $::env(FLAT_REPORTS)
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 595}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 100}]
+set tap_limit [expr {[info exists ::env(TAP_SPREAD_LIMIT_PS)] ? $::env(TAP_SPREAD_LIMIT_PS) : 20}]
+set session ${mode}_$corner
+file mkdir $report_dir
+set report_file $report_dir/flat_$session.rpt
+set failed 0
+
+proc result {name passed figure limit} {
+  global failed
+  if {!$passed} {
+    set failed 1
+  }
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $name $figure $limit"
+}
+
+# Libraries of one corner, the bank's own timing view left out
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+
+# Netlists. Without a top netlist a bank copy is timed alone, inside a wrapper with the bank's own
+# ports, under the bank's constraints; that serves while no routed top exists.
+set bank_netlist $::env(BANK_NETLIST)
+read_verilog $bank_netlist
+if {$::env(TOP_NETLIST) ne ""} {
+  read_verilog $::env(TOP_NETLIST)
+  set design yambio_tl1
+} else {
+  set declarations {}
+  set connections {}
+  set netlist [open $bank_netlist]
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range port]} {
+      lappend declarations " $direction $range$port;"
+      lappend connections ".$port\($port\)"
+    } elseif {[llength $declarations] && [regexp {^\s*(wire|[A-Z]\w+ )} $line]} {
+      break
+    }
+  }
+  close $netlist
+  set wrapper [open $report_dir/bank_alone.v w]
+  puts $wrapper "module bank_alone ([join [lmap connection $connections {regsub {^\.(\w+).*} $connection {\1}}] {, }]);"
+  puts $wrapper [join $declarations "\n"]
+  puts $wrapper " tl1_bank u_bank0 ([join $connections {, }]);"
+  puts $wrapper "endmodule"
+  close $wrapper
+  read_verilog $report_dir/bank_alone.v
+  set design bank_alone
+}
+link_design $design
+
+set banks [get_cells -filter "ref_name == tl1_bank" *]
+set bank_names [lsort [lmap bank $banks {get_full_name $bank}]]
+if {$design eq "yambio_tl1" && $bank_names ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+  error "the top holds the bank copies {$bank_names}, not u_bank0 to u_bank3"
+}
+
+# Parasitics: the top's own, and the bank's for each copy under its instance path
+proc read_parasitics {} {
+  global design bank_names
+  if {$design eq "yambio_tl1"} {
+    read_spef $::env(TOP_SPEF)
+  }
+  foreach bank $bank_names {
+    read_spef -path $bank $::env(BANK_SPEF)
+  }
+}
+read_parasitics
+
+# Constraints of the mode. Port budgets count from the built tree, so the SDC sees it as built.
+set ::clock_tree_built 1
+if {$design eq "yambio_tl1"} {
+  read_sdc constraints/yambio_tl1/$mode.sdc
+} else {
+  read_sdc constraints/tl1_bank/$mode.sdc
+}
+set_propagated_clock [all_clocks]
+
+# The bank's SDC derates its typical-only macros by 10%, and the top's SDC knows only its own.
+set bank_macros [get_lib_cells -quiet {*/fakeram7_64x28 */fakeram_256x128}]
+if {[llength $bank_macros] != 2} {
+  error "the bank's macro views fakeram7_64x28 and fakeram_256x128 are not loaded"
+}
+set_timing_derate -early 0.90 -cell_delay $bank_macros
+set_timing_derate -late 1.10 -cell_delay $bank_macros
+
+# The SDC's set_load is timed wrongly until the parasitics are read again.
+read_parasitics
+
+# Every net with a load must have its parasitics. In the wrapper, the nets from its ports into the
+# bank have none, since they belong to the wrapper.
+set annotation [sta::redirect_string_begin; report_parasitic_annotation -report_unannotated; sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  error "report_parasitic_annotation gave no count of unannotated drivers:\n$annotation"
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set net [expr {[string first / $name] < 0 ? [get_nets -quiet $name] : [get_nets -quiet -of_objects [get_pins $name]]}]
+  if {$net eq "" || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    continue
+  }
+  if {$design eq "bank_alone" && [sta::find_pin [get_full_name $net]] ne "NULL"} {
+    continue
+  }
+  lappend unannotated $name
+}
+
+# Slack of the whole design, and of the paths through a bank copy's ports. A path end lives
+# only until the next search, so its slack is taken at once.
+set slack [dict create \
+  setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set boundary [get_pins -of_objects $banks]
+foreach {name side} {boundary_setup max boundary_hold min} {
+  set path [lindex [find_timing_paths -path_delay $side -through $boundary] 0]
+  dict set slack $name [expr {$path eq "" ? "none" : [get_property $path slack]}]
+}
+
+set report [open $report_file w]
+puts $report "flat timing, design $design, mode $mode, corner $corner, times in ps"
+puts $report "bank copies: $bank_names"
+puts $report "netlists: $::env(TOP_NETLIST) $bank_netlist"
+puts $report "parasitics: [expr {$design eq "yambio_tl1" ? $::env(TOP_SPEF) : ""}] $::env(BANK_SPEF)"
+puts $report "nets with a load but no parasitics: [llength $unannotated]"
+foreach name [lrange $unannotated 0 19] {
+  puts $report "  $name"
+}
+puts $report ""
+puts $report [format "setup WNS %.1f, TNS %.1f, worst slack %.1f" [expr {min(0, [dict get $slack setup])}] $setup_tns [dict get $slack setup]]
+puts $report [format "hold WNS %.1f, TNS %.1f, worst slack %.1f" [expr {min(0, [dict get $slack hold])}] $hold_tns [dict get $slack hold]]
+puts $report "worst slack through a bank's ports: setup [dict get $slack boundary_setup], hold [dict get $slack boundary_hold]"
+puts $report ""
+close $report
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 10 -format end >> $report_file
+  report_checks -path_delay $side -through $boundary -group_path_count 20 -format summary >> $report_file
+  report_checks -path_delay $side -through $boundary -fields {capacitance slew} >> $report_file
+}
+
+result flat_annotation_$session [expr {![llength $unannotated]}] [llength $unannotated] "=0"
+dict for {name value} $slack {
+  if {$value eq "none"} {
+    result flat_${name}_$session 0 none ">=0ps"
+  } else {
+    result flat_${name}_$session [expr {$value >= 0}] [format "%.1fps" $value] ">=0ps"
+  }
+}
+
+# Clock arrivals at the flops, the taps and the bank clock pins, late at the slow corner. The
+# arrival counts from the clock edge at the port, so it includes the SDC's driving cell.
+if {$mode eq "func" && $corner eq "slow"} {
+  set clock [lindex [all_clocks] 0]
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  proc latency {pin} {
+    return [get_property $pin arrival_max_rise]
+  }
+
+  # Flops only: the macros' clock pins are tapped early on purpose, and clock gates and scan
+  # lockup latches are not edge-triggered.
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match fake* [[[$pin instance] cell] name]]} {
+      lappend arrivals [list [get_full_name $pin] [latency $pin]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no flop clock pin found"
+  }
+  set arrivals [lsort -real -index 1 $arrivals]
+  lassign [lindex $arrivals 0] earliest_pin earliest
+  lassign [lindex $arrivals end] latest_pin latest
+  set skew [expr {$latest - $earliest}]
+
+  # Leaf inputs on a net, followed down through the bank's clock port
+  proc leaf_loads {net} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[get_property $pin is_hierarchical]} {
+        lappend loads {*}[leaf_loads [get_nets [get_full_name $pin]]]
+      } else {
+        lappend loads $pin
+      }
+    }
+    return $loads
+  }
+  set entry [tcl::mathfunc::min {*}[lmap pin [leaf_loads [get_nets $source]] {latency $pin}]]
+
+  # A tap is the input that the H-tree hands the clock to: a load of an htree_tap_* net, or the
+  # first cell inside a bank behind its clk pin.
+  set taps {}
+  set tap_nets [get_nets -quiet htree_tap_*]
+  foreach net $tap_nets {
+    foreach pin [leaf_loads $net] {
+      dict set taps [get_full_name $pin] [list [get_full_name $net] [latency $pin]]
+    }
+  }
+  foreach bank $bank_names {
+    foreach pin [leaf_loads [get_nets $bank/clk]] {
+      dict set taps [get_full_name $pin] [list $bank/clk [latency $pin]]
+    }
+  }
+  set tap_arrivals [lsort -real [lmap {pin tap} $taps {lindex $tap 1}]]
+
+  set report [open $report_file a]
+  puts $report "\nclock [get_name $clock] from port $source, late arrivals with the SDC's derates, in ps"
+  puts $report [format "first cells after the port at %.1f ps (driving cell and wire)" $entry]
+  puts $report [format "flops %d: earliest %.1f at %s, latest %.1f at %s" [llength $arrivals] $earliest $earliest_pin $latest $latest_pin]
+  foreach level [concat $bank_names top] {
+    set own {}
+    foreach flop $arrivals {
+      set in_bank [regexp {^(u_bank\d+)/} [lindex $flop 0] -> owner]
+      if {($level eq "top" && !$in_bank) || ($in_bank && $owner eq $level)} {
+        lappend own [lindex $flop 1]
+      }
+    }
+    if {[llength $own]} {
+      puts $report [format "  %-8s %6d flops, %6.1f to %6.1f" $level [llength $own] \
+        [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
+    }
+  }
+  puts $report "taps: [llength $tap_nets] nets named htree_tap_*, and the bank clock pins"
+  foreach {pin tap} $taps {
+    puts $report [format "  %7.1f  %s %s" [lindex $tap 1] [lindex $tap 0] $pin]
+  }
+  close $report
+
+  result clock_insertion [expr {$latest <= $insertion_limit}] [format "%.1fps" $latest] "<=${insertion_limit}ps"
+  result clock_skew [expr {$skew <= $skew_limit}] [format "%.1fps" $skew] "<=${skew_limit}ps"
+  if {![llength $tap_nets] || [llength $bank_names] != 4} {
+    result tap_spread 0 "[llength $tap_nets]-tap-nets-[llength $bank_names]-banks" "<=${tap_limit}ps"
+  } else {
+    set spread [expr {[lindex $tap_arrivals end] - [lindex $tap_arrivals 0]}]
+    result tap_spread [expr {$spread <= $tap_limit}] [format "%.1fps" $spread] "<=${tap_limit}ps"
+  }
+}
+
+exit $failed
