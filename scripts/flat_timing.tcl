@@ -21,6 +21,24 @@ proc result {name passed figure limit} {
   puts "[expr {$passed ? "PASS" : "FAIL"}] $name $figure $limit"
 }
 
+# Leaf loads of a net, followed through the hierarchical pins on it except the one it was entered by
+proc leaf_loads {net {entered ""}} {
+  set loads {}
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_hierarchical]} {
+      if {$pin ne $entered} {
+        lappend loads {*}[leaf_loads [expr {[$pin net] eq $net ? [[$pin term] net] : [$pin net]}] $pin]
+      }
+    } elseif {[$pin is_load] && ![$pin is_top_level_port]} {
+      lappend loads $pin
+    }
+  }
+  $pins finish
+  return $loads
+}
+
 # Libraries of one corner, the bank's own timing view left out
 foreach library $::env(FLAT_LIBS) {
   read_liberty $library
@@ -117,17 +135,54 @@ foreach line [split $annotation "\n"] {
   lappend unannotated $name
 }
 
-# Slack of the whole design, and of the paths through a bank copy's ports. A path end lives
-# only until the next search, so its slack is taken at once.
+# Slack of the whole design
 set slack [dict create \
   setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-set boundary [get_pins -of_objects $banks]
+set boundary_worst {}
+
+# A data path crosses a bank's boundary exactly when it passes a leaf load on the far side of
+# one of its ports, so the slack at those loads is the worst slack across the boundary. The
+# clock port is left out, and so are bank pins wired straight to a top port. -through on the
+# ports themselves took far too long on the whole top.
+set crossings {}
+foreach bank $bank_names {
+  foreach port [get_pins $bank/*] {
+    set inward [expr {[get_property $port direction] eq "input"}]
+    set far_net [expr {$inward ? [[$port term] net] : [$port net]}]
+    if {$far_net eq "NULL"} {
+      continue
+    }
+    foreach load [leaf_loads $far_net $port] {
+      if {[sta::is_clock $load]} {
+        continue
+      }
+      lappend crossings [list $bank [expr {$inward ? "in" : "out"}] $load]
+    }
+  }
+}
+if {![llength $crossings]} {
+  error "no leaf pin found behind the bank ports"
+}
 foreach {name side} {boundary_setup max boundary_hold min} {
-  set path [lindex [find_timing_paths -path_delay $side -through $boundary] 0]
-  dict set slack $name [expr {$path eq "" ? "none" : [get_property $path slack]}]
+  set worst ""
+  foreach crossing $crossings {
+    lassign $crossing bank direction load
+    set value [get_property $load slack_$side]
+    if {[string is double -strict $value]} {
+      set key "$bank $direction"
+      if {![dict exists $boundary_worst $name $key] || $value < [lindex [dict get $boundary_worst $name $key] 0]} {
+        dict set boundary_worst $name $key [list $value [get_full_name $load]]
+      }
+      if {$worst eq "" || $value < [lindex $worst 0]} {
+        set worst [list $value $load]
+      }
+    }
+  }
+  dict set slack $name [expr {$worst eq "" ? "none" : [lindex $worst 0]}]
+  dict set worst_load $name [lindex $worst 1]
 }
 
 set report [open $report_file w]
@@ -142,13 +197,22 @@ foreach name [lrange $unannotated 0 19] {
 puts $report ""
 puts $report [format "setup WNS %.1f, TNS %.1f, worst slack %.1f" [expr {min(0, [dict get $slack setup])}] $setup_tns [dict get $slack setup]]
 puts $report [format "hold WNS %.1f, TNS %.1f, worst slack %.1f" [expr {min(0, [dict get $slack hold])}] $hold_tns [dict get $slack hold]]
-puts $report "worst slack through a bank's ports: setup [dict get $slack boundary_setup], hold [dict get $slack boundary_hold]"
+puts $report ""
+puts $report "worst slack across each bank boundary, into the bank and out of it"
+foreach name {boundary_setup boundary_hold} {
+  if {[dict exists $boundary_worst $name]} {
+    dict for {key worst} [dict get $boundary_worst $name] {
+      puts $report [format "  %-14s %-10s %8.1f  at %s" $name $key {*}$worst]
+    }
+  }
+}
 puts $report ""
 close $report
-foreach side {max min} {
+foreach {side name} {max boundary_setup min boundary_hold} {
   report_checks -path_delay $side -group_path_count 10 -format end >> $report_file
-  report_checks -path_delay $side -through $boundary -group_path_count 20 -format summary >> $report_file
-  report_checks -path_delay $side -through $boundary -fields {capacitance slew} >> $report_file
+  if {[dict get $worst_load $name] ne ""} {
+    report_checks -path_delay $side -through [dict get $worst_load $name] -fields {capacitance slew} >> $report_file
+  }
 }
 
 result flat_annotation_$session [expr {![llength $unannotated]}] [llength $unannotated] "=0"
@@ -185,18 +249,6 @@ if {$mode eq "func" && $corner eq "slow"} {
   lassign [lindex $arrivals end] latest_pin latest
   set skew [expr {$latest - $earliest}]
 
-  # Leaf inputs on a net, followed down through the bank's clock port
-  proc leaf_loads {net} {
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if {[get_property $pin is_hierarchical]} {
-        lappend loads {*}[leaf_loads [get_nets [get_full_name $pin]]]
-      } else {
-        lappend loads $pin
-      }
-    }
-    return $loads
-  }
   set entry [tcl::mathfunc::min {*}[lmap pin [leaf_loads [get_nets $source]] {latency $pin}]]
 
   # A tap is the input that the H-tree hands the clock to: a load of an htree_tap_* net, or the
@@ -209,7 +261,8 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
   }
   foreach bank $bank_names {
-    foreach pin [leaf_loads [get_nets $bank/clk]] {
+    set clock_pin [get_pins $bank/clk]
+    foreach pin [leaf_loads [[$clock_pin term] net] $clock_pin] {
       dict set taps [get_full_name $pin] [list $bank/clk [latency $pin]]
     }
   }
