@@ -63,3 +63,29 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
      - ``BENCH FAIL`` in ``parity``, ``signature``, ``reset``, ``reset``,
        every run, ``drain_parity``, ``reset``, ``victim`` and ``victim``
        in turn
+   * - ``scripts/flat_timing.tcl`` (``make flat-timing-bank``, a bank copy
+       after the clock tree inside a wrapper, placement parasitics)
+     - the bank's SPEF cut off half-way
+     - ``FAIL flat_func_slow stopped(exit-1) Error: 1670 bank.spef line
+       299895, syntax error``, the same for ``func_fast``, exit 2
+   * - the same
+     - ``INSERTION_LIMIT_PS=300`` and ``TAP_SPREAD_LIMIT_PS=5``
+     - ``FAIL clock_insertion 356.0ps <=300ps``, ``FAIL tap_spread
+       0-tap-nets-1-banks <=5ps`` (a bank alone has no H-tree taps)
+   * - ``scripts/check_cells.tcl`` on the bank after the clock tree
+     - ``HOLD_AREA_LIMIT_PCT=5`` and ``SLVT_LIMIT_PCT=2``; then no routed top
+       database
+     - ``FAIL tl1_bank_hold_buffer_area 8.08% <5%``, ``FAIL
+       tl1_bank_slvt_share 3.52% <=2%``; then ``FAIL cells_yambio_tl1
+       stopped(exit-1) [ERROR ORD-0007] .../6_final.odb does not exist.``
+   * - ``scripts/outline_result.py`` over ``scripts/check_floorplan.tcl``
+     - the placed bank given as its floorplan database; ``CHANNEL_LIMIT_UM``
+       set to 11.9 on a placed top; then no top database
+     - ``FAIL bank_utilization_start 57.6% 53-55%``; ``FAIL
+       top_channel_width 12.000um(west_ring) <=11.9um``; then ``FAIL
+       top_channel_width unread-0-channels <=12um``, exit 2 each time
+
+A SPEF with one ``*CONN`` line taken out still passed the annotation check of
+``scripts/flat_timing.tcl``, because the pin stays in the net's resistor
+network and OpenSTA reports the net as annotated. Only a SPEF that no longer
+parses, or a net that is missing from it, is caught.

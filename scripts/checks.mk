@@ -29,11 +29,13 @@ define run_check
 	if [ $$status -gt 1 ] || [ -n "$$error" ] || { [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CHECKS)/$(1).result; }; then \
 	  echo "FAIL $(1) stopped(exit-$$status) $${error:-see-log}" >> $(CHECKS)/$(1).result; \
 	fi; \
-	cat $(CHECKS)/$(1).result
+	cat $(CHECKS)/$(1).result; \
+	! grep -q '^FAIL' $(CHECKS)/$(1).result
 endef
 
 .PHONY: own-checks flat-timing cell-checks outline-checks flat-timing-bank
-own-checks: flat-timing cell-checks outline-checks
+own-checks:
+	-@$(MAKE) --no-print-directory -k flat-timing cell-checks outline-checks
 	@cat $(CHECKS)/*.result > $(CHECKS)/summary.txt
 	@echo "own checks: $$(grep -c '^PASS' $(CHECKS)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS)/summary.txt) failed"
 	@! grep -q '^FAIL' $(CHECKS)/summary.txt
@@ -52,7 +54,7 @@ uppercase = $(subst slow,SLOW,$(subst fast,FAST,$(1)))
 
 # A bank copy alone through the same flat reading, while no routed top exists. Not part of own-checks.
 flat-timing-bank:
-	$(MAKE) --no-print-directory $(addprefix $(CHECKS)/bank_alone/flat_func_,slow.result fast.result) \
+	$(MAKE) --no-print-directory -k $(addprefix $(CHECKS)/bank_alone/flat_func_,slow.result fast.result) \
 	  CHECK_TOP_NETLIST= CHECKS=$(CHECKS)/bank_alone
 
 # Hold-buffer area and SLVT share of each level
@@ -69,6 +71,7 @@ $(CHECKS)/cells_yambio_tl1.result: FORCE
 # Partition utilization at the floorplan and routed, and the top's channels, as check_floorplan
 # measures them
 outline-checks: $(CHECKS)/outline.result
+CHANNEL_LIMIT_UM ?= 12
 
 $(CHECKS)/outline_%.log: FORCE
 	@mkdir -p $(CHECKS)
@@ -79,4 +82,4 @@ $(CHECKS)/outline_%.log: FORCE
 
 $(CHECKS)/outline.result: $(CHECKS)/outline_start.log $(CHECKS)/outline_routed.log $(CHECKS)/outline_top.log
 	$(call run_check,outline,python3 scripts/outline_result.py --start $(CHECKS)/outline_start.log \
-	  --routed $(CHECKS)/outline_routed.log --top $(CHECKS)/outline_top.log)
+	  --routed $(CHECKS)/outline_routed.log --top $(CHECKS)/outline_top.log --channel-um $(CHANNEL_LIMIT_UM))
