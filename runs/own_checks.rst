@@ -65,9 +65,10 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        in turn
    * - ``scripts/flat_timing.tcl`` (``make flat-timing-bank``, a bank copy
        after the clock tree inside a wrapper, placement parasitics)
-     - the bank's SPEF cut off half-way
+     - the bank's SPEF cut off half-way; then one net taken out of it
      - ``FAIL flat_func_slow stopped(exit-1) Error: 1670 bank.spef line
-       299895, syntax error``, the same for ``func_fast``, exit 2
+       299895, syntax error``, the same for ``func_fast``, exit 2; then
+       ``FAIL flat_annotation_func_slow 1 =0`` naming the net's driver
    * - the same
      - ``INSERTION_LIMIT_PS=300`` and ``TAP_SPREAD_LIMIT_PS=5``
      - ``FAIL clock_insertion 356.0ps <=300ps``, ``FAIL tap_spread
