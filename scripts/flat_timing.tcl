@@ -40,39 +40,43 @@ proc leaf_loads {net {entered ""}} {
 }
 
 # Libraries of one corner, the bank's own timing view left out
+if {![llength $::env(FLAT_LIBS)]} {
+  error "no libraries given for the $corner corner"
+}
 foreach library $::env(FLAT_LIBS) {
   read_liberty $library
 }
 
-# Netlists. Without a top netlist a bank copy is timed alone, inside a wrapper with the bank's own
-# ports, under the bank's constraints; that serves while no routed top exists.
+# Netlists. The bank's is read last, so that its module stands for every copy. Without a top
+# netlist, one bank copy is timed alone inside a wrapper with the bank's own ports, under the
+# bank's constraints, which serves while no routed top exists.
 set bank_netlist $::env(BANK_NETLIST)
-read_verilog $bank_netlist
 if {$::env(TOP_NETLIST) ne ""} {
   read_verilog $::env(TOP_NETLIST)
   set design yambio_tl1
 } else {
+  set ports {}
   set declarations {}
-  set connections {}
   set netlist [open $bank_netlist]
   while {[gets $netlist line] >= 0} {
     if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range port]} {
+      lappend ports $port
       lappend declarations " $direction $range$port;"
-      lappend connections ".$port\($port\)"
-    } elseif {[llength $declarations] && [regexp {^\s*(wire|[A-Z]\w+ )} $line]} {
+    } elseif {[llength $ports] && [regexp {^\s*(wire|[A-Z]\w+ )} $line]} {
       break
     }
   }
   close $netlist
   set wrapper [open $report_dir/bank_alone.v w]
-  puts $wrapper "module bank_alone ([join [lmap connection $connections {regsub {^\.(\w+).*} $connection {\1}}] {, }]);"
+  puts $wrapper "module bank_alone ([join $ports {, }]);"
   puts $wrapper [join $declarations "\n"]
-  puts $wrapper " tl1_bank u_bank0 ([join $connections {, }]);"
+  puts $wrapper " tl1_bank u_bank0 ([join [lmap port $ports {string cat .$port ( $port )}] {, }]);"
   puts $wrapper "endmodule"
   close $wrapper
   read_verilog $report_dir/bank_alone.v
   set design bank_alone
 }
+read_verilog $bank_netlist
 link_design $design
 
 set banks [get_cells -filter "ref_name == tl1_bank" *]
