@@ -290,7 +290,7 @@ if {$mode eq "func" && $corner eq "slow"} {
     }
   }
   puts $report "taps: [llength $tap_nets] nets named htree_tap_*, and the bank clock pins"
-  foreach {pin tap} $taps {
+  foreach {pin tap} [lsort -stride 2 -index {1 1} -real $taps] {
     puts $report [format "  %7.1f  %s %s" [lindex $tap 1] [lindex $tap 0] $pin]
   }
   close $report
