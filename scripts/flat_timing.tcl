@@ -276,6 +276,9 @@ if {$mode eq "func" && $corner eq "slow"} {
   puts $report "\nclock [get_name $clock] from port $source, late arrivals with the SDC's derates, in ps"
   puts $report [format "first cells after the port at %.1f ps (driving cell and wire)" $entry]
   puts $report [format "flops %d: earliest %.1f at %s, latest %.1f at %s" [llength $arrivals] $earliest $earliest_pin $latest $latest_pin]
+  foreach flop [concat [lrange $arrivals 0 4] [lrange $arrivals end-4 end]] {
+    puts $report [format "  %7.1f  %s" [lindex $flop 1] [lindex $flop 0]]
+  }
   foreach level [concat $bank_names top] {
     set own {}
     foreach flop $arrivals {
