@@ -35,6 +35,7 @@ endef
 
 .PHONY: own-checks flat-timing cell-checks outline-checks flat-timing-bank
 own-checks:
+	@rm -f $(CHECKS)/*.result
 	-@$(MAKE) --no-print-directory -k flat-timing cell-checks outline-checks
 	@cat $(CHECKS)/*.result > $(CHECKS)/summary.txt
 	@echo "own checks: $$(grep -c '^PASS' $(CHECKS)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS)/summary.txt) failed"
@@ -77,7 +78,7 @@ $(CHECKS)/outline_%.log: FORCE
 	@mkdir -p $(CHECKS)
 	-$(call orfs,$(if $(filter top,$*),yambio_tl1,tl1_bank)) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_outline_$* CHECK_CI=0 \
-	  STAGE_INPUT=$(CURDIR)/$(if $(filter top,$*),$(CHECK_TOP_ODB),$(if $(filter start,$*),$(CHECK_BANK_START_ODB),$(CHECK_BANK_ODB))) \
+	  STAGE_INPUT=$(abspath $(if $(filter top,$*),$(CHECK_TOP_ODB),$(if $(filter start,$*),$(CHECK_BANK_START_ODB),$(CHECK_BANK_ODB)))) \
 	  > $@ 2>&1
 
 $(CHECKS)/outline.result: $(CHECKS)/outline_start.log $(CHECKS)/outline_routed.log $(CHECKS)/outline_top.log
