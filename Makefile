@@ -5,6 +5,7 @@ export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: help ci function function-bank function-top model cases cases-check early early-bank early-top
 
@@ -19,6 +20,7 @@ help:
 	@echo "make scan-sim      scan shift simulation of the placed levels"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff       both levels from a clean checkout to GDS, signoff and the own checks"
+	@echo "make own-checks    flat timing, clock, hold-buffer, SLVT and outline checks of the routed levels"
 
 # Reference model and generated bench cases
 cases:
