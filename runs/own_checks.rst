@@ -121,7 +121,6 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        for line 00091002c``; ``l2_req_valid low with l2_req_ready high while
        4 banks have misses waiting``. The other runs passed on the first
        and third, so only ``miss_order`` sees them.
-
    * - ``scripts/flat_timing.tcl`` (``make flat-timing-bank``, a bank copy
        after the clock tree inside a wrapper, placement parasitics)
      - the bank's SPEF cut off half-way; then one net taken out of it

@@ -3,8 +3,8 @@
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 
-set route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(STAGE_REPORTS)/route_drc.rpt -save_guide_updates -verbose 1]
+# The routing layers are those that open.tcl sets for global route.
+set route_args [list -output_drc $::env(STAGE_REPORTS)/route_drc.rpt -save_guide_updates -verbose 1]
 detailed_route {*}$route_args
 
 # Antenna repair reroutes only the nets that it changed

@@ -13,11 +13,14 @@ proc join_fences {} {
   if {![llength $fences]} {
     return
   }
+  # A macro's halo counts as the macro, which also covers the sliver between two abutting macros
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
   set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
 

@@ -11,10 +11,12 @@ global_route -congestion_iterations 50 \
 # Repair
 estimate_parasitics -global_routing
 repair_design
+join_fences
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-unset_dont_use $::env(HOLD_REPAIR_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
-set_dont_use $::env(HOLD_REPAIR_CELLS)
+
+# No hold repair here. On the bank it met 12,190 ps of hold TNS with global-route parasitics
+# (worst -70 ps), and its buffers overflowed the incremental route (GRT-0232). Hold is left to
+# the tree stage and to an ECO on the routed database.
 
 # Cells that repair moved or added are legalized and their nets routed again
 global_route -start_incremental

@@ -53,6 +53,11 @@ foreach region [$block getRegions] {
     }
   }
 }
+
+# On an M5 track, or the router finds no access to it
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] track_origin track_count track_step
+set clock_x [expr {($track_origin + round(($clock_x * $micron - $track_origin) / double($track_step)) * $track_step) / double($micron)}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$height / 2}]] \
   -pin_size {0.024 0.240}
 
