@@ -75,3 +75,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the flow after synthesis"
+
+# Ports that the partition keeps for its interface
+[[allow]]
+what = "constant_output"
+names = ["miss_id[5]"]
+reason = "the request ID field is six bits, room for a PRQ of up to 64 entries inside the 8-bit L2 ID; with the planned 24 entries its top bit stays 0"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's clock gates take their test enable from scan_en, so test_mode is kept only for the plan's partition port list"
