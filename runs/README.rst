@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Slack is setup at
-the slow corner in the ``func`` mode with ideal clocks, 5% OCV (10% on the
-SRAM macros) and 27 ps of setup uncertainty; hold is the worst hold slack
-before the clock tree. No run has reached the clock tree or detailed routing,
-so there is no DRC count yet. Figures that rest on the fakeram and
+the slow corner in the ``func`` mode, 5% OCV (10% on the SRAM macros) and 27
+ps of setup uncertainty, with ideal clocks before the clock tree and
+propagated clocks from it on; after detailed routing the figures come from
+extracted parasitics. Hold is the worst hold slack at the stage. Figures that rest on the fakeram and
 fakeregfile views are estimates, because those views are typical only.
 
 .. list-table::
@@ -131,6 +131,76 @@ fakeregfile views are estimates, because those views are typical only.
      -
      - 3,880
      - Top-level placement
+   * - fences over 16 um channels, tree stage with macro clock buffers
+     - bank
+     - global route
+     -
+     -
+     -
+     - 28,635
+     -
+     -
+     - Bank clock tree and global-route congestion
+   * - 24 um channels, soft blockages
+     - bank
+     - global route
+     -
+     -
+     -
+     - 10,791
+     -
+     -
+     - Bank clock tree and global-route congestion
+   * - 24 um channels, fences
+     - bank
+     - global route
+     -
+     -
+     -
+     - 3,446
+     -
+     -
+     - Bank clock tree and global-route congestion
+   * - the same, density 0.45
+     - bank
+     - global route
+     -
+     -
+     -
+     - 689
+     -
+     -
+     - Bank clock tree and global-route congestion
+   * - the same, layer adjustment 0.15
+     - bank
+     - global route
+     -
+     -
+     -
+     - 60 (net clk)
+     -
+     -
+     - Bank clock tree and global-route congestion
+   * - clock pin in a channel, routed
+     - bank
+     - detailed route
+     - -67.5
+     - -212.9
+     - -47.4
+     - 0
+     - 1 (router); signoff drc fails
+     - 4,034
+     - Bank clock tree and global-route congestion
+   * - miss arbiter output queue, bank views from the routed bank
+     - top
+     - detailed placement
+     - -30.2
+     - -121.8
+     - +0.5
+     -
+     -
+     - 3,958
+     - this table
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -139,11 +209,18 @@ counts are 22,208 (bank) and 21,612 (top) at synthesis, and 22,672 and 23,364
 after placement, taps not counted. SLVT is 0.4% of the bank's cells and 4.1%
 of the top's.
 
-The last row comes from a fresh clone of the branch that adds the miss
+The row for the miss arbiter's output queue comes from a fresh clone of the branch that adds the miss
 arbiter's output queue and its tests: ``make ci`` (840 s) and then ``make
 top-place top-report`` (254 s), with ``FLOW_THREADS=4`` and
 ``SIGNOFF_JOBS=4``. The placed top has 23,457 cells, 3.8% of them SLVT.
 
+The bank rows from the tree stage on were run on 22 December with ``make
+bank-grt`` in trial copies (4 threads) and with ``make bank-final bank-gds
+bank-abstract`` in the working tree (8 threads), the last at commit 95e03af.
+The last row is ``make top-place top-report`` on the views of that routed
+bank, at the same commit: 23,630 cells, 4.2% SLVT, and its six worst
+endpoints are the bank chains' ``scan_out`` ports in func mode.
+
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
-Bank placement and global-route congestion, Top-level placement, and Own
-checks on bad inputs.
+Bank placement and global-route congestion, Bank clock tree and global-route
+congestion, Top-level placement, RTL freeze, and Own checks on bad inputs.

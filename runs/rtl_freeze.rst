@@ -1,0 +1,51 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 0a5bcbe, the merge that brought the miss
+arbiter's output queue. Later commits up to this record change no file under
+``rtl/``. From here on an RTL change needs a reason from a report, a review
+finding or a failing test, and the commit that makes it quotes that reason.
+
+Last changes before the freeze
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report line that asked for it
+     - Figure after the change
+   * - the miss arbiter's output stage became a two-entry queue, so that
+       ``l2_req_ready`` reaches three flops instead of the load enables of
+       all 42 miss output bits
+     - ``u_miss_arbiter/l2_req_id[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+       858.35  875.13  -16.78 (VIOLATED)`` (placed top, func, SS)
+     - +160.3 ps on that path in a fresh clone of the change; the placed top
+       on the routed bank's views then reads -30.2 ps, all on ``scan_out``
+       ports of the bank chains
+
+Outline at the freeze
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Utilization
+   * - ``tl1_bank``
+     - 147.312 x 123.120
+     - 53.8% at the floorplan, 57.4% routed
+   * - ``yambio_tl1``
+     - 324.324 x 270.270
+     - channels at most 12.000 um wide at placement
+
+Coverage joins CI
+-----------------
+
+From the freeze on, ``make ci`` runs ``signoff run --only
+lock,design,bench,coverage,mutants`` at both levels. In a fresh clone of the
+change (``make ci`` with 4 threads, 840 s) coverage was 100% of lines and
+branches in ``tl1_bank`` (459 and 183) and 99.7% of lines and branches in
+``yambio_tl1`` (795 of 797 and 294 of 295); the two lines not covered are an
+assertion block of the output buffer.

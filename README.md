@@ -8,31 +8,39 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 1.1 GHz (909 ps) as a top level, `yambio_tl1`, with four copies of one hardened bank partition,
 `tl1_bank`, 35 SRAM macros in all.
 
-![Placed top level](doc/images/yambio_tl1_placed.png)
+![Routed bank partition](doc/images/tl1_bank_routed.png)
 
 ## Status
 
-This is the trial netlist: specification, protocol models, reference model, full RTL, testbench,
-constraints by mode, and the flow through placement for both levels. Nothing is routed yet, so
-the design is not signed off; the figures below come from placement with ideal clocks.
+The bank partition `tl1_bank` is routed to GDS, with its hand-off views, and has had one whole
+`signoff run` in every mode; it is not signed off (SIGNOFF OPEN, misses in `signoff/pending`). The
+top level `yambio_tl1` is placed on the routed bank's views; its clock tree, routing and sign-off
+run have not been done. The RTL is frozen at commit 0a5bcbe (runs/, RTL freeze). The picture is
+`make build/tl1_bank/reports/6_1_final.png` of the routed bank: M2 to M5 wires, with the two
+fenced data channels between the data macro pairs and the tag macros on the east side.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner with 5% OCV and 27 ps setup uncertainty | 909 ps, WNS no worse than -45 ps at placement | bank WNS 0.0 ps (worst slack +23.0 ps), top WNS -16.8 ps, TNS -229.5 ps; ideal clocks, placed, banks timed by their views | clean checkout, commit 05cfffb |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank routed: setup -67.5 ps, hold -26.9 ps (SS) and -38.4 ps (FF), same in all three modes; top placed: -30.2 ps, ideal clocks | bank: whole signoff run at commit 95e03af; top: `make top-report` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
-| Partition utilization | 54% starting | 53.8% at the floorplan, 54.5% placed; outline 147.312 x 123.120 um | clean checkout |
-| Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um | clean checkout |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis with `PRQ_DEPTH` 24 (19,000 at 16); top 21,612 | Bank sizing by PRQ depth |
-| SLVT share | at most 25% of cells | bank 0.4%, top 4.1% (placed) | clean checkout |
-| Mutants caught | 85% of all, 70% of control | bank 96.7% and 95%, top 96.7% and 100% | CI |
-| Coverage | 90% of lines and branches | top 99.7% and 99.7%, bank 100% and 100% | CI |
-| Insertion delay, skew, tap spread | 595 ps, 100 ps, 20 ps | not measured: no clock tree yet | |
-| Hold buffers | under 10% of cell area | not measured: no hold repair yet (hold before the tree: bank -9.7 ps, top +3.0 ps) | |
-| Static IR | 2.5% per rail (1.0% partition, 1.5% top) | not measured: no routed database yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole; `--only lock,design,bench,coverage,mutants` and `--early` pass at both levels | CI |
+| Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
+| Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (placed) | `make top-check` |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis; top 23,630 placed | signoff figures; `make top-report` |
+| SLVT share | at most 25% of cells | bank 4.24% routed; top 4.2% placed | `make own-checks`; `make top-report` |
+| Hold buffers | under 10% of cell area | bank 5.63% routed; top not measured | `make own-checks` |
+| Insertion delay | at most 595 ps from the corner pin | bank alone 217 to 349.4 ps from its clk pin; top not built | `make flat-timing-bank` |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | 132.2 ps inside one bank alone; no H-tree yet | `make flat-timing-bank` |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank passes signoff's IR check | whole signoff run of the bank |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 1 router fault, signoff DRC fails (corner spacing and V1 enclosure in the PRQ area) | whole signoff run of the bank |
+| Mutants caught | 85% of all, 70% of control | bank 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | CI |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.7% | CI |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top not run | whole signoff run of the bank |
 
-The flow figures come from a fresh clone of commit 05cfffb, built with `make ci` and then `make bank-report top-place top-report top-check CHECK_CI=1` on 8 threads; later commits change no RTL, constraint or flow script. The runs that gave them, and earlier ones, are in `runs/`. The picture above is `make top-image` of that run: banks in blue, SRAM macros in orange, flops in green, other cells in grey, ports in red.
+The figures come from the working tree at commit 95e03af on 8 threads, except where the table
+names CI, which is `make ci` in a fresh clone of this commit. The runs that gave them, and
+earlier ones, are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
+estimates, because those views are typical only.
 
 ## Layout of the repository
 
@@ -45,7 +53,7 @@ The flow figures come from a fresh clone of commit 05cfffb, built with `make ci`
 | `formal/` | Murphi models of the miss protocol and the bank pipeline |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | ORFS configuration and the project's own Tcl stages by level |
-| `scripts/` | floorplan and scan check of a placed level |
+| `scripts/` | floorplan and scan checks, scan shift simulation, four-state check, flat timing and the other own checks |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's locked limits |
 | `runs/` | table of runs and records of the runs that decided something |
 
@@ -69,6 +77,10 @@ package `rumur` for `make model`.
 | `make bank-place bank-report` | bank flow through detailed placement, and its timing report |
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
+| `make bank-final bank-gds` | bank through the clock tree, routing and extraction to GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the own checks and the scan shift simulation |
 
 `make ci` runs the reference model's self-test and compares freshly generated cases with the
 committed ones, runs the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, builds the
@@ -78,28 +90,25 @@ shifts a pattern through its eight scan chains, and runs `signoff run --early` o
 
 ## Open items
 
-Closed in this milestone: the specification and review table, both protocol models (`make model`
-passes, each weaker rule fails with its counterexample), the reference model, the full RTL at full
-size, the testbench with eleven runs, constraints in three modes at both levels, the flow through
-detailed placement at both levels, sizing, placed timing within 45 ps at both levels, and CI.
+Closed in this milestone: scan chains with lockup latches at the top and the two-level shift
+simulation, the bank's clock tree with early macro clocks, routing, GDS and hand-off views of the
+bank, a whole signoff run of the bank, the own checks, the miss arbiter's output queue, coverage
+in CI, and RTL freeze.
 
 Open:
 
-- Nothing is routed. A scratch global route of the placed bank still overflows by 1,022, all at the
-  pin edge of the east data macro pair; a global route of the top was not finished.
-- The top's worst paths (-16.8 ps) ran from `l2_req_ready` into the load enables of the 42 miss
-  output registers. The miss arbiter now has a two-entry output queue, so that port reaches three
-  flops, and a new placement gives +160.3 ps there. The top then fails by -2.2 ps (TNS -12.4 ps)
-  on six write-mask bits of the low ROB macro (Top-level placement).
-- No clock tree yet: the H-tree, the macros' early clock taps and hold repair with the HB delay
-  cells are set up in the configuration but not run. The clock multiplexer is placed by the placer,
-  not fixed at the southwest corner.
-- M6 straps of the top run only over the banks and macros, because over the channels they blocked
-  the rails' vias; the rails reach the grid through M7. Nothing above M5 is DRC-checked yet.
-- The top has 21,612 cells against the plan's 16,000, mostly the ROB's per-entry state in flops.
-- Mutants that survive and have no test yet: the bank's `breq_ready` stuck at 1 (the top's reset
-  hold covers the same window, so no port shows it), the scrubber's set counter not reset (the
-  start rule is now in the specification, the test is not written), and the fill buffer's tag
-  register loaded every cycle (no port shows it).
-- Coverage, gate-level simulation, equivalence and every layout and timing check of a whole
-  `signoff run` have not run in CI or on a full build.
+- The top has no clock tree yet. The corner-fed H-tree script is being developed; a trial on the
+  bank's tree-stage views stopped in hold repair with 3,536 hold endpoints (worst -94 ps), whose
+  buffers found no room in the 12 um channels (DPL-0036). So the top is not routed, and its signoff
+  run, flat timing, tap record and boundary hold record have not run.
+- Every miss of the bank's signoff run is a row of `signoff/pending`: setup -67.5 ps, hold
+  -38.4 ps at FF mostly on scan inputs, port register skew, slew, corner-spacing DRC in the PRQ
+  area, four M2 shapes missing from the GDS, and gate-level bench runs that stop at time 0 on a
+  top assertion whose reset guard powers up random.
+- Hold after global route is not repaired; it is left to an ECO on the routed database, which is
+  not written yet.
+- The bank's skew is 132.2 ps inside one copy, against 100 ps across both levels.
+- Survivor mutants with no test: the bank's `breq_ready` stuck at 1, the fill buffer's
+  `fill_accept` stuck at 1, and the scrubber's reset sync stuck at 1.
+- `make signoff` has not been run from a clean checkout; the top's stages from the clock tree on
+  are not yet in a state to complete it.
