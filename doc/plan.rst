@@ -453,11 +453,13 @@ long. Its buffers stand in top-level area.
 
 From the centre the H-tree runs on M6 along the horizontal arm to the middle of
 each partition column, 79.6 um away, and then on M7 over the partitions to the
-four partition clock pins, 67.5 um further. The partition's clock pin is on M5
-at its centre, which stays at the centre in every orientation, so the four
-branches are 147.2 um long each and equal by construction. If the abstract or
-the router cannot serve an inner pin, the pin moves to the middle of a
-spine-facing edge, and the run record says why.
+four partition clock pins. The partition's clock pin is on M5, half way up
+and in the middle of the data channel nearest the partition's centre, on an M5
+track. That is 14.4 um from the centre toward the spine. The centre itself
+lies on a data macro, where the bank's own root net found no way out below M6,
+as the bank's routing record shows. Every copy is mirrored so that its ports
+face the spine, so the four pins sit alike and the four branches stay equal,
+each about 14 um shorter than from the centre.
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,11 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
      - ``FAIL the chains hold 0 of 4548 scan flops``, ``FAIL
        check_placement: DPL-0033``, ``FAIL supply VDD does not reach every
        cell: PSM-0069``
+   * - ``scripts/check_floorplan.tcl`` on the bank, clock pin rule
+     - a placed bank of the 24 um channels whose clock pin still stood at
+       the centre, on a data macro
+     - ``FAIL port clk lies at {inside 73.656 61.56}, the plan gives
+       channel``, ``CHECK FAIL: 1 failures``
    * - ``scripts/check_floorplan.tcl`` on the top
      - ``u_bank1`` set to R0 and moved, a ROB macro set to MX, ``req_valid``
        moved north

@@ -255,7 +255,7 @@ proc pin_edges {bterm} {
   return $edges
 }
 if {$design eq "tl1_bank"} {
-  set sides {clk centre * {east south}}
+  set sides {clk channel * {east south}}
 } else {
   set sides {
     core_clk southwest
@@ -281,9 +281,19 @@ foreach bterm [$block getBTerms] {
     if {!$matched} {
       continue
     }
-    if {$allowed eq "centre"} {
+    if {$allowed eq "channel"} {
+      # Middle of the data channel nearest the centre, half way up
+      set channel_x ""
+      foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+          set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+          if {$channel_x eq "" || abs($middle - $die_width / 2) < abs($channel_x - $die_width / 2)} {
+            set channel_x $middle
+          }
+        }
+      }
       lassign [lindex $edges 0] where x y
-      set good [expr {$where eq "inside" && abs($x - $die_width / 2) < 5 && abs($y - $die_height / 2) < 5}]
+      set good [expr {$where eq "inside" && $channel_x ne "" && abs($x - $channel_x) < 0.05 && abs($y - $die_height / 2) < 0.5}]
     } elseif {$allowed eq "southwest"} {
       set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
       set good [expr {[um [$box xMax]] < $::env(WEST_RING_WIDTH) && [um [$box yMax]] < $::env(OUTER_RING_WIDTH) + $::env(WEST_RING_WIDTH)}]
