@@ -19,6 +19,7 @@ help:
 	@echo "make scan-sim      scan shift simulation of the placed levels"
 	@echo "make handoff       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make signoff       both levels from a clean checkout to GDS, signoff and the own checks"
+	@echo "make clock-record  tap arrivals and hold across the bank boundaries of the routed top"
 
 # Reference model and generated bench cases
 cases:
@@ -125,3 +126,19 @@ signoff-bank: handoff-bank
 
 signoff-top: handoff-top signoff-bank
 	signoff run signoff/yambio_tl1.toml -j $(SIGNOFF_JOBS)
+
+# Record of tap arrivals and of hold across each bank boundary, from the routed top by default.
+# RECORD_SPEF=global_route records a top that is routed globally only.
+RECORD_ODB ?= $(TOP_BUILD)/6_1_final.odb
+RECORD_SPEF ?= $(CURDIR)/$(TOP_FINAL)/6_final.spef
+.PHONY: clock-record
+clock-record: scripts/clock_record.tcl scripts/clock_record.py
+	rm -f $(TOP_BUILD)/reports/clock_record_slow.txt $(TOP_BUILD)/reports/clock_record_fast.txt
+	for corner in slow fast; do \
+	  $(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_record.tcl \
+	    RUN_LOG_NAME_STEM=clock_record_$$corner STAGE_INPUT=$(CURDIR)/$(RECORD_ODB) \
+	    RECORD_SPEF=$(RECORD_SPEF) CORNERS=$$corner MODE_SDC=constraints/yambio_tl1/func.sdc \
+	    RECORD_FILE=$(CURDIR)/$(TOP_BUILD)/reports/clock_record_$$corner.txt || exit 1; \
+	done
+	python3 scripts/clock_record.py --slow $(TOP_BUILD)/reports/clock_record_slow.txt \
+	  --fast $(TOP_BUILD)/reports/clock_record_fast.txt --out runs/clock_record.rst

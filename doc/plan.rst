@@ -481,6 +481,25 @@ taps at the same depth as the partition pins, and their local trees are built
 to the partition's internal insertion delay. The skew limit is 100 ps across
 the flops of both levels, and the taps may spread by at most 20 ps.
 
+The top's clock tree stage builds the trunk and the H from what it finds in the
+database: the banks, the spine between them and the multiplexer that
+``core_clk`` drives. The first trunk buffer stands beside the multiplexer at the
+corner and the others at equal steps of at most 75 um, moved back along the
+trunk where a macro leaves no rows. Each column buffer in the horizontal arm
+drives the two bank branches and the two taps of its column. A flop or clock
+gate hangs from the tap of its quadrant, judged by its place against the die
+centre. Below the taps the tool's tree builder makes the local trees, and
+below every clock gate with 30 flops or more, while a smaller gate drives its
+flops through one buffer. Each branch below a tap (a clock gate or a
+free-running subtree) is then padded with small SLVT buffers until its flops
+arrive, on average, at the bank's internal insertion, with the pads placed as
+high in the tree as all branches below can share them. The top's macros get
+branches of their own, padded to 35 ps ahead of the flops, because the long
+wire to the west ring would slow every flop on a shared net. Last, each tap is
+padded at its input until it arrives with the bank pins of its column, which
+lie 67 um of wire and the bank's pin load away. Clock nets above the leaves
+route on M6 and M7 only, by the router's layer range for clock nets.
+
 The top's flops at a partition boundary are clocked from the branch that feeds
 that partition. Their clock path then shares most of its length with the
 partition's flops. With 5% OCV on both sides, every 100 ps of clock path that

@@ -12,3 +12,24 @@ export GRT_LAYER_ADJUSTMENT = 0.25
 # have no layout and stay empty cells.
 export GDS_FILES += $(WORK_HOME)/../tl1_bank/results/asap7/tl1_bank/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
+export GDS_ALLOW_EMPTY = fake.*
+
+# Clock tree
+# Trunk and H buffers are SLVT, as in the bank's tree, to keep the trunk within its 200 ps.
+export HTREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export HTREE_TRUNK_STEP_UM = 75
+export HTREE_BUFFER = BUFx16f_ASAP7_75t_SL
+export HTREE_LEAF_BUFFER = BUFx12f_ASAP7_75t_SL
+export HTREE_PAD_BUFFER = BUFx2_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_SL
+
+# Mean clock arrival at the bank's flops from its clk pin at the slow corner, as the bank's
+# clock tree stage reports it ("Flop clock arrival"). The top's local trees are padded to it.
+export BANK_CLOCK_INSERTION_PS = 260
+
+# Clock nets above the leaves route on M6 and M7 only.
+export MIN_CLK_ROUTING_LAYER = M6
