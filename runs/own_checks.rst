@@ -100,6 +100,14 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        low``; ``FAIL chain 6: lockup latch scan_lockup_2 is clocked in the
        opposite phase to its flop ...``; ``FAIL chain 1 crosses from nw to ne
        without a lockup latch``, exit 2 from make each time
+   * - ``make clock-record`` (``scripts/clock_record.tcl`` and
+       ``scripts/clock_record.py``)
+     - the routed top's database missing (none was built yet); then, in a
+       scratch folder, a fast-corner record whose hold slack for
+       ``u_bank2`` outputs reads ``inf``
+     - ``FAIL no database .../build/yambio_tl1/6_1_final.odb``, exit 2
+       from make; then ``CLOCK RECORD FAIL fast.txt:17: unparsed line 'hold
+       u_bank2 out inf a/CLK b/D'``, exit 1
    * - ``make cases-check``
      - any change to a generated case
      - ``diff`` of the changed file, exit 1

@@ -275,11 +275,12 @@ foreach net $gated_nets {
 }
 puts "Gated nets with a single buffer: $single_buffers"
 
-# The pads below balance the branches, so the tree builder adds no dummy loads.
+# The pads below balance the branches, so the tree builder adds no dummy loads. Its repair of
+# long clock wires (over 151 um here) leaves the trunk and the H alone, whose steps are shorter.
 puts "Local trees: [llength $clock_nets] nets"
 clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -apply_ndr none
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -dont_use_dummy_load -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -524,7 +525,10 @@ foreach corner $quadrants {
     set shortfall [expr {([pin_arrival $bank_name] - $before) / $step}]
     set count [expr {int($pass ? round($shortfall) : floor($shortfall))}]
     if {$count <= 0} {
-      break
+      if {$pass} {
+        break
+      }
+      continue
     }
     pad_pins [list $tap_input] $count $corner
     incr tap_pads $count
@@ -547,7 +551,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 set_false_path -setup -from [get_ports {test_mode scan_en}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 
 # Hold repair alone may use the HB delay cells
 set cells_before [llength [$block getInsts]]
