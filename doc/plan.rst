@@ -497,8 +497,9 @@ high in the tree as all branches below can share them. The top's macros get
 branches of their own, padded to 35 ps ahead of the flops, because the long
 wire to the west ring would slow every flop on a shared net. Last, each tap is
 padded at its input until it arrives with the bank pins of its column, which
-lie 67 um of wire and the bank's pin load away. Clock nets above the leaves
-route on M6 and M7 only, by the router's layer range for clock nets.
+lie 67 um of wire and the bank's pin load away. The router takes clock nets
+above the leaves on M4 to M7, since it has no layer range for single nets, so
+only the bank branches, which cross the banks, are held to M6 and M7.
 
 The top's flops at a partition boundary are clocked from the branch that feeds
 that partition. Their clock path then shares most of its length with the

@@ -180,9 +180,13 @@ for {set step 1} {$step < $trunk_steps} {incr step} {
   puts [format "Trunk buffer %d at (%.3f, %.3f) um" $step [um $x] [um $y]]
 }
 
-# H: the centre buffer ends the trunk and drives both columns along the arm on M6. Each column
-# buffer drives two bank branches, which run on M7 over the banks to their clock pins, and the
-# two taps of its quadrants. Leaf buffers stand 2 um off the arm's centre line, on their side.
+# H: the centre buffer ends the trunk and drives both columns along the arm. Each column buffer
+# drives two bank branches, which run over the banks to their clock pins, and the two taps of its
+# quadrants. Leaf buffers stand 2 um off the arm's centre line, on their side.
+# This OpenROAD has no layer range for single nets. The trunk and the H are clock nets above the
+# leaves, which the router takes on the platform's clock range of M4 to M7 (MIN_CLK_ROUTING_LAYER).
+# Only the banks' abstracts, which block M1 to M5, keep the bank branches on M6 and M7. Raising
+# that range to M6 would take the pad chains and the local trees' inner nets up as well.
 set centre_net [tree_buffer htree_centre $::env(HTREE_BUFFER) $arm_x $arm_y $net]
 foreach side {w e} {
   set column_net($side) [tree_buffer htree_column_$side $::env(HTREE_BUFFER) $column_x($side) $arm_y $centre_net]
@@ -559,8 +563,11 @@ unset_dont_use $::env(HOLD_REPAIR_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
 set_dont_use $::env(HOLD_REPAIR_CELLS)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Some thousand hold buffers crowd the west ring beside the reorder buffer macros, where the rows
+# are short, and the legalizer's default search of 27 um failed there on 60 cells.
 join_fences
-detailed_placement
+detailed_placement -max_displacement {2000 300}
 check_placement -verbose
 estimate_parasitics -placement
 

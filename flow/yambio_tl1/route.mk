@@ -30,6 +30,3 @@ export CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_SL
 # Median clock arrival at the bank's flops from its clk pin at the slow corner, 269.6 ps, as the
 # bank's clock tree stage reports it ("Flop clock arrival"). The top's local trees are padded to it.
 export BANK_CLOCK_INSERTION_PS = 270
-
-# Clock nets above the leaves route on M6 and M7 only.
-export MIN_CLK_ROUTING_LAYER = M6
