@@ -1,0 +1,97 @@
+Top-level clock tree
+====================
+
+The top's clock tree stage (``make top-cts``) builds the trunk and the H by
+script and lets the tool's tree builder make the local trees below the four
+taps. These runs used the top placed from the current RTL on 4 threads, with
+the bank's timing views written from the bank's clock tree database and
+placement parasitics (its routed views did not exist yet). Every figure here
+is a slow-corner estimate from placement parasitics, and rests on the
+typical-only macro views. Logs are ``build/yambio_tl1/logs/asap7/yambio_tl1/base/4_1_cts.log``
+of each run.
+
+What the runs decided
+---------------------
+
+The tree builder does not balance a clock gate's branch against the free
+branches when it is given the nets by name. It logs ``Balancing latency for
+clock`` with no clock name, then ``CTS-0179 No paths found for pin`` on every
+sink, and ``inserted 0 delay buffers``. The gated branches then spread from
+443 to 665 ps. The stage therefore pads every branch itself with
+``BUFx2_ASAP7_75t_SL`` cells (15.8 ps each) until its flops arrive, on
+average, at the bank's internal insertion below the tap.
+
+Padding each branch at its own root took 927 pads, and with the tree
+builder's 877 buffers (it built an H of four levels for each of the reorder
+buffer's 11-flop clock gates) the legalizer failed on 54 cells in the east
+arm (``DPL-0036``). A gate with fewer than 30 flops now drives them through
+one buffer, and pads go as high in the tree as every branch below can share
+them. The tree then needs about 620 local tree buffers (128 of them single
+buffers below gates) and 315 pads, and legalizes.
+
+The multiplexer (``AO22x2``) drove the first 73 um of trunk itself, which put
+the spine centre at 199 ps. A trunk buffer beside it brought that to 161 ps.
+The bank branches end 67 um over the banks on a 12.8 fF pin, so the bank pins
+arrived 36 ps after the taps. One pad at each tap's input now holds the four
+taps and the four bank pins within 6.6 ps.
+
+The free-running tree of the southwest quadrant spans the west ring, the
+south ring and the arm around its bank, and the tree builder drew it across
+the bank: one leaf wire ran 160 um and its flops arrived at 590 ps. The
+builder's repair of clock wires over 151 um buffers that wire, and the latest
+top flop before timing repair fell from 595 to 585 ps.
+
+After hold repair, 60 cells failed to legalize beside the reorder buffer
+macros, where the west ring's rows are short. The stage now legalizes with a
+search of 108 by 81 um at that point. The run with that change had not ended
+when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, placement parasitics)
+     - Earlier trees
+     - Last run through hold repair
+   * - multiplexer and trunk, to the centre buffer
+     - 199 ps
+     - 161 ps
+   * - H, centre buffer to the taps
+     - 81 ps
+     - 110 to 116 ps, one pad at each tap
+   * - taps and bank pins
+     - 36 ps apart
+     - 270.7 to 277.1 ps (taps), 274.5 to 275.5 ps (bank pins)
+   * - top flops below their tap
+     - 443 to 665 ps from the pin
+     - branch means 262 to 284 ps against 270 ps; latest flop 585 ps from
+       the pin
+   * - local tree buffers, pads
+     - 877, 927
+     - about 620, 315
+   * - macros ahead of their quadrant's flops (target 35 ps)
+     -
+     - 34.2 to 41.9 ps
+   * - setup WNS, TNS after repair
+     -
+     - -118.8 ps, -872 ps (worst at ``u_bank1/scan_in[3]``)
+   * - hold WNS after repair, hold buffers
+     -
+     - +5.6 ps, 3,071 buffers, about 310 um² (7.6% of the top's 4,123 um²
+       of cells, from the repair's area column)
+
+What is open
+------------
+
+- The bank flops arrive 227 to 293 ps after their pin (the bank's tree stage),
+  so with the pin at 275 ps the two levels together span about 475 to 585 ps
+  at SS, near the 100 ps skew limit. The early end is the reorder buffer's
+  single-buffer gates, the late end the southwest ring.
+- The hold buffers (3,071) repair shift paths between branches (worst before
+  repair -82 ps at ``u_signature/head_tile[3]`` SI), which the skew causes.
+- Setup misses at the bank's ``scan_in`` inputs come from the bank's view,
+  where the scan path is timed at the functional period.
+- Nothing holds the trunk and the H to M6 and M7 beyond the banks'
+  blockages. A global route of the tree, to see the layers, was started at
+  one thread and stopped after 30 minutes in its 31st extra iteration.
+- ``make clock-record`` has only run on bad inputs: no routed top exists
+  yet.
