@@ -93,5 +93,9 @@ What is open
 - Nothing holds the trunk and the H to M6 and M7 beyond the banks'
   blockages. A global route of the tree, to see the layers, was started at
   one thread and stopped after 30 minutes in its 31st extra iteration.
-- ``make clock-record`` has only run on bad inputs: no routed top exists
-  yet.
+- ``make clock-record`` has not run on a routed top, since none exists yet.
+  Its two scripts did run, in a scratch copy that reads placement
+  parasitics, on the tree before timing repair, and wrote the whole table.
+  The worst boundary hold there was -157.8 ps at FF, from
+  ``u_bank2/miss_tag[5]`` to the miss arbiter in the north arm, which hangs
+  from another tap; hold repair has not been checked against it.
