@@ -43,8 +43,23 @@ top flop before timing repair fell from 595 to 585 ps.
 
 After hold repair, 60 cells failed to legalize beside the reorder buffer
 macros, where the west ring's rows are short. The stage now legalizes with a
-search of 108 by 81 um at that point. The run with that change had not ended
-when this record was written.
+search of 108 by 81 um at that point, and the stage completes. Its clock
+report (``build/yambio_tl1/reports/clock_tree.rpt``) reads, at SS after
+repair and legalization:
+
+.. code-block:: text
+
+   Trunk, multiplexer included: 169.1 ps (budget 200 ps)
+   Tap spread over the taps and bank pins: 4.6 ps (target 20 ps)
+   H-tree to the taps: 108.5 ps at most (budget 120 ps)
+   Top flops at SS: insertion 508.4 to 617.7 ps, skew 109.2 ps; at FF from 279.7 ps
+   Bank flops at SS through the view: latest 569.2 ps; with the top flops, insertion at most 617.7 ps (limit 595 ps)
+
+with setup WNS -149.5 ps, TNS -20,378 ps, hold WNS +2.2 ps and 3,032 hold
+buffers. Legalization moved cells up to 42 um, pads and local tree buffers
+among them, and the quadrants' mean flop arrival drifted from the bank's
+544 ps at the pin to 551 to 566 ps. The 595 ps insertion limit and the
+100 ps skew limit are therefore missed at this stage.
 
 .. list-table::
    :header-rows: 1
