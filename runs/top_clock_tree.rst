@@ -114,3 +114,17 @@ What is open
   The worst boundary hold there was -157.8 ps at FF, from
   ``u_bank2/miss_tag[5]`` to the miss arbiter in the north arm, which hangs
   from another tap; hold repair has not been checked against it.
+
+Global route after an early version of the stage
+------------------------------------------------
+
+An earlier version of the stage, on a copy of the same placed top, stopped in
+hold repair: 3,536 hold endpoints (worst -94.1 ps, TNS -35.6 ns), whose
+buffers found no room left in the 12 um channels (``DPL-0036``). With hold
+repair left out of that copy, the stage ended at -77.6 ps setup, and global
+route of that database (``make top-grt``, 4 threads) needed all 50 of its
+congestion iterations, about 50 minutes, to end with no overflow. M6 and M7
+carried 15.6% and 21.6% of their capacity, M2 to M5 31% to 36%. Setup with
+global-route parasitics then read -897.5 ps before repair, against -77.6 ps
+with placement parasitics, so the top's long nets over the banks need buffering
+before routing. Detailed routing of the top was not reached.
