@@ -26,12 +26,12 @@ fenced data channels between the data macro pairs and the tag macros on the east
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (placed) | `make top-check` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis; top 23,630 placed | signoff figures; `make top-report` |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis, 26,080 routed (taps and fill not counted); top 23,630 placed | signoff figures; `make top-report` |
 | SLVT share | at most 25% of cells | bank 4.24% routed; top 4.2% placed | `make own-checks`; `make top-report` |
 | Hold buffers | under 10% of cell area | bank 5.63% routed; top not measured | `make own-checks` |
 | Insertion delay | at most 595 ps from the corner pin | bank alone 217 to 349.4 ps from its clk pin; top flops up to 617.7 ps on the bank's tree-stage views | `make flat-timing-bank`; runs/, Top-level clock tree |
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | 132.2 ps inside one bank alone; top flops 109.2 ps, taps 4.6 ps on the bank's tree-stage views | `make flat-timing-bank`; runs/, Top-level clock tree |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank passes signoff's IR check | whole signoff run of the bank |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.61%, VSS 0.64%; top not measured | whole signoff run of the bank |
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 1 router fault, signoff DRC fails (corner spacing and V1 enclosure in the PRQ area) | whole signoff run of the bank |
 | Mutants caught | 85% of all, 70% of control | bank 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | CI |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.7% | CI |
