@@ -128,3 +128,31 @@ carried 15.6% and 21.6% of their capacity, M2 to M5 31% to 36%. Setup with
 global-route parasitics then read -897.5 ps before repair, against -77.6 ps
 with placement parasitics, so the top's long nets over the banks need buffering
 before routing. Detailed routing of the top was not reached.
+
+On the routed bank's views
+--------------------------
+
+``make top-cts`` in the working tree at commit 8feaff6 (8 threads), on the
+top placed from the views of the routed bank, gave this clock report
+(``build/yambio_tl1/reports/clock_tree.rpt``, placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - SS late (ps)
+     - FF early (ps)
+   * - the four top taps
+     - 268.6 to 277.9
+     - 153.3 to 156.8
+   * - the four bank clock pins
+     - 271.1 to 271.6
+     - 164.4 to 164.9
+
+The trunk took 169.1 ps, the H 108.8 ps, and the taps and bank pins spread by
+9.3 ps at SS. The routed bank's view gives a clock path of 184.4 to 317.7 ps
+inside the bank, against the 270 ps that the stage pads the top's branches
+to. The top's flops arrive between 492.4 and 611.7 ps at SS, a skew of
+119.2 ps, and the latest bank flop at 589.4 ps, so the insertion delay is at
+most 611.7 ps against 595 ps. After repair the stage reads setup -104.0 ps
+(TNS -5,790.8 ps) and hold +4.5 ps, with 3,498 cells from hold repair.

@@ -29,8 +29,8 @@ fenced data channels between the data macro pairs and the tag macros on the east
 | Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis, 26,080 routed (taps and fill not counted); top 23,630 placed | signoff figures; `make top-report` |
 | SLVT share | at most 25% of cells | bank 4.24% routed; top 4.2% placed | `make own-checks`; `make top-report` |
 | Hold buffers | under 10% of cell area | bank 5.63% routed; top not measured | `make own-checks` |
-| Insertion delay | at most 595 ps from the corner pin | bank alone 217 to 349.4 ps from its clk pin; top flops up to 617.7 ps on the bank's tree-stage views | `make flat-timing-bank`; runs/, Top-level clock tree |
-| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | 132.2 ps inside one bank alone; top flops 109.2 ps, taps 4.6 ps on the bank's tree-stage views | `make flat-timing-bank`; runs/, Top-level clock tree |
+| Insertion delay | at most 595 ps from the corner pin | bank alone 217 to 349.4 ps from its clk pin; top flops up to 611.7 ps and bank flops up to 589.4 ps after the top's tree stage (placement parasitics) | `make flat-timing-bank`; `make top-cts` |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | 132.2 ps inside one bank alone; top flops 119.2 ps, taps and bank pins 9.3 ps after the top's tree stage | `make flat-timing-bank`; `make top-cts` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.61%, VSS 0.64%; top not measured | whole signoff run of the bank |
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 1 router fault, signoff DRC fails (corner spacing and V1 enclosure in the PRQ area) | whole signoff run of the bank |
 | Mutants caught | 85% of all, 70% of control | bank 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | CI |
@@ -97,12 +97,12 @@ in CI, and RTL freeze.
 
 Open:
 
-- The top's corner-fed H-tree stage (`make top-cts`) and the clock record (`make clock-record`)
-  are written, but have run only on the bank's tree-stage views, where the trunk took 169.1 ps,
-  the H 108.5 ps and the taps spread by 4.6 ps, while the top's flops reached 617.7 ps (595 ps
-  limit) with 109.2 ps of skew (runs/, Top-level clock tree). The top is not routed: global route
-  of an early tree needed 50 congestion iterations and then read -897.5 ps of setup. So the top's
-  signoff run, flat timing and the tap and boundary hold record on a routed top have not run.
+- The top's corner-fed H-tree stage (`make top-cts`) has run on the routed bank's views: trunk
+  169.1 ps, H 108.8 ps, taps and bank pins within 9.3 ps, but the top's flops reach 611.7 ps
+  (595 ps limit) with 119.2 ps of skew, and setup reads -104.0 ps after the stage (runs/,
+  Top-level clock tree). The top is not routed: global route of an early tree needed 50
+  congestion iterations and then read -897.5 ps of setup. So the top's signoff run, flat timing
+  and the tap and boundary hold record (`make clock-record`) on a routed top have not run.
 - Every miss of the bank's signoff run is a row of `signoff/pending`: setup -67.5 ps, hold
   -38.4 ps at FF mostly on scan inputs, port register skew, slew, corner-spacing DRC in the PRQ
   area, four M2 shapes missing from the GDS, and gate-level bench runs that stop at time 0 on a
