@@ -14,8 +14,8 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 The bank partition `tl1_bank` is routed to GDS, with its hand-off views, and has had one whole
 `signoff run` in every mode; it is not signed off (SIGNOFF OPEN, misses in `signoff/pending`). The
-top level `yambio_tl1` is placed on the routed bank's views; its clock tree, routing and sign-off
-run have not been done. The RTL is frozen at commit 0a5bcbe (runs/, RTL freeze). The picture is
+top level `yambio_tl1` is placed on the routed bank's views and has its clock tree, which misses
+the insertion and skew limits; its routing and sign-off run have not been done. The RTL is frozen at commit 0a5bcbe (runs/, RTL freeze). The picture is
 `make build/tl1_bank/reports/6_1_final.png` of the routed bank: M2 to M5 wires, with the two
 fenced data channels between the data macro pairs and the tag macros on the east side.
 
