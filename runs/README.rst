@@ -201,6 +201,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      - 3,958
      - this table
+   * - H-tree stage on the routed bank's views
+     - top
+     - clock tree
+     - -104.0
+     - -5,790.8
+     - +4.5
+     -
+     -
+     -
+     - Top-level clock tree
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
