@@ -44,8 +44,9 @@ Coverage joins CI
 -----------------
 
 From the freeze on, ``make ci`` runs ``signoff run --only
-lock,design,bench,coverage,mutants`` at both levels. In a fresh clone of the
-change (``make ci`` with 4 threads, 840 s) coverage was 100% of lines and
-branches in ``tl1_bank`` (459 and 183) and 99.7% of lines and branches in
+lock,design,bench,coverage,mutants`` at both levels. In CI's run on a fresh
+clone of commit 2b4d201 (49 minutes on 8 threads) coverage was 100% of lines
+and branches in ``tl1_bank`` (459 and 183) and 99.7% of lines and branches in
 ``yambio_tl1`` (795 of 797 and 294 of 295); the two lines not covered are an
-assertion block of the output buffer.
+assertion block of the output buffer. Mutants: 29 of 30 and 19 of 20 control
+mutants caught in the bank, 29 of 30 and 20 of 20 at the top.

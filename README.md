@@ -68,7 +68,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (about 16 minutes on 8 threads) |
+| `make ci` | the test command: what CI runs on every landing (49 minutes on 8 threads in a fresh clone of commit 2b4d201) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -112,5 +112,7 @@ Open:
 - The bank's skew is 132.2 ps inside one copy, against 100 ps across both levels.
 - Survivor mutants with no test: the bank's `breq_ready` stuck at 1, the fill buffer's
   `fill_accept` stuck at 1, and the scrubber's reset sync stuck at 1.
+- CI takes 49 minutes, against an aim of 20, because the top's synthesis for `signoff run --early`
+  reads the routed bank's views, so CI routes the bank first.
 - `make signoff` has not been run from a clean checkout; the top's stages from the clock tree on
   are not yet in a state to complete it.
