@@ -56,8 +56,8 @@ than 256. The final per-lane choice between the channels is a 2:1.
      - 3,589.6 um²
 
 The remaining overflow lies at the east pair's pin edge, on the macros' own
-pin nets, which no RTL change removes. It is the first item for the routing
-milestone. Slack read after global route (-1,156 ps in both runs) comes from a
+pin nets, which no RTL change removes. It was the first item for routing,
+as the bank's routing record shows. Slack read after global route (-1,156 ps in both runs) comes from a
 few detoured nets driven by small cells and is not a usable figure until
 repair runs after global route. Neither global route was carried into detailed
 routing.

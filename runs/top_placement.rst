@@ -46,7 +46,7 @@ arbiter's ``l2_req_line`` and ``l2_req_id`` registers. After the 500 ps input
 budget, 375 ps remain for four gate levels and the fanout to 42 load enables,
 with 68 ps of wire to the farthest register. A skid register behind
 ``l2_req_ready`` would take the port off that path, and it is the first RTL
-change for the next milestone. Hold before the clock tree is +3 ps.
+change that followed. Hold before the clock tree is +3 ps.
 
 The miss arbiter then got a two-entry output queue whose entries load from
 the holding registers, so ``l2_req_ready`` reaches only the read pointer and

@@ -38,7 +38,7 @@ fenced data channels between the data macro pairs and the tag macros on the east
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top not run | whole signoff run of the bank |
 
 The figures come from the working tree at commit 95e03af on 8 threads, except where the table
-names CI, which is `make ci` in a fresh clone of this commit. The runs that gave them, and
+names CI, which is `make ci` in a fresh clone of commit 2b4d201. The runs that gave them, and
 earlier ones, are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
 estimates, because those views are typical only.
 
@@ -90,7 +90,7 @@ shifts a pattern through its eight scan chains, and runs `signoff run --early` o
 
 ## Open items
 
-Closed in this milestone: scan chains with lockup latches at the top and the two-level shift
+Done so far: scan chains with lockup latches at the top and the two-level shift
 simulation, the bank's clock tree with early macro clocks, the top's H-tree stage and clock record, routing, GDS and hand-off views of the
 bank, a whole signoff run of the bank, the own checks, the miss arbiter's output queue, coverage
 in CI, and RTL freeze.
