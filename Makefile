@@ -65,8 +65,9 @@ early: early-bank early-top
 early-bank: $(BANK_BUILD)/3_3_detail.odb
 	signoff run signoff/tl1_bank.toml --early $< --out build/signoff/early-tl1_bank
 
-early-top: $(TOP_BUILD)/1_synth.odb
-	signoff run signoff/yambio_tl1.toml --early $(TOP_BUILD)/1_synth.v --out build/signoff/early-yambio_tl1
+# The top's early checks read its netlist alone, which needs no routed bank.
+early-top: $(TOP_NETLIST_BUILD)/1_synth.v
+	signoff run signoff/yambio_tl1.toml --early $< --out build/signoff/early-yambio_tl1
 
 # Everything that CI runs on a landing
 .PHONY: ci

@@ -179,6 +179,24 @@ $(TOP_BUILD)/1_synth.odb: $(TOP_BUILD)/1_synth.inputs
 .PHONY: top-synth
 top-synth: $(TOP_BUILD)/1_synth.odb
 
+# The top's netlist alone, for the early checks. Yosys reads no bank view (the bank is a black
+# box and its Liberty is not in the synthesis libraries), so this netlist can be made before the
+# bank is routed. It has a build folder of its own, so it never touches the release flow's stages.
+TOP_NETLIST_BUILD := build/yambio_tl1-netlist
+TOP_NETLIST_RESULTS := $(TOP_NETLIST_BUILD)/results/asap7/yambio_tl1/base
+
+$(TOP_NETLIST_BUILD)/1_synth.inputs: $(TOP_RTL_FILES) flow/yambio_tl1/config.mk flow/yambio_tl1/synth_blackbox.tcl constraints/yambio_tl1/func.sdc constraints/yambio_tl1/interface.sdc FORCE
+	$(call record_inputs,$(FLOW_SETTINGS) $(TOP_RTL_FILES))
+
+$(TOP_NETLIST_BUILD)/1_synth.v: $(TOP_NETLIST_BUILD)/1_synth.inputs
+	$(call orfs,yambio_tl1,$(SYNTH_DONT_USE)) WORK_HOME=$(CURDIR)/$(TOP_NETLIST_BUILD) clean_synth
+	$(call orfs,yambio_tl1,$(SYNTH_DONT_USE)) WORK_HOME=$(CURDIR)/$(TOP_NETLIST_BUILD) \
+	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(TOP_RTL_FILES))" $(CURDIR)/$(TOP_NETLIST_RESULTS)/1_2_yosys.v
+	cp $(TOP_NETLIST_RESULTS)/1_2_yosys.v $@
+
+.PHONY: top-netlist
+top-netlist: $(TOP_NETLIST_BUILD)/1_synth.v
+
 # Top stages, each from the database of the one before
 TOP_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
   4_1_cts 5_1_grt 5_2_route 6_1_final
