@@ -24,6 +24,30 @@ Last changes before the freeze
        on the routed bank's views then reads -30.2 ps, all on ``scan_out``
        ports of the bank chains
 
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Report line that asked for it
+     - Figure after the change
+   * - the assertions of the coalescer, ROB, output buffer and fill router
+       are judged only after a reset of two cycles or more has acted, by a
+       flag that exists in simulation only (``ifndef SYNTHESIS``); the
+       assertions themselves are unchanged
+     - ``[1000] %Error: tl1_coalescer.sv:174: Assertion failed in
+       tl1_tb.dut.u_coalescer.unnamedblk5: 'assert' failed.`` (signoff
+       gatesim of ``tl1_bank``, every run of the synthesized and the final
+       netlist)
+     - ``signoff run signoff/tl1_bank.toml --only design,bench,gatesim``:
+       gatesim passes every run from three random starts and from all ones,
+       on both netlists. The assertion blocks no longer reach synthesis, and
+       the top's synthesized netlist comes out with another gate mix (21,701
+       cells against 21,837, make top-netlist), so the top's flow reruns from
+       synthesis.
+
 Outline at the freeze
 ---------------------
 

@@ -366,7 +366,9 @@ module tl1_tb;
       tex_low_total++;
     end
 
-    if (req_valid && req_ready) begin
+    // No output is judged before the first reset has reached the pin register: a gate-level
+    // run starts from random flop states (checks_on rises two cycles into the first reset).
+    if (checks_on && req_valid && req_ready) begin
       if (presented_index < 0) begin
         fail("request accepted that the bench did not present");
       end else begin
@@ -387,7 +389,7 @@ module tl1_tb;
       end
     end
 
-    if (tex_valid && tex_ready) begin
+    if (checks_on && tex_valid && tex_ready) begin
       transfers++;
       if (pending.size() == 0) begin
         fail($sformatf("texel transfer %h with no quad outstanding", tex_data));

@@ -167,14 +167,21 @@ module tl1_coalescer
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. Assertions are judged once a reset of two cycles or more has acted, since the
+  // banks' gate-level runs start the top's flops, the reset pipeline's too, from random states.
+  logic [1:0] reset_cycles = '0;
+  wire reset_seen = reset_cycles == 2'd2;
+  always_ff @(posedge clk) reset_cycles <= reset_seen ? 2'd2 : reset ? reset_cycles + 1'b1 : 2'd0;
   // A bank never returns more credits than it was given.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (credit_next[b] <= CREDIT_WIDTH'(PRQ_DEPTH));
       end
     end
   end
+`endif
 
   // Dispatch register
   always_ff @(posedge clk) begin

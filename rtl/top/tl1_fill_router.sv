@@ -78,12 +78,19 @@ module tl1_fill_router
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. Assertions are judged once a reset of two cycles or more has acted, since the
+  // banks' gate-level runs start the top's flops, the reset pipeline's too, from random states.
+  logic [1:0] reset_cycles = '0;
+  wire reset_seen = reset_cycles == 2'd2;
+  always_ff @(posedge clk) reset_cycles <= reset_seen ? 2'd2 : reset ? reset_cycles + 1'b1 : 2'd0;
   // A beat is never taken with both registers full.
   always_ff @(posedge clk) begin
-    if (!reset && transfer) begin
+    if (reset_seen && !reset && transfer) begin
       assert (!input_valid || fill_free);
     end
   end
+`endif
 
   tl1_clock_gate u_fill_gate (
     .clk       (clk),

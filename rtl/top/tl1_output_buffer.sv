@@ -77,12 +77,19 @@ module tl1_output_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. Assertions are judged once a reset of two cycles or more has acted, since the
+  // banks' gate-level runs start the top's flops, the reset pipeline's too, from random states.
+  logic [1:0] reset_cycles = '0;
+  wire reset_seen = reset_cycles == 2'd2;
+  always_ff @(posedge clk) reset_cycles <= reset_seen ? 2'd2 : reset ? reset_cycles + 1'b1 : 2'd0;
   // Texels never arrive with every place taken.
   always_ff @(posedge clk) begin
-    if (!reset && arriving && skid_valid == 2'b11) begin
+    if (reset_seen && !reset && arriving && skid_valid == 2'b11) begin
       assert (output_free);
     end
   end
+`endif
 
   // Skid slots
   for (genvar s = 0; s < 2; s++) begin : g_slot

@@ -113,12 +113,19 @@ module tl1_rob
     assign tile[e] = tile_q;
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. Assertions are judged once a reset of two cycles or more has acted, since the
+  // banks' gate-level runs start the top's flops, the reset pipeline's too, from random states.
+  logic [1:0] reset_cycles = '0;
+  wire reset_seen = reset_cycles == 2'd2;
+  always_ff @(posedge clk) reset_cycles <= reset_seen ? 2'd2 : reset ? reset_cycles + 1'b1 : 2'd0;
   // A response must find its lanes pending, or it is a duplicate or a stray.
   always_ff @(posedge clk) begin
-    if (!reset && write_valid) begin
+    if (reset_seen && !reset && write_valid) begin
       assert ((pending[write_index] & write_lanes) == write_lanes);
     end
   end
+`endif
 
   // Head
   assign head_present = head != entry_tail;
