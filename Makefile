@@ -119,10 +119,15 @@ handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS)
 	cp $(TOP_FINAL)/6_final.sdc $(HANDOFF)/yambio_tl1/yambio_tl1.sdc
 	cp $(TOP_VIEWS) $(HANDOFF)/yambio_tl1/
 
-# Sign-off of every level, then the own checks. Every step runs, and any failure fails the target.
+# Sign-off of every level, then the own checks and the clock record, which read the routed levels.
+# Every step runs, and any failure fails the target.
 .PHONY: signoff signoff-bank signoff-top
 signoff:
-	$(MAKE) -k signoff-bank signoff-top own-checks scan-sim
+	status=0; \
+	$(MAKE) -k signoff-bank signoff-top scan-sim || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) clock-record || status=1; \
+	exit $$status
 
 signoff-bank: handoff-bank
 	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS)
