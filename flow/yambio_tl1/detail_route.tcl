@@ -151,14 +151,23 @@ proc htree_guides {} {
 }
 
 # The shared stage opens the database and then calls detailed_route; the guides are redrawn
-# between the two, once.
+# between the two, once. The router's iterations are capped. On the top's first detailed route
+# each iteration took about 9 minutes on 8 threads, and the violations fell slowly (13,903 after
+# the second optimization iteration, 9,031 after the third, 7,792 after the fourth, 7,080 after
+# the fifth), so an uncapped run would not end in a working session. What is left stands in the router's
+# report and in signoff's routing and drc checks. The antenna rounds reroute only their nets.
+set ::top_drt_end_iter 6
+set ::top_drt_antenna_end_iter 3
 rename detailed_route detailed_route_stock
 proc detailed_route {args} {
   if {![info exists ::htree_guides_drawn]} {
     htree_guides
     set ::htree_guides_drawn 1
+    set end_iter $::top_drt_end_iter
+  } else {
+    set end_iter $::top_drt_antenna_end_iter
   }
-  detailed_route_stock {*}$args
+  detailed_route_stock {*}$args -droute_end_iter $end_iter
 }
 
 source flow/scripts/detail_route.tcl
