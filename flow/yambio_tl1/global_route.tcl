@@ -17,4 +17,12 @@ proc set_global_routing_layer_adjustment {layers adjustment} {
   puts "Layer adjustment M2-M5 $::top_lower_adjustment, M6-M7 $::top_upper_adjustment (in place of $layers $adjustment)"
 }
 
+# Repair after global route adds cells where the west ring and the west end of the spine are
+# full. With the legalizer's default search of 27 um one run failed there on 133 cells
+# (DPL-0036), so the stage's legalization searches as far as the tree stage's does.
+rename detailed_placement detailed_placement_stock
+proc detailed_placement {args} {
+  detailed_placement_stock -max_displacement {2000 300} {*}$args
+}
+
 source flow/scripts/global_route.tcl
