@@ -241,9 +241,11 @@ $(TOP_BUILD)/5_2_route.inputs: flow/scripts/detail_route.tcl
 
 # GDS of the routed top, merged with the kit's cells and the bank's GDS
 TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base
+# ORFS runs the merge in a make of its own that reads config.mk but not route.mk, so the bank's
+# layout is passed on the command line, which reaches that make too.
 $(TOP_FINAL)/6_final.gds: $(TOP_BUILD)/6_1_final.odb $(BANK_FINAL)/6_final.gds
 	cp $< $(TOP_FINAL)/6_final.odb
-	$(call orfs,yambio_tl1) do-gds
+	$(call orfs,yambio_tl1) ADDITIONAL_GDS=$(CURDIR)/$(BANK_FINAL)/6_final.gds do-gds
 
 # Abstract of the routed top for chip integration, as for the bank
 TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/yambio_tl1,.lef _slow.lib _fast.lib _typical.lib)
