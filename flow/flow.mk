@@ -211,7 +211,7 @@ top_script_3_3_detail := flow/scripts/detail_place.tcl
 top_script_4_1_cts := flow/yambio_tl1/cts.tcl
 top_script_5_1_grt := flow/yambio_tl1/global_route.tcl
 top_script_5_2_route := flow/yambio_tl1/detail_route.tcl
-top_script_6_1_final := flow/scripts/final.tcl
+top_script_6_1_final := flow/yambio_tl1/final.tcl
 top_input_2_1_scan := 1_synth
 top_input_2_2_floorplan := 2_1_scan
 top_input_2_3_macros := 2_2_floorplan
@@ -238,6 +238,7 @@ $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 $(TOP_BUILD)/3_2_stitch.inputs: flow/yambio_tl1/scan_lockups.tcl
 $(TOP_BUILD)/5_1_grt.inputs: flow/scripts/global_route.tcl
 $(TOP_BUILD)/5_2_route.inputs: flow/scripts/detail_route.tcl
+$(TOP_BUILD)/6_1_final.inputs: flow/scripts/final.tcl
 
 # GDS of the routed top, merged with the kit's cells and the bank's GDS
 TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base
