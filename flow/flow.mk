@@ -267,6 +267,11 @@ $(TOP_BUILD)/reports/place_func.rpt: $(TOP_BUILD)/3_3_detail.odb flow/scripts/re
 	  STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/yambio_tl1/func.sdc \
 	  REPORT_FILE=$(CURDIR)/$@
 
+# The routed top's wires, drawn from a DEF as for the bank
+$(TOP_BUILD)/reports/%_wires.png: $(TOP_BUILD)/%.odb flow/scripts/layout_image.tcl flow/scripts/layout_image.py
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_image.tcl \
+	  RUN_LOG_NAME_STEM=image_wires_$* STAGE_INPUT=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@
+
 $(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.odb flow/yambio_tl1/image.tcl
 	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/yambio_tl1/image.tcl \
 	  RUN_LOG_NAME_STEM=image_$* STAGE_INPUT=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@

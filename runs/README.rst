@@ -211,6 +211,26 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top-level clock tree
+   * - global route, 0.15 on M2 to M5, 0.05 on M6 and M7
+     - top
+     - global route
+     - -408.7
+     - -167,572
+     - -204.9
+     - 0
+     -
+     -
+     - Top global route and clock routing
+   * - detailed route with straight clock guides, six iterations, then the final stage
+     - top
+     - final
+     - -452.3
+     - -127,771
+     - -147.1
+     -
+     - 6,757 (router)
+     -
+     - Top global route and clock routing
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -231,6 +251,13 @@ The last row is ``make top-place top-report`` on the views of that routed
 bank, at the same commit: 23,630 cells, 4.2% SLVT, and its six worst
 endpoints are the bank chains' ``scan_out`` ports in func mode.
 
+The two top rows come from the working tree: the global route stage at commit
+8c635a8 on the tree-stage database of commit 8feaff6, and the detailed route
+and final stages at commits 7b88bdc and d7b8de0 on that global-route database
+(8 threads). Slack there is the stages' own report over both corners, with
+global-route parasitics and then extracted ones.
+
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
-congestion, Top-level placement, RTL freeze, and Own checks on bad inputs.
+congestion, Top-level placement, Top-level clock tree, Top global route and
+clock routing, Clock record, RTL freeze, and Own checks on bad inputs.

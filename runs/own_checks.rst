@@ -169,3 +169,19 @@ A SPEF with one ``*CONN`` line taken out still passed the annotation check of
 ``scripts/flat_timing.tcl``, because the pin stays in the net's resistor
 network and OpenSTA reports the net as annotated. Only a SPEF that no longer
 parses, or a net that is missing from it, is caught.
+
+Tap lookup on the routed top
+----------------------------
+
+On the routed top the top's final stage renames every net that bears its
+driver's name, so the tap nets are ``htree_tap_<quadrant>_net``, and the tree
+builder adds nets such as ``htree_tap_nw_regs`` below the taps. The flat
+timing check first matched every ``htree_tap_*`` net and read a tap spread of
+254.2 ps, which counted the local trees' inner nets as taps; the clock record
+found no tap at all. Both now take the four nets ``htree_tap_<quadrant>``,
+with or without ``_net``, and the flat check fails unless it finds all four
+(before, it failed only on none). The flat check then read 61.0 ps and the
+clock record 19.5 ps. On a bank copy alone, which has no tap
+(``make flat-timing-bank``), the changed flat check fails with ``FAIL
+tap_spread 0-tap-nets-1-banks <=20ps``. The clock record's changed lookup has
+not been run on a bad input again.

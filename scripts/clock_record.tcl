@@ -58,15 +58,17 @@ proc arrivals {name} {
   return [list $early $late]
 }
 
-# Taps: the driver of every htree_tap_* net, and every bank's clock pin
+# Taps: the driver of every htree_tap_<quadrant> net, named by its instance, and every bank's clock
+# pin. The top's final stage renames a net that bears its driver's name, so the routed top's tap
+# nets end in _net.
 set taps 0
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
-  if {![regexp {^htree_tap_(nw|ne|sw|se)$} [$net getName]]} {
+  if {![regexp {^htree_tap_(nw|ne|sw|se)(_net)?$} [$net getName]]} {
     continue
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      puts $record "tap [$net getName] [join [arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]"
+      puts $record "tap [[$iterm getInst] getName] [join [arrivals [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]"
       incr taps
     }
   }

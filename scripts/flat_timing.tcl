@@ -255,10 +255,17 @@ if {$mode eq "func" && $corner eq "slow"} {
 
   set entry [tcl::mathfunc::min {*}[lmap pin [leaf_loads [get_nets $source]] {latency $pin}]]
 
-  # A tap is the input that the H-tree hands the clock to: a load of an htree_tap_* net, or the
-  # first cell inside a bank behind its clk pin.
+  # A tap is the input that the H-tree hands the clock to: a load of one of the four tap buffers'
+  # nets (htree_tap_<quadrant>, with _net once the top's final stage has renamed it), or the first
+  # cell inside a bank behind its clk pin. The local trees' nets below a tap, such as
+  # htree_tap_nw_regs, are not taps.
   set taps {}
-  set tap_nets [get_nets -quiet htree_tap_*]
+  set tap_nets {}
+  foreach net [get_nets -quiet htree_tap_*] {
+    if {[regexp {^htree_tap_(nw|ne|sw|se)(_net)?$} [get_full_name $net]]} {
+      lappend tap_nets $net
+    }
+  }
   foreach net $tap_nets {
     foreach pin [leaf_loads $net] {
       dict set taps [get_full_name $pin] [list [get_full_name $net] [latency $pin]]
@@ -292,7 +299,7 @@ if {$mode eq "func" && $corner eq "slow"} {
         [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
     }
   }
-  puts $report "taps: [llength $tap_nets] nets named htree_tap_*, and the bank clock pins"
+  puts $report "taps: [llength $tap_nets] tap buffer nets htree_tap_<quadrant>, and the bank clock pins"
   foreach {pin tap} [lsort -stride 2 -index {1 1} -real $taps] {
     puts $report [format "  %7.1f  %s %s" [lindex $tap 1] [lindex $tap 0] $pin]
   }
@@ -300,7 +307,7 @@ if {$mode eq "func" && $corner eq "slow"} {
 
   result clock_insertion [expr {$latest <= $insertion_limit}] [format "%.1fps" $latest] "<=${insertion_limit}ps"
   result clock_skew [expr {$skew <= $skew_limit}] [format "%.1fps" $skew] "<=${skew_limit}ps"
-  if {![llength $tap_nets] || [llength $bank_names] != 4} {
+  if {[llength $tap_nets] != 4 || [llength $bank_names] != 4} {
     result tap_spread 0 "[llength $tap_nets]-tap-nets-[llength $bank_names]-banks" "<=${tap_limit}ps"
   } else {
     set spread [expr {[lindex $tap_arrivals end] - [lindex $tap_arrivals 0]}]

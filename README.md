@@ -8,38 +8,47 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 1.1 GHz (909 ps) as a top level, `yambio_tl1`, with four copies of one hardened bank partition,
 `tl1_bank`, 35 SRAM macros in all.
 
-![Routed bank partition](doc/images/tl1_bank_routed.png)
+![Routed top level](doc/images/yambio_tl1_routed.png)
 
 ## Status
 
-The bank partition `tl1_bank` is routed to GDS, with its hand-off views, and has had one whole
-`signoff run` in every mode; it is not signed off (SIGNOFF OPEN, misses in `signoff/pending`). The
-top level `yambio_tl1` is placed on the routed bank's views and has its clock tree, which misses
-the insertion and skew limits; its routing and sign-off run have not been done. The RTL is frozen at commit 0a5bcbe (runs/, RTL freeze). The picture is
-`make build/tl1_bank/reports/6_1_final.png` of the routed bank: M2 to M5 wires, with the two
-fenced data channels between the data macro pairs and the tag macros on the east side.
+Both levels are routed to GDS with their hand-off views, and each has had a whole `signoff run`
+in every mode; neither is signed off. The bank partition `tl1_bank` reads SIGNOFF OPEN with 21
+checks passed (misses in `signoff/pending`). The top level `yambio_tl1` is a first, dirty pass:
+its detailed route was stopped after six iterations with 6,757 violations in the crowded spine,
+its clock misses insertion and skew, and its whole run fails on slack, clocks, electrical,
+crossings, IR drop, routing, DRC, LVS and gate-level simulation (rows `yambio_tl1:*` and the own
+checks' rows in `signoff/pending`). The RTL is frozen at commit 0a5bcbe, with one later change
+whose reason is recorded (runs/, RTL freeze). The picture is
+`make build/yambio_tl1/reports/6_1_final_wires.png` of the routed top: the top's M2 to M7 wires
+over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank routed: setup -67.5 ps, hold -26.9 ps (SS) and -38.4 ps (FF), same in all three modes; top placed: -30.2 ps, ideal clocks | bank: whole signoff run at commit 95e03af; top: `make top-report` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank: setup -67.5 ps, hold -26.9 ps (SS) and -38.4 ps (FF), same in all three modes; top: setup -452.3 ps (SS) and -104.1 ps (FF), hold -95.3 ps (SS) and -142.9 ps (FF); flat over both levels: setup -636.0 ps, hold -142.9 ps | bank: whole run; top: whole run; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
-| Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (placed) | `make top-check` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis, 26,080 routed (taps and fill not counted); top 23,630 placed | signoff figures; `make top-report` |
-| SLVT share | at most 25% of cells | bank 4.24% routed; top 4.2% placed | `make own-checks`; `make top-report` |
-| Hold buffers | under 10% of cell area | bank 5.63% routed; top not measured | `make own-checks` |
-| Insertion delay | at most 595 ps from the corner pin | bank alone 217 to 349.4 ps from its clk pin; top flops up to 611.7 ps and bank flops up to 589.4 ps after the top's tree stage (placement parasitics) | `make flat-timing-bank`; `make top-cts` |
-| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | 132.2 ps inside one bank alone; top flops 119.2 ps, taps and bank pins 9.3 ps after the top's tree stage | `make flat-timing-bank`; `make top-cts` |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.61%, VSS 0.64%; top not measured | whole signoff run of the bank |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 1 router fault, signoff DRC fails (corner spacing and V1 enclosure in the PRQ area) | whole signoff run of the bank |
+| Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis, 26,080 routed; top 21,837 at synthesis | signoff figures |
+| SLVT share | at most 25% of cells | bank 4.24%, top 12.27% (routed) | `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 5.63%, top 7.72% (routed) | `make own-checks` |
+| Insertion delay | at most 595 ps from the corner pin | 796.8 ps (ROB entry 7, behind a clock gate whose leaf net has a 703 ps slew); bank flops 494.3 to 626.9 ps | `make own-checks` |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 302.5 ps; taps and bank pins 19.5 ps at SS and 4.4 ps at FF at the tap buffers' outputs, 61.0 ps at the taps' loads | `make own-checks`; `make clock-record` |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.61%, VSS 0.64%; top VDD 6.13%, VSS 5.90% against the top's 1.5% | whole runs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 1 router fault, DRC fails in the PRQ area; top: overflow 0 after 28 congestion iterations, 6,757 router violations left by the iteration cap | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | CI |
-| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.7% and 99.7% | CI |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top not run | whole signoff run of the bank |
+| Coverage | 90% of lines and branches | bank 100% and 100%, top 99.75% and 99.68% | CI |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top fails (see above) | whole runs |
 
-The figures come from the working tree at commit 95e03af on 8 threads, except where the table
-names CI, which is `make ci` in a fresh clone of commit 2b4d201. The runs that gave them, and
-earlier ones, are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
+The bank's figures come from its whole run at commit ddc6b1e on the database of commit 95e03af
+(the bank's stages were judged up to date by the content of their inputs). The top's figures come
+from a working tree whose top was synthesized and placed before the RTL change of commit ad7f69d
+(that change leaves the assertions out of synthesis and alters the gate mix), its clock tree stage
+at commit 8feaff6, its global route at commit 8c635a8, its detailed route at commit 7b88bdc, and
+its final stage and GDS at commit d7b8de0; the whole run and the own checks read that database.
+`make ci` took 15 minutes in a fresh clone of commit fbcf26c. The runs that gave these figures,
+and earlier ones, are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
 estimates, because those views are typical only.
 
 ## Layout of the repository
@@ -68,7 +77,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (49 minutes on 8 threads in a fresh clone of commit 2b4d201) |
+| `make ci` | the test command: what CI runs on every landing (15 minutes on 8 threads in a fresh clone of commit fbcf26c) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -90,29 +99,37 @@ shifts a pattern through its eight scan chains, and runs `signoff run --early` o
 
 ## Open items
 
-Done so far: scan chains with lockup latches at the top and the two-level shift
-simulation, the bank's clock tree with early macro clocks, the top's H-tree stage and clock record, routing, GDS and hand-off views of the
-bank, a whole signoff run of the bank, the own checks, the miss arbiter's output queue, coverage
-in CI, and RTL freeze.
+Done so far: scan chains with lockup latches at the top and the two-level shift simulation, the
+bank's clock tree with early macro clocks, the top's H-tree stage, routing, GDS and hand-off views
+of both levels, a whole signoff run of each level, the own checks on both routed levels, the clock
+record of the routed top, the miss arbiter's output queue, coverage in CI, and RTL freeze.
 
 Open:
 
-- The top's corner-fed H-tree stage (`make top-cts`) has run on the routed bank's views: trunk
-  169.1 ps, H 108.8 ps, taps and bank pins within 9.3 ps, but the top's flops reach 611.7 ps
-  (595 ps limit) with 119.2 ps of skew, and setup reads -104.0 ps after the stage (runs/,
-  Top-level clock tree). The top is not routed: global route of an early tree needed 50
-  congestion iterations and then read -897.5 ps of setup. So the top's signoff run, flat timing
-  and the tap and boundary hold record (`make clock-record`) on a routed top have not run.
-- Every miss of the bank's signoff run is a row of `signoff/pending`: setup -67.5 ps, hold
-  -38.4 ps at FF mostly on scan inputs, port register skew, slew, corner-spacing DRC in the PRQ
-  area, four M2 shapes missing from the GDS, and gate-level bench runs that stop at time 0 on a
-  top assertion whose reset guard powers up random.
-- Hold after global route is not repaired; it is left to an ECO on the routed database, which is
-  not written yet.
-- The bank's skew is 132.2 ps inside one copy, against 100 ps across both levels.
-- Survivor mutants with no test: the bank's `breq_ready` stuck at 1, the fill buffer's
-  `fill_accept` stuck at 1, and the scrubber's reset sync stuck at 1.
-- CI takes 49 minutes, against an aim of 20, because the top's synthesis for `signoff run --early`
-  reads the routed bank's views, so CI routes the bank first.
-- `make signoff` has not been run from a clean checkout; the top's stages from the clock tree on
-  are not yet in a state to complete it.
+- The top's spine is too crowded to route well. Global route needs 28 congestion iterations and
+  detours long wires (runs/, Top global route and clock routing); detailed route was stopped
+  after six iterations with 6,757 violations, all in the spine (y 120 to 160 um). The ROB's
+  macros in the west ring are written from the crossing, 150 um away, which binds setup
+  (-452.3 ps).
+- The clock tree's inner nets are now routed straight on M6 and M7, which brought the taps to
+  within 19.5 ps, but leaf nets still detour: one ROB entry's gated clock reaches 796.8 ps with a
+  703 ps slew, so insertion, skew (302.5 ps), pulse width and hold miss at the top.
+- Every miss of both whole runs is a row of `signoff/pending`. At the top: IR drop of 6.1%
+  against 1.5% with the M9 pins as ideal sources, slew on 603 pins, four crossings from the banks'
+  constant `miss_id[5]`, LVS (six M2 shapes missing from the GDS, and the merged GDS's bank cell
+  not drawn as in the bank's own GDS), and gate-level runs that stop at time 0 on the bank RTL's
+  assertions, which, unlike the top's, have no guard for a reset that has not yet acted.
+- In the bank: setup -67.5 ps, hold -38.4 ps at FF mostly on scan inputs, port register skew,
+  slew, corner-spacing DRC in the PRQ area and four M2 shapes missing from the GDS. Hold after
+  global route is not repaired; the ECO on the routed database is not written yet.
+- The flat timing check and the clock record measure tap spread at different points (the taps'
+  loads and the first cells in the banks, against the tap buffers' outputs and the bank pins), so
+  they read 61.0 ps and 19.5 ps.
+- `make signoff` has not been seen to complete from a clean checkout: a fresh top from synthesis
+  at commit ad7f69d failed in global route's legalization (DPL-0036, since fixed) and its rerun
+  was stopped for time.
+- Survivor mutants with no test (CI at commit fbcf26c): the bank's `breq_ready` stuck at 1, the
+  fill buffer's `fill_accept` stuck at 1, and the scrubber's reset sync stuck at 1.
+- `flow/yambio_tl1/route.mk` still appends the bank's GDS to `GDS_FILES`, which the merge never
+  reads (the GDS rule passes it on the command line); removing it reruns the top from its tree
+  stage, so it waits for the next top run.
