@@ -13,7 +13,7 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 ## Status
 
 Both levels are routed to GDS with their hand-off views, and each has had a whole `signoff run`
-in every mode; neither is signed off. The bank partition `tl1_bank` reads SIGNOFF OPEN with 21
+in every mode; neither is signed off. The bank partition `tl1_bank` reads SIGNOFF OPEN with 22
 checks passed (misses in `signoff/pending`). The top level `yambio_tl1` is a first, dirty pass:
 its detailed route was stopped after six iterations with 6,757 violations in the crowded spine,
 its clock misses insertion and skew, and its whole run fails on slack, clocks, electrical,
@@ -30,7 +30,7 @@ over the four banks' abstracts, with the top's cells in the 12 um channels (grey
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis, 26,080 routed; top 21,837 at synthesis | signoff figures |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,208 at synthesis, 26,080 routed; top 21,837 at synthesis, 28,715 placed and routed | signoff figures |
 | SLVT share | at most 25% of cells | bank 4.24%, top 12.27% (routed) | `make own-checks` |
 | Hold buffers | under 10% of cell area | bank 5.63%, top 7.72% (routed) | `make own-checks` |
 | Insertion delay | at most 595 ps from the corner pin | 796.8 ps (ROB entry 7, behind a clock gate whose leaf net has a 703 ps slew); bank flops 494.3 to 626.9 ps | `make own-checks` |
@@ -41,8 +41,9 @@ over the four banks' abstracts, with the top's cells in the 12 um channels (grey
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 99.75% and 99.68% | CI |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top fails (see above) | whole runs |
 
-The bank's figures come from its whole run at commit ddc6b1e on the database of commit 95e03af
-(the bank's stages were judged up to date by the content of their inputs). The top's figures come
+The bank's figures come from its whole run in the working tree at commit 555e8f5 on the database
+of commit 95e03af (the bank's stages are up to date by the content of their inputs); a fresh
+clone at commit ddc6b1e read the same, with the lock check not applicable there. The top's figures come
 from a working tree whose top was synthesized and placed before the RTL change of commit ad7f69d
 (that change leaves the assertions out of synthesis and alters the gate mix), its clock tree stage
 at commit 8feaff6, its global route at commit 8c635a8, its detailed route at commit 7b88bdc, and
