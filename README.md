@@ -14,11 +14,11 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 Both levels are routed to GDS with their hand-off views, and each has had a whole `signoff run`
 in every mode; neither is signed off. The bank partition `tl1_bank` reads SIGNOFF OPEN with 22
-checks passed (misses in `signoff/pending`). The top level `yambio_tl1` is a first, dirty pass:
-its detailed route was stopped after six iterations with 6,757 violations in the crowded spine,
-its clock misses insertion and skew, and its whole run fails on slack, clocks, electrical,
-crossings, IR drop, routing, DRC, LVS and gate-level simulation (rows `yambio_tl1:*` and the own
-checks' rows in `signoff/pending`). The RTL is frozen at commit 0a5bcbe, with one later change
+checks passed (misses in `signoff/pending`). The top level `yambio_tl1` is a first, dirty pass that
+reads SIGNOFF OPEN with 19 checks passed: its detailed route was stopped after six iterations
+with 6,757 violations in the crowded spine, its clock misses insertion and skew, and slack,
+clocks, electrical, crossings, IR drop, routing, DRC, LVS and gate-level simulation are open
+(rows `yambio_tl1:*`, and the own checks' rows, in `signoff/pending`). The RTL is frozen at commit 0a5bcbe, with one later change
 whose reason is recorded (runs/, RTL freeze). The picture is
 `make build/yambio_tl1/reports/6_1_final_wires.png` of the routed top: the top's M2 to M7 wires
 over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
@@ -39,7 +39,7 @@ over the four banks' abstracts, with the top's cells in the 12 um channels (grey
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 1 router fault, DRC fails in the PRQ area; top: overflow 0 after 28 congestion iterations, 6,757 router violations left by the iteration cap | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 29 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | CI |
 | Coverage | 90% of lines and branches | bank 100% and 100%, top 99.75% and 99.68% | CI |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN; top fails (see above) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (22 passed); top SIGNOFF OPEN (19 passed) | whole runs |
 
 The bank's figures come from its whole run in the working tree at commit 555e8f5 on the database
 of commit 95e03af (the bank's stages are up to date by the content of their inputs); a fresh
@@ -47,7 +47,9 @@ clone at commit ddc6b1e read the same, with the lock check not applicable there.
 from a working tree whose top was synthesized and placed before the RTL change of commit ad7f69d
 (that change leaves the assertions out of synthesis and alters the gate mix), its clock tree stage
 at commit 8feaff6, its global route at commit 8c635a8, its detailed route at commit 7b88bdc, and
-its final stage and GDS at commit d7b8de0; the whole run and the own checks read that database.
+its final stage and GDS at commit d7b8de0. The top's whole run (`signoff run
+signoff/yambio_tl1.toml --record`, whose figures stand in runs/signoff.csv), `make own-checks` and
+`make clock-record` read that database in the working tree, between commits d7b8de0 and 0fe630d.
 `make ci` took 15 minutes in a fresh clone of commit fbcf26c. The runs that gave these figures,
 and earlier ones, are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
 estimates, because those views are typical only.
