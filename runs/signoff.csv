@@ -24,7 +24,7 @@ yambio_tl1,excepted_endpoints,0
 yambio_tl1,exceptions,4
 yambio_tl1,hold_slack_ns,-0.142909
 yambio_tl1,period_ns,0.909
-yambio_tl1,power_mw,36.7838
+yambio_tl1,power_mw,242.99
 yambio_tl1,setup_slack_ns,-0.45234
 yambio_tl1,synth_cells,21837
 yambio_tl1,timed_endpoints,39579

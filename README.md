@@ -50,7 +50,7 @@ at commit 8feaff6, its global route at commit 8c635a8, its detailed route at com
 its final stage and GDS at commit d7b8de0. The top's whole run (`signoff run
 signoff/yambio_tl1.toml --record`, whose figures stand in runs/signoff.csv), `make own-checks` and
 `make clock-record` read that database in the working tree, between commits d7b8de0 and 0fe630d.
-`make ci` took 15 minutes in a fresh clone of commit fbcf26c. The runs that gave these figures,
+`make ci` took 15 minutes in a fresh clone of commit fbcf26c, and 18 minutes (6 passed) in one of commit 36f9904 beside a signoff run. The runs that gave these figures,
 and earlier ones, are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
 estimates, because those views are typical only.
 
