@@ -47,6 +47,15 @@ Changes after the freeze
        the top's synthesized netlist comes out with another gate mix (21,701
        cells against 21,837, make top-netlist), so the top's flow reruns from
        synthesis.
+   * - the assertions of the bank's arbiter, tag stage, PRQ, fill buffer and
+       response queue are guarded in the same way
+     - ``%Error: tl1_bank_fill_buffer.sv:108: Assertion failed in
+       tl1_tb.dut.u_u_bank2.u_fill_buffer.one_fill_at_a_time: 'assert'
+       failed.`` (signoff gatesim of ``yambio_tl1``, every run of both
+       netlists, in which the bank's RTL is the model of the hardened bank)
+     - ``signoff run signoff/yambio_tl1.toml --only gatesim`` on the routed
+       top of the first pass: see the run record of the top. The bank's
+       RTL changed, so both levels rerun from synthesis.
 
 Outline at the freeze
 ---------------------

@@ -55,3 +55,9 @@ reason = "scan flops are swapped in and chains stitched by the flow after synthe
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches, transparent while the clock is low, between flops on different clock taps; they sit on the scan path only"
+
+# The bank ties the top bit of its miss ID low, so its timing view has no arc from that pin.
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.miss_id[5]"]
+reason = "the bank drives miss_id[5] with a constant 0 (a constant output listed in the bank's configuration), so the bit never changes"

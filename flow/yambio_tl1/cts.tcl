@@ -253,17 +253,35 @@ foreach corner $quadrants {
     }
   }
 }
-# A gated net smaller than one sink cluster gets a single buffer beside its clock gate. The tree
-# builder would give each of the reorder buffer's 11-flop entries an H of its own.
+# A gated net smaller than one sink cluster, in count and in span, gets a single buffer beside its
+# clock gate. The tree builder would give each of the reorder buffer's 11-flop entries an H of its
+# own. Placement spreads some entries along the arm, though, and a single buffer there drove
+# 120 um of leaf net at a slew of 700 ps, so those go to the tree builder.
 set single_buffers 0
+set spread_nets 0
+set cluster_span [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
 foreach net $gated_nets {
   set loads {}
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if {[llength $loads] >= $::env(CTS_CLUSTER_SIZE)} {
+  set span 0
+  if {[llength $loads]} {
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+  }
+  if {$span > $cluster_span} {
+    incr spread_nets
+  }
+  if {[llength $loads] >= $::env(CTS_CLUSTER_SIZE) || $span > $cluster_span} {
     lappend clock_nets [$net getName]
     continue
   }
@@ -277,7 +295,7 @@ foreach net $gated_nets {
     $iterm connect $leaf_net
   }
 }
-puts "Gated nets with a single buffer: $single_buffers"
+puts "Gated nets with a single buffer: $single_buffers, spread over a cluster: $spread_nets"
 
 # The pads below balance the branches, so the tree builder adds no dummy loads. Its repair of
 # long clock wires (over 151 um here) leaves the trunk and the H alone, whose steps are shorter.

@@ -7,13 +7,6 @@ export HOLD_SLACK_MARGIN_PS = 10
 # Global route
 export GRT_LAYER_ADJUSTMENT = 0.25
 
-# The GDS merge takes the routed bank's layout. The platform has already added ADDITIONAL_GDS to
-# GDS_FILES by the time this file is read, so the bank goes in directly. The kit's fake macros
-# have no layout and stay empty cells.
-export GDS_FILES += $(WORK_HOME)/../tl1_bank/results/asap7/tl1_bank/base/6_final.gds
-export GDS_ALLOW_EMPTY = fake.*
-export GDS_ALLOW_EMPTY = fake.*
-
 # Clock tree
 # Trunk and H buffers are SLVT, as in the bank's tree, to keep the trunk within its 200 ps.
 export HTREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL

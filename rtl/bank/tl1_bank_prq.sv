@@ -490,9 +490,16 @@ module tl1_bank_prq
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. Assertions are judged once a reset of two cycles or more has acted, since a
+  // gate-level run of the top starts its reset pipeline, and so this reset, from random states.
+  logic [1:0] reset_cycles = '0;
+  wire reset_seen = reset_cycles == 2'd2;
+  always_ff @(posedge clk) reset_cycles <= reset_seen ? 2'd2 : reset ? reset_cycles + 1'b1 : 2'd0;
+
   // Ordering hazards
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       arrival_has_entry: assert (!breq_valid || !entry_busy[alloc_index]);
       drain_has_primary: assert (!drain_take || entry_primary[fill_index]);
       drain_only_waiter: assert (!drain_take || (entry_busy[drain_index] && entry_wait[drain_index]));
@@ -504,5 +511,6 @@ module tl1_bank_prq
       drain_flags_match: assert (entry_drain == ({PRQ_DEPTH{fill_draining}} & entry_wait & wait_on_fill));
     end
   end
+`endif
 
 endmodule

@@ -115,10 +115,18 @@ module tl1_bank_response_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Simulation only. Assertions are judged once a reset of two cycles or more has acted, since a
+  // gate-level run of the top starts its reset pipeline, and so this reset, from random states.
+  logic [1:0] reset_cycles = '0;
+  wire reset_seen = reset_cycles == 2'd2;
+  always_ff @(posedge clk) reset_cycles <= reset_seen ? 2'd2 : reset ? reset_cycles + 1'b1 : 2'd0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       store_no_overflow: assert (!store_push || store_count < COUNT_WIDTH'(STORE_DEPTH) || head_from_store);
     end
   end
+`endif
 
 endmodule
