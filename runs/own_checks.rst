@@ -112,7 +112,10 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        ``u_bank2`` outputs reads ``inf``
      - ``FAIL no database .../build/yambio_tl1/6_1_final.odb``, exit 2
        from make; then ``CLOCK RECORD FAIL fast.txt:17: unparsed line 'hold
-       u_bank2 out inf a/CLK b/D'``, exit 1
+       u_bank2 out inf a/CLK b/D'``, exit 1; after the tap lookup by net
+       name (``htree_tap_<quadrant>`` with or without ``_net``), a scratch
+       copy of the routed top whose ``htree_tap_se_net`` was renamed: ``FAIL
+       3 htree_tap_* nets with a driver, not 4``, exit 2 from make
    * - ``make cases-check``
      - any change to a generated case
      - ``diff`` of the changed file, exit 1
