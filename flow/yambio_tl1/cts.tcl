@@ -253,13 +253,15 @@ foreach corner $quadrants {
     }
   }
 }
-# A gated net smaller than one sink cluster, in count and in span, gets a single buffer beside its
-# clock gate. The tree builder would give each of the reorder buffer's 11-flop entries an H of its
-# own. Placement spreads some entries along the arm, though, and a single buffer there drove
-# 120 um of leaf net at a slew of 700 ps, so those go to the tree builder.
+# A gated net smaller than one sink cluster gets a single buffer beside its clock gate. The tree
+# builder would give each of the reorder buffer's 11-flop entries an H of its own. Placement
+# spreads some entries along the arm, though, and a single buffer there drove 120 um of leaf net
+# at a slew of 700 ps once routed. A net whose loads span more than two clusters goes to the tree
+# builder. At one cluster's span that took 105 of 133 nets, and the tree stage read 680 ps of
+# insertion and -181 ps of setup, against 623 ps and -92 ps at two (35 nets).
 set single_buffers 0
 set spread_nets 0
-set cluster_span [expr {$::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
+set cluster_span [expr {2 * $::env(CTS_CLUSTER_DIAMETER) * [$block getDbUnitsPerMicron]}]
 foreach net $gated_nets {
   set loads {}
   set xs {}
