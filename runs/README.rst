@@ -260,4 +260,6 @@ global-route parasitics and then extracted ones.
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
-clock routing, Clock record, RTL freeze, and Own checks on bad inputs.
+clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
+and the ROB write path, and Top static IR drop. The last two read the
+first-pass top's databases and reports, and ran no flow stage.
