@@ -221,7 +221,8 @@ for that bank. Their ROB entry is complete as soon as it is allocated.
 
 ``req_ready`` is low during reset, while any bank is not yet ready after its
 reset, while the ROB is full, while a quad with a bank conflict is being split,
-and while a bank has no credit for the next request.
+while a bank has no credit for the next request, and while a reference write
+waits because four earlier ones have not yet left the ROB head.
 
 Texel port
 ----------

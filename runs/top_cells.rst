@@ -207,5 +207,6 @@ None of the options has been through placement or timing. The miss arbiter's
 saving is an estimate by hand, since its modified copy did not synthesize
 correctly. Repair and hold buffers without a unit's name were not traced to
 units. While reading the interface we noticed that its list of reasons for a
-low ``req_ready`` leaves out a full configuration FIFO (four reference writes
-in flight), which also stops the coalescer; no test covers it yet.
+low ``req_ready`` left out a full configuration queue (four reference writes
+in flight), which also stops the coalescer. The interface now names it, but no
+bench run is known to reach it.
