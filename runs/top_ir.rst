@@ -93,10 +93,25 @@ so it is the one that may cost routability. The bank M6 offset serves the
 solver's model rather than the silicon, which it neither helps nor harms; the
 grid script will say so where it sets the offset.
 
+Routing cost
+------------
+
+The four changes were tried once in the flow: a copy of the clean rebuild's top
+(see Clean rebuild by make signoff) from its pin stage on, with the changed
+grid script, through global route (``make top-grt``, 8 threads). The
+congestion iterations removed the overflow after 39 iterations, against 35
+without the changes, with 754,322 um of wire against 672,468 um, and M7's
+routing resource fell from 1,891,567 to 1,653,220. The stage then failed in
+the legalization after repair (DPL-0036, on output buffer registers in the
+west ring), where the clean rebuild's had passed. So the M7 change does cost
+the top's routing, and the next pass should weigh it against the extra M7
+pair in the west ring alone, once the west ring holds less logic (runs: Top
+cells and the ROB write path).
+
 Not checked
 -----------
 
-None of these grids has been through routing, DRC or timing, and the scratch
+None of these grids has been through detailed routing, DRC or timing, and the scratch
 sessions removed the signal wires before rebuilding the grid, so a rerun from
 the grid stage will not match exactly. How the solver places a block's node
 when its pins do not cross the block's centre was not found out; for this
