@@ -585,6 +585,22 @@ conflict-free hits with ``tex_ready`` high, and every run that measures latency
 prints ``FIGURE hit_latency_cycles`` as the largest latency seen. Every case of
 yambio-tl1 design review has a run or check that covers it.
 
+A second, smaller bench drives one bank at its own ports and counts for the
+bank's coverage and mutants. The top hides some of the bank's behaviour behind
+its reset hold and its long idle stretches, such as ``breq_ready`` while the
+bank is in reset and the set at which the scrubber starts after a reset. Its
+runs cover resets of one to sixteen cycles in mid-traffic with a lookup in the
+first cycle after each, out-of-order and stray fills with a full PRQ, and a
+short scrub window that decides which way a held fill evicts. The top's bench
+does not check that start set, because its scrubber cases wait long enough for
+every set to be scrubbed. A short window there would have to be placed from
+the cycles between the end of reset and the bank input, which the top's reset
+hold and request path fix but the specification does not. No bench sees the
+load enable of the fill buffer's tag register. The register is read only
+while its fill is pending or draining, and then ``fill_ready`` is low and the
+primary keeps its PRQ entry, so only a request sent without a credit could
+change what it loads.
+
 ``signoff`` judges the testbench on RTL and netlists, coverage, mutants,
 equivalence, timing in every mode at both corners, the electrical rules, the
 layout, the power grid with its static IR drop, DRC and LVS. Our own scripts

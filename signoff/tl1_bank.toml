@@ -51,6 +51,12 @@ sdc = ["constraints/tl1_bank/shift.sdc"]
 name = "capture"
 sdc = ["constraints/tl1_bank/capture.sdc"]
 
+# The bank at its own ports, for what the top's reset hold and long idle stretches hide
+[[extra_bench]]
+top = "tl1_bank_tb"
+files = ["tests/bank/tl1_bank_tb.sv"]
+plusargs = ["+test=reset", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=scrub"]
+
 # Macros and their behavioural models
 [[macro]]
 name = "fakeram_256x128"
