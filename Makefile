@@ -121,10 +121,14 @@ handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS)
 
 # Sign-off of every level, then the own checks and the clock record, which read the routed levels.
 # Every step runs, and any failure fails the target.
+# The top's run reads the bank's run for the banks' power and levels, so the bank's goes first,
+# but a bank that is not signed off must not stop the top's run.
 .PHONY: signoff signoff-bank signoff-top
 signoff:
 	status=0; \
-	$(MAKE) -k signoff-bank signoff-top scan-sim || status=1; \
+	$(MAKE) -k handoff scan-sim || status=1; \
+	$(MAKE) signoff-bank || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) clock-record || status=1; \
 	exit $$status
@@ -132,7 +136,7 @@ signoff:
 signoff-bank: handoff-bank
 	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: handoff-top signoff-bank
+signoff-top: handoff-top
 	signoff run signoff/yambio_tl1.toml -j $(SIGNOFF_JOBS)
 
 # Record of tap arrivals and of hold across each bank boundary, from the routed top by default.
