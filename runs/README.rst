@@ -231,6 +231,26 @@ fakeregfile views are estimates, because those views are typical only.
      - 6,757 (router)
      -
      - Top global route and clock routing
+   * - clean rebuild by ``make signoff``, commit 49c9de4
+     - bank
+     - final
+     - -26.5
+     - -279.4
+     - -28.6
+     - 0
+     - 10,056
+     - 4,029
+     - Clean rebuild by make signoff
+   * - clean rebuild by ``make signoff``, commit 49c9de4
+     - top
+     - final
+     - -1,601.5
+     - -1,107,000
+     - -118.4
+     - 0
+     - 51,603 (5,438 router)
+     - 4,615
+     - Clean rebuild by make signoff
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -257,9 +277,15 @@ and final stages at commits 7b88bdc and d7b8de0 on that global-route database
 (8 threads). Slack there is the stages' own report over both corners, with
 global-route parasitics and then extracted ones.
 
+The two clean-rebuild rows come from the whole sign-off runs of the databases
+that ``make -j2 signoff`` built in a fresh clone of commit 49c9de4 (8 threads a
+stage), recorded with ``--record`` in the working tree at commits 4cd3e4e
+(bank) and 391578a (top). Their DRC is the sign-off deck's count.
+
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
-and the ROB write path, and Top static IR drop. The last two read the
-first-pass top's databases and reports, and ran no flow stage.
+and the ROB write path, Top static IR drop, and Clean rebuild by make
+signoff. Top cells and Top static IR drop read the first-pass top's databases
+and reports, and ran no flow stage.

@@ -96,14 +96,15 @@ grid script will say so where it sets the offset.
 Routing cost
 ------------
 
-The four changes were tried once in the flow: a copy of the clean rebuild's top
-(see Clean rebuild by make signoff) from its pin stage on, with the changed
+The four changes were tried once in the flow: a copy of the top of the clean run
+of commit 1444b4a, whose databases were later lost (see Clean rebuild by make
+signoff), from its pin stage on, with the changed
 grid script, through global route (``make top-grt``, 8 threads). The
 congestion iterations removed the overflow after 39 iterations, against 35
 without the changes, with 754,322 um of wire against 672,468 um, and M7's
 routing resource fell from 1,891,567 to 1,653,220. The stage then failed in
 the legalization after repair (DPL-0036, on output buffer registers in the
-west ring), where the clean rebuild's had passed. So the M7 change does cost
+west ring), where that run's had passed. So the M7 change does cost
 the top's routing, and the next pass should weigh it against the extra M7
 pair in the west ring alone, once the west ring holds less logic (runs: Top
 cells and the ROB write path).
