@@ -47,8 +47,8 @@ All figures come from the clean rebuild: `make -j2 signoff` in a fresh clone of 
 dependency, fixed in commit 391578a, after which `make signoff-top` in the same clone ran it
 without redoing a stage. The whole runs above were repeated with `--record` on the same databases
 in the working tree, at commit 4cd3e4e for the bank (which adds the bank's own bench) and 391578a
-for the top; their figures stand in runs/signoff.csv. `make ci` took 13 minutes in a fresh clone of
-commit 57f4cbb. The earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile
+for the top; their figures stand in runs/signoff.csv. `make ci` (run by `.ci/run` with an empty
+HOME) took 11.5 minutes (6 passed) in a fresh clone of commit ad0256e. The earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile
 views are estimates, because those views are typical only.
 
 ## Layout of the repository
@@ -77,7 +77,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (15 minutes on 8 threads in a fresh clone of commit fbcf26c) |
+| `make ci` | the test command: what CI runs on every landing (11.5 minutes on 8 threads in a fresh clone of commit ad0256e) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
