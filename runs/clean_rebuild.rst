@@ -12,7 +12,15 @@ while the bank is not signed off::
 Commit 391578a runs the two levels' runs one after the other instead, and
 ``make signoff-top`` at that commit, in the same clone and environment, ran
 the top's whole run on the databases already built (no stage was redone, since
-no stage input changed). It ran with an empty ``HOME`` and only ``PATH``,
+no stage input changed).
+
+Then ``make signoff SIGNOFF_JOBS=6`` at commit 1b864fc, in the same clone and
+environment, ran every step of the fixed recipe on those databases from 09:32
+to 10:27, with no flow stage redone: both scan shift simulations (SCAN PASS),
+the bank's whole run (SIGNOFF OPEN, 21 passed), the top's (SIGNOFF OPEN, 21
+passed), the own checks (19 passed, 21 failed, the same results as below) and
+the clock record (unchanged). It exits with an error, as it must while checks
+fail. It ran with an empty ``HOME`` and only ``PATH``,
 ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set, on 8 threads a stage, and
 the clone started with no ``build/`` folder. Compared with the first pass, the
 bank's RTL now judges its assertions only after reset has acted, the top's

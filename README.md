@@ -45,7 +45,8 @@ to M7 wires over the four banks' abstracts, with the top's cells in the 12 um ch
 All figures come from the clean rebuild: `make -j2 signoff` in a fresh clone of commit 49c9de4
 (runs/, Clean rebuild by make signoff). That run skipped the top's whole run through a Makefile
 dependency, fixed in commit 391578a, after which `make signoff-top` in the same clone ran it
-without redoing a stage. The whole runs above were repeated with `--record` on the same databases
+without redoing a stage, and
+`make signoff` at commit 1b864fc in that clone then ran every step on those databases. The whole runs above were repeated with `--record` on the same databases
 in the working tree, at commit 4cd3e4e for the bank (which adds the bank's own bench) and 391578a
 for the top; their figures stand in runs/signoff.csv. `make ci` (run by `.ci/run` with an empty
 HOME) took 11.5 minutes (6 passed) in a fresh clone of commit ad0256e. The earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile
