@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.027]
 [power.macro_mw]
 fakeram_256x128 = 4.0
 fakeram7_64x28 = 1.0
+
+# Outline fixed at RTL freeze by the 54% starting utilization: 147.312 x 123.120 um
+[[goal]]
+figure = "die_area_um2"
+max = 18140

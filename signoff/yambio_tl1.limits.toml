@@ -76,3 +76,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 13
+
+# Die fixed at RTL freeze: four partition outlines at 54% starting utilization, channels of at
+# most 12 um, 1.2:1 (324.324 x 270.270 um)
+[[goal]]
+figure = "die_area_um2"
+max = 87660
