@@ -119,7 +119,8 @@ handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS)
 	cp $(TOP_FINAL)/6_final.sdc $(HANDOFF)/yambio_tl1/yambio_tl1.sdc
 	cp $(TOP_VIEWS) $(HANDOFF)/yambio_tl1/
 
-# Sign-off of every level, then the own checks and the clock record, which read the routed levels.
+# Sign-off of every level, then the clock record and the own checks, which read the routed levels
+# (the own checks take the tap spread from the clock record).
 # Every step runs, and any failure fails the target.
 # The top's run reads the bank's run for the banks' power and levels, so the bank's goes first,
 # but a bank that is not signed off must not stop the top's run.
@@ -129,8 +130,8 @@ signoff:
 	$(MAKE) -k handoff scan-sim || status=1; \
 	$(MAKE) signoff-bank || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) own-checks || status=1; \
 	$(MAKE) clock-record || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 signoff-bank: handoff-bank

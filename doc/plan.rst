@@ -481,7 +481,14 @@ The trunk spends much of the budget ahead of the tree. Its 200 ps for 300 um
 allow about 0.67 ps per um, multiplexer included. The top's own flops hang from
 taps at the same depth as the partition pins, and their local trees are built
 to the partition's internal insertion delay. The skew limit is 100 ps across
-the flops of both levels, and the taps may spread by at most 20 ps.
+the flops of both levels, and the taps may spread by at most 20 ps. Tap spread is
+the difference between the latest and the earliest clock arrival over the
+eight ends of the H-tree, which are the outputs of the four tap buffers and
+the clock pins of the four banks. It is read from the routed top with its
+extracted parasitics and the banks' timing views, one corner per session, as
+late arrivals at SS and early arrivals at FF, and each corner must stay within
+20 ps. The clock record measures it (``make clock-record``), and ``make
+own-checks`` judges the record's figures.
 
 The top's clock tree stage builds the trunk and the H from what it finds in the
 database: the banks, the spine between them and the multiplexer that

@@ -33,10 +33,10 @@ define run_check
 	! grep -q '^FAIL' $(CHECKS)/$(1).result
 endef
 
-.PHONY: own-checks flat-timing cell-checks outline-checks flat-timing-bank
+.PHONY: own-checks flat-timing cell-checks outline-checks flat-timing-bank tap-spread
 own-checks:
 	@rm -f $(CHECKS)/*.result
-	-@$(MAKE) --no-print-directory -k flat-timing cell-checks outline-checks
+	-@$(MAKE) --no-print-directory -k flat-timing cell-checks outline-checks tap-spread
 	@cat $(CHECKS)/*.result > $(CHECKS)/summary.txt
 	@echo "own checks: $$(grep -c '^PASS' $(CHECKS)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS)/summary.txt) failed"
 	@! grep -q '^FAIL' $(CHECKS)/summary.txt
@@ -84,3 +84,12 @@ $(CHECKS)/outline_%.log: FORCE
 $(CHECKS)/outline.result: $(CHECKS)/outline_start.log $(CHECKS)/outline_routed.log $(CHECKS)/outline_top.log
 	$(call run_check,outline,python3 scripts/outline_result.py --start $(CHECKS)/outline_start.log \
 	  --routed $(CHECKS)/outline_routed.log --top $(CHECKS)/outline_top.log --channel-um $(CHANNEL_LIMIT_UM))
+
+# Tap spread from the clock record's arrivals at the four tap outputs and the four bank clock pins
+# (doc/plan.rst, Clock tree), so make clock-record must have run on the same database
+tap-spread: $(CHECKS)/tap_spread.result
+
+$(CHECKS)/tap_spread.result: FORCE
+	$(call run_check,tap_spread,python3 scripts/clock_record.py --slow $(TOP_BUILD)/reports/clock_record_slow.txt \
+	  --fast $(TOP_BUILD)/reports/clock_record_fast.txt --out $(CHECKS)/clock_record.rst --result $(CHECKS)/tap_spread.lines \
+	  && cat $(CHECKS)/tap_spread.lines)

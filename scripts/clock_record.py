@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--slow", type=Path, required=True)
     parser.add_argument("--fast", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--result", type=Path, help="PASS or FAIL lines of the tap spread for make own-checks")
+    parser.add_argument("--tap-limit", type=float, default=20.0, help="tap spread limit in ps at each corner")
     arguments = parser.parse_args()
 
     slow = read_corner(arguments.slow, "slow")
@@ -100,7 +102,8 @@ def main():
     rows = [[f"``{name}``", f"{s[0]:.1f}", f"{s[1]:.1f}", f"{f[0]:.1f}", f"{f[1]:.1f}"] for name, s, f in points]
     late = [s[1] for _, s, _ in points]
     early = [f[0] for _, _, f in points]
-    rows.append(["spread", "", f"{max(late) - min(late):.1f}", f"{max(early) - min(early):.1f}", ""])
+    spread = {"slow": max(late) - min(late), "fast": max(early) - min(early)}
+    rows.append(["spread", "", f"{spread['slow']:.1f}", f"{spread['fast']:.1f}", ""])
     text += table(["Point", "SS min", "SS max", "FF min", "FF max"], rows, [40, 15, 15, 15, 15])
 
     text += ["Hold across the bank boundaries", "-------------------------------", "",
@@ -123,6 +126,15 @@ def main():
     arguments.out.parent.mkdir(parents=True, exist_ok=True)
     arguments.out.write_text("\n".join(text))
     print(f"CLOCK RECORD written to {arguments.out}")
+
+    if arguments.result:
+        lines = []
+        for corner, value in spread.items():
+            verdict = "PASS" if value <= arguments.tap_limit else "FAIL"
+            lines.append(f"{verdict} tap_spread_{corner} {value:.1f}ps <={arguments.tap_limit:g}ps")
+        arguments.result.parent.mkdir(parents=True, exist_ok=True)
+        arguments.result.write_text("\n".join(lines) + "\n")
+        print("\n".join(lines))
 
 
 if __name__ == "__main__":

@@ -1,13 +1,12 @@
 # Flat timing of both levels from their routed netlists and extracted parasitics, one mode and
 # one corner a session, in sta. In the functional mode at the slow corner it also measures the
-# clock: insertion delay and skew at every flop of both levels, and the spread of the taps.
+# clock: insertion delay and skew at every flop of both levels. Tap spread is the clock record's.
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set report_dir $::env(FLAT_REPORTS)
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT_PS)] ? $::env(INSERTION_LIMIT_PS) : 595}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT_PS)] ? $::env(SKEW_LIMIT_PS) : 100}]
-set tap_limit [expr {[info exists ::env(TAP_SPREAD_LIMIT_PS)] ? $::env(TAP_SPREAD_LIMIT_PS) : 20}]
 set session ${mode}_$corner
 file mkdir $report_dir
 set report_file $report_dir/flat_$session.rpt
@@ -228,7 +227,7 @@ dict for {name value} $slack {
   }
 }
 
-# Clock arrivals at the flops, the taps and the bank clock pins, late at the slow corner. The
+# Clock arrivals at the flops, late at the slow corner. The
 # arrival counts from the clock edge at the port, so it includes the SDC's driving cell.
 if {$mode eq "func" && $corner eq "slow"} {
   set clock [lindex [all_clocks] 0]
@@ -255,30 +254,6 @@ if {$mode eq "func" && $corner eq "slow"} {
 
   set entry [tcl::mathfunc::min {*}[lmap pin [leaf_loads [get_nets $source]] {latency $pin}]]
 
-  # A tap is the input that the H-tree hands the clock to: a load of one of the four tap buffers'
-  # nets (htree_tap_<quadrant>, with _net once the top's final stage has renamed it), or the first
-  # cell inside a bank behind its clk pin. The local trees' nets below a tap, such as
-  # htree_tap_nw_regs, are not taps.
-  set taps {}
-  set tap_nets {}
-  foreach net [get_nets -quiet htree_tap_*] {
-    if {[regexp {^htree_tap_(nw|ne|sw|se)(_net)?$} [get_full_name $net]]} {
-      lappend tap_nets $net
-    }
-  }
-  foreach net $tap_nets {
-    foreach pin [leaf_loads $net] {
-      dict set taps [get_full_name $pin] [list [get_full_name $net] [latency $pin]]
-    }
-  }
-  foreach bank $bank_names {
-    set clock_pin [get_pins $bank/clk]
-    foreach pin [leaf_loads [[$clock_pin term] net] $clock_pin] {
-      dict set taps [get_full_name $pin] [list $bank/clk [latency $pin]]
-    }
-  }
-  set tap_arrivals [lsort -real [lmap {pin tap} $taps {lindex $tap 1}]]
-
   set report [open $report_file a]
   puts $report "\nclock [get_name $clock] from port $source, late arrivals with the SDC's derates, in ps"
   puts $report [format "first cells after the port at %.1f ps (driving cell and wire)" $entry]
@@ -299,20 +274,10 @@ if {$mode eq "func" && $corner eq "slow"} {
         [tcl::mathfunc::min {*}$own] [tcl::mathfunc::max {*}$own]]
     }
   }
-  puts $report "taps: [llength $tap_nets] tap buffer nets htree_tap_<quadrant>, and the bank clock pins"
-  foreach {pin tap} [lsort -stride 2 -index {1 1} -real $taps] {
-    puts $report [format "  %7.1f  %s %s" [lindex $tap 1] [lindex $tap 0] $pin]
-  }
   close $report
 
   result clock_insertion [expr {$latest <= $insertion_limit}] [format "%.1fps" $latest] "<=${insertion_limit}ps"
   result clock_skew [expr {$skew <= $skew_limit}] [format "%.1fps" $skew] "<=${skew_limit}ps"
-  if {[llength $tap_nets] != 4 || [llength $bank_names] != 4} {
-    result tap_spread 0 "[llength $tap_nets]-tap-nets-[llength $bank_names]-banks" "<=${tap_limit}ps"
-  } else {
-    set spread [expr {[lindex $tap_arrivals end] - [lindex $tap_arrivals 0]}]
-    result tap_spread [expr {$spread <= $tap_limit}] [format "%.1fps" $spread] "<=${tap_limit}ps"
-  }
 }
 
 exit $failed
