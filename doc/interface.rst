@@ -221,8 +221,15 @@ for that bank. Their ROB entry is complete as soon as it is allocated.
 
 ``req_ready`` is low during reset, while any bank is not yet ready after its
 reset, while the ROB is full, while a quad with a bank conflict is being split,
-while a bank has no credit for the next request, and while a reference write
-waits because four earlier ones have not yet left the ROB head.
+while a bank has no credit for the next request, while a reference write
+waits because four earlier ones have not yet left the ROB head, and while a
+configuration packet or end-of-tile quad waits because 16 earlier ones have
+not yet left the ROB head. Plain quads and rejected requests never wait for
+that last reason. A request that has to wait stays in the first of the
+request input's two places, the input accepts one more request into the
+second, and ``req_ready`` then falls. For example, with a miss at the ROB head
+and a stream of one-quad tiles behind it, 18 of the tiles are accepted before
+``req_ready`` falls.
 
 Texel port
 ----------
@@ -593,6 +600,10 @@ Where requests meet
      - the fill waits; nothing is lost
    * - ``tex_ready`` low
      - the head waits; the ROB fills and ``req_ready`` falls
+   * - configuration packets and end-of-tile quads behind a miss
+     - the 17th waits in the request input and ``req_ready`` falls. Texels,
+       comparisons and configuration act in request order once the miss is
+       filled
    * - reset in mid-traffic
      - every request accepted before reset is forgotten, with no texel
        transfer for it; requests after reset are served normally

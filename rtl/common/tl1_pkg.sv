@@ -25,6 +25,9 @@ package tl1_pkg;
   localparam int ROB_DEPTH = 128;
   localparam int ROB_INDEX_WIDTH = 7;
 
+  // Entries outstanding that are configuration packets or end-of-tile quads
+  localparam int ROB_SIDE_DEPTH = 16;
+
   // Request opcodes
   localparam logic [1:0] OP_QUAD = 2'd0;
   localparam logic [1:0] OP_CONFIG = 2'd1;

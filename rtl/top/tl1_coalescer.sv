@@ -2,7 +2,8 @@
 // register. Lanes on one 64-byte line share one bank request. When a bank holds two or more
 // distinct lines, each pass sends the line of the lowest remaining lane of every bank and the
 // quad stays at the head until its last pass. The first pass allocates the reorder buffer
-// entry, and every bank request spends one credit of its bank.
+// entry, and reserves a place of its side queue for a configuration packet or an end-of-tile
+// quad. Every bank request spends one credit of its bank.
 module tl1_coalescer
   import tl1_pkg::*;
 (
@@ -18,6 +19,8 @@ module tl1_coalescer
   input  logic [ROB_INDEX_WIDTH-1:0]                 alloc_index,
   input  logic                                       alloc_room,
   output logic                                       alloc,
+  input  logic                                       side_room,
+  output logic                                       side_reserve,
   input  logic                                       config_room,
   output logic                                       config_reserve,
   input  logic [BANKS-1:0]                           bank_credit,
@@ -51,6 +54,7 @@ module tl1_coalescer
   logic                             is_rejected;
   logic                             is_ref_write;
   logic                             is_bank_command;
+  logic                             needs_side;
   logic [BANKS-1:0]                 bank_valid;
   logic [BANKS-1:0][LANES-1:0]      bank_lanes;
   logic [BANKS-1:0][LANES-1:0]      bank_lead;
@@ -100,6 +104,7 @@ module tl1_coalescer
   assign is_rejected = head_op[1];
   assign is_ref_write = is_config & (command == CMD_REF_WRITE);
   assign is_bank_command = is_config & (command == CMD_SCRUB_CONTROL || command == CMD_PARITY_INJECT);
+  assign needs_side = ~is_quad | head_eot;
 
   always_comb begin
     if (is_quad) begin
@@ -137,9 +142,11 @@ module tl1_coalescer
   assign first_pass = done_lanes == '0;
   assign last_pass = ~is_quad | ((remaining & ~lane_selected) == '0);
   assign credits_met = &(~bank_valid | credit_ok);
-  assign fire = head_valid & ~is_rejected & (alloc_room | ~first_pass) & credits_met & (config_room | ~is_ref_write);
+  assign fire = head_valid & ~is_rejected & (alloc_room | ~first_pass) & (side_room | ~first_pass | ~needs_side)
+                & credits_met & (config_room | ~is_ref_write);
   assign head_pop = (head_valid & is_rejected) | (fire & last_pass);
   assign alloc = fire & last_pass;
+  assign side_reserve = fire & first_pass & needs_side;
   assign config_reserve = fire & is_ref_write;
 
   always_ff @(posedge clk) begin

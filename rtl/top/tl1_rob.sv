@@ -1,8 +1,9 @@
 // The reorder buffer keeps 128 entries in request order, with their texels in two register file
-// macros and their pending lanes, kind, end-of-tile flag and tile in flops. The coalescer
-// allocates at the tail and the dispatch register fills in the entry one cycle later. An entry
-// is complete when it has been filled in and no lane is pending, and the head entry leaves once
-// complete and the output buffer has room, reading its texels from the macros as it goes.
+// macros and their pending lanes in flops. The coalescer allocates at the tail and the dispatch
+// register fills in the entry one cycle later. Only configuration packets and end-of-tile quads
+// need their kind, end-of-tile flag and tile at the head, so each entry keeps one flag for that
+// and the fields go to a 16-place side queue, which the coalescer reserves when it takes such
+// an entry. The head entry leaves once it is complete and the output buffer has room.
 module tl1_rob
   import tl1_pkg::*;
 (
@@ -12,6 +13,8 @@ module tl1_rob
   input  logic                         alloc,
   output logic [ROB_INDEX_WIDTH-1:0]   alloc_index,
   output logic                         alloc_room,
+  input  logic                         side_reserve,
+  output logic                         side_room,
   input  logic                         entry_write,
   input  logic [ROB_INDEX_WIDTH-1:0]   entry_index,
   input  logic [1:0]                   entry_kind,
@@ -31,6 +34,9 @@ module tl1_rob
 );
 
   localparam int POINTER_WIDTH = ROB_INDEX_WIDTH + 1;
+  localparam int SIDE_DEPTH = ROB_SIDE_DEPTH;
+  localparam int SIDE_INDEX_WIDTH = $clog2(SIDE_DEPTH);
+  localparam int SIDE_WIDTH = 2 + 1 + TILE_WIDTH;
 
   logic [POINTER_WIDTH-1:0]                tail;
   logic [POINTER_WIDTH-1:0]                entry_tail;
@@ -38,12 +44,21 @@ module tl1_rob
   logic [POINTER_WIDTH-1:0]                count;
   logic [POINTER_WIDTH-1:0]                count_next;
   logic [ROB_DEPTH-1:0][LANES-1:0]         pending;
-  logic [ROB_DEPTH-1:0][1:0]               kind;
-  logic [ROB_DEPTH-1:0]                    eot;
-  logic [ROB_DEPTH-1:0][TILE_WIDTH-1:0]    tile;
+  logic [ROB_DEPTH-1:0]                    side;
   logic [LANES-1:0]                        entry_pending;
+  logic                                    entry_side;
   logic                                    head_present;
   logic                                    head_done;
+  logic                                    head_side;
+  logic                                    side_push;
+  logic                                    side_pop;
+  logic [SIDE_INDEX_WIDTH-1:0]             side_write_pointer;
+  logic [SIDE_INDEX_WIDTH-1:0]             side_read_pointer;
+  logic [SIDE_INDEX_WIDTH:0]               side_reserved;
+  logic [SIDE_INDEX_WIDTH:0]               side_reserved_next;
+  logic [SIDE_WIDTH-1:0]                   side_slot [SIDE_DEPTH];
+  logic [1:0]                              side_kind;
+  logic                                    side_eot;
   logic                                    read_enable;
   logic [LANES*TEXEL_WIDTH-1:0]            write_mask;
 
@@ -71,15 +86,13 @@ module tl1_rob
 
   // Entries
   assign entry_pending = {LANES{entry_kind == ENTRY_QUAD}};
+  assign entry_side = (entry_kind != ENTRY_QUAD) | entry_eot;
 
   for (genvar e = 0; e < ROB_DEPTH; e++) begin : g_entry
-    logic                  fill_in;
-    logic                  merge;
-    logic                  entry_clk;
-    logic [LANES-1:0]      pending_q;
-    logic [1:0]            kind_q;
-    logic                  eot_q;
-    logic [TILE_WIDTH-1:0] tile_q;
+    logic             fill_in;
+    logic             merge;
+    logic [LANES-1:0] pending_q;
+    logic             side_q;
 
     assign fill_in = entry_write & (entry_index == ROB_INDEX_WIDTH'(e));
     assign merge = write_valid & (write_index == ROB_INDEX_WIDTH'(e));
@@ -94,24 +107,55 @@ module tl1_rob
       end
     end
 
-    tl1_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (fill_in),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      kind_q <= entry_kind;
-      eot_q <= entry_eot;
-      tile_q <= entry_tile;
+    always_ff @(posedge clk) begin
+      if (fill_in) begin
+        side_q <= entry_side;
+      end
     end
 
     assign pending[e] = pending_q;
-    assign kind[e] = kind_q;
-    assign eot[e] = eot_q;
-    assign tile[e] = tile_q;
+    assign side[e] = side_q;
   end
+
+  // Side queue reservations
+  assign side_push = entry_write & entry_side;
+  assign side_pop = leave & head_side;
+  assign side_reserved_next = side_reserved + (SIDE_INDEX_WIDTH+1)'(side_reserve) - (SIDE_INDEX_WIDTH+1)'(side_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      side_reserved <= '0;
+      side_room <= 1'b1;
+      side_write_pointer <= '0;
+      side_read_pointer <= '0;
+    end else begin
+      side_reserved <= side_reserved_next;
+      side_room <= ~side_reserved_next[SIDE_INDEX_WIDTH];
+      side_write_pointer <= side_write_pointer + SIDE_INDEX_WIDTH'(side_push);
+      side_read_pointer <= side_read_pointer + SIDE_INDEX_WIDTH'(side_pop);
+    end
+  end
+
+  // Side queue places
+  for (genvar s = 0; s < SIDE_DEPTH; s++) begin : g_side
+    logic                  slot_clk;
+    logic [SIDE_WIDTH-1:0] slot_q;
+
+    tl1_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (side_push & (side_write_pointer == SIDE_INDEX_WIDTH'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_q <= {entry_kind, entry_eot, entry_tile};
+    end
+
+    assign side_slot[s] = slot_q;
+  end
+
+  assign {side_kind, side_eot, leave_tile} = side_slot[side_read_pointer];
 
 `ifndef SYNTHESIS
   // Simulation only. Assertions are judged once a reset of two cycles or more has acted, since the
@@ -125,15 +169,30 @@ module tl1_rob
       assert ((pending[write_index] & write_lanes) == write_lanes);
     end
   end
+
+  // The side queue is written only into a reserved place and read only where it was written.
+  logic [SIDE_INDEX_WIDTH:0] side_filled;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      side_filled <= '0;
+    end else begin
+      side_filled <= side_filled + (SIDE_INDEX_WIDTH+1)'(side_push) - (SIDE_INDEX_WIDTH+1)'(side_pop);
+    end
+    if (reset_seen && !reset) begin
+      assert (side_reserved <= (SIDE_INDEX_WIDTH+1)'(SIDE_DEPTH));
+      assert (side_filled <= side_reserved);
+      assert (!side_pop || side_filled != '0);
+    end
+  end
 `endif
 
   // Head
   assign head_present = head != entry_tail;
   assign head_done = pending[head_index] == '0;
+  assign head_side = side[head_index];
   assign leave = head_present & head_done & out_room;
-  assign leave_kind = kind[head_index];
-  assign leave_eot = eot[head_index];
-  assign leave_tile = tile[head_index];
+  assign leave_kind = head_side ? side_kind : ENTRY_QUAD;
+  assign leave_eot = head_side & side_eot;
   assign read_enable = leave & (leave_kind == ENTRY_QUAD);
 
   // Texel macros

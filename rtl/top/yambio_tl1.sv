@@ -48,6 +48,8 @@ module yambio_tl1
   logic                                     alloc;
   logic [ROB_INDEX_WIDTH-1:0]               alloc_index;
   logic                                     alloc_room;
+  logic                                     side_reserve;
+  logic                                     side_room;
   logic                                     config_room;
   logic                                     config_reserve;
   logic                                     config_pop;
@@ -165,6 +167,8 @@ module yambio_tl1
     .alloc_index         (alloc_index),
     .alloc_room          (alloc_room),
     .alloc               (alloc),
+    .side_room           (side_room),
+    .side_reserve        (side_reserve),
     .config_room         (config_room),
     .config_reserve      (config_reserve),
     .bank_credit         (breq_credit),
@@ -390,28 +394,30 @@ module yambio_tl1
   );
 
   tl1_rob u_rob (
-    .clk         (clk),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .alloc       (alloc),
-    .alloc_index (alloc_index),
-    .alloc_room  (alloc_room),
-    .entry_write (dispatch_valid & dispatch_first),
-    .entry_index (dispatch_rob),
-    .entry_kind  (dispatch_kind),
-    .entry_eot   (dispatch_eot),
-    .entry_tile  (dispatch_tile),
-    .write_valid (write_valid),
-    .write_index (write_index),
-    .write_lanes (write_lanes),
-    .write_data  (write_data),
-    .head_index  (head_index),
-    .out_room    (out_room),
-    .leave       (leave),
-    .leave_kind  (leave_kind),
-    .leave_eot   (leave_eot),
-    .leave_tile  (leave_tile),
-    .read_data   (read_data)
+    .clk          (clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .alloc        (alloc),
+    .alloc_index  (alloc_index),
+    .alloc_room   (alloc_room),
+    .side_reserve (side_reserve),
+    .side_room    (side_room),
+    .entry_write  (dispatch_valid & dispatch_first),
+    .entry_index  (dispatch_rob),
+    .entry_kind   (dispatch_kind),
+    .entry_eot    (dispatch_eot),
+    .entry_tile   (dispatch_tile),
+    .write_valid  (write_valid),
+    .write_index  (write_index),
+    .write_lanes  (write_lanes),
+    .write_data   (write_data),
+    .head_index   (head_index),
+    .out_room     (out_room),
+    .leave        (leave),
+    .leave_kind   (leave_kind),
+    .leave_eot    (leave_eot),
+    .leave_tile   (leave_tile),
+    .read_data    (read_data)
   );
 
   tl1_output_buffer u_output_buffer (
