@@ -31,6 +31,7 @@ module tl1_fill_router
   logic [BANKS-1:0]         fill_valid_next;
   logic                     fill_free;
   logic [1:0]               fill_bank;
+  logic                     input_clk;
   logic                     fill_clk;
 
   assign transfer = l2_fill_valid & l2_fill_ready;
@@ -40,10 +41,15 @@ module tl1_fill_router
   // Input register, held while the fill register is busy
   assign input_valid_next = fill_free ? input_valid & transfer : input_valid | transfer;
 
-  always_ff @(posedge clk) begin
-    if (!input_valid || fill_free) begin
-      input_payload <= port_payload;
-    end
+  tl1_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (~input_valid | fill_free),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_payload <= port_payload;
   end
 
   // Fill register

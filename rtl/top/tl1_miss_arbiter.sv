@@ -9,6 +9,7 @@ module tl1_miss_arbiter
   input  logic                                clk,
   input  logic                                reset,
   input  logic                                port_reset,
+  input  logic                                scan_en,
   input  logic [BANKS-1:0]                    miss_valid,
   output logic [BANKS-1:0]                    miss_ready,
   input  logic [BANKS-1:0][TAG_WIDTH-1:0]     miss_tag,
@@ -41,14 +42,28 @@ module tl1_miss_arbiter
   assign capture = miss_valid & miss_ready;
 
   // Holding registers
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (capture[b]) begin
-        held_tag[b] <= miss_tag[b];
-        held_set[b] <= miss_set[b];
-        held_id[b] <= miss_id[b];
-      end
+  for (genvar b = 0; b < BANKS; b++) begin : g_held
+    logic                 held_clk;
+    logic [TAG_WIDTH-1:0] tag_q;
+    logic [SET_WIDTH-1:0] set_q;
+    logic [5:0]           id_q;
+
+    tl1_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (capture[b]),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      tag_q <= miss_tag[b];
+      set_q <= miss_set[b];
+      id_q <= miss_id[b];
     end
+
+    assign held_tag[b] = tag_q;
+    assign held_set[b] = set_q;
+    assign held_id[b] = id_q;
   end
 
   // Round-robin grant after the last bank served

@@ -451,6 +451,7 @@ module yambio_tl1
     .clk          (clk),
     .reset        (reset),
     .port_reset   (port_reset),
+    .scan_en      (scan_en),
     .miss_valid   (miss_valid),
     .miss_ready   (miss_ready),
     .miss_tag     (miss_tag),
