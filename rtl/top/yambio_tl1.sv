@@ -381,6 +381,8 @@ module yambio_tl1
   end
 
   tl1_write_merger u_write_merger (
+    .clk            (clk),
+    .reset          (reset),
     .response_valid (response_valid),
     .response_rob   (response_rob),
     .response_lanes (response_lanes),
