@@ -19,6 +19,13 @@ CMD_PARITY_INJECT = 4
 WAYS = 4
 TILES = 256
 
+# Reorder buffer entries, the places that configuration packets and end-of-tile quads take
+# in it, reference writes in flight, and the places of the request input
+ROB_ENTRIES = 128
+SIDE_PLACES = 16
+CONFIG_PLACES = 4
+INPUT_PLACES = 2
+
 # Stimulus record kinds
 K_END = 0
 K_REQ = 1
@@ -33,6 +40,7 @@ K_RELEASE_ALL = 9
 K_STRAY = 10
 K_WINDOW = 11
 K_WAIT_L2 = 12
+K_STALL = 13
 
 # An idle stretch this long lets an enabled scrubber walk all 64 sets
 SCRUB_WAIT_CYCLES = 200
@@ -128,6 +136,36 @@ class Request:
         for line in self.lines():
             banks.setdefault(bank_of_line(line), set()).add(line)
         return any(len(lines) > 1 for lines in banks.values())
+
+
+def needs_side(request):
+    return request.op == OP_CONFIG or (request.op == OP_QUAD and request.eot == 1)
+
+
+def stall_accepts(requests, held=1):
+    """Requests accepted behind `held` reorder buffer entries that cannot leave, until req_ready
+    stays low.
+
+    The first request that finds no reorder buffer entry, no side place or, as a reference
+    write, no place for its value waits in the request input, and the next one fills the
+    input's other place."""
+    entries = held
+    side = 0
+    ref_writes = 0
+    for position, request in enumerate(requests, 1):
+        if request.op not in (OP_QUAD, OP_CONFIG):
+            continue
+        ref_write = request.op == OP_CONFIG and request.command == CMD_REF_WRITE
+        if (entries == ROB_ENTRIES or (needs_side(request) and side == SIDE_PLACES)
+                or (ref_write and ref_writes == CONFIG_PLACES)):
+            accepts = position + INPUT_PLACES - 1
+            if accepts > len(requests):
+                raise ValueError("too few requests to fill the request input")
+            return accepts
+        entries += 1
+        side += int(needs_side(request))
+        ref_writes += int(ref_write)
+    raise ValueError("nothing stops the request port")
 
 
 class Outcome:
@@ -622,6 +660,17 @@ def self_test():
         predictor.quad(Request(OP_QUAD, [lines[0] << 6] * 4))
         check(predictor.sync() == (expected_fetches, []),
               "scrubber %s decides whether line 0 survives" % ("on" if enable else "off"))
+
+    # Request port stall behind a head entry that cannot leave
+    plain = Request(OP_QUAD, [0, 0, 0, 0])
+    tile_end = Request(OP_QUAD, [0, 0, 0, 0], tile=3, eot=1)
+    rejected = Request(3, [0, 0, 0, 0], eot=1)
+    reference_write = Request(OP_CONFIG, [CMD_REF_WRITE, 0, 0, 0], tile=3)
+    check(stall_accepts([tile_end] * 20) == 18, "the 17th end-of-tile quad stops, one more is taken")
+    check(stall_accepts([plain, tile_end] * 20) == 35, "plain quads take no side place")
+    check(stall_accepts([rejected, tile_end] * 20) == 35, "rejected requests take no side place")
+    check(stall_accepts([plain] * 140) == 129, "127 entries behind the held one fill the reorder buffer")
+    check(stall_accepts([reference_write] * 6) == 6, "the fifth reference write stops")
 
     for text in failures:
         print("FAIL %s" % text)

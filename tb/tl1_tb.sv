@@ -8,6 +8,7 @@ module tl1_tb;
   localparam int SYNC_TIMEOUT_CYCLES = 20000;
   localparam longint WATCHDOG_CYCLES = 150000;
   localparam int ERROR_LIMIT = 20;
+  localparam int STALL_CYCLES = 50;
 
   // Clock, reset and cycle count
   real period_ns;
@@ -99,6 +100,10 @@ module tl1_tb;
   int unsigned sync_count;
   int aligned_gap;
   int calibration_late;
+  int stall_record;
+  int unsigned stall_expected;
+  int unsigned stall_accepted;
+  int unsigned stall_closed;
 
   // Scoreboard state
   typedef struct {
@@ -343,6 +348,27 @@ module tl1_tb;
     end
   end
 
+  // Stall check: the requests accepted from the stall record on, until req_ready has stayed low
+  // with a request waiting for STALL_CYCLES cycles
+  always @(posedge core_clk) begin
+    if (stall_record >= 0) begin
+      if (req_valid && req_ready) begin
+        stall_accepted++;
+        stall_closed = 0;
+      end else if (req_valid) begin
+        stall_closed++;
+      end
+      if (stall_closed == STALL_CYCLES) begin
+        $display("stall at record %0d: %0d requests accepted, then req_ready low", stall_record, stall_accepted);
+        if (stall_accepted != stall_expected) begin
+          fail($sformatf("record %0d: %0d requests accepted before req_ready stayed low, expected %0d", stall_record,
+                         stall_accepted, stall_expected));
+        end
+        stall_record = -1;
+      end
+    end
+  end
+
   always @(negedge core_clk) begin
     req_valid <= next_req_valid;
     req_op <= next_req_op;
@@ -545,6 +571,11 @@ module tl1_tb;
     arg = arg_of(index);
     settle($sformatf("sync at record %0d", index));
     sync_count++;
+    if (stall_record >= 0) begin
+      fail($sformatf("record %0d: req_ready never stayed low for %0d cycles after %0d requests, expected after %0d",
+                     stall_record, STALL_CYCLES, stall_accepted, stall_expected));
+      stall_record = -1;
+    end
     if (safety_flag !== flag_of(index)) begin
       fail($sformatf("record %0d: safety_flag %b after every request before it has left, expected %b", index,
                      safety_flag, flag_of(index)));
@@ -724,6 +755,10 @@ module tl1_tb;
     sync_count = 0;
     aligned_gap = -1;
     calibration_late = 0;
+    stall_record = -1;
+    stall_expected = 0;
+    stall_accepted = 0;
+    stall_closed = 0;
     last_accepted = 0;
     for (int slot = 0; slot < 16; slot++) begin
       retired[slot] = 0;
@@ -818,6 +853,13 @@ module tl1_tb;
           while (held_count < arg) begin
             @(negedge core_clk);
           end
+        end
+        K_STALL: begin
+          wait_accepted();
+          stall_expected = arg;
+          stall_accepted = 0;
+          stall_closed = 0;
+          stall_record = index;
         end
         K_END: begin
           done = 1;

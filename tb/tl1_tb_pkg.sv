@@ -24,6 +24,7 @@ package tl1_tb_pkg;
   localparam logic [3:0] K_STRAY = 4'd10;
   localparam logic [3:0] K_WINDOW = 4'd11;
   localparam logic [3:0] K_WAIT_L2 = 4'd12;
+  localparam logic [3:0] K_STALL = 4'd13;
 
   // Upper bits of every word of a stray fill
   localparam logic [23:0] STRAY_MARK = 24'hBAD5EE;

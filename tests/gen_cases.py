@@ -150,6 +150,21 @@ class Case:
     def wait_l2(self, held):
         return self.add(model.K_WAIT_L2, held)
 
+    def stall(self):
+        """The bench counts the requests accepted from here until req_ready stays low. The
+        expected count is set by stall_end once the requests behind it are in."""
+        return self.add(model.K_STALL)
+
+    def stall_end(self, index):
+        requests = []
+        for value in self.records[index + 1:]:
+            record = model.StimRecord(value)
+            if record.kind == model.K_REQ:
+                requests.append(record.request())
+        accepts = model.stall_accepts(requests)
+        record = self.records[index] & ~(((1 << 32) - 1) << 172)
+        self.records[index] = record | (accepts << 172)
+
     # Output
 
     def finish(self):
@@ -638,7 +653,80 @@ def case_backpressure():
     case.tex(0)
     case.l2req(0)
     case.sync()
+
+    side_queue_rounds(case, pool, fresh_tags)
     return case
+
+
+def side_queue_rounds(case, pool, fresh_tags):
+    """Requests behind a miss that holds the reorder buffer head. Configuration packets and
+    end-of-tile quads take the 16 places of the side queue, the next one stops in the request
+    input and req_ready falls; plain quads alone fill the reorder buffer. The miss is released
+    300 cycles later and the port opens again, while the head drains and the coalescer takes
+    every place that it frees."""
+    case.l2fill(10, 30, 0, 0)
+    tiles = list(range(100, 140))
+    for tile in tiles:
+        case.ref_write(tile)
+    case.sync()
+
+    def blocked(stream):
+        case.l2fill(10, 30, 0, 0, hold=True)
+        blocker = line(next(fresh_tags), case.random.randrange(8, 64), case.random.randrange(4))
+        case.line_quad(blocker)
+        case.wait_l2(1)
+        case.release_all(300, hold_off=True)
+        index = case.stall()
+        stream()
+        case.stall_end(index)
+        case.sync()
+
+    # One-quad tiles, every one the end of its tile, and one with a wrong reference
+    def tiles_only():
+        for tile in tiles:
+            case.quad(conflict_free_lanes(case, pool), tile=tile, eot=1)
+        case.ref_write(7, 0x0BADCAFE)
+        case.quad(conflict_free_lanes(case, pool), tile=7, eot=1)
+        for _ in range(4):
+            case.quad(conflict_free_lanes(case, pool))
+
+    blocked(tiles_only)
+
+    # Plain quads and rejected requests take no place. No-operation, scrubber control,
+    # reference write and flag clear packets and conflicting end-of-tile quads do.
+    def mixed_kinds():
+        case.flag_clear()
+        for step in range(24):
+            case.quad(conflict_free_lanes(case, pool))
+            if step % 3 == 0:
+                case.rejected(case.random.choice([2, 3]))
+            case.quad(conflict_free_lanes(case, pool))
+            choice = step % 6
+            if choice == 0:
+                case.nop(case.random.choice([0, 5, 15]))
+            elif choice == 1:
+                case.scrub(case.random.randrange(4), True)
+            elif choice == 2 and step < 16:
+                tile = 150 + step
+                case.ref_write(tile)
+                case.quad(conflict_free_lanes(case, pool), tile=tile, eot=1)
+            elif choice == 3:
+                bank = case.random.randrange(4)
+                case.quad(conflict_lanes(case, pool[bank], 2), tile=160 + step, eot=1)
+            elif choice == 4:
+                case.flag_clear()
+            else:
+                case.quad(conflict_free_lanes(case, pool), tile=170 + step, eot=1)
+                case.flag_clear()
+
+    blocked(mixed_kinds)
+
+    # Plain quads alone fill the reorder buffer instead
+    def plain_only():
+        for _ in range(model.ROB_ENTRIES + 8):
+            case.quad(conflict_free_lanes(case, pool))
+
+    blocked(plain_only)
 
 
 def case_miss_order():
