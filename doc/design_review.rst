@@ -3,7 +3,10 @@ yambio-tl1 design review
 
 The plan was reviewed before any design work by working concrete cases through
 it, and only faults that a failing case could show were kept. R1 to R10 came
-from that review, and R11 to R13 from a second reading of the plan. Each fault
+from that review, and R11 to R13 from a second reading of the plan. R14 is the
+hazard of the ROB's side queue, which came after RTL freeze (Top RTL changes
+after the freeze). It was written down with that change and has not been
+through a review of its own. Each fault
 has been fixed in yambio-tl1 plan or yambio-tl1 interface, and each is covered
 by a test or run. The models are described in yambio-tl1 protocol models.
 
@@ -174,3 +177,21 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        both update the flag at one stage.
      - The ``signature`` run, with the clear directly behind the mismatching
        quad. The flag must end low.
+   * - R14
+     - high
+     - A miss holds the ROB head while one-quad tiles stream in behind it.
+       The ROB has room for 127 of them, but the side queue that keeps the
+       kind, end-of-tile flag and tile of such entries has 16 places. Without
+       a stall the 17th tile's fields would overwrite the oldest, so that tile
+       would be compared with another tile's reference, and every later
+       flagged entry would read the wrong place.
+     - The coalescer reserves a side place when it takes a configuration
+       packet or end-of-tile quad, and waits while all 16 are reserved, so
+       ``req_ready`` falls (yambio-tl1 interface, section Requests). Places are
+       freed as flagged entries leave the head.
+     - The ``backpressure`` run, which ends with three rounds behind a held
+       miss (one-quad tiles, a mix of plain quads, rejected requests,
+       configuration packets and conflicting end-of-tile quads, and plain
+       quads that fill the ROB) and checks the number of requests accepted before
+       ``req_ready`` falls against the reference model. The ROB's assertions
+       on the queue's reservations.
