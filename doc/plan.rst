@@ -24,23 +24,26 @@ Levels
    * - Level
      - Module
      - Copies
-     - Cells (estimate)
+     - Cells
      - Macros
    * - partition
      - ``tl1_bank``
      - 4
-     - 22,000
+     - 22,000 (estimate)
      - 4 ``fakeram7_64x28`` (tags), 4 ``fakeram_256x128`` (data)
    * - top
      - ``yambio_tl1``
      - 1
-     - 16,000
+     - 17,813 (synthesis)
      - 2 ``fakeregfile_128x64`` (reorder buffer), 1 ``fakeram7_256x32``
        (signature references)
 
-The whole block is about 104,000 cells and 35 macros. The pending-request
-queue depth per bank (``PRQ_DEPTH``) sets the size of the partition. We plan
-16 entries, and any depth from 8 to 32 is acceptable. Each level has its own
+The whole block is about 106,000 cells and 35 macros. The top was first
+estimated at 16,000 cells. Its synthesized netlist has 17,813, broken down by
+unit under Units below, and we keep that size rather than give up function to
+reach the estimate. The pending-request queue depth per bank (``PRQ_DEPTH``)
+sets the size of the partition. We plan 16 entries, and any depth from 8 to
+32 is acceptable. Each level has its own
 sign-off configuration (``tl1_bank`` and ``yambio_tl1``), which includes the
 locked limits of the same name.
 
@@ -189,11 +192,90 @@ Units
 The top contains the request input and opcode split, the coalescer, the 4 x 4
 crossbar, the reorder buffer (ROB), the signature unit, the miss arbiter, the
 fill router, the configuration logic, the reset pipeline and the clock
-multiplexer. The ROB keeps texels in its two macros and everything else in
-flops (pending-lane masks and tile fields), and ends in an output skid buffer.
-Its write merger writes the oldest pending index each cycle. The miss arbiter
-serves the four banks round-robin, and the fill router picks the bank from
-``l2_fill_id[7:6]`` and broadcasts one fill data register to all banks.
+multiplexer. The ROB keeps texels in its two macros and the pending lanes of
+every entry in flops, and ends in an output skid buffer. Only configuration
+packets and end-of-tile quads need their kind, end-of-tile flag and tile when
+they leave the head. Each entry therefore keeps one flag that says so, and
+those fields wait in a 16-place side queue that is read in order as flagged
+entries leave. The coalescer reserves a place when it takes such an entry, so
+with 16 of them in the ROB the next one waits and ``req_ready`` falls. For
+example, behind a miss at the head, 18 one-quad tiles are accepted: 16 take
+the places and two fill the request input.
+
+The write merger writes the oldest pending index each cycle. It judges age
+against its own copy of the head index, which is one cycle old, so the head
+flops drive no logic on the path to the ROB macros' write data. The copy gives
+the same order as the head itself unless a response names the entry that left
+at the last edge. That place is allocated again no earlier than the cycle in
+which the copy is stale, and a response takes at least eight cycles from
+allocation, so this never happens, and a simulation assertion in the merger
+checks it. The miss arbiter serves the four banks round-robin, and the fill
+router picks the bank from ``l2_fill_id[7:6]`` and broadcasts one fill data
+register to all banks.
+
+The top's synthesized netlist has the cells below (``make top-netlist`` at
+commit 9a18b2f, counted by ``scripts/cells_by_unit.py``, as recorded in Top RTL
+changes after the freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Clock gates
+   * - ROB control and macro wrappers
+     - 4,344
+     - 862
+     - 16
+   * - signature unit
+     - 2,947
+     - 337
+     - 0
+   * - response buffers (four)
+     - 2,464
+     - 1,132
+     - 8
+   * - output buffer
+     - 1,428
+     - 390
+     - 3
+   * - fill router
+     - 1,417
+     - 534
+     - 2
+   * - write merger
+     - 1,227
+     - 7
+     - 0
+   * - coalescer
+     - 1,055
+     - 234
+     - 1
+   * - miss arbiter
+     - 886
+     - 246
+     - 4
+   * - crossbar
+     - 833
+     - 256
+     - 4
+   * - request input
+     - 751
+     - 347
+     - 2
+   * - configuration, reset, clock mux
+     - 447
+     - 141
+     - 4
+   * - top-level glue
+     - 14
+     - 0
+     - 0
+   * - total
+     - 17,813
+     - 4,486
+     - 44
 
 The bank contains the input arbiter with its credits, the tag stage (four tag
 macros, compare and parity), the valid flops (one per way and set, 256 in all)
@@ -326,8 +408,10 @@ exactly 1.2:1.
 
 The die is 12.000 + 2 x 147.312 + 11.976 + 5.724 = 324.324 um wide and
 6.024 + 2 x 123.120 + 11.976 + 6.030 = 270.270 um tall, 1.2:1 and 87,655 um².
-The top keeps about 15,100 um² outside the partitions, and its 21,600 cells
-and 913 um² of macros fill the channel rows to 40%.
+The top keeps about 15,100 um² outside the partitions, with about 10,100 um²
+of cell rows. Its 17,813 cells (2,684 um² at synthesis) and 913 um² of macros
+fill those rows to 36%, before placement adds scan flops, buffers and the
+clock tree.
 
 The west ring is 12 um wide because the top's three macros must stand in it.
 They are 8.36 um wide, their pins are on one long edge, and R0 or MY keeps

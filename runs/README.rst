@@ -251,6 +251,16 @@ fakeregfile views are estimates, because those views are typical only.
      - 51,603 (5,438 router)
      - 4,615
      - Clean rebuild by make signoff
+   * - ROB side queue, clock gates, head copy in the merger, commit 9a18b2f
+     - top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 2,684
+     - Top RTL changes after the freeze
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -277,6 +287,10 @@ and final stages at commits 7b88bdc and d7b8de0 on that global-route database
 (8 threads). Slack there is the stages' own report over both corners, with
 global-route parasitics and then extracted ones.
 
+The synthesis row for commit 9a18b2f is ``make top-netlist FLOW_THREADS=4``
+in the working tree: 17,813 cells against 21,701 at commit 2141cab, which
+gave 3,265 um² of cells in the same target. No flow stage ran on it.
+
 The two clean-rebuild rows come from the whole sign-off runs of the databases
 that ``make -j2 signoff`` built in a fresh clone of commit 49c9de4 (8 threads a
 stage), recorded with ``--record`` in the working tree at commits 4cd3e4e
@@ -286,6 +300,6 @@ Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
-and the ROB write path, Top static IR drop, and Clean rebuild by make
-signoff. Top cells and Top static IR drop read the first-pass top's databases
-and reports, and ran no flow stage.
+and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
+and Top RTL changes after the freeze. Top cells and Top static IR drop read
+the first-pass top's databases and reports, and ran no flow stage.

@@ -56,6 +56,24 @@ Changes after the freeze
      - ``signoff run signoff/yambio_tl1.toml --only gatesim`` on the routed
        top of the first pass: see the run record of the top. The bank's
        RTL changed, so both levels rerun from synthesis.
+   * - the ROB keeps one flag per entry and a 16-place side queue of kind,
+       end-of-tile flag and tile for configuration packets and end-of-tile
+       quads (commit 7e31099)
+     - ``synthesized netlist has 21,701 cells against the plan's estimate of
+       about 16,000`` (Top cells and the ROB write path; the ROB's fields
+       and head multiplexers about 4,300 of them)
+     - ROB 4,344 cells at synthesis, was 7,504; top 17,813 with the next two
+       changes (Top RTL changes after the freeze)
+   * - the fill router's input register and the miss arbiter's holding
+       registers load through the clock gate wrapper (commit 865b7fc)
+     - the same record: these registers ``load through an enable
+       multiplexer`` (about 960 cells)
+     - fill router 1,417 cells, was 2,004; miss arbiter 886, was 1,217
+   * - the write merger compares ages against its own copy of the head
+       index, one cycle old (commit 9a18b2f)
+     - the same record: the worst path ``runs from u_rob/head[4]`` through
+       the merger to the low macro's write data (-452.3 ps at SS)
+     - not timed yet; the merger has 1,227 cells, was 939
 
 Outline at the freeze
 ---------------------

@@ -20,7 +20,7 @@ SIGNOFF OPEN with 21 checks passed: its detailed route stops at its iteration ca
 violations in the crowded spine, long spine nets left on M2 to M5 cost up to 2.2 ns a stage, and
 slack, clocks, electrical, IR drop, routing, DRC, LVS and levels are open. Each miss is a row of
 `signoff/pending` (`yambio_tl1:*` and `tl1_bank:*`, and the own checks' rows). The RTL is frozen
-at commit 0a5bcbe, with two later changes whose reasons are recorded (runs/, RTL freeze). The
+at commit 0a5bcbe, with later changes whose reasons are recorded (runs/, RTL freeze). The
 picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the rebuilt top: the top's M2
 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 
