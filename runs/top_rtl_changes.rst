@@ -211,6 +211,8 @@ Each new check was seen to fail in a scratch copy under ``build/``:
    * - the head copy one entry behind the head
      - ``%Error: tl1_write_merger.sv:45: Assertion failed in
        tl1_tb.dut.u_write_merger`` in ``miss_order`` and ``backpressure``
+   * - the netlist with ``u_crossbar`` renamed, for the counting script
+     - ``instance u_crossbar_renamed belongs to 0 units`` (exit 1)
 
 Not checked
 -----------
