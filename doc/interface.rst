@@ -465,6 +465,15 @@ pipeline nothing stalls. Reset sets each bank's scrubber to set 0. It checks
 one set per scrub slot in increasing order, wrapping from set 63 to set 0, and
 stopping and starting it keeps its place.
 
+Reset also enables the scrubbers, and each starts in the first cycle after its
+bank's reset ends. A scrubber control packet accepted in one of the first four
+cycles in which ``req_ready`` is high finds its scrubber at set 12 or below,
+with no later set checked since the reset. While a scrubber is enabled and
+its bank has nothing else to do, it checks one set per cycle. Two scrubber
+control packets for one bank accepted n cycles apart, with no other request
+and no fill beat for that bank between them, therefore let it check at least
+n - 1 sets.
+
 .. list-table::
    :header-rows: 1
 

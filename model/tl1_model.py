@@ -47,6 +47,10 @@ SYNC_CALIBRATE = 1 << 2
 # Request record flag: the bench adds the calibrated gap
 REQUEST_ALIGNED = 1 << 16
 
+# Scrubber control record flag: the scrubber of the packet's bank has checked the set in
+# bits [29:24] of the record's argument by the time the packet reaches it
+SCRUB_CHECKED = 1 << 17
+
 # Stray fill flags of stray and reset records: the bench L2 holds beat 1 until the
 # request for the fill's ID is out
 STRAY_HOLD = 1 << 8
@@ -296,13 +300,20 @@ class CachePredictor:
         if cycles < SCRUB_WAIT_CYCLES:
             return
         for (bank, _), cache_set in self.sets.items():
-            if not self.scrub_enable[bank]:
-                continue
-            for way in range(WAYS):
-                if cache_set.corrupt[way]:
-                    cache_set.lines[way] = None
-                    cache_set.corrupt[way] = False
-                cache_set.scrub_pending[way] = False
+            if self.scrub_enable[bank]:
+                self._scrub(cache_set)
+
+    def scrubbed(self, bank, index):
+        """The scrubber of the bank has passed the set."""
+        self._scrub(self.cache_set(bank, index))
+
+    @staticmethod
+    def _scrub(cache_set):
+        for way in range(WAYS):
+            if cache_set.corrupt[way]:
+                cache_set.lines[way] = None
+                cache_set.corrupt[way] = False
+            cache_set.scrub_pending[way] = False
 
     def scrub_control(self, bank, enable):
         self.scrub_enable[bank] = enable
@@ -496,7 +507,10 @@ def expect(stim_values, trace=None):
                 predictor.quad(request)
             elif request.op == OP_CONFIG:
                 if request.command == CMD_SCRUB_CONTROL:
-                    predictor.scrub_control((request.lanes[0] >> 6) & 3, bool(request.lanes[1] & 1))
+                    bank = (request.lanes[0] >> 6) & 3
+                    if record.arg & SCRUB_CHECKED:
+                        predictor.scrubbed(bank, (record.arg >> 24) & 63)
+                    predictor.scrub_control(bank, bool(request.lanes[1] & 1))
                 elif request.command == CMD_PARITY_INJECT:
                     predictor.inject(line_of(request.lanes[0]), request.lanes[1] & 3)
             outcome = model.request(request)
@@ -622,6 +636,31 @@ def self_test():
         predictor.quad(Request(OP_QUAD, [lines[0] << 6] * 4))
         check(predictor.sync() == (expected_fetches, []),
               "scrubber %s decides whether line 0 survives" % ("on" if enable else "off"))
+
+    # Short scrub window that passes the faulty set, then one that does not
+    for checked in (True, False):
+        predictor = CachePredictor()
+        predictor.in_order = True
+        predictor.scrub_control(1, False)
+        for line in lines[:4]:
+            predictor.quad(Request(OP_QUAD, [line << 6] * 4))
+        predictor.sync()
+        predictor.hold = True
+        predictor.quad(Request(OP_QUAD, [lines[4] << 6] * 4))
+        predictor.inject(lines[2], 2)
+        predictor.scrub_control(1, True)
+        if checked:
+            predictor.scrubbed(1, 5)
+        predictor.scrub_control(1, False)
+        predictor.release(lines[4])
+        predictor.hold = False
+        predictor.sync()
+        predictor.quad(Request(OP_QUAD, [lines[0] << 6] * 4))
+        fetches, reasons = predictor.sync()
+        if checked:
+            check((fetches, reasons) == (0, []), "a window that passes the set clears the fault")
+        else:
+            check(reasons != [], "a window that may miss the set leaves the outcome open")
 
     for text in failures:
         print("FAIL %s" % text)

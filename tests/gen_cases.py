@@ -18,6 +18,11 @@ PRQ_DEPTH = 24
 # the calibration tries after it
 FILL_RELEASE_DELAY = 4
 CALIBRATION_OFFSETS = 21
+
+# Scrubber after reset, from the interface specification: a packet accepted in the first four
+# cycles with req_ready high finds its scrubber at this set or below
+SCRUB_START_LIMIT = 12
+
 COMMAND = "python3 tests/gen_cases.py"
 
 
@@ -84,7 +89,11 @@ class Case:
     def flag_clear(self, gap=0):
         return self.config(model.CMD_FLAG_CLEAR, gap=gap)
 
-    def scrub(self, bank, enable, gap=0):
+    def scrub(self, bank, enable, gap=0, checked_set=None):
+        """Scrubber control; checked_set tells the model that the scrubber has passed that set
+        by the time the packet reaches the bank."""
+        if checked_set is not None:
+            gap |= model.SCRUB_CHECKED | (checked_set << 24)
         return self.config(model.CMD_SCRUB_CONTROL, bank << 6, int(enable), gap=gap, keep0=0xC0, keep1=1)
 
     def inject(self, line_number, way, gap=0):
@@ -253,6 +262,45 @@ def scrubber_check(case, tags, set_index, incoming_tag):
     case.sync(True)
     case.quad([address(tags[0], set_index, bank, case.random.randrange(16)) for bank in range(4)])
     case.sync(True)
+
+
+def scrub_window(case, sets, checked_set=None):
+    """Every scrubber on, then off again for at least `sets` sets. The packets of one bank are
+    sets + 1 cycles apart, with nothing else for that bank between them."""
+    for bank in range(4):
+        case.scrub(bank, True)
+    for bank in range(4):
+        case.scrub(bank, False, sets - 3 if bank == 0 else 0, checked_set)
+
+
+def scrubber_start_rounds(case, tags, incoming_tag):
+    """The scrubbers' start set after reset, through a short window.
+
+    The scrubbers are stopped right after each reset, at set SCRUB_START_LIMIT or below, and a
+    window of 17 sets must then pass that set, where a fault decides the victim of a held fill
+    as in scrubber_check. A window of 15 more sets ends each round, so that a scrubber that kept
+    its place over the reset starts the second window 32 sets and a few more after the first,
+    and misses the set in at least one of them."""
+    set_index = SCRUB_START_LIMIT
+    for _ in range(2):
+        case.reset(16)
+        for bank in range(4):
+            case.scrub(bank, False)
+        case.l2fill(10, 10, 0, 0, in_order=True)
+        warm_lines(case, tags, [set_index])
+        case.l2fill(10, 10, 0, 0, hold=True, in_order=True)
+        case.quad([address(incoming_tag, set_index, bank, case.random.randrange(16)) for bank in range(4)])
+        case.wait_l2(4)
+        for bank in range(4):
+            case.inject(line(tags[2], set_index, bank), 2)
+        scrub_window(case, 17, set_index)
+        case.release_all(0, hold_off=True)
+        case.l2fill(10, 10, 0, 0, in_order=True)
+        case.sync(True)
+        case.quad([address(tags[0], set_index, bank, case.random.randrange(16)) for bank in range(4)])
+        case.sync(True)
+        scrub_window(case, 15)
+        case.sync()
 
 
 def tile_run(case, tile, count, pool, end=True, gap_max=0):
@@ -937,7 +985,10 @@ def replay(case):
             elif request.op == model.OP_CONFIG and request.command == model.CMD_PARITY_INJECT:
                 predictor.inject(model.line_of(request.lanes[0]), request.lanes[1] & 3)
             elif request.op == model.OP_CONFIG and request.command == model.CMD_SCRUB_CONTROL:
-                predictor.scrub_control((request.lanes[0] >> 6) & 3, bool(request.lanes[1] & 1))
+                bank = (request.lanes[0] >> 6) & 3
+                if record.arg & model.SCRUB_CHECKED:
+                    predictor.scrubbed(bank, (record.arg >> 24) & 63)
+                predictor.scrub_control(bank, bool(request.lanes[1] & 1))
         elif record.kind == model.K_SYNC:
             predictor.sync()
         elif record.kind == model.K_RESET:
@@ -1144,6 +1195,9 @@ def case_reset():
     tags = [0x8800 + way for way in range(4)]
     warm_lines(case, tags, [20])
     scrubber_check(case, tags, 20, 0x8810)
+
+    # Scrubbers start from set 0 after every reset
+    scrubber_start_rounds(case, [0x8820 + way for way in range(4)], 0x8830)
     return case
 
 
