@@ -277,6 +277,70 @@ cycles so that the L2 drops every fill for this block (integration notes).
 After reset the block accepts a request in the first cycle in which
 ``req_ready`` is high; a request presented then is served like any other.
 
+Reset at the bank ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank registers its ``rst_n`` once more before its logic sees it, and
+drives ``breq_ready`` from that register. We count edges from E0, the edge at
+which the bank samples ``rst_n`` low, to R0, the next edge at which it
+samples ``rst_n`` high. The bank's logic is reset at every edge from E1 to
+R0 and runs again from R1. At E0 it still works as at any other edge, so its
+outputs in the next cycle are what operation gives. A valid whose ready is
+low stays high, ``fill_ready`` falls only at an edge that takes a beat 1, and
+``breq_credit`` can return a credit.
+
+.. list-table:: Bank outputs around a reset
+   :header-rows: 1
+
+   * - Cycle after edge
+     - ``breq_ready``
+     - ``bresp_valid``, ``miss_valid``, ``breq_credit``
+     - ``fill_ready``
+   * - E0
+     - 0
+     - as in operation
+     - as in operation
+   * - E1 to the edge before R0
+     - 0
+     - 0
+     - 0
+   * - R0
+     - 1
+     - 0
+     - 0
+   * - R1
+     - 1
+     - 0
+     - 1
+
+With a reset of one cycle at the bank, E1 is R0 and the second row is empty.
+
+The cycle after E0 can therefore offer and accept transfers while the logic
+behind them is in reset. A response or miss taken at E1 would be lost, a fill
+beat taken at E1 would be dropped, and the credit is for a PRQ entry that E1
+frees anyway. The bank relies on the logic that drives it: at the edges from
+E1 to R0 no transfer may be offered to it or taken from it, and a credit must
+not be counted.
+
+The top meets this rule with a cycle to spare. Its pin register samples
+``rst_n`` low three edges before E0, and its control, the registers that
+drive ``breq_valid``, ``bresp_ready``, ``miss_ready`` and ``fill_valid``
+included, is reset at every edge from the one before E0 up to R1. Those four
+are therefore low in the cycle after each of these edges, the cycle after E0
+included, and the credit counters stay at ``PRQ_DEPTH``. Nothing is offered
+to a bank in reset, nothing that it offers is taken, and its late credit is
+not counted.
+
+The same register stage shows on the top's side. In the cycle after the edge
+two before E0, the top's reset register is already high, but the four
+registers still hold what that edge gave them. One request, response, miss or
+fill beat can then pass, at the edge before E0, between a bank that still runs
+and top control that this edge resets. A request that passes is forgotten
+when the bank is reset at E1, and the rest is lost with the top's state, so
+nothing of it reaches the block's ports. At the bank ports, though, the rule
+that no transfer is offered or accepted while the logic behind it is in reset
+is not met on the top's side in that cycle.
+
 Configuration and safety
 ------------------------
 

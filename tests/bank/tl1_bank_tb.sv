@@ -15,7 +15,7 @@ module tl1_bank_tb;
   logic rst_n;
   longint cycle;
   logic checks_on;
-  logic [1:0] reset_history;
+  logic [2:0] reset_history;
 
   // Design ports
   logic breq_valid;
@@ -64,6 +64,22 @@ module tl1_bank_tb;
   logic first_access_due;
   logic finished;
   int unsigned error_count;
+
+  // Outputs and handshakes at the last edge, and outputs seen high in the cycle after a
+  // reset edge. A gate-level run starts from random states, so these are judged only once
+  // the first reset has acted.
+  logic reset_acted;
+  logic prior_bresp_valid;
+  logic prior_bresp_ready;
+  logic prior_miss_valid;
+  logic prior_miss_ready;
+  logic prior_fill_ready;
+  logic prior_beat1_taken;
+  int unsigned reset_edges;
+  int unsigned late_bresp_valid;
+  int unsigned late_miss_valid;
+  int unsigned late_fill_ready;
+  int unsigned late_breq_credit;
 
   // Requests sent in order ahead of the random ones, each after its gap in cycles
   typedef struct {
@@ -145,6 +161,8 @@ module tl1_bank_tb;
       finished = 1;
       $display("test %s: %0d lookups, %0d responses, %0d misses, %0d stray fills", test_name, lookups_sent,
                responses_seen, misses_seen, strays_sent);
+      $display("test %s: %0d reset edges, then high: bresp_valid %0d, miss_valid %0d, fill_ready %0d, breq_credit %0d",
+               test_name, reset_edges, late_bresp_valid, late_miss_valid, late_fill_ready, late_breq_credit);
       $display("FIGURE cycles %0d", cycle);
       if (error_count == 0) begin
         $display("BENCH PASS");
@@ -233,7 +251,9 @@ module tl1_bank_tb;
 
     if (checks_on) begin
 
-      // Ready exactly outside reset, and nothing offered once reset has acted
+      // The bank registers rst_n once more, so the edge that samples it low still works as in
+      // operation. Its outputs are low from the next edge up to the edge that samples rst_n
+      // high, and breq_ready follows rst_n one edge late.
       if (breq_ready !== reset_history[0]) begin
         fail($sformatf("breq_ready %b, but rst_n was %b at the last edge", breq_ready, reset_history[0]));
       end
@@ -242,10 +262,38 @@ module tl1_bank_tb;
           fail($sformatf("bresp_valid %b, miss_valid %b, breq_credit %b, fill_ready %b after a reset edge",
                          bresp_valid, miss_valid, breq_credit, fill_ready));
         end
+        reset_acted <= 1;
+      end else if (reset_acted) begin
+        if (prior_bresp_valid && !prior_bresp_ready && bresp_valid !== 1'b1) begin
+          fail("bresp_valid fell while bresp_ready was low");
+        end
+        if (prior_miss_valid && !prior_miss_ready && miss_valid !== 1'b1) begin
+          fail("miss_valid fell while miss_ready was low");
+        end
+        if (prior_fill_ready && !prior_beat1_taken && fill_ready !== 1'b1) begin
+          fail("fill_ready fell without taking a beat 1");
+        end
+      end
+
+      // Cycle after the first edge at which the logic runs again
+      if (reset_history[2:1] == 2'b01) begin
+        if (fill_ready !== 1'b1 || bresp_valid !== 1'b0 || miss_valid !== 1'b0 || breq_credit !== 1'b0) begin
+          fail($sformatf("bresp_valid %b, miss_valid %b, breq_credit %b, fill_ready %b one edge after reset ended",
+                         bresp_valid, miss_valid, breq_credit, fill_ready));
+        end
+      end
+
+      // Cycle after the edge that samples rst_n low
+      if (reset_history[1:0] == 2'b10 && reset_acted) begin
+        reset_edges++;
+        late_bresp_valid += int'(bresp_valid);
+        late_miss_valid += int'(miss_valid);
+        late_fill_ready += int'(fill_ready);
+        late_breq_credit += int'(breq_credit);
       end
 
       // Every reset is followed by a request in its first cycle
-      if (reset_history == 2'b01 && !breq_valid) begin
+      if (reset_history[1:0] == 2'b01 && !breq_valid) begin
         fail("no request sent in the first cycle after reset");
       end
 
@@ -323,7 +371,13 @@ module tl1_bank_tb;
       credits = PRQ_DEPTH;
       checks_on <= 1;
     end
-    reset_history <= {reset_history[0], rst_n};
+    reset_history <= {reset_history[1:0], rst_n};
+    prior_bresp_valid <= bresp_valid;
+    prior_bresp_ready <= bresp_ready;
+    prior_miss_valid <= miss_valid;
+    prior_miss_ready <= miss_ready;
+    prior_fill_ready <= fill_ready;
+    prior_beat1_taken <= fill_valid && fill_ready && fill_beat;
   end
 
   // Request driver
@@ -610,7 +664,19 @@ module tl1_bank_tb;
 
     // The outputs are judged from the second reset edge on, once reset has acted on a start
     // from unknown flop states
-    reset_history = 2'b11;
+    reset_history = 3'b111;
+    reset_acted = 0;
+    prior_bresp_valid = 0;
+    prior_bresp_ready = 0;
+    prior_miss_valid = 0;
+    prior_miss_ready = 0;
+    prior_fill_ready = 0;
+    prior_beat1_taken = 0;
+    reset_edges = 0;
+    late_bresp_valid = 0;
+    late_miss_valid = 0;
+    late_fill_ready = 0;
+    late_breq_credit = 0;
     breq_valid = 0;
     breq_cmd = '0;
     breq_rob = '0;
@@ -687,7 +753,19 @@ module tl1_bank_tb;
         drain("after the resets");
         reset_bank(3);
         run_cycles(100);
+
+        // Misses and responses held back over a reset edge
+        miss_ready_percent = 0;
+        response_percent = 10;
+        run_cycles(120);
+        reset_bank(2);
+        miss_ready_percent = 70;
+        response_percent = 80;
+        run_cycles(100);
         drain("after the last reset");
+        if (late_bresp_valid == 0 || late_miss_valid == 0 || late_fill_ready == 0 || late_breq_credit == 0) begin
+          fail("some output was never high in the cycle after a reset edge");
+        end
       end
 
       // Traffic with slow L2 and response ports, so that the PRQ fills up, then at full rate
