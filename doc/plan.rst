@@ -587,19 +587,35 @@ yambio-tl1 design review has a run or check that covers it.
 
 A second, smaller bench drives one bank at its own ports and counts for the
 bank's coverage and mutants. The top hides some of the bank's behaviour behind
-its reset hold and its long idle stretches, such as ``breq_ready`` while the
-bank is in reset and the set at which the scrubber starts after a reset. Its
+its reset hold, such as ``breq_ready`` while the bank is in reset and the
+bank's outputs in the cycle after the edge that samples ``rst_n`` low. Its
 runs cover resets of one to sixteen cycles in mid-traffic with a lookup in the
-first cycle after each, out-of-order and stray fills with a full PRQ, and a
-short scrub window that decides which way a held fill evicts. The top's bench
-does not check that start set, because its scrubber cases wait long enough for
-every set to be scrubbed. A short window there would have to be placed from
-the cycles between the end of reset and the bank input, which the top's reset
-hold and request path fix but the specification does not. No bench sees the
-load enable of the fill buffer's tag register. The register is read only
-while its fill is pending or draining, and then ``fill_ready`` is low and the
-primary keeps its PRQ entry, so only a request sent without a credit could
-change what it loads.
+first cycle after each, and hold every bank output to yambio-tl1 interface,
+section Reset at the bank ports, cycle by cycle. In the cycle after that edge
+a valid must not fall while its ready is low, and the reset run fails unless
+each of ``bresp_valid``, ``miss_valid``, ``fill_ready`` and ``breq_credit``
+was high there at least once. The runs also cover out-of-order and stray fills
+with a full PRQ, and a short scrub window that decides which way a held fill
+evicts.
+
+The top's bench checks the set at which the scrubbers start after a reset. Its
+reset case stops every scrubber right after each of two resets and then opens
+a window of 17 sets that must pass set 12, where a parity fault decides the
+victim of a held fill. The window rests on the bounds that yambio-tl1
+interface, section Bank pipeline, gives for where a scrubber stands after a
+reset and how far a window takes it. The RTL stops the scrubbers at sets 5 to
+8. A scrubber that kept its place over a reset misses set 12 in one of the two
+rounds, and the mutant run of ``yambio_tl1`` at commit d526ac2 catches that
+fault this way. The top reads 30 of 30 mutants there, where it read 29.
+
+No bench sees the load enable of the fill buffer's tag register. The register
+is read only while its fill is pending or draining, and then ``fill_ready`` is
+low and the primary keeps its PRQ entry, so only a request sent without a
+credit could change what it loads. Nor does any bench see the one transfer
+that can pass at the bank ports in the cycle after the top's reset register
+rises, while the top's handshake registers still hold their values (yambio-tl1
+interface, section Reset at the bank ports). Nothing of it reaches the block's
+ports, and we saw it only in a simulation with probes inside the design.
 
 ``signoff`` judges the testbench on RTL and netlists, coverage, mutants,
 equivalence, timing in every mode at both corners, the electrical rules, the

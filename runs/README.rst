@@ -251,6 +251,26 @@ fakeregfile views are estimates, because those views are typical only.
      - 51,603 (5,438 router)
      - 4,615
      - Clean rebuild by make signoff
+   * - bench, coverage and mutants, commit d526ac2
+     - bank
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scrubber start set and bank reset outputs
+   * - bench, coverage and mutants, commit d526ac2
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scrubber start set and bank reset outputs
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -282,10 +302,16 @@ that ``make -j2 signoff`` built in a fresh clone of commit 49c9de4 (8 threads a
 stage), recorded with ``--record`` in the working tree at commits 4cd3e4e
 (bank) and 391578a (top). Their DRC is the sign-off deck's count.
 
+The two rows for commit d526ac2 are ``signoff run --only
+lock,design,bench,coverage,mutants -j 3`` in the working tree, which build no
+layout. They decided that the top's bench catches every drawn mutant (30 of
+30) and that the bank's outputs around a reset hold to the interface
+specification.
+
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
-and the ROB write path, Top static IR drop, and Clean rebuild by make
-signoff. Top cells and Top static IR drop read the first-pass top's databases
-and reports, and ran no flow stage.
+and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
+and Scrubber start set and bank reset outputs. Top cells and Top static IR
+drop read the first-pass top's databases and reports, and ran no flow stage.

@@ -38,7 +38,7 @@ to M7 wires over the four banks' abstracts, with the top's cells in the 12 um ch
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; taps and bank pins 26.0 ps at SS and 9.5 ps at FF at the tap buffers' outputs, 76.5 ps at the taps' loads | `make own-checks`; `make clock-record` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.65%, VSS 0.57%; top VDD 6.13%, VSS 5.90% against the top's 1.5% | whole runs |
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 2 router faults, 10,056 DRC markers mostly in the PRQ area; top: overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers | whole runs; stage logs |
-| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | whole runs |
+| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (21 passed); top SIGNOFF OPEN (21 passed) | whole runs |
 
@@ -127,15 +127,22 @@ Open:
 - The flat timing check and the clock record measure tap spread at different points (the taps'
   loads and the first cells in the banks, against the tap buffers' outputs and the bank pins), so
   they read 76.5 ps and 26.0 ps.
-- Survivor mutants. The bank's bench at its own ports catches `breq_ready` stuck at 1, which the
-  top hides behind its reset hold. The fill buffer's tag register loading on every cycle instead of
-  on `fill_accept` survives: the register is read only while its fill is pending or draining, when
-  `fill_ready` is low and the primary keeps its PRQ entry, so no request sent with a credit can
-  change what it loads. At the top, the scrubber's reset sync stuck at 1 survives, because every
-  scrubber case there waits long enough for every set to be scrubbed; the bank's bench fails on the
-  same fault in its `scrub` run (seen with the fault made in a copy of the RTL).
-- The bank's `bresp_valid`, `miss_valid`, `fill_ready` and `breq_credit` keep their values for one
-  cycle after the edge that samples `rst_n` low, while `breq_ready` falls at once. The top hides
-  this behind its reset hold, and the interface specification does not yet say it.
+- Surviving mutants. In the mutant runs at commit d526ac2 one survives, in the bank: the fill
+  buffer's tag register loading on every cycle instead of on `fill_accept` (19 of 20 control
+  mutants). The register is read only while its fill is pending or draining, when `fill_ready` is
+  low and the primary keeps its PRQ entry, so no request sent with a credit can change what it
+  loads. The bank's bench at its own ports catches `breq_ready` stuck at 1, which the top hides
+  behind its reset hold. The top has no survivor: the lost reset of a bank's scrubber set, which
+  survived while every top scrubber case waited for all sets to be scrubbed, now fails the reset
+  run, whose short scrub windows after two resets must pass set 12.
+- At the bank ports the top does not fully meet the rule that no transfer is offered or accepted
+  while the logic behind it is in reset. Its registers that drive `breq_valid`, `bresp_ready`,
+  `miss_ready` and `fill_valid` keep their values for the cycle after the top's own reset register
+  rises, so one transfer can pass between a bank that still runs and top control that is being
+  reset. Nothing of it reaches the block's ports, and no bench can see it there; a simulation with
+  probes inside the design saw such transfers in the reset and random runs. Meeting the rule needs
+  an RTL change. The bank's own late cycle (its outputs in the cycle after the edge that samples
+  `rst_n` low) is specified in the interface, section Reset at the bank ports, checked by the
+  bank bench's `reset` run, and never meets a transfer inside the top.
 - The bank's own bench counts only for coverage and mutants, as the sign-off command defines an
   extra bench; its bench check runs the top-level bench alone.
