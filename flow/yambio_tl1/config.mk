@@ -45,8 +45,11 @@ export BANK_HALO = 1.08
 export ROW_MIN_WIDTH = 2
 
 # Power grid
-# M6 straps and the planned M7 pitch, and the pitch of the M8 and M9 mesh
+# M6 straps over the banks and the planned M7 pitch, M6 over the SRAMs, the M8 pitch before it is
+# fitted to the bank rows, and the pitch of the M9 straps
 export PDN_TOP_STRAP_PITCH = 10.8
+export PDN_MACRO_STRAP_PITCH = 5.4
+export PDN_M8_PITCH = 5.4
 export PDN_MESH_PITCH = 21.6
 
 # Routing layers; M8 and M9 carry the supply mesh only
