@@ -251,6 +251,17 @@ fakeregfile views are estimates, because those views are typical only.
      - 51,603 (5,438 router)
      - 4,615
      - Clean rebuild by make signoff
+   * - top grid rebuilt on the clean rebuild's routed database, ir check
+       1.21% VDD and 1.13% VSS
+     - top
+     - grid (scratch)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Top static IR drop
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -277,6 +288,12 @@ and final stages at commits 7b88bdc and d7b8de0 on that global-route database
 (8 threads). Slack there is the stages' own report over both corners, with
 global-route parasitics and then extracted ones.
 
+The grid row comes from scratch sessions on copies of the clean rebuild's
+databases, at commit 0b52db4 of the grid script (two threads, one a global route): the grid rebuilt
+in place on ``6_final.odb`` and judged by ``signoff run --only ir`` on a copy
+of the top's configuration, and a global route of the tree-stage database
+with the new grid. No flow stage was run.
+
 The two clean-rebuild rows come from the whole sign-off runs of the databases
 that ``make -j2 signoff`` built in a fresh clone of commit 49c9de4 (8 threads a
 stage), recorded with ``--record`` in the working tree at commits 4cd3e4e
@@ -287,5 +304,6 @@ Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
 and the ROB write path, Top static IR drop, and Clean rebuild by make
-signoff. Top cells and Top static IR drop read the first-pass top's databases
-and reports, and ran no flow stage.
+signoff. Top cells reads the first-pass top's databases and reports, and ran
+no flow stage. Top static IR drop split the drop on the first-pass databases
+and measured the new grid in scratch sessions.
