@@ -281,6 +281,17 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Scrubber start set and bank reset outputs
+   * - top grid rebuilt on the clean rebuild's routed database, ir check
+       1.21% VDD and 1.13% VSS
+     - top
+     - grid (scratch)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - Top static IR drop
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -311,6 +322,12 @@ The synthesis row for commit 9a18b2f is ``make top-netlist FLOW_THREADS=4``
 in the working tree: 17,813 cells against 21,701 at commit 2141cab, which
 gave 3,265 um² of cells in the same target. No flow stage ran on it.
 
+The grid row comes from scratch sessions on copies of the clean rebuild's
+databases, at commit 0b52db4 of the grid script (two threads, one a global route): the grid rebuilt
+in place on ``6_final.odb`` and judged by ``signoff run --only ir`` on a copy
+of the top's configuration, and a global route of the tree-stage database
+with the new grid. No flow stage was run.
+
 The two clean-rebuild rows come from the whole sign-off runs of the databases
 that ``make -j2 signoff`` built in a fresh clone of commit 49c9de4 (8 threads a
 stage), recorded with ``--record`` in the working tree at commits 4cd3e4e
@@ -330,3 +347,8 @@ and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
 Top RTL changes after the freeze, and Scrubber start set and bank reset
 outputs. Top cells and Top static IR drop read the first-pass top's databases
 and reports, and ran no flow stage.
+
+and the ROB write path, Top static IR drop, and Clean rebuild by make
+signoff. Top cells reads the first-pass top's databases and reports, and ran
+no flow stage. Top static IR drop split the drop on the first-pass databases
+and measured the new grid in scratch sessions.
