@@ -3,7 +3,7 @@ module tl1_crossbar
   import tl1_pkg::*;
 (
   input  logic                                      clk,
-  input  logic                                      reset,
+  input  logic                                      bank_port_reset,
   input  logic                                      scan_en,
   input  logic                                      dispatch_valid,
   input  logic [ROB_INDEX_WIDTH-1:0]                dispatch_rob,
@@ -47,7 +47,7 @@ module tl1_crossbar
     end
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (bank_port_reset) begin
         valid_q <= 1'b0;
       end else begin
         valid_q <= send;

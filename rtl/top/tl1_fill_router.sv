@@ -7,6 +7,7 @@ module tl1_fill_router
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 port_reset,
+  input  logic                 bank_port_reset,
   input  logic                 scan_en,
   input  logic                 l2_fill_valid,
   output logic                 l2_fill_ready,
@@ -69,9 +70,15 @@ module tl1_fill_router
   always_ff @(posedge clk) begin
     if (reset) begin
       input_valid <= 1'b0;
-      fill_valid <= '0;
     end else begin
       input_valid <= input_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_port_reset) begin
+      fill_valid <= '0;
+    end else begin
       fill_valid <= fill_valid_next;
     end
   end

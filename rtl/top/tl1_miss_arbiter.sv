@@ -9,6 +9,7 @@ module tl1_miss_arbiter
   input  logic                                clk,
   input  logic                                reset,
   input  logic                                port_reset,
+  input  logic                                bank_port_reset,
   input  logic                                scan_en,
   input  logic [BANKS-1:0]                    miss_valid,
   output logic [BANKS-1:0]                    miss_ready,
@@ -85,14 +86,20 @@ module tl1_miss_arbiter
   always_ff @(posedge clk) begin
     if (reset) begin
       held_valid <= '0;
-      miss_ready <= '0;
       last_grant <= 2'(BANKS - 1);
     end else begin
       held_valid <= held_valid_next;
-      miss_ready <= ~held_valid_next;
       if (send) begin
         last_grant <= grant_bank;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_port_reset) begin
+      miss_ready <= '0;
+    end else begin
+      miss_ready <= ~held_valid_next;
     end
   end
 

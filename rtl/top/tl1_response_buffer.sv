@@ -4,6 +4,7 @@ module tl1_response_buffer
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         bank_port_reset,
   input  logic                         scan_en,
   input  logic                         bresp_valid,
   output logic                         bresp_ready,
@@ -63,11 +64,17 @@ module tl1_response_buffer
       slot_valid <= '0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
-      bresp_ready <= 1'b0;
     end else begin
       slot_valid <= valid_next;
       write_pointer <= write_pointer ^ push;
       read_pointer <= read_pointer ^ head_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_port_reset) begin
+      bresp_ready <= 1'b0;
+    end else begin
       bresp_ready <= ~(valid_next[0] & valid_next[1]);
     end
   end

@@ -36,6 +36,7 @@ module yambio_tl1
   logic                                     clk;
   logic                                     reset;
   logic                                     port_reset;
+  logic                                     bank_port_reset;
   logic [BANKS-1:0]                         bank_rst_n;
 
   logic                                     head_valid;
@@ -126,12 +127,13 @@ module yambio_tl1
   );
 
   tl1_reset u_reset (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .bank_ready (breq_ready),
-    .bank_rst_n (bank_rst_n),
-    .reset      (reset),
-    .port_reset (port_reset)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .bank_ready      (breq_ready),
+    .bank_rst_n      (bank_rst_n),
+    .reset           (reset),
+    .port_reset      (port_reset),
+    .bank_port_reset (bank_port_reset)
   );
 
   // Request front end
@@ -190,7 +192,7 @@ module yambio_tl1
 
   tl1_crossbar u_crossbar (
     .clk                 (clk),
-    .reset               (reset),
+    .bank_port_reset     (bank_port_reset),
     .scan_en             (scan_en),
     .dispatch_valid      (dispatch_valid),
     .dispatch_rob        (dispatch_rob),
@@ -364,19 +366,20 @@ module yambio_tl1
   // Responses and reorder buffer
   for (genvar b = 0; b < BANKS; b++) begin : g_response
     tl1_response_buffer u_response_buffer (
-      .clk         (clk),
-      .reset       (reset),
-      .scan_en     (scan_en),
-      .bresp_valid (bresp_valid[b]),
-      .bresp_ready (bresp_ready[b]),
-      .bresp_rob   (bresp_rob[b]),
-      .bresp_lanes (bresp_lanes[b]),
-      .bresp_data  (bresp_data[b]),
-      .head_valid  (response_valid[b]),
-      .head_rob    (response_rob[b]),
-      .head_lanes  (response_lanes[b]),
-      .head_data   (response_data[b]),
-      .head_pop    (response_pop[b])
+      .clk             (clk),
+      .reset           (reset),
+      .bank_port_reset (bank_port_reset),
+      .scan_en         (scan_en),
+      .bresp_valid     (bresp_valid[b]),
+      .bresp_ready     (bresp_ready[b]),
+      .bresp_rob       (bresp_rob[b]),
+      .bresp_lanes     (bresp_lanes[b]),
+      .bresp_data      (bresp_data[b]),
+      .head_valid      (response_valid[b]),
+      .head_rob        (response_rob[b]),
+      .head_lanes      (response_lanes[b]),
+      .head_data       (response_data[b]),
+      .head_pop        (response_pop[b])
     );
   end
 
@@ -450,36 +453,60 @@ module yambio_tl1
 
   // L2 port
   tl1_miss_arbiter u_miss_arbiter (
-    .clk          (clk),
-    .reset        (reset),
-    .port_reset   (port_reset),
-    .scan_en      (scan_en),
-    .miss_valid   (miss_valid),
-    .miss_ready   (miss_ready),
-    .miss_tag     (miss_tag),
-    .miss_set     (miss_set),
-    .miss_id      (miss_id),
-    .l2_req_valid (l2_req_valid),
-    .l2_req_ready (l2_req_ready),
-    .l2_req_line  (l2_req_line),
-    .l2_req_id    (l2_req_id)
+    .clk             (clk),
+    .reset           (reset),
+    .port_reset      (port_reset),
+    .bank_port_reset (bank_port_reset),
+    .scan_en         (scan_en),
+    .miss_valid      (miss_valid),
+    .miss_ready      (miss_ready),
+    .miss_tag        (miss_tag),
+    .miss_set        (miss_set),
+    .miss_id         (miss_id),
+    .l2_req_valid    (l2_req_valid),
+    .l2_req_ready    (l2_req_ready),
+    .l2_req_line     (l2_req_line),
+    .l2_req_id       (l2_req_id)
   );
 
   tl1_fill_router u_fill_router (
-    .clk           (clk),
-    .reset         (reset),
-    .port_reset    (port_reset),
-    .scan_en       (scan_en),
-    .l2_fill_valid (l2_fill_valid),
-    .l2_fill_ready (l2_fill_ready),
-    .l2_fill_id    (l2_fill_id),
-    .l2_fill_beat  (l2_fill_beat),
-    .l2_fill_data  (l2_fill_data),
-    .fill_valid    (fill_valid),
-    .fill_ready    (fill_ready),
-    .fill_id       (fill_id),
-    .fill_beat     (fill_beat),
-    .fill_data     (fill_data)
+    .clk             (clk),
+    .reset           (reset),
+    .port_reset      (port_reset),
+    .bank_port_reset (bank_port_reset),
+    .scan_en         (scan_en),
+    .l2_fill_valid   (l2_fill_valid),
+    .l2_fill_ready   (l2_fill_ready),
+    .l2_fill_id      (l2_fill_id),
+    .l2_fill_beat    (l2_fill_beat),
+    .l2_fill_data    (l2_fill_data),
+    .fill_valid      (fill_valid),
+    .fill_ready      (fill_ready),
+    .fill_id         (fill_id),
+    .fill_beat       (fill_beat),
+    .fill_data       (fill_data)
   );
+
+`ifndef SYNTHESIS
+  // Simulation only. Judged once a reset of two cycles or more has acted, as in the reorder buffer.
+  logic [1:0] reset_cycles = '0;
+  wire reset_seen = reset_cycles == 2'd2;
+  always_ff @(posedge clk) reset_cycles <= reset_seen ? 2'd2 : reset ? reset_cycles + 1'b1 : 2'd0;
+
+  // No bank port transfer at an edge that resets either side. A bank is reset at the edges
+  // after its breq_ready register has gone low, and the top's logic at the edges after reset.
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (reset || !breq_ready[b]) begin
+          assert (!(breq_valid[b] && breq_ready[b]));
+          assert (!(bresp_valid[b] && bresp_ready[b]));
+          assert (!(miss_valid[b] && miss_ready[b]));
+          assert (!(fill_valid[b] && fill_ready[b]));
+        end
+      end
+    end
+  end
+`endif
 
 endmodule
