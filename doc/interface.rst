@@ -330,23 +330,41 @@ E1 to R0 no transfer may be offered to it or taken from it, and a credit must
 not be counted.
 
 The top meets this rule with a cycle to spare. Its pin register samples
-``rst_n`` low three edges before E0, and its control, the registers that
-drive ``breq_valid``, ``bresp_ready``, ``miss_ready`` and ``fill_valid``
-included, is reset at every edge from the one before E0 up to R1. Those four
-are therefore low in the cycle after each of these edges, the cycle after E0
-included, and the credit counters stay at ``PRQ_DEPTH``. Nothing is offered
-to a bank in reset, nothing that it offers is taken, and its late credit is
-not counted.
+``rst_n`` low three edges before E0, and its control is reset at every edge
+from the one before E0 up to R1. The registers that drive ``breq_valid``,
+``bresp_ready``, ``miss_ready`` and ``fill_valid`` are reset from one edge
+earlier, the edge two before E0, up to R1. They take their reset from a flop
+of their own (``bank_port_reset``), which is set by the pin and by the reset
+hold and falls at the same edge as the top's reset register. The four
+handshakes are therefore low in every cycle that ends in an edge which resets
+either side. That includes the cycle after E0, while the bank's logic still
+runs, and the cycle after the edge two before E0, while the top's reset
+register is already high but its control still runs. The credit counters stay
+at ``PRQ_DEPTH``. Nothing is offered to a bank in reset, nothing that it offers
+is taken, its late credit is not counted, and no transfer passes at an edge
+that resets the top's control.
 
-The same register stage shows on the top's side. In the cycle after the edge
-two before E0, the top's reset register is already high, but the four
-registers still hold what that edge gave them. One request, response, miss or
-fill beat can then pass, at the edge before E0, between a bank that still runs
-and top control that this edge resets. A request that passes is forgotten
-when the bank is reset at E1, and the rest is lost with the top's state, so
-nothing of it reaches the block's ports. At the bank ports, though, the rule
-that no transfer is offered or accepted while the logic behind it is in reset
-is not met on the top's side in that cycle.
+.. list-table:: Top handshakes around a reset
+   :header-rows: 1
+
+   * - Cycle after edge
+     - top's reset register
+     - handshake registers
+   * - E0 minus 3
+     - 0
+     - as in operation
+   * - E0 minus 2 to R0
+     - 1
+     - 0
+   * - R1
+     - 0
+     - as in operation
+
+A credit that a bank returns at the edges before E1 meets a counter that is
+being reset. It is not counted, which matches the bank, because the bank frees
+its PRQ at E1. In simulation the top's RTL asserts at every edge and bank port
+that no transfer passes while the top's reset register is high or the bank's
+``breq_ready`` is low, that is, at every edge that resets either side.
 
 Configuration and safety
 ------------------------

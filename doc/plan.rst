@@ -87,13 +87,15 @@ driven by ``scan_en``. There is no asynchronous crossing.
 The reset ``rst_n`` is active low and synchronous to ``core_clk``, because the
 ASAP7 scan flops have no asynchronous reset. It is registered at the pin and
 carried to each partition through a short register pipeline, and the bank
-registers it once more. Control state is reset and wide datapath registers
-are not. A bank raises ``breq_ready`` in the first cycle after its own reset
-ends. The top keeps its control logic in reset while ``rst_n`` is low at the
-pin register or at any stage of the pipeline, and after that until all four
-banks are ready. A reset pulse of one cycle therefore reaches every register
-before any port accepts a transfer. The chip's side of reset is given in
-yambio-tl1 integration notes.
+registers it once more. Control state is reset and wide datapath registers are
+not. A bank raises ``breq_ready`` in the first cycle after its own reset ends.
+The top keeps its control logic in reset while ``rst_n`` is low at the pin
+register or at any stage of the pipeline, and after that until all four banks
+are ready. A reset pulse of one cycle therefore reaches every register before
+any port accepts a transfer. The registers that drive the banks' handshakes
+are reset one edge ahead of the control behind them, so no transfer passes at
+a bank port at an edge that resets either side. The chip's side of reset is
+given in yambio-tl1 integration notes.
 
 Address map
 -----------
@@ -702,11 +704,16 @@ fault this way. The top reads 30 of 30 mutants there, where it read 29.
 No bench sees the load enable of the fill buffer's tag register. The register
 is read only while its fill is pending or draining, and then ``fill_ready`` is
 low and the primary keeps its PRQ entry, so only a request sent without a
-credit could change what it loads. Nor does any bench see the one transfer
-that can pass at the bank ports in the cycle after the top's reset register
-rises, while the top's handshake registers still hold their values (yambio-tl1
-interface, section Reset at the bank ports). Nothing of it reaches the block's
-ports, and we saw it only in a simulation with probes inside the design.
+credit could change what it loads.
+
+The rule that no transfer passes at a bank port while either side is in reset
+cannot be seen at the block's ports, since a transfer lost there leaves no
+trace once both sides have been reset. The top's RTL therefore asserts it in
+simulation. At every edge where the top's reset register is high or a bank's
+``breq_ready`` is low, none of that bank's four handshakes may complete. The
+assertion fails in the reset and random runs on the RTL before commit afce45a,
+which reset the top's handshake registers one edge too late, and passes in
+every run of the top's bench at that commit.
 
 ``signoff`` judges the testbench on RTL and netlists, coverage, mutants,
 equivalence, timing in every mode at both corners, the electrical rules, the

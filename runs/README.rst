@@ -281,6 +281,26 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Scrubber start set and bank reset outputs
+   * - bench, coverage and mutants, commit afce45a
+     - bank
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scrubber start set and bank reset outputs
+   * - bench, coverage and mutants, commit afce45a
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scrubber start set and bank reset outputs
    * - top grid rebuilt on the clean rebuild's routed database, ir check
        1.21% VDD and 1.13% VSS
      - top
@@ -338,6 +358,11 @@ lock,design,bench,coverage,mutants -j 3`` in the working tree, which build no
 layout. They decided that the top's bench catches every drawn mutant (30 of
 30) and that the bank's outputs around a reset hold to the interface
 specification.
+
+The two rows for commit afce45a are the same command with ``-j 4``. They
+decided that resetting the top's bank handshake registers one edge earlier
+passes every bench run, the new bank port assertion included, and keeps the workload
+figures (hit latency 12 cycles, 1.0 hits per cycle).
 
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route

@@ -75,7 +75,8 @@ requests, 2 responses, 1 miss and 1 fill beat at the next edge between running
 banks and top control being reset (the random runs passed 5 requests and 3
 responses each). Nothing of them reaches the block's ports, but the rule that
 no transfer is offered or accepted while the logic behind it is in reset is
-not met there; meeting it needs an RTL change, and this task changed no RTL.
+not met there. Section Top handshake registers below gives the RTL change
+that meets it.
 
 Figures
 -------
@@ -107,6 +108,92 @@ Figures
 
 The bank's survivor is unchanged: its fill buffer's tag register loading on
 every cycle. The draw of mutants was the same before and after at both levels.
+
+Top handshake registers
+-----------------------
+
+The top's registers that drive ``breq_valid``, ``bresp_ready``,
+``miss_ready`` and ``fill_valid`` were reset from ``reset``, the same
+register as the control behind them. That register is high from the edge two
+before E0, but a flop reset from it is low only from the next edge. In that
+cycle the handshakes still held their values, and a transfer could pass at the
+edge before E0, which resets the control. The RTL now resets
+these 16 flops from ``bank_port_reset``, a flop in the reset block that
+samples ``~rst_n | hold``. It rises one edge before ``reset`` and falls at the
+same edge, so the handshakes are low in every cycle that ends in an edge which
+resets either side. The flop drives only the reset terms of those 16 flops,
+and their next-state logic is unchanged.
+
+The rule is now an assertion in ``yambio_tl1`` under ``ifndef SYNTHESIS``. At
+every edge where ``reset`` is high or a bank's ``breq_ready`` is low, none of
+that bank's four handshakes may complete. The top's bench cannot see the
+fault at the block's ports. On the RTL of commit 6320b96 with only the
+assertion added, built outside the repository with the bench's own Verilator
+command, the assertion fails in the reset run and in both random runs::
+
+    [298000] %Error: yambio_tl1.sv:498: Assertion failed in tl1_tb.dut.unnamedblk1: 'assert' failed.
+    [2902000] %Error: yambio_tl1.sv:497: Assertion failed in tl1_tb.dut.unnamedblk1: 'assert' failed.
+
+Line 498 is the response handshake and line 497 the request handshake. With
+the change (commit afce45a) the same build command passes all three runs, and the
+sign-off run below passes every bench run with the assertion compiled in.
+Both top runs used ``signoff run signoff/yambio_tl1.toml --only
+lock,design,bench,coverage,mutants -j 4``, the one before at commit 6320b96
+in a scratch clone, the one after at commit afce45a (``--out
+build/signoff/rst-top``)::
+
+    PASS  bench        16 of 16 items passed, 35 s
+    PASS  mutants      2 of 2 items passed, 216 s
+    figures: bench_hit_quads_per_cycle=1 bench_hit_latency_cycles=12 bench_cycles=3708
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (6320b96)
+     - After (afce45a)
+   * - workload hit latency, cycles
+     - 12
+     - 12
+   * - workload hits per cycle
+     - 1.0
+     - 1.0
+   * - top mutants caught, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - top coverage, lines
+     - 99.76% (841 of 843)
+     - 99.77% (862 of 864)
+   * - top coverage, branches
+     - 98.25% (337 of 343)
+     - 98.32% (351 of 357)
+   * - cycles of the top's ``reset`` run
+     - 4,299
+     - 4,299
+   * - bank mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+   * - bank mutants by the bank's own bench alone
+     - 96.7%, 95.0%
+     - 96.7%, 95.0%
+   * - bank coverage, lines and branches
+     - 100%, 97.54%
+     - 100%, 97.54%
+
+The bank's runs used ``signoff run signoff/tl1_bank.toml`` with the same
+options (``--out build/signoff/rst-bank`` after). The bank's survivor is the
+fill buffer's tag register loading on every cycle, as before. The mutant draw
+was the same before and after at both levels, and no mutant fell on the new
+flop. The new lines in the top's coverage counts include the assertion.
+``make cases-check xcheck`` passed at commit afce45a::
+
+    XCHECK PASS: control outputs known for 384 cycles after reset, 5 texel transfers, 6 misses, 6 fills, safety_flag 1
+
+No timing was run on the change. The handshake flops now take their reset
+from one flop with a fanout of 16 instead of the top's reset net, and their
+next-state logic is unchanged, so we expect no longer path into them. The
+top's physical flow has to be rerun from synthesis to show it. The assertion
+was not part of a gate-level run and is not proven formally.
 
 Not checked
 -----------

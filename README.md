@@ -135,14 +135,14 @@ Open:
   behind its reset hold. The top has no survivor: the lost reset of a bank's scrubber set, which
   survived while every top scrubber case waited for all sets to be scrubbed, now fails the reset
   run, whose short scrub windows after two resets must pass set 12.
-- At the bank ports the top does not fully meet the rule that no transfer is offered or accepted
-  while the logic behind it is in reset. Its registers that drive `breq_valid`, `bresp_ready`,
-  `miss_ready` and `fill_valid` keep their values for the cycle after the top's own reset register
-  rises, so one transfer can pass between a bank that still runs and top control that is being
-  reset. Nothing of it reaches the block's ports, and no bench can see it there; a simulation with
-  probes inside the design saw such transfers in the reset and random runs. Meeting the rule needs
-  an RTL change. The bank's own late cycle (its outputs in the cycle after the edge that samples
-  `rst_n` low) is specified in the interface, section Reset at the bank ports, checked by the
-  bank bench's `reset` run, and never meets a transfer inside the top.
+- The rule that no bank port offers or accepts a transfer while the logic behind it is in reset is
+  held by an assertion in the top's RTL, which runs in every RTL simulation of the top's bench and
+  fails in the reset and random runs of the RTL before commit afce45a. It is not proven formally
+  and is not part of the gate-level runs. The top's registers that drive `breq_valid`,
+  `bresp_ready`, `miss_ready` and `fill_valid` are now reset one edge ahead of the control behind
+  them (yambio-tl1 interface, section Reset at the bank ports), and the top's physical flow has
+  not yet been rerun with that change. The bank's own late cycle (its outputs in the cycle after
+  the edge that samples `rst_n` low) is checked by the bank bench's `reset` run and never meets a
+  transfer inside the top.
 - The bank's own bench counts only for coverage and mutants, as the sign-off command defines an
   extra bench; its bench check runs the top-level bench alone.
