@@ -370,10 +370,6 @@ congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
 and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
 Top RTL changes after the freeze, and Scrubber start set and bank reset
-outputs. Top cells and Top static IR drop read the first-pass top's databases
-and reports, and ran no flow stage.
-
-and the ROB write path, Top static IR drop, and Clean rebuild by make
-signoff. Top cells reads the first-pass top's databases and reports, and ran
+outputs. Top cells reads the first-pass top's databases and reports, and ran
 no flow stage. Top static IR drop split the drop on the first-pass databases
 and measured the new grid in scratch sessions.
