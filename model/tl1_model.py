@@ -146,15 +146,15 @@ def needs_side(request):
     return request.op == OP_CONFIG or (request.op == OP_QUAD and request.eot == 1)
 
 
-def stall_accepts(requests, held=1):
-    """Requests accepted behind `held` reorder buffer entries that cannot leave, until req_ready
-    stays low.
+def stall_accepts(requests, held=1, held_side=0):
+    """Requests accepted behind `held` reorder buffer entries that cannot leave, `held_side` of
+    them with a side place, until req_ready stays low.
 
     The first request that finds no reorder buffer entry, no side place or, as a reference
     write, no place for its value waits in the request input, and the next one fills the
     input's other place."""
     entries = held
-    side = 0
+    side = held_side
     ref_writes = 0
     for position, request in enumerate(requests, 1):
         if request.op not in (OP_QUAD, OP_CONFIG):

@@ -164,13 +164,13 @@ class Case:
         expected count is set by stall_end once the requests behind it are in."""
         return self.add(model.K_STALL)
 
-    def stall_end(self, index):
+    def stall_end(self, index, held_side=0):
         requests = []
         for value in self.records[index + 1:]:
             record = model.StimRecord(value)
             if record.kind == model.K_REQ:
                 requests.append(record.request())
-        accepts = model.stall_accepts(requests)
+        accepts = model.stall_accepts(requests, held_side=held_side)
         record = self.records[index] & ~(((1 << 32) - 1) << 172)
         self.records[index] = record | (accepts << 172)
 
@@ -703,6 +703,16 @@ def case_backpressure():
     case.sync()
 
     side_queue_rounds(case, pool, fresh_tags)
+
+    # One-quad tiles on hits at one per cycle. Each takes a side place, and the places must
+    # come back as fast as they are taken.
+    case.l2fill(10, 30, 0, 0)
+    case.sync()
+    case.window(True)
+    for step in range(1100):
+        case.quad(conflict_free_lanes(case, pool), tile=step & 0xFF, eot=1, mark=1)
+    case.window(False)
+    case.sync(True)
     return case
 
 
@@ -775,6 +785,59 @@ def side_queue_rounds(case, pool, fresh_tags):
             case.quad(conflict_free_lanes(case, pool))
 
     blocked(plain_only)
+
+
+def side_queue_reset_rounds(case, pool):
+    """One-quad tiles behind a miss that is an end-of-tile quad itself, so it holds a side place
+    and one tile fewer is taken. The side queue is then filled again and the block reset while
+    req_ready is low. After the reset all 16 places must be free and the tiles compared with
+    their own references."""
+    fresh_tags = iter(range(0x8B00, 0x8C00))
+    tiles = list(range(200, 220))
+
+    def held_miss(tile, eot):
+        case.l2fill(10, 30, 0, 0, hold=True)
+        blocker = line(next(fresh_tags), case.random.randrange(40, 64), case.random.randrange(4))
+        case.line_quad(blocker, tile=tile, eot=eot)
+        case.wait_l2(1)
+
+    # Blocker with a side place of its own
+    case.l2fill(10, 30, 0, 0)
+    for tile in tiles:
+        case.ref_write(tile)
+    case.ref_write(199)
+    case.sync()
+    held_miss(199, 1)
+    case.release_all(300, hold_off=True)
+    index = case.stall()
+    for tile in tiles:
+        case.quad(conflict_free_lanes(case, pool), tile=tile, eot=1)
+    case.stall_end(index, held_side=1)
+    case.sync()
+
+    # Reset with every place reserved, two tiles in the request input and req_ready low
+    held_miss(230, 1)
+    for tile in range(231, 248):
+        case.quad(conflict_free_lanes(case, pool), tile=tile, eot=1)
+    case.wait(20)
+    case.reset(16)
+
+    # All places free again, and every tile read from its own place
+    case.l2fill(10, 30, 0, 0)
+    for tile in tiles:
+        case.ref_write(tile)
+    case.sync()
+    held_miss(0, 0)
+    case.release_all(300, hold_off=True)
+    index = case.stall()
+    for tile in tiles:
+        case.quad(conflict_free_lanes(case, pool), tile=tile, eot=1)
+    case.ref_write(7, 0x0BADCAFE)
+    case.quad(conflict_free_lanes(case, pool), tile=7, eot=1)
+    case.stall_end(index)
+    case.sync()
+    case.flag_clear()
+    case.sync()
 
 
 def case_miss_order():
@@ -1273,6 +1336,8 @@ def case_reset():
         for primary in primaries:
             case.line_quad(primary)
         case.sync(True)
+
+    side_queue_reset_rounds(case, pool)
 
     # Scrubbers stopped before a reset run again after it
     for bank in range(4):
