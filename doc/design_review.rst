@@ -4,11 +4,16 @@ yambio-tl1 design review
 The plan was reviewed before any design work by working concrete cases through
 it, and only faults that a failing case could show were kept. R1 to R10 came
 from that review, and R11 to R13 from a second reading of the plan. R14 is the
-hazard of the ROB's side queue, which came after RTL freeze (Top RTL changes
-after the freeze). It was written down with that change and has not been
-through a review of its own. Each fault
-has been fixed in yambio-tl1 plan or yambio-tl1 interface, and each is covered
-by a test or run. The models are described in yambio-tl1 protocol models.
+hazard of the ROB's side queue, which came after the RTL freeze (Top RTL
+changes after the freeze) and was written down with that change.
+
+R14 to R19 come from a review of the three top RTL changes after the freeze:
+the side queue, the clock gates on the fill router and the miss arbiter, and
+the write merger's copy of the head index. We worked cases through the RTL of
+each change and ran the ones that the bench can reach. R16 to R19 found no
+failing case, and their rows say what was tried. Each fault has been fixed in
+yambio-tl1 plan or yambio-tl1 interface, and each is covered by a test or run.
+The models are described in yambio-tl1 protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -194,4 +199,75 @@ by a test or run. The models are described in yambio-tl1 protocol models.
        configuration packets and conflicting end-of-tile quads, and plain
        quads that fill the ROB) and checks the number of requests accepted before
        ``req_ready`` falls against the reference model. The ROB's assertions
-       on the queue's reservations.
+       on the queue's reservations. Worked through again in the review, the
+       case stands as written, and the fix holds in the cases of R15 to R17.
+   * - R15
+     - low
+     - The interface said that 18 one-quad tiles are accepted behind a miss
+       at the ROB head before ``req_ready`` falls. That holds only when the
+       miss is a plain quad. When the miss is a one-quad tile itself, it
+       keeps one of the 16 side places, so 17 tiles are accepted. A testbench
+       written from the example alone expects 18.
+     - The example in yambio-tl1 interface, section Requests, and in
+       yambio-tl1 plan, section Units, now gives both counts. The reference
+       model counts the side places of the held entries.
+     - The ``reset`` run, with one-quad tiles behind an end-of-tile miss (17
+       accepted, then ``req_ready`` low). With the held entry's place left
+       out of the model's count the run fails (17 accepted, 18 expected).
+   * - R16
+     - none
+     - No failing case found. We tried a reset of 16 cycles with all 16 side
+       places reserved, two one-quad tiles waiting in the request input and
+       ``req_ready`` low. Reset clears the reservation count, the room flag
+       and both queue pointers. The per-entry flags keep their values, but a
+       flag is read only for an entry written after the reset.
+     - None needed.
+     - The ``reset`` run fills the queue behind a held end-of-tile miss,
+       resets the block, and then takes 18 tiles behind a plain miss, each
+       compared with its own reference and one with a wrong reference. A
+       copy of the RTL that kept its reservations over the reset stopped
+       taking requests after it. A copy without the pointer reset passed
+       this round, because 16 writes bring the write pointer round to the
+       read pointer again, and failed earlier in the run (record 98, a wrong
+       flag).
+   * - R17
+     - none
+     - No failing case found. We tried conflict-free hits at one quad per
+       cycle with every quad a one-quad tile, so that each one takes a side
+       place. A place can be taken again one cycle after its entry leaves the
+       head, 10 cycles after it was taken, so 16 places leave 6 spare and the
+       stream never waits. Hit latency stays at 12.
+     - None needed.
+     - The ``backpressure`` run ends with a throughput window of 1,100 such
+       tiles (1.000 quads per cycle, hit latency 12). With 8 places the
+       window fails with stalls of 2 cycles in every 10 and a hit latency of
+       14.
+   * - R18
+     - none
+     - No failing case found for the clock gates on the fill router's input
+       register and the miss arbiter's four holding registers. Each gate
+       opens on exactly the condition of the enable multiplexer it replaces
+       (input register empty or fill register free, a bank's miss accepted).
+       Neither register has a reset for the gate to hold back. Each gate
+       takes ``scan_en`` at its test enable like every other gate, so the
+       flops shift whatever the enable is.
+     - None needed.
+     - Every bench run moves fills and misses through both registers, also
+       across the resets of the ``reset`` and ``random`` runs. The scan
+       shift simulation and the scan check were not run on this RTL.
+   * - R19
+     - none
+     - No failing case found for the write merger's copy of the head index.
+       The copy is one entry behind the head only in the cycle after an entry
+       leaves. Every entry still in the ROB keeps its age order then, and only
+       the index that has just left would be judged wrongly. That place can
+       be allocated again in that cycle when the ROB was full, but a response
+       to it comes at least eight cycles later. We worked this through with
+       the ROB full and with the head wrapping from 127 to 0.
+     - None needed.
+     - The merger's assertion, in every run. The last round of
+       ``backpressure`` fills the ROB with plain quads and allocates every
+       place again as soon as it is freed, and the ``reset`` and
+       ``backpressure`` runs hold the texel port low with the ROB full.
+       With the copy one more entry behind, the assertion fails in
+       ``miss_order`` and ``backpressure``.

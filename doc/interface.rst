@@ -227,9 +227,10 @@ configuration packet or end-of-tile quad waits because 16 earlier ones have
 not yet left the ROB head. Plain quads and rejected requests never wait for
 that last reason. A request that has to wait stays in the first of the
 request input's two places, the input accepts one more request into the
-second, and ``req_ready`` then falls. For example, with a miss at the ROB head
-and a stream of one-quad tiles behind it, 18 of the tiles are accepted before
-``req_ready`` falls.
+second, and ``req_ready`` then falls. For example, with a plain quad waiting
+for a miss at the ROB head and a stream of one-quad tiles behind it, 18 of the
+tiles are accepted before ``req_ready`` falls. When the miss is a one-quad tile
+itself, it keeps a place, and 17 tiles are accepted behind it.
 
 Texel port
 ----------

@@ -199,8 +199,9 @@ they leave the head. Each entry therefore keeps one flag that says so, and
 those fields wait in a 16-place side queue that is read in order as flagged
 entries leave. The coalescer reserves a place when it takes such an entry, so
 with 16 of them in the ROB the next one waits and ``req_ready`` falls. For
-example, behind a miss at the head, 18 one-quad tiles are accepted: 16 take
-the places and two fill the request input.
+example, behind a plain quad that misses at the head, 18 one-quad tiles are
+accepted: 16 take the places and two fill the request input. Behind a one-quad
+tile that misses, 17 are accepted, because the miss keeps a place of its own.
 
 The write merger writes the oldest pending index each cycle. It judges age
 against its own copy of the head index, which is one cycle old, so the head
