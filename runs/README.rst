@@ -292,6 +292,17 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top static IR drop
+   * - review of the top RTL changes, bench, coverage and mutants, commit
+       ff3f64c
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Review of the top RTL changes
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -337,15 +348,17 @@ The two rows for commit d526ac2 are ``signoff run --only
 lock,design,bench,coverage,mutants -j 3`` in the working tree, which build no
 layout. They decided that the top's bench catches every drawn mutant (30 of
 30) and that the bank's outputs around a reset hold to the interface
-specification.
+specification. The row for commit ff3f64c is the same command with the
+review's new bench rounds, and decided that they pass and that the new RTL
+still catches every drawn mutant.
 
 Each record has a page of its own in this folder: Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
 and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
-Top RTL changes after the freeze, and Scrubber start set and bank reset
-outputs. Top cells and Top static IR drop read the first-pass top's databases
+Top RTL changes after the freeze, Scrubber start set and bank reset outputs,
+and Review of the top RTL changes. Top cells and Top static IR drop read the first-pass top's databases
 and reports, and ran no flow stage.
 
 and the ROB write path, Top static IR drop, and Clean rebuild by make

@@ -144,5 +144,8 @@ Open:
   an RTL change. The bank's own late cycle (its outputs in the cycle after the edge that samples
   `rst_n` low) is specified in the interface, section Reset at the bank ports, checked by the
   bank bench's `reset` run, and never meets a transfer inside the top.
+- The ROB's side queue works only at a power-of-two depth, because its pointers wrap at the width
+  that holds the depth. The design uses 16 places; copies with 10 and 12 returned other entries'
+  texels (runs/, Review of the top RTL changes).
 - The bank's own bench counts only for coverage and mutants, as the sign-off command defines an
   extra bench; its bench check runs the top-level bench alone.
