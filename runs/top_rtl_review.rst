@@ -67,7 +67,8 @@ Figures
 
 The figures come from ``signoff run signoff/yambio_tl1.toml --only
 lock,design,bench,coverage,mutants -j 3`` at commit ff3f64c, which adds the
-bench sections (run ``review-top``). Design, bench, coverage and mutants
+bench sections (run ``review-top``), and again at be1c811, which adds only
+these documents, with the same figures. Design, bench, coverage and mutants
 pass, and ``lock`` reads N/A because this clone has no locked files beside it.
 The earlier figures are those of Top RTL changes after the freeze::
 
