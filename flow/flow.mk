@@ -40,24 +40,31 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(call run_stage,LEVEL,SCRIPT,INPUT) runs one of the project's stages in the ORFS environment.
-# The database is written under a temporary name, so a failed stage leaves no output behind.
+# $(call run_stage,LEVEL,SCRIPT,INPUT[,ATTEMPTS]) runs one of the project's stages in the ORFS
+# environment, up to ATTEMPTS times (default once). The database is written under a temporary
+# name, so a failed stage leaves no output behind.
 define run_stage
-	$(call orfs,$(1)) run \
-	  RUN_SCRIPT=$(CURDIR)/$(2) \
-	  RUN_LOG_NAME_STEM=$(basename $(@F)) \
-	  STAGE_INPUT=$(CURDIR)/$(3) \
-	  STAGE_OUTPUT=$(CURDIR)/$@.partial \
-	  STAGE_REPORTS=$(CURDIR)/$(@D)/reports \
-	  FINAL_RESULTS=$(CURDIR)/build/$(1)/results/asap7/$(1)/base
+	for attempt in $(shell seq $(or $(4),1)); do \
+	  if $(call orfs,$(1)) run \
+	    RUN_SCRIPT=$(CURDIR)/$(2) \
+	    RUN_LOG_NAME_STEM=$(basename $(@F)) \
+	    STAGE_INPUT=$(CURDIR)/$(3) \
+	    STAGE_OUTPUT=$(CURDIR)/$@.partial \
+	    STAGE_REPORTS=$(CURDIR)/$(@D)/reports \
+	    FINAL_RESULTS=$(CURDIR)/build/$(1)/results/asap7/$(1)/base; then break; fi; \
+	  if [ $$attempt -eq $(or $(4),1) ]; then exit 1; fi; \
+	done
 	mv $@.partial $@
 endef
+
+# The ECO stage may stop on a pin that lost its access point, and then runs again (eco.tcl).
+stage_attempts = $(if $(filter 5_3_eco,$(1)),3)
 
 FLOW_SETTINGS = $(FLOW_THREADS) $(FLOW_DONT_USE) $(SYNTH_DONT_USE) $(DIE_ASPECT_RATIO) $(WEST_RING_WIDTH) $(SPINE_WIDTH) $(OUTER_RING_WIDTH)
 STAGE_COMMON := flow/scripts/open.tcl
 
 # Stages that legalize cells read the fence procedures too.
-stage_fences = $(if $(filter 3_3_% 4_% 5_1_%,$(1)),flow/scripts/fences.tcl)
+stage_fences = $(if $(filter 3_3_% 4_% 5_1_% 5_3_%,$(1)),flow/scripts/fences.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -74,7 +81,7 @@ $(BANK_BUILD)/1_synth.odb: $(BANK_BUILD)/1_synth.inputs
 
 # Bank stages, each from the database of the one before
 BANK_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
-  4_1_cts 5_1_grt 5_2_route 6_1_final
+  4_1_cts 5_1_grt 5_2_route 5_3_eco 6_1_final
 bank_script_2_1_scan := flow/scripts/scan_swap.tcl
 bank_script_2_2_floorplan := flow/tl1_bank/floorplan.tcl
 bank_script_2_3_macros := flow/tl1_bank/macros.tcl
@@ -86,6 +93,7 @@ bank_script_3_3_detail := flow/scripts/detail_place.tcl
 bank_script_4_1_cts := flow/tl1_bank/cts.tcl
 bank_script_5_1_grt := flow/scripts/global_route.tcl
 bank_script_5_2_route := flow/scripts/detail_route.tcl
+bank_script_5_3_eco := flow/scripts/eco.tcl
 bank_script_6_1_final := flow/scripts/final.tcl
 bank_input_2_1_scan := 1_synth
 bank_input_2_2_floorplan := 2_1_scan
@@ -98,7 +106,8 @@ bank_input_3_3_detail := 3_2_stitch
 bank_input_4_1_cts := 3_3_detail
 bank_input_5_1_grt := 4_1_cts
 bank_input_5_2_route := 5_1_grt
-bank_input_6_1_final := 5_2_route
+bank_input_5_3_eco := 5_2_route
+bank_input_6_1_final := 5_3_eco
 
 # Stages from the clock tree on also read route.mk.
 bank_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/tl1_bank/route.mk)
@@ -108,9 +117,16 @@ $(BANK_BUILD)/$(1).inputs: $(BANK_BUILD)/$(bank_input_$(1)).odb $(bank_script_$(
 	$$(call record_inputs,$$(FLOW_SETTINGS))
 
 $(BANK_BUILD)/$(1).odb: $(BANK_BUILD)/$(1).inputs
-	$$(call run_stage,tl1_bank,$(bank_script_$(1)),$(BANK_BUILD)/$(bank_input_$(1)).odb)
+	$$(call run_stage,tl1_bank,$(bank_script_$(1)),$(BANK_BUILD)/$(bank_input_$(1)).odb,$(call stage_attempts,$(1)))
 endef
 $(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(stage))))
+
+# The ECO stage repairs on the routed database's own extraction, made in a session of its own
+$(BANK_BUILD)/5_2_route.spef: $(BANK_BUILD)/%.spef: $(BANK_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl \
+	  RUN_LOG_NAME_STEM=$*_extract STAGE_INPUT=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@.partial
+	mv $@.partial $@
+$(BANK_BUILD)/5_3_eco.inputs: $(BANK_BUILD)/5_2_route.spef flow/scripts/net_names.tcl
 
 # GDS of the routed bank, merged with the kit's cell and macro layouts
 BANK_FINAL := $(BANK_BUILD)/results/asap7/tl1_bank/base
@@ -148,7 +164,7 @@ bank-check: $(BANK_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl
 	  RUN_LOG_NAME_STEM=check_floorplan STAGE_INPUT=$(CURDIR)/$< CHECK_CI=$(CHECK_CI)
 
 .PHONY: bank-synth bank-scan bank-floorplan bank-macros bank-pins bank-pdn bank-place bank-report bank-image bank-check bank-abstract \
-  bank-cts bank-grt bank-route bank-final bank-gds
+  bank-cts bank-grt bank-route bank-eco bank-final bank-gds
 bank-synth: $(BANK_BUILD)/1_synth.odb
 bank-scan: $(BANK_BUILD)/2_1_scan.odb
 bank-floorplan: $(BANK_BUILD)/2_5_pdn.odb
@@ -162,6 +178,7 @@ bank-abstract: $(BANK_VIEWS)
 bank-cts: $(BANK_BUILD)/4_1_cts.odb
 bank-grt: $(BANK_BUILD)/5_1_grt.odb
 bank-route: $(BANK_BUILD)/5_2_route.odb
+bank-eco: $(BANK_BUILD)/5_3_eco.odb
 bank-final: $(BANK_BUILD)/6_1_final.odb
 bank-gds: $(BANK_FINAL)/6_final.gds
 
@@ -199,7 +216,7 @@ top-netlist: $(TOP_NETLIST_BUILD)/1_synth.v
 
 # Top stages, each from the database of the one before
 TOP_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
-  4_1_cts 5_1_grt 5_2_route 6_1_final
+  4_1_cts 5_1_grt 5_2_route 5_3_eco 6_1_final
 top_script_2_1_scan := flow/scripts/scan_swap.tcl
 top_script_2_2_floorplan := flow/yambio_tl1/floorplan.tcl
 top_script_2_3_macros := flow/yambio_tl1/macros.tcl
@@ -211,6 +228,7 @@ top_script_3_3_detail := flow/scripts/detail_place.tcl
 top_script_4_1_cts := flow/yambio_tl1/cts.tcl
 top_script_5_1_grt := flow/yambio_tl1/global_route.tcl
 top_script_5_2_route := flow/yambio_tl1/detail_route.tcl
+top_script_5_3_eco := flow/scripts/eco.tcl
 top_script_6_1_final := flow/yambio_tl1/final.tcl
 top_input_2_1_scan := 1_synth
 top_input_2_2_floorplan := 2_1_scan
@@ -223,7 +241,8 @@ top_input_3_3_detail := 3_2_stitch
 top_input_4_1_cts := 3_3_detail
 top_input_5_1_grt := 4_1_cts
 top_input_5_2_route := 5_1_grt
-top_input_6_1_final := 5_2_route
+top_input_5_3_eco := 5_2_route
+top_input_6_1_final := 5_3_eco
 
 top_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/yambio_tl1/route.mk)
 
@@ -232,13 +251,19 @@ $(TOP_BUILD)/$(1).inputs: $(TOP_BUILD)/$(top_input_$(1)).odb $(top_script_$(1)) 
 	$$(call record_inputs,$$(FLOW_SETTINGS))
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
-	$$(call run_stage,yambio_tl1,$(top_script_$(1)),$(TOP_BUILD)/$(top_input_$(1)).odb)
+	$$(call run_stage,yambio_tl1,$(top_script_$(1)),$(TOP_BUILD)/$(top_input_$(1)).odb,$(call stage_attempts,$(1)))
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 $(TOP_BUILD)/3_2_stitch.inputs: flow/yambio_tl1/scan_lockups.tcl
 $(TOP_BUILD)/5_1_grt.inputs: flow/scripts/global_route.tcl
 $(TOP_BUILD)/5_2_route.inputs: flow/scripts/detail_route.tcl
 $(TOP_BUILD)/6_1_final.inputs: flow/scripts/final.tcl
+
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl \
+	  RUN_LOG_NAME_STEM=$*_extract STAGE_INPUT=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@.partial
+	mv $@.partial $@
+$(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.spef flow/scripts/net_names.tcl
 
 # GDS of the routed top, merged with the kit's cells and the bank's GDS
 TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base
@@ -282,7 +307,7 @@ top-check: $(TOP_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl
 	  RUN_LOG_NAME_STEM=check_floorplan STAGE_INPUT=$(CURDIR)/$< CHECK_CI=$(CHECK_CI)
 
 .PHONY: top-scan top-floorplan top-macros top-pins top-pdn top-place top-report top-image top-check \
-  top-cts top-grt top-route top-final top-gds
+  top-cts top-grt top-route top-eco top-final top-gds
 top-scan: $(TOP_BUILD)/2_1_scan.odb
 top-floorplan: $(TOP_BUILD)/2_2_floorplan.odb
 top-macros: $(TOP_BUILD)/2_3_macros.odb
@@ -294,5 +319,6 @@ top-image: $(TOP_BUILD)/reports/3_3_detail.png
 top-cts: $(TOP_BUILD)/4_1_cts.odb
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-final: $(TOP_BUILD)/6_1_final.odb
 top-gds: $(TOP_FINAL)/6_final.gds

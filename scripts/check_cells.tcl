@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
   }
 
   # repair_timing names every buffer that it inserts for hold hold<N>, inside whatever
-  # hierarchical prefix the instance took.
+  # hierarchical prefix the instance took, and the ECO's own delay cells are hold_eco<N>.
   set leaf [lindex [split [$inst getName] /] end]
-  if {[regexp {^hold[0-9]+$} $leaf]} {
+  if {[regexp {^hold(_eco)?[0-9_]+$} $leaf]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters $master_name
@@ -57,7 +57,7 @@ file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "level $level, database $database"
 puts $report [format "standard cells %d, area %.1f um2 (macros, taps, fillers and decaps left out)" $cells $cell_area]
-puts $report [format "hold buffers %d (instances named hold<N>), area %.1f um2, %.2f %% of cell area" $hold_count $hold_area $hold_pct]
+puts $report [format "hold buffers %d (instances named hold<N> and hold_eco<N>), area %.1f um2, %.2f %% of cell area" $hold_count $hold_area $hold_pct]
 dict for {name count} $hold_masters {
   puts $report "  $name $count"
 }
