@@ -175,7 +175,79 @@ proc hook_clock_pin {pin target prefix} {
     [$source getName] [expr {$count + 1}]]
 }
 
-# Clock gates whose flops arrive late move up the tree, so that their flops fall near the median
+# The tree builder hangs a few flops on a branch net beside the tree buffers below it, and those
+# arrive a level or more early, or late behind a long wire. After routing, fill buffer line
+# registers stood at 206 ps against a mean of 293 ps, with 133 ps of clock slew. Each such flop
+# moves to the nearest leaf net below that branch.
+proc is_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc tree_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_tree_buffer $inst]} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+proc leaf_nets_below {net} {
+  set buffers [tree_loads $net]
+  if {![llength $buffers]} {
+    return [list $net]
+  }
+  set leaves {}
+  foreach buffer $buffers {
+    lappend leaves {*}[leaf_nets_below [[$buffer findITerm Y] getNet]]
+  }
+  return $leaves
+}
+
+set branch_nets {}
+foreach inst [$block getInsts] {
+  if {[is_tree_buffer $inst]} {
+    lappend branch_nets [[$inst findITerm Y] getNet]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend branch_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+set rehung 0
+foreach net $branch_nets {
+  if {![llength [tree_loads $net]]} {
+    continue
+  }
+  set leaves [leaf_nets_below $net]
+  foreach iterm [$net getITerms] {
+    set flop [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_flop $flop]} {
+      continue
+    }
+    lassign [$flop getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign [[[net_driver $leaf] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr rehung
+  }
+}
+puts "Flops moved from branch nets to leaf nets: $rehung"
+estimate_parasitics -placement
+
+# Clock gates whose flops arrive late move up the tree, and those whose flops arrive early move
+# down it behind delay buffers, so that their flops fall near the median. The fill buffer's
+# line registers take fill_data straight from the ports, so an early gate there costs port skew
+# and hold buffers on every fill bit.
 set flop_arrivals {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -198,7 +270,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set late [expr {[mean $arrivals] - $flop_median}]
-  if {$late > 25} {
+  if {abs($late) > 20} {
     set clock_pin [$inst findITerm CLK]
     set target [expr {[pin_arrival "[$inst getName]/CLK"] - $late}]
     hook_clock_pin $clock_pin $target gate_clock_$gate_count
@@ -224,6 +296,25 @@ foreach pin $macro_clock_pins {
   incr macro_count
 }
 global_connect
+
+# The port buffers of the request and fill inputs drive 20 to 45 fF of wire across the PRQ and
+# both data channels. buffer_ports gave them BUFx2 and BUFx3, which left slews of 155 ps and a
+# missed setup at the PRQ clock gates after routing, so they are sized up here.
+set port_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+set resized_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(breq_|fill_)} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUFx[23]_} [[$inst getMaster] getName]]} {
+      $inst swapMaster $port_buffer
+      incr resized_ports
+    }
+  }
+}
+puts "Request and fill port buffers sized up: $resized_ports"
 
 estimate_parasitics -placement
 report_clock_skew
