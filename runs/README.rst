@@ -251,6 +251,46 @@ fakeregfile views are estimates, because those views are typical only.
      - 51,603 (5,438 router)
      - 4,615
      - Clean rebuild by make signoff
+   * - final stage writes the layout before extraction, on the clean rebuild's route
+     - bank
+     - final
+     - -26.5
+     - -279.4
+     - -28.6
+     - 0
+     - 0 beyond stock; routing check 2
+     -
+     - Bank layout fixes, clock tree and the ECO on the routed database
+   * - first ECO stage on the clean rebuild's route
+     - bank
+     - ECO and final
+     - -102.3
+     -
+     - -1.4
+     -
+     -
+     -
+     - Bank layout fixes, clock tree and the ECO on the routed database
+   * - ECO keeping flavor swaps' wires, same route
+     - bank
+     - ECO and final
+     - -34.7
+     -
+     - -6.5
+     -
+     -
+     -
+     - Bank layout fixes, clock tree and the ECO on the routed database
+   * - flops off branch nets, gate moves both ways, sized port buffers, ECO stage
+     - bank
+     - final
+     - -28.3
+     - -322.5
+     - -13.5
+     - 0
+     - 0 beyond stock; router 0
+     - 4,089
+     - Bank layout fixes, clock tree and the ECO on the routed database
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -282,7 +322,13 @@ that ``make -j2 signoff`` built in a fresh clone of commit 49c9de4 (8 threads a
 stage), recorded with ``--record`` in the working tree at commits 4cd3e4e
 (bank) and 391578a (top). Their DRC is the sign-off deck's count.
 
-Each record has a page of its own in this folder: Bank sizing by PRQ depth,
+The four rows of 23 December come from the working tree on 8 threads, judged
+by ``signoff run --only`` (slack, clocks and electrical; routing, DRC and LVS)
+and, for the last, by the whole run with ``--record`` at the commit that adds
+its record.
+
+Each record has a page of its own in this folder: Bank layout fixes, clock
+tree and the ECO on the routed database, Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells

@@ -14,8 +14,9 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 Both levels are rebuilt from a clean checkout by `make signoff` to GDS with their hand-off views,
 and each has had a whole `signoff run` in every mode on that rebuild; neither is signed off. The
-bank partition `tl1_bank` reads SIGNOFF OPEN with 21 checks passed, open on slack, clocks,
-electrical, routing, DRC and LVS. The top level `yambio_tl1` is still a dirty pass that reads
+bank partition `tl1_bank` was rebuilt from its tree stage with an ECO stage on the routed
+database and passes 21 checks, open on slack, clocks and electrical (runs/, Bank layout fixes,
+clock tree and the ECO on the routed database). The top level `yambio_tl1` is still a dirty pass that reads
 SIGNOFF OPEN with 21 checks passed: its detailed route stops at its iteration cap with 5,438
 violations in the crowded spine, long spine nets left on M2 to M5 cost up to 2.2 ns a stage, and
 slack, clocks, electrical, IR drop, routing, DRC, LVS and levels are open. Each miss is a row of
@@ -26,21 +27,21 @@ to M7 wires over the four banks' abstracts, with the top's cells in the 12 um ch
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank: setup -26.5 ps (SS), +100.9 ps (FF), hold -14.1 ps (SS) and -28.6 ps (FF), the same in all three modes but shift setup; top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (after its ECO stage, runs/, Bank layout fixes, clock tree and the ECO on the routed database): setup -28.3 ps (SS), +92.5 ps (FF), hold +15.5 ps (SS) and -13.5 ps (FF), the same in all three modes but shift setup; top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
 | Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,080 routed; top 21,701 at synthesis, 28,689 routed; 101,757 over all levels | whole runs |
-| SLVT share | at most 25% of cells | bank 3.94%, top 14.28% (routed) | `make own-checks` |
-| Hold buffers | under 10% of cell area | bank 5.72%, top 7.97% (routed) | `make own-checks` |
+| SLVT share | at most 25% of cells | bank 4.08% (after its ECO stage), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 6.54% (after its ECO stage), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
 | Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; taps and bank pins 26.0 ps at SS and 9.5 ps at FF at the tap buffers' outputs, 76.5 ps at the taps' loads | `make own-checks`; `make clock-record` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.65%, VSS 0.57%; top VDD 6.13%, VSS 5.90% against the top's 1.5% | whole runs |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, 2 router faults, 10,056 DRC markers mostly in the PRQ area; top: overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers | whole runs; stage logs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router fault, no DRC marker beyond a stock block's, LVS passes; top: overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | whole runs |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF OPEN (21 passed); top SIGNOFF OPEN (21 passed) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank 21 passed, open on slack, clocks and electrical (whole run with `--record` after its ECO stage); top SIGNOFF OPEN (21 passed) | whole runs |
 
 All figures come from the clean rebuild: `make -j2 signoff` in a fresh clone of commit 49c9de4
 (runs/, Clean rebuild by make signoff). That run skipped the top's whole run through a Makefile
@@ -87,7 +88,7 @@ package `rumur` for `make model`.
 | `make bank-place bank-report` | bank flow through detailed placement, and its timing report |
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
-| `make bank-final bank-gds` | bank through the clock tree, routing and extraction to GDS |
+| `make bank-final bank-gds` | bank through the clock tree, routing, the ECO stage on the routed database and extraction to GDS |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the own checks and the scan shift simulation |
@@ -120,10 +121,11 @@ Open:
 - Every other miss of both whole runs is a row of `signoff/pending`. At the top: IR drop of 6.1%
   against 1.5% with the M9 pins as ideal sources, slew on 1,086 pins, port register skew, and
   LVS (eight M2 shapes missing from the GDS, and the merged GDS's bank cell not drawn as in the
-  bank's own GDS). In the bank: setup -26.5 ps at a PRQ entry's clock gate enable, hold -28.6 ps
-  at FF mostly on scan inputs, port register skew, slew, corner-spacing DRC in the PRQ area and
-  five M2 shapes missing from the GDS. Hold after global route is not repaired at either level;
-  the ECO on the routed database is not written yet.
+  bank's own GDS). In the bank, after its ECO stage on the routed database: setup -28.3 ps,
+  hold -13.5 ps at FF on two scan inputs, port register skew 45.54 ps against 45.45 ps, one clock
+  pin's slew and slew on 48 pins. The top's missing M2 shapes look like the bank's, which the final
+  stage's new order fixed, but the top has not been rerun, and its ECO stage is wired but not yet
+  run.
 - The flat timing check and the clock record measure tap spread at different points (the taps'
   loads and the first cells in the banks, against the tap buffers' outputs and the bank pins), so
   they read 76.5 ps and 26.0 ps.
