@@ -323,6 +323,46 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Review of the top RTL changes
+   * - final stage writes the layout before extraction, on the clean rebuild's route
+     - bank
+     - final
+     - -26.5
+     - -279.4
+     - -28.6
+     - 0
+     - 0 beyond stock; routing check 2
+     -
+     - Bank layout fixes, clock tree and the ECO on the routed database
+   * - first ECO stage on the clean rebuild's route
+     - bank
+     - ECO and final
+     - -102.3
+     -
+     - -1.4
+     -
+     -
+     -
+     - Bank layout fixes, clock tree and the ECO on the routed database
+   * - ECO keeping flavor swaps' wires, same route
+     - bank
+     - ECO and final
+     - -34.7
+     -
+     - -6.5
+     -
+     -
+     -
+     - Bank layout fixes, clock tree and the ECO on the routed database
+   * - flops off branch nets, gate moves both ways, sized port buffers, ECO stage
+     - bank
+     - final
+     - -28.3
+     - -322.5
+     - -13.5
+     - 0
+     - 0 beyond stock; router 0
+     - 4,089
+     - Bank layout fixes, clock tree and the ECO on the routed database
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -377,7 +417,13 @@ decided that resetting the top's bank handshake registers one edge earlier
 passes every bench run, the new bank port assertion included, and keeps the workload
 figures (hit latency 12 cycles, 1.0 hits per cycle).
 
-Each record has a page of its own in this folder: Bank sizing by PRQ depth,
+The four rows of 23 December come from the working tree on 8 threads, judged
+by ``signoff run --only`` (slack, clocks and electrical; routing, DRC and LVS)
+and, for the last, by the whole run with ``--record`` at the commit that adds
+its record.
+
+Each record has a page of its own in this folder: Bank layout fixes, clock
+tree and the ECO on the routed database, Bank sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
