@@ -502,25 +502,53 @@ logic.
 Top regions and layers
 ~~~~~~~~~~~~~~~~~~~~~~
 
+Every top unit is fenced into a region beside the pins, banks and macros that
+it talks to, so that the spine carries buses between units and not the units
+themselves. The floorplan script finds each region from the banks, the top's
+macros and the core, and fills it with the unit's cells by instance name. A
+region is a single box that stops at the banks' halos, because global
+placement spreads a fence's cells over its whole box. The floorplan check
+fails when a region holds more than 65% of its free rows after placement.
+
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Contents
-   * - west ring
-     - request input and texel output registers, both ROB macros (one on
-       either side of the horizontal arm), the signature table near the
-       southwest corner, the signature unit
-   * - west arm
-     - coalescer, ROB control and write merger
-   * - centre
-     - crossbar, response registers, fill broadcast
-   * - north arm and north ring
-     - miss arbiter, L2 port registers
-   * - south ring
-     - safety flag and test pin registers
-   * - southwest corner
-     - ``core_clk`` pin, clock multiplexer, start of the trunk
+     - Box
+     - Units
+   * - request
+     - west ring, north of the high ROB macro
+     - request input, coalescer, configuration
+   * - output
+     - west ring, from the signature table up to the west arm
+     - texel output buffer, reset pipeline
+   * - rob
+     - west arm, 130 um from the west ring
+     - ROB control beside its two macros
+   * - merge
+     - west arm east of the ROB, the centre and 50 um of the east arm
+     - crossbar, write merger
+   * - response_north, response_south
+     - vertical arm, 60 um on either side of the centre
+     - response buffers of banks 0 and 1, and of banks 2 and 3
+   * - miss
+     - vertical arm, north of the response buffers
+     - miss arbiter
+   * - fill
+     - north ring, 80 um on either side of the vertical arm
+     - fill router, beside the L2 pins
+   * - signature
+     - south ring, from the west edge to 60 um east of the vertical arm
+     - signature unit, below its table
+
+The request pins enter the west edge beside the request region, the texel pins
+leave beside the output region, and the L2 pins sit on the north edge around
+the vertical arm. The east arm, the east ring and the rest of the north and
+south rings hold no unit, since no port or unit of the top faces them, and they
+take repeaters and clock buffers. Every top net longer than 100 um gets
+repeaters at placed points (``MAX_WIRE_LENGTH_UM``), which covers the fill
+bus from the north ring to the four banks' fill pins and the write data from
+the merger to the ROB macros.
 
 The top's ports follow the edges of the interface specification. The west edge
 has 304 pins (one per 0.85 um), the north edge 311 (one per 1.0 um) and the

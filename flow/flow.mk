@@ -254,7 +254,8 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).inputs
 	$$(call run_stage,yambio_tl1,$(top_script_$(1)),$(TOP_BUILD)/$(top_input_$(1)).odb,$(call stage_attempts,$(1)))
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
-$(TOP_BUILD)/3_2_stitch.inputs: flow/yambio_tl1/scan_lockups.tcl
+$(TOP_BUILD)/2_3_macros.inputs: flow/yambio_tl1/regions.tcl
+$(TOP_BUILD)/3_2_stitch.inputs: flow/yambio_tl1/scan_lockups.tcl flow/scripts/fences.tcl
 $(TOP_BUILD)/5_1_grt.inputs: flow/scripts/global_route.tcl
 $(TOP_BUILD)/5_2_route.inputs: flow/scripts/detail_route.tcl
 $(TOP_BUILD)/6_1_final.inputs: flow/scripts/final.tcl
@@ -302,7 +303,7 @@ $(TOP_BUILD)/reports/%.png: $(TOP_BUILD)/%.odb flow/yambio_tl1/image.tcl
 	  RUN_LOG_NAME_STEM=image_$* STAGE_INPUT=$(CURDIR)/$< IMAGE_FILE=$(CURDIR)/$@
 
 # Floorplan and scan targets of the placed top, and with CHECK_CI=1 its constraints, placement and supply
-top-check: $(TOP_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl
+top-check: $(TOP_BUILD)/3_3_detail.odb scripts/check_floorplan.tcl flow/yambio_tl1/region_fill.tcl
 	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan STAGE_INPUT=$(CURDIR)/$< CHECK_CI=$(CHECK_CI)
 

@@ -179,6 +179,24 @@ if {[llength $macros] && !$intruders} {
   pass "[llength $macros] macros fixed and oriented, inside the core, with clear keep-outs"
 }
 
+# Top regions: every unit is fenced, and no fence holds more than the plan's share of its rows
+if {$design eq "yambio_tl1"} {
+  source flow/yambio_tl1/region_fill.tcl
+  set fills [region_fill]
+  if {![llength $fills]} {
+    fail "no region is defined"
+  }
+  foreach fill $fills {
+    lassign $fill name rows cells percent
+    set line [format "region %s holds %.1f of %.1f um2 of rows, %.1f %%" $name $cells $rows $percent]
+    if {$percent > $::env(REGION_FILL_LIMIT)} {
+      fail "$line, over $::env(REGION_FILL_LIMIT) %"
+    } else {
+      pass $line
+    }
+  }
+}
+
 # Top: die ratio, channels between the banks and to the die edge, top macros in the west ring
 if {$design eq "yambio_tl1"} {
   set bank_box {}

@@ -1,9 +1,9 @@
 # Cells that repair adds join no fence. Before each legalization, a cell that lies inside a fence,
-# or over a macro next to one, joins that fence, so that the legalizer neither fails on it nor
-# moves it far from the channel.
+# or over a macro within 70 um of one (half a bank), joins that fence, so that the legalizer
+# neither fails on it nor moves it far from the channel.
 proc join_fences {} {
   set block [ord::get_db_block]
-  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set reach [expr {70 * [$block getDbUnitsPerMicron]}]
   set fences {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
@@ -42,10 +42,8 @@ proc join_fences {} {
     set best_distance $reach
     foreach fence $fences {
       lassign $fence group x0 y0 x1 y1
-      if {$y < $y0 || $y >= $y1} {
-        continue
-      }
-      set distance [expr {$x < $x0 ? $x0 - $x : ($x >= $x1 ? $x - $x1 : 0)}]
+      set distance [expr {($x < $x0 ? $x0 - $x : ($x >= $x1 ? $x - $x1 : 0)) + \
+        ($y < $y0 ? $y0 - $y : ($y >= $y1 ? $y - $y1 : 0))}]
       if {$distance == 0 || ($over_macro && $distance < $best_distance)} {
         set best $group
         set best_distance $distance

@@ -5,12 +5,17 @@ source flow/scripts/open.tcl
 source flow/scripts/fences.tcl
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
-global_route -congestion_iterations 50 \
+set iterations [expr {[info exists ::env(GRT_CONGESTION_ITERATIONS)] ? $::env(GRT_CONGESTION_ITERATIONS) : 50}]
+global_route -congestion_iterations $iterations \
   -congestion_report_file $::env(STAGE_REPORTS)/congestion.rpt -verbose
 
 # Repair
 estimate_parasitics -global_routing
-repair_design
+set wire_length {}
+if {[info exists ::env(MAX_WIRE_LENGTH_UM)]} {
+  set wire_length [list -max_wire_length $::env(MAX_WIRE_LENGTH_UM)]
+}
+repair_design {*}$wire_length
 join_fences
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 

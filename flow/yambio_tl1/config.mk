@@ -44,6 +44,14 @@ export MACRO_HALO = 2
 export BANK_HALO = 1.08
 export ROW_MIN_WIDTH = 2
 
+# Top regions, lengths along the spine in um, and the most of its rows that a region may hold
+export ROB_REGION_UM = 136
+export CENTRE_EAST_UM = 50
+export RESPONSE_REGION_UM = 66
+export L2_RING_REACH_UM = 80
+export SIGNATURE_EAST_UM = 60
+export REGION_FILL_LIMIT = 65
+
 # Power grid
 # M6 straps over the banks and the planned M7 pitch, M6 over the SRAMs, the M8 pitch before it is
 # fitted to the bank rows, and the pitch of the M9 straps
@@ -63,6 +71,13 @@ export SCAN_CHAINS = 8
 # The top's cells fill less than half of the channels' rows, but timing wants them packed
 # in the spine.
 export PLACE_DENSITY = 0.75
+
+# Every top net longer than this in um gets repeaters at placed points, since the spine nets run
+# 100 to 300 um between the units' regions.
+export MAX_WIRE_LENGTH_UM = 100
+# Legalization searches 2,000 sites and 300 rows, since a repeater over a bank may lie 80 um from
+# the nearest free row.
+export DETAIL_PLACEMENT_MAX_DISPLACEMENT = 2000 300
 
 # Setup repair before the clock tree leaves this much slack in ps for the tree and the wires.
 export SETUP_SLACK_MARGIN = 20

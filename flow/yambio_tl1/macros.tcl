@@ -44,7 +44,14 @@ set row_grid 2.16
 set macro_width [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getWidth]) / $micron}]
 set macro_x [grid_down [expr {$west_bank_edge - $macro_width}] $pitch]
 
-# The ROB pair on either side of the west arm, lanes 0-1 below and lanes 2-3 above
+# The signature table just above the south ring, which keeps the corner's rows for the clock
+# entry
+set signature [lindex [instances_of fakeram7_256x32] 0]
+set signature_y [grid_up [expr {$south_bank_edge + $::env(MACRO_HALO)}] $row_grid]
+place_macro -macro_name $signature -orientation R0 -location [list $macro_x $signature_y]
+
+# The ROB pair: lanes 2-3 above the west arm, and lanes 0-1 on the signature table, which leaves
+# the west ring between them and beside the arm to the texel output registers
 foreach name [instances_of fakeregfile_128x64] {
   if {[string match *low* $name]} {
     set rob_low $name
@@ -52,16 +59,10 @@ foreach name [instances_of fakeregfile_128x64] {
     set rob_high $name
   }
 }
-set rob_height [master_height fakeregfile_128x64]
-place_macro -macro_name $rob_low -orientation R0 \
-  -location [list $macro_x [grid_down [expr {$arm_bottom - $rob_height}] $row_grid]]
+set rob_low_y [grid_up [expr {$signature_y + [master_height fakeram7_256x32] + 2 * $::env(MACRO_HALO)}] $row_grid]
+place_macro -macro_name $rob_low -orientation R0 -location [list $macro_x $rob_low_y]
 place_macro -macro_name $rob_high -orientation R0 \
   -location [list $macro_x [grid_up $arm_top $row_grid]]
-
-# The signature table near the southwest corner, leaving the corner itself to the clock entry
-set signature [lindex [instances_of fakeram7_256x32] 0]
-place_macro -macro_name $signature -orientation R0 \
-  -location [list $macro_x [grid_up [expr {$south_bank_edge + $::env(WEST_RING_WIDTH)}] $row_grid]]
 
 # Rows end a halo away from each macro, and a narrower one from each bank, whose edges carry
 # pins on M4 and M5 only. So rows are cut around the top's macros before the banks are placed.
@@ -85,5 +86,7 @@ foreach inst [$block getInsts] {
       [expr {double([$box xMax]) / $micron}] [expr {double([$box yMax]) / $micron}]]
   }
 }
+
+source flow/yambio_tl1/regions.tcl
 
 write_db $::env(STAGE_OUTPUT)

@@ -23,15 +23,20 @@ set bank0 [[$block findInst u_bank0] getBBox]
 set bank1 [[$block findInst u_bank1] getBBox]
 set bank2 [[$block findInst u_bank2] getBBox]
 set vertical_arm [expr {([$bank0 xMax] + [$bank1 xMin]) / 2.0 / $micron}]
-set horizontal_arm [expr {([$bank2 yMax] + [$bank0 yMin]) / 2.0 / $micron}]
 
-# West edge: requests enter beside the west arm, where the coalescer sits, and texels leave
-# beside the reorder buffer macros below it. Reset enters further south.
-set_io_pin_constraint -region [span left [expr {$horizontal_arm - 4}] [expr {$horizontal_arm + 50}]] \
+# West edge: requests enter beside the request region north of the ROB macros, and texels and
+# reset leave and enter beside the output region, from the signature table up to the west arm.
+proc lowest_box {region_name} {
+  set boxes [[[ord::get_db_block] findRegion $region_name] getBoundaries]
+  return [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] 0]
+}
+set request_box [lowest_box request]
+set output_box [lowest_box output]
+set_io_pin_constraint -region [span left [expr {[$request_box yMin] / $micron}] [expr {[$request_box yMax] / $micron - 2}]] \
   -pin_names [port_names {req_*}]
-set_io_pin_constraint -region [span left [expr {$horizontal_arm - 48}] [expr {$horizontal_arm - 6}]] \
+set_io_pin_constraint -region [span left [expr {[$output_box yMin] / $micron + 6}] [expr {[$bank2 yMax] / $micron}]] \
   -pin_names [port_names {tex_*}]
-set_io_pin_constraint -region [span left [expr {$horizontal_arm - 60}] [expr {$horizontal_arm - 50}]] \
+set_io_pin_constraint -region [span left [expr {[$output_box yMin] / $micron}] [expr {[$output_box yMin] / $micron + 5}]] \
   -pin_names [port_names {rst_n}]
 
 # North edge: misses and fills on either side of the vertical arm, where the miss arbiter and

@@ -6,6 +6,7 @@ export HOLD_SLACK_MARGIN_PS = 10
 
 # Global route
 export GRT_LAYER_ADJUSTMENT = 0.25
+export GRT_CONGESTION_ITERATIONS = 10
 
 # Clock tree
 # Trunk and H buffers are SLVT, as in the bank's tree, to keep the trunk within its 200 ps.

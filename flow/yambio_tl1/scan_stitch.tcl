@@ -6,7 +6,10 @@ set micron [$block getDbUnitsPerMicron]
 source flow/yambio_tl1/scan_lockups.tcl
 
 # Legal places first: the quadrant of a cell near a centre line is decided by the row and site
-# that the legalizer gives it, and later legalization moves cells much less.
+# that the legalizer gives it, and later legalization moves cells much less. The buffers that
+# timing-driven global placement added join the fences they lie in first.
+source flow/scripts/fences.tcl
+join_fences
 detailed_placement
 
 set flops_by_quadrant [dict create nw {} ne {} se {} sw {}]
