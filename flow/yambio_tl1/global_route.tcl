@@ -1,6 +1,24 @@
-# Top global route: the shared stage (flow/scripts/global_route.tcl) with the platform's layer
-# adjustment on every layer, which the regions of the top's plan should route with in at most
-# ten congestion iterations (route.mk).
+# Top global route: the shared stage (flow/scripts/global_route.tcl) with layer-wise adjustments.
+#
+# The top's cells sit in 12 um channels, and their horizontal wires run along the channels on M2
+# and M4, or over the banks on M6. With 0.25 on every layer, the congestion iterations had not
+# removed the overflow in the spine after 35 of 50 iterations (over 45 minutes). M6 and M7 carry
+# only the top's long wires and have no pin access, so they are derated far less than M2 to M5:
+# with 0.15 on M2 to M5 and 0.05 on M6 and M7 the overflow reached 0 after 29 iterations, with
+# 598,000 um of wire, against 646,000 um with 0.25 on M2 to M5 (runs: Top global route).
+# With the regions of the top's plan, the platform's 0.25 on every layer still left 10,564
+# overflows after the 10 congestion iterations, over the banks (M6 and M7) and in the vertical
+# arm and west ring (runs: Top regions from the data flow). These values replace the single
+# GRT_LAYER_ADJUSTMENT that the shared stage applies.
+set ::top_lower_adjustment 0.15
+set ::top_upper_adjustment 0.05
+
+rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_all
+proc set_global_routing_layer_adjustment {layers adjustment} {
+  set_global_routing_layer_adjustment_all M2-M5 $::top_lower_adjustment
+  set_global_routing_layer_adjustment_all M6-M7 $::top_upper_adjustment
+  puts "Layer adjustment M2-M5 $::top_lower_adjustment, M6-M7 $::top_upper_adjustment (in place of $layers $adjustment)"
+}
 
 # Repair after global route adds cells where the west ring and the west end of the spine are
 # full. With the legalizer's default search of 27 um one run failed there on 133 cells
