@@ -363,6 +363,46 @@ fakeregfile views are estimates, because those views are typical only.
      - 0 beyond stock; router 0
      - 4,089
      - Bank layout fixes, clock tree and the ECO on the routed database
+   * - regions from the data flow (ROB region 136 um, response regions 66 um), commit 87cf872
+     - top
+     - detailed placement
+     - -72.2
+     - -197.7
+     - +3.1
+     -
+     -
+     - 3,569.7
+     - Top regions from the data flow
+   * - same
+     - top
+     - clock tree
+     - -111.8
+     - -55,917
+     - +5.0
+     -
+     -
+     -
+     - Top regions from the data flow
+   * - same, global route with 0.25 on every layer, 10 iterations
+     - top
+     - global route (failed)
+     -
+     -
+     -
+     - 10,564
+     -
+     -
+     - Top regions from the data flow
+   * - same, global route with 0.15 on M2-M5 and 0.05 on M6-M7, commit eec215f
+     - top
+     - global route (failed)
+     -
+     -
+     -
+     - 2,707
+     -
+     -
+     - Top regions from the data flow
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -422,8 +462,15 @@ by ``signoff run --only`` (slack, clocks and electrical; routing, DRC and LVS)
 and, for the last, by the whole run with ``--record`` at the commit that adds
 its record.
 
-Each record has a page of its own in this folder: Bank layout fixes, clock
-tree and the ECO on the routed database, Bank sizing by PRQ depth,
+The four rows of the top's regions come from ``make top-place top-check
+top-report`` and then ``make top-grt`` in the working tree on 8 threads, with
+the RTL of commit afce45a and the bank's views of the clean rebuild. Slack
+there is the placement report's and the tree stage's, with placement
+parasitics.
+
+Each record has a page of its own in this folder: Top regions from the data
+flow, Bank layout fixes, clock tree and the ECO on the routed database, Bank
+sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route
 congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells

@@ -21,7 +21,13 @@ SIGNOFF OPEN with 21 checks passed: its detailed route stops at its iteration ca
 violations in the crowded spine, long spine nets left on M2 to M5 cost up to 2.2 ns a stage, and
 slack, clocks, electrical, IR drop, routing, DRC, LVS and levels are open. Each miss is a row of
 `signoff/pending` (`yambio_tl1:*` and `tl1_bank:*`, and the own checks' rows). The RTL is frozen
-at commit 0a5bcbe, with later changes whose reasons are recorded (runs/, RTL freeze). The
+at commit 0a5bcbe, with later changes whose reasons are recorded (runs/, RTL freeze). The top's
+RTL has since been cut to 17,813 cells (runs/, Top RTL changes after the freeze), and the top is
+being laid out again with every unit fenced next to its pins, banks and macros (plan, Top regions
+and layers). That floorplan has been placed and taken through the clock tree, but its global route
+still ends with 2,707 overflows after the ten congestion iterations allowed (runs/, Top regions
+from the data flow), so the top's routed figures below still come from the clean rebuild of the
+earlier RTL and floorplan. The
 picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the rebuilt top: the top's M2
 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 
@@ -32,12 +38,12 @@ to M7 wires over the four banks' abstracts, with the top's cells in the 12 um ch
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,080 routed; top 21,701 at synthesis, 28,689 routed; 101,757 over all levels | whole runs |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,080 routed; top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 20,928 placed); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
 | SLVT share | at most 25% of cells | bank 4.08% (after its ECO stage), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
 | Hold buffers | under 10% of cell area | bank 6.54% (after its ECO stage), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
 | Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
-| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; taps and bank pins 26.0 ps at SS and 9.5 ps at FF at the tap buffers' outputs, 76.5 ps at the taps' loads | `make own-checks`; `make clock-record` |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.65%, VSS 0.57%; top VDD 6.13%, VSS 5.90% against the top's 1.5% | whole runs |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; tap spread 26.0 ps at SS and 9.5 ps at FF over the tap buffers' outputs and the bank pins (plan, Clock tree) | `make own-checks`; `make clock-record` |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.65%, VSS 0.57%; top VDD 6.13%, VSS 5.90% against the top's 1.5% (1.21% and 1.13% with the new grid rebuilt on the same routed top, runs/, Top static IR drop) | whole runs; `signoff run --only ir` |
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router fault, no DRC marker beyond a stock block's, LVS passes; top: overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
@@ -109,26 +115,27 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top's spine is too crowded to route well. Global route needs 35 congestion iterations and
-  detailed route stops at its cap with 5,438 violations, 2,390 of them shorts, all in the spine.
-  Long nets there stay on M2 to M5 with detours: the fill router's broadcast of `fill_data` to the
-  four banks carries 155 fF and 15.9 kOhm per bit (2.2 ns to the bank input, flat setup
-  -1,775.3 ps), and the write merger drives the ROB macros' write data over 91 to 111 fF nets
-  (top setup -1,601.5 ps). These nets need layer assignment to M6 and M7 or buffering along the
-  spine; the first pass, from another placement, read -452.3 ps.
-- Leaf clock nets still detour: one ROB entry's gated clock reaches 781.6 ps with a 553 ps slew,
-  so insertion, skew (299.8 ps), pulse width and hold miss at the top.
+- The top's new floorplan does not yet route. Global route ends with 10,564 overflows after ten
+  congestion iterations with the platform's adjustment of 0.25, and 2,707 with the first pass's
+  0.15 on M2 to M5 and 0.05 on M6 and M7, mostly in the vertical arm north of the centre, over
+  the banks and in the west ring. The ROB's region holds 66.2% of its rows after placement
+  against 65%, so `make top-check` fails on it. Setup after placement is -72.2 ps on seven
+  `scan_out` ports, whose chains cross the die from the north banks, and -111.8 ps after the
+  tree. No detailed route, ECO stage or sign-off run has been made on the new floorplan.
+- The routed top of the clean rebuild (earlier RTL and floorplan) detours long nets on M2 to M5:
+  the fill data broadcast carries 155 fF and 15.9 kOhm per bit (flat setup -1,775.3 ps), the
+  write merger drives the ROB macros over 91 to 111 fF (top setup -1,601.5 ps), and one ROB
+  entry's gated clock reaches 781.6 ps with a 553 ps slew, so insertion, skew (299.8 ps), pulse
+  width and hold miss there.
 - Every other miss of both whole runs is a row of `signoff/pending`. At the top: IR drop of 6.1%
-  against 1.5% with the M9 pins as ideal sources, slew on 1,086 pins, port register skew, and
+  against 1.5% with the M9 pins as ideal sources (the new grid is measured only on the old routed
+  top), slew on 1,086 pins, port register skew, and
   LVS (eight M2 shapes missing from the GDS, and the merged GDS's bank cell not drawn as in the
   bank's own GDS). In the bank, after its ECO stage on the routed database: setup -28.3 ps,
   hold -13.5 ps at FF on two scan inputs, port register skew 45.54 ps against 45.45 ps, one clock
   pin's slew and slew on 48 pins. The top's missing M2 shapes look like the bank's, which the final
   stage's new order fixed, but the top has not been rerun, and its ECO stage is wired but not yet
   run.
-- The flat timing check and the clock record measure tap spread at different points (the taps'
-  loads and the first cells in the banks, against the tap buffers' outputs and the bank pins), so
-  they read 76.5 ps and 26.0 ps.
 - Surviving mutants. In the mutant runs at commit d526ac2 one survives, in the bank: the fill
   buffer's tag register loading on every cycle instead of on `fill_accept` (19 of 20 control
   mutants). The register is read only while its fill is pending or draining, when `fill_ready` is
