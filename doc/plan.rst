@@ -421,7 +421,11 @@ They are 8.36 um wide, their pins are on one long edge, and R0 or MY keeps
 them upright, so only a vertical channel can hold them. The spine arms carry
 partition ports on both sides, so the macros go in the west ring, beside the
 outer edges of the west partitions, which carry no ports. They stand R0 with
-their pins facing west, toward the port registers of the west ring.
+their pins facing west, toward the port registers of the west ring. The
+signature table stands just above the south ring, the low ROB macro (lanes 0
+and 1) directly on it, and the high ROB macro (lanes 2 and 3) just above the
+horizontal arm, so that the west ring between the two ROB macros is free for
+the texel output registers.
 
 The spine arms carry the partition ports and the buses between the partitions
 and the top. In the vertical arm north of the centre, the fill bus (263 bits,
@@ -523,13 +527,13 @@ fails when a region holds more than 65% of its free rows after placement.
      - west ring, from the signature table up to the west arm
      - texel output buffer, reset pipeline
    * - rob
-     - west arm, 130 um from the west ring
+     - west arm, 136 um from the west ring
      - ROB control beside its two macros
    * - merge
      - west arm east of the ROB, the centre and 50 um of the east arm
      - crossbar, write merger
    * - response_north, response_south
-     - vertical arm, 60 um on either side of the centre
+     - vertical arm, 66 um on either side of the centre
      - response buffers of banks 0 and 1, and of banks 2 and 3
    * - miss
      - vertical arm, north of the response buffers
