@@ -56,7 +56,7 @@ without redoing a stage, and
 `make signoff` at commit 1b864fc in that clone then ran every step on those databases. The whole runs above were repeated with `--record` on the same databases
 in the working tree, at commit 4cd3e4e for the bank (which adds the bank's own bench) and 391578a
 for the top; their figures stand in runs/signoff.csv. `make ci` (run by `.ci/run` with an empty
-HOME) took 11.5 minutes (6 passed) in a fresh clone of commit ad0256e. The earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile
+HOME) took 11.7 minutes (6 passed) in a fresh clone of commit eec215f. The earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile
 views are estimates, because those views are typical only.
 
 ## Layout of the repository
@@ -85,7 +85,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (11.5 minutes on 8 threads in a fresh clone of commit ad0256e) |
+| `make ci` | the test command: what CI runs on every landing (11.7 minutes on 8 threads in a fresh clone of commit eec215f) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
