@@ -99,25 +99,57 @@ xcheck:
 	bash scripts/xcheck.sh rtl build/xcheck
 
 # Hand-off views of both levels
+# The kit's extraction rules hold one RC corner, so each corner's SPEF is the same extraction.
 HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift capture
+macro_note = The SRAM macros ($(1)) are the kit's stand-ins, whose Liberty is typical only, so every timing figure that rests on them is an estimate.
+
+# $(call handoff_level,LEVEL,FINAL_RESULTS,VIEWS_FOLDER,GDS_CONTENTS,MACROS) copies a level's views and writes its README
+define handoff_level
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(3)/$(1).lef $(HANDOFF)/$(1)/$(1).lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
+	  { echo "/* $(call macro_note,$(5)) */"; cat $(3)/$(1)_$$corner.lib; } > $(HANDOFF)/$(1)/$(1)_$$corner.lib; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  { echo "# $(call macro_note,$(5))"; cat $(3)/$(1)_$$mode.sdc; } > $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	done
+	{ echo "Hand-off views of $(1), from the routed database of this checkout"; \
+	  echo ""; \
+	  echo "$(1).gds: layout with $(4) merged in"; \
+	  echo "$(1).lef: abstract with the outline, the signal and supply pins and the blockages"; \
+	  echo "$(1)_slow.lib, $(1)_typical.lib, $(1)_fast.lib: timing models at SS, TT and FF, clock arcs through the routed tree"; \
+	  echo "$(1).v: netlist with the scan flops and the clock tree"; \
+	  echo "$(1)_slow.spef, $(1)_typical.spef, $(1)_fast.spef: parasitics, one extraction, since the kit's rules hold one RC corner"; \
+	  echo "$(1)_func.sdc, $(1)_shift.sdc, $(1)_capture.sdc: constraints by mode, port budgets against a register of the routed tree"; \
+	  echo ""; \
+	  echo "$(call macro_note,$(5)) The same macro view serves SS, TT and FF, and the SDC derates the macros by 10% for that reason."; \
+	  echo "The kit has no layout for these macros, so their cells in the GDS are empty."; \
+	  echo "Every Liberty and SDC file here begins with a comment line that repeats this."; \
+	} > $(HANDOFF)/$(1)/README
+endef
+
 .PHONY: handoff handoff-bank handoff-top
 handoff: handoff-bank handoff-top
 
-handoff-bank: $(BANK_FINAL)/6_final.gds $(BANK_VIEWS)
-	mkdir -p $(HANDOFF)/tl1_bank
-	cp $(BANK_FINAL)/6_final.gds $(HANDOFF)/tl1_bank/tl1_bank.gds
-	cp $(BANK_FINAL)/6_final.v $(HANDOFF)/tl1_bank/tl1_bank.v
-	cp $(BANK_FINAL)/6_final.spef $(HANDOFF)/tl1_bank/tl1_bank.spef
-	cp $(BANK_FINAL)/6_final.sdc $(HANDOFF)/tl1_bank/tl1_bank.sdc
-	cp $(BANK_VIEWS) $(HANDOFF)/tl1_bank/
+handoff-bank: $(BANK_FINAL)/6_final.gds $(BANK_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(BANK_BUILD)/views/tl1_bank_$(mode).sdc)
+	$(call handoff_level,tl1_bank,$(BANK_FINAL),$(BANK_BUILD)/views,the kit's cells,fakeram_256x128 and fakeram7_64x28)
 
-handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS)
-	mkdir -p $(HANDOFF)/yambio_tl1
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/yambio_tl1/yambio_tl1.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/yambio_tl1/yambio_tl1.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/yambio_tl1/yambio_tl1.spef
-	cp $(TOP_FINAL)/6_final.sdc $(HANDOFF)/yambio_tl1/yambio_tl1.sdc
-	cp $(TOP_VIEWS) $(HANDOFF)/yambio_tl1/
+handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(TOP_BUILD)/views/yambio_tl1_$(mode).sdc)
+	$(call handoff_level,yambio_tl1,$(TOP_FINAL),$(TOP_BUILD)/views,the kit's cells and the layout of tl1_bank,fakeregfile_128x64 and fakeram7_256x32 here and those of tl1_bank)
+
+# Each mode's SDC written from the routed database
+$(BANK_BUILD)/views/tl1_bank_%.sdc: $(BANK_BUILD)/6_1_final.odb flow/scripts/mode_sdc.tcl constraints/tl1_bank/%.sdc constraints/tl1_bank/interface.sdc
+	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
+	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/tl1_bank/$*.sdc SDC_OUTPUT=$(CURDIR)/$@
+
+$(TOP_BUILD)/views/yambio_tl1_%.sdc: $(TOP_BUILD)/6_1_final.odb flow/scripts/mode_sdc.tcl constraints/yambio_tl1/%.sdc constraints/yambio_tl1/interface.sdc
+	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
+	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/yambio_tl1/$*.sdc SDC_OUTPUT=$(CURDIR)/$@
 
 # Sign-off of every level, then the clock record and the own checks, which read the routed levels
 # (the own checks take the tap spread from the clock record).

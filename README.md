@@ -95,7 +95,7 @@ package `rumur` for `make model`.
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
 | `make bank-final bank-gds` | bank through the clock tree, routing, the ECO stage on the routed database and extraction to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of both levels in `build/handoff/`, with a README in each level's folder |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the own checks and the scan shift simulation |
 
