@@ -7,6 +7,13 @@ around the block and what the delivered views contain. Port behaviour is
 specified in yambio-tl1 interface, and the block's structure in yambio-tl1
 plan.
 
+Figures below name the run that gave them. The routed figures come from the
+clean rebuild of commit 49c9de4 (runs: Clean rebuild by make signoff), which
+has the earlier RTL and top floorplan. The top's new floorplan has been taken
+through its clock tree stage only (runs: Top regions from the data flow). The
+first routed run of the new floorplan, with ``make own-checks`` and ``make
+clock-record`` on it, will refresh every routed figure here.
+
 Rules for the chip
 ------------------
 
@@ -32,57 +39,132 @@ unknown in four-state simulation.
 Second, in the ``shift`` and ``capture`` modes the cluster's clock controller
 holds ``core_clk`` low except for the launch and capture pulses, and
 ``scan_en`` changes only while both ``core_clk`` and ``test_clk`` are low. The
-block selects ``test_clk`` with a plain multiplexer when ``test_mode`` and
-``scan_en`` are both high. With ``core_clk`` running freely, a change of
-``scan_en`` soon after a ``core_clk`` edge would cut a short pulse through that
-multiplexer, and a whole burst of capture pulses would pass in one 10 ns tester
-cycle.
+block selects ``test_clk`` with a plain multiplexer (``u_clock_mux``, an
+``AO22x2`` behind an AND of ``test_mode`` and ``scan_en``) when both are high.
+With ``core_clk`` running freely, a change of ``scan_en`` soon after a
+``core_clk`` edge would cut a short pulse through that multiplexer, and a whole
+burst of capture pulses would pass in one 10 ns tester cycle. The same holds
+for ``test_mode`` while ``scan_en`` is high, so ``test_mode`` is set before the
+first shift and held for the whole test session.
 
-Clocks and pins
----------------
+Outline and pins
+----------------
+
+The block is a rectangle of 324.324 x 270.270 um (1.2:1). Its four banks
+stand 2 x 2 around a cross-shaped spine, and the top's cells fill the spine
+and the rings along the die edge. The east edge carries no pin. Signal pins on
+the west edge are on M4, those on the north and south edges on M5.
+
+The pin stage (``flow/yambio_tl1/pins.tcl``) gives each group a span of one
+edge, found from the database: the banks as the macro stage placed them and
+the unit regions of the floorplan. The pin placer then sets the group's pins
+inside its span at least two tracks apart, and it packs most groups into a
+small part of the span. The script may still change before release, so the
+chip must take pin positions from the released LEF. The positions below are
+those of the new floorplan's pin stage.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
+   * - Pins
      - Edge
-     - Use
-   * - ``core_clk``
-     - southwest corner
-     - functional clock, 909 ps, from the cluster clock spine
-   * - ``test_clk``
-     - south
-     - scan shift clock, 10 ns
-   * - ``test_mode``, ``scan_en``
-     - south
-     - test mode selection, both 0 in functional operation
+     - Span that the pin script sets
+     - Placed (um along the edge)
+   * - ``req_*``
+     - west
+     - the request region (west ring above the high ROB macro), from its
+       lower edge to 2 um below its top
+     - 178.0 to 194.6
+   * - ``tex_*``
+     - west
+     - from 6 um above the lower edge of the output region up to the top of
+       ``u_bank2``, the lower side of the horizontal arm
+     - 116.6 to 129.0
    * - ``rst_n``
      - west
-     - synchronous reset, active low
-   * - ``req_*``, ``tex_*``
-     - west
-     - request and texel ports toward the shader core
+     - the lowest 5 um of the output region
+     - 96.0
    * - ``l2_*``
      - north
-     - miss and fill ports toward the L2 crossbar
-   * - ``safety_flag``, ``scan_in``, ``scan_out``
+     - 70 um either side of the vertical arm's centre line (165.300 um)
+     - 147.9 to 177.7
+   * - ``safety_flag``, ``test_clk``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
      - south
-     - safety flag and scan chains
+     - from 14 um to 30 um east of the vertical arm's centre line
+     - 14.1 to 195.2
+   * - ``core_clk``
+     - south
+     - fixed at half the west ring's width from the west edge
+     - 6.000
 
-The block's clock tree has at most 595 ps of insertion delay from the
-``core_clk`` pin to any flop. The arcs of the Liberty view start at that pin
-and include the insertion delay, so the chip times the block at its
-``core_clk`` pin. There is no other clock and no
-asynchronous input.
+The clean rebuild placed the other groups within 0.1 um of these
+positions, but ``req_*`` at 131.2 to 147.7 um and ``rst_n`` at 85.1 um,
+because its units were not yet fenced into regions.
+
+Clock
+-----
+
+``core_clk`` enters on M5 at the southwest corner, 6.000 um from the west
+edge on the south edge. Its only load is the clock multiplexer, which the
+tree stage places on the core's lower edge right at the pin, and the trunk of
+the H-tree starts beside it (yambio-tl1 plan, section Clock tree). There is no
+other functional clock and no asynchronous input.
+
+The chip times the block at the ``core_clk`` pin. The Liberty views start
+their arcs at that pin and include the routed tree, so their clock tree path
+is the insertion delay that the chip sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion from the ``core_clk`` pin (ps)
+     - SS
+     - TT
+     - FF
+     - Run
+   * - clock tree path of the top's Liberty view, least to most (no
+       derate)
+     - 264.4 to 739.6
+     - 214.0 to 602.0
+     - 187.3 to 528.1
+     - clean rebuild, ``make handoff``
+   * - every flop of both levels, SS late with 5% OCV
+     - 481.8 to 781.6
+     -
+     -
+     - clean rebuild, ``make own-checks``
+   * - tap buffer outputs and bank clock pins, SS late and FF early
+     - 292.2 to 318.2
+     -
+     - 179.6 to 189.1
+     - clean rebuild, ``make clock-record``
+   * - top flops, and bank flops through the bank's view (placement
+       parasitics)
+     - 504.5 to 595.4, banks to 597.7
+     -
+     - from 281.5
+     - new floorplan, tree stage
+
+The limit is 595 ps from the pin to any flop. The clean rebuild misses it at
+one ROB entry behind a clock gate whose leaf net has a slew of 553 ps. The
+new floorplan's tree stage reads 597.7 ps before routing.
+
+The chip's registers at the block's ports must be clocked to match the
+block's registers, because every port budget counts from the mean clock
+arrival at the block's registers and not from the pin. The chip's clock
+skew against that mean comes out of the budget.
 
 Port budgets
 ------------
 
 Every port is registered inside the block, so no path runs combinationally
 through it. A budget is the part of the clock period that the chip uses outside
-the block, counted from the mean clock arrival at the block's port registers.
+the block, counted from the mean clock arrival at the block's registers.
 The block meets timing with the rest of the period, driven by a
-``BUFx4_ASAP7_75t_R`` and loaded with 4 fF at every port.
+``BUFx4_ASAP7_75t_R`` and loaded with 4 fF at every port. The minimum delay is
+0 at every port, so for hold the chip must not change an input before that
+mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -113,71 +195,381 @@ Power
 
 The block's supply pins are the straps of its M8 and M9 mesh, ``VDD`` and
 ``VSS``. M8 and M9 carry nothing but this mesh, so the chip can reach the
-straps from above. The static IR limit of 2.5% per rail covers the block from
-these straps down, with 1.0% for the partitions and 1.5% for the top, and the
-chip's own drop up to the straps comes on top of it. The macros draw an
-estimated 86.5 mW, and the cells' power comes from the sustained workload's
-activity.
+straps from above. On M9 each rail has 15 straps 1.6 um wide at a pitch of
+21.6 um, which run the full height of the block (``VDD`` from x = 5.48 um,
+``VSS`` from x = 2.28 um). The chip lands its grid on these M9 straps. The
+clean rebuild's LEF also lists 13 M8 straps a rail as pins, and the top's new
+grid has 50.
+
+The static IR limit of 2.5% per rail covers the block from the M9 straps
+down, and the chip's own drop up to the straps comes on top of it. We share
+the limit between the levels, since a bank cell sees the drop of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured VDD, VSS
+     - Run
+   * - partition
+     - 1.0% (6.3 mV)
+     - 0.65%, 0.57%
+     - clean rebuild, bank's whole sign-off run
+   * - top, as routed
+     - 1.5% (9.45 mV)
+     - 6.13%, 5.90%
+     - clean rebuild, top's whole sign-off run
+   * - top, new grid
+     - 1.5% (9.45 mV)
+     - 1.21%, 1.13%
+     - new grid rebuilt on the clean rebuild's routed top,
+       ``signoff run --only ir`` (runs: Top static IR drop)
+
+The top's share is met only by the new grid, which no flow run has built
+yet. The macros draw an estimated 86.5 mW, and the cells' power comes from
+the sustained workload's activity.
 
 Scan
 ----
 
 The 40 chains run from ``scan_in[n]`` to ``scan_out[n]``, shifted by
-``test_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high.
+``test_clk`` at 100 MHz with ``test_mode`` and ``scan_en`` high. A bank's
+chains pass through the top without a top flop, so ``scan_in[8 + 8b + k]``
+enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Where
+     - Flops per chain, clean rebuild
+     - Flops per chain, new floorplan
+     - ``scan_in`` on the south edge (um)
+     - ``scan_out`` on the south edge (um)
    * - 0 to 7
      - top level
+     - 697 (chain 0), 696
+     - 561 (chains 0 to 6), 560
+     - 14.1 to 14.7
+     - 161.8 to 162.6
    * - 8 to 15
-     - bank 0 (``u_bank0``)
+     - bank 0 (``u_bank0``, northwest)
+     - 570
+     - 570 (bank views of the clean rebuild)
+     - 29.3 to 30.8
+     - 52.5 to 53.9
    * - 16 to 23
-     - bank 1 (``u_bank1``)
+     - bank 1 (``u_bank1``, northeast)
+     - 570
+     - 570
+     - 192.3 to 195.2
+     - 193.1 to 193.8
    * - 24 to 31
-     - bank 2 (``u_bank2``)
+     - bank 2 (``u_bank2``, southwest)
+     - 570
+     - 570
+     - 29.7 to 30.4
+     - 52.7 to 53.8
    * - 32 to 39
-     - bank 3 (``u_bank3``)
+     - bank 3 (``u_bank3``, southeast)
+     - 570
+     - 570
+     - 193.9 to 194.6
+     - 192.3 to 193.0
 
-The scan flops have only an inverted output, so a chain inverts its data at
-some stages. The test pattern tool reads this from the netlist. Clock gates
-pass the clock while ``scan_en`` is high.
+The flow orders the top's chains by the quadrant tap that clocks each flop and
+puts a lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is
+low) wherever a chain passes to another tap. The clean rebuild has two:
+``scan_lockup_0`` in chain 2 (southeast to southwest) and ``scan_lockup_1``
+in chain 4 (northwest to northeast). The new floorplan's stitch has three, in
+chains 3, 4 and 5. The longest chain takes 697 shift cycles, about 7 us at
+100 MHz. ``make scan-sim`` shifted 200 random bits through all 40 chains of
+the clean rebuild's placed top in 897 shift cycles without a mismatch.
+
+The scan flops have only an inverted output, so a chain may invert its data.
+In the clean rebuild chain 0 inverts and the others do not. The test pattern
+tool reads this from the netlist. Clock gates pass the clock while ``scan_en``
+is high.
+
+Constraints by mode
+-------------------
+
+The SDC of each mode holds the chip to the figures below. All three derate
+cells and nets by 5% (OCV) and the top's macros by 10%, and give 27 ps of
+setup and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Held by the chip
+     - Port budgets
+   * - ``func``
+     - ``core_clk``, 909 ps
+     - ``test_mode`` and ``scan_en`` at 0
+     - as in Port budgets, with ``test_clk`` as an input of the test group
+   * - ``shift``
+     - ``test_clk``, 10 ns
+     - ``test_mode`` and ``scan_en`` at 1
+     - 4,000 ps at every port, with ``core_clk`` as an input
+   * - ``capture``
+     - ``core_clk``, 909 ps
+     - ``test_mode`` at 1, ``scan_en`` at 0
+     - as in ``func``
+
+The SDC assumes that the chip balances its registers at the ports against
+the block's mean register clock arrival, that the chip's drivers and loads
+are no weaker than a ``BUFx4_ASAP7_75t_R`` and 4 fF, and that the clock
+controller keeps to the rules above. No mode times ``core_clk`` and
+``test_clk`` together, so the chip must never run both at the flops at once.
+
+Partition budgets of ``tl1_bank``
+---------------------------------
+
+The bank is hardened once and placed four times, mirrored so that its ports
+face the spine. Each of its port groups has a budget in every mode, set in
+``constraints/tl1_bank/`` (``bank_budget`` in each mode's SDC, applied by
+``interface.sdc``) and again in ``signoff/tl1_bank.toml`` for the sign-off's
+port check. A budget counts from the mean clock arrival at the bank's
+registers. An input budget holds the top register's clock-to-output (about
+68 ps at SS for an ``SDFHx1``) and the wire to the bank's pin, and the bank
+keeps 909 - 27 - budget ps for its side. An output budget holds the wire from
+the pin, any logic ahead of the top's register and its setup time (about
+25 ps). Across one boundary the two sides therefore add up to the period less
+the uncertainty. The only rate that the plan sets for a long wire is the
+trunk's 0.67 ps per um, so the allowance per um below is compared with it.
+
+The distances are from the new floorplan, from the bank's pins to the region
+that holds the top register. The slacks are the worst over the four copies,
+measured at the far side of each bank port in the flat timing of both levels
+with their extracted parasitics. They were read from the clean rebuild's
+routed netlists and SPEF with the libraries, SDC and annotation of
+``scripts/flat_timing.tcl``, split by port group. ``make own-checks`` reports
+only the worst per bank and direction, and the split gives the same worst
+figures (setup -1,775.3 ps at SS and -1,047.7 ps at FF, hold -7.2 ps at SS
+and -18.8 ps at FF). ``capture`` gives the same slacks as ``func``. The first
+``make own-checks`` on the routed top of the new floorplan will refresh these
+columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 5 11 22 22 12 12
+
+   * - Ports
+     - Dir
+     - ``func``, ``shift``, ``capture`` (ps)
+     - Top register and distance
+     - How the budget follows
+     - Flat SS setup, hold (ps), clean rebuild
+     - Flat FF setup, hold (ps), clean rebuild
+   * - ``breq_valid``, ``breq_cmd``, ``breq_rob``, ``breq_lanes``,
+       ``breq_tag``, ``breq_set``, ``breq_words``, ``breq_arg``
+     - in
+     - 300, 4,200, 300
+     - crossbar output registers (``u_crossbar``: ``valid_q`` and the gated
+       ``cmd_q``, ``rob_q``, ``lanes_q``, ``line_q``, ``words_q``,
+       ``arg_q``), merge region at the centre, within 15 um
+     - 232 ps for 15 um leaves much room on the top's side, and the bank
+       keeps 582 ps, which ``breq_valid`` needs to cross the bank to the
+       PRQ's clock gate enables
+     - -921.3 (``breq_tag``, ``u_bank0``), +125.0
+     - -39.6, +36.8
+   * - ``breq_credit``, ``breq_ready``
+     - out
+     - 400, 4,200, 400
+     - credit counters in the coalescer (request region, west ring), 160 to
+       240 um, and the reset hold register in ``u_reset`` (output region,
+       west ring), 130 to 180 um
+     - about 1.5 ps per um at 240 um after the setup, ahead of the credit
+       counter's adder, and the reset hold's AND of the four ``breq_ready``
+       ahead of its register
+     - -288.9 (``breq_ready``, ``u_bank1``), +184.2
+     - +148.2, +109.5
+   * - ``bresp_valid``, ``bresp_rob``, ``bresp_lanes``, ``bresp_data``
+     - out
+     - 400, 4,200, 400
+     - the two slot registers, the valid flops and the ``bresp_ready``
+       register of the bank's response buffer (``g_response[b]``,
+       response regions in the vertical arm), 1 to 11 um
+     - far more than the wire needs, and the top spends it on
+       ``bresp_valid``, which reaches a slot's clock gate enable and the
+       next ``bresp_ready``
+     - +224.7 (``bresp_valid``), -7.2 (``bresp_data``, ``u_bank1``)
+     - +513.7, -0.9
+   * - ``bresp_ready``
+     - in
+     - 300, 4,200, 300
+     - ``bresp_ready`` register of the response buffer, 1 to 11 um
+     - as for ``breq_*``
+     - +89.2, +308.6
+     - +376.0, +155.4
+   * - ``miss_valid``, ``miss_tag``, ``miss_set``, ``miss_id``
+     - out
+     - 400, 4,200, 400
+     - holding registers of the miss arbiter (``u_miss_arbiter``: gated
+       ``tag_q``, ``set_q``, ``id_q`` and ``held_valid``, miss region north
+       of the centre), within 15 um for banks 0 and 1, about 140 um for
+       banks 2 and 3
+     - about 2.7 ps per um for the south banks after the setup
+     - -152.6 (``miss_valid``, ``u_bank3``), +20.2
+     - +97.0, -18.8 (``miss_tag``, ``u_bank0``)
+   * - ``miss_ready``
+     - in
+     - 300, 4,200, 300
+     - ``miss_ready`` register of the miss arbiter, same distances
+     - about 1.7 ps per um for the south banks
+     - -464.0 (``u_bank3``), +253.9
+     - +56.1, +110.3
+   * - ``fill_valid``, ``fill_id``, ``fill_beat``, ``fill_data``
+     - in
+     - 450, 4,200, 450
+     - one fill register in the fill router (``u_fill_router``: per-bank
+       ``fill_valid`` and the gated ``fill_id``, ``fill_beat``,
+       ``fill_data``, fill region in the north ring) drives all four banks,
+       124 to 146 um straight over the banks and about 190 to 215 um along
+       the arms
+     - the largest input budget, because one register drives four banks:
+       about 1.8 ps per um along the arms, and the bank keeps 432 ps for
+       its fill buffer registers below the data channels
+     - -1,775.3 (``fill_data``, ``u_bank1``), +219.8
+     - -1,047.7, +106.6
+   * - ``fill_ready``
+     - out
+     - 400, 4,200, 400
+     - the fill router's ``fill_valid`` and ``l2_fill_ready`` registers and
+       both clock gate enables, through an OR over the four banks, same
+       distances
+     - about 1.9 ps per um along the arms, less the OR and the gate
+       enables' setup
+     - +14.8, +149.1
+     - +353.7, +32.2
+   * - ``rst_n``
+     - in
+     - 300, 4,200, 300
+     - ``bank_rst_n_q[b]`` of the reset pipeline (``u_reset``, output
+       region, west ring), about 40 um for banks 0 and 2, 270 um for banks
+       1 and 3
+     - about 0.86 ps per um for the east banks, just above the trunk's rate
+     - +125.2, +348.6
+     - +456.9, +180.6
+   * - ``scan_in``
+     - in
+     - 555, 4,200, 555
+     - the top's ``scan_in`` pins on the south edge, no register, 130 um
+       (west banks) to 250 um (east banks)
+     - the top's test budget of 455 ps at its pin plus 100 ps for the wire
+       across the top, 0.4 ps per um for the east banks (in ``shift`` the
+       top's 4,000 ps plus 200 ps)
+     - -90.8 (``u_bank3``), +123.2
+     - +144.6, +51.3
+   * - ``scan_out``
+     - out
+     - 555, 4,200, 555
+     - the top's ``scan_out`` pins on the south edge, 130 to 225 um
+     - as for ``scan_in``
+     - -5.7 (``u_bank1``), +189.0
+     - +106.5, +104.8
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 555, 4,200, 555
+     - the top's pins on the south edge, 130 to 400 um
+     - as for ``scan_in``, but ``scan_en`` is a constant in every mode and
+       ``test_mode`` has no load in the bank, so neither budget times a
+       path
+     - no path
+     - no path
+   * - ``clk``
+     - in
+     - none
+     - leaf buffer ``htree_bank_<quadrant>`` in the horizontal arm, 66 um
+       below or above the pin
+     - the clock itself, whose arrival the clock record gives
+     - 
+     - 
+
+The toml and the constraints agree on every data port. The toml's ``shift``
+row names every port (``*``), so it takes in ``clk`` as well, where the SDC
+sets no delay on the clock port. The toml's comment says that the fill ports
+come from a fill register in the centre, but in the new floorplan the fill
+router is fenced in the north ring. The budgets date from the first
+constraints (commit 4a579fd), before the top was placed, and were not changed
+since.
+
+In ``shift`` every setup slack across the boundaries of the clean rebuild
+exceeds 5.4 ns, and the worst hold is the same path as in ``func``, -18.8 ps
+at FF from ``u_bank0/miss_tag`` into the miss arbiter. The clock record
+(runs: Clock record) gives hold across each boundary from the top's view of
+the banks, with -13.9 ps at FF on that path.
+
+The misses point at the wires rather than the budgets. The fill data and the
+request tag and set reach their banks through nets that the clean rebuild
+left on M2 to M5 with detours (one ``fill_data`` bit is 155 fF and
+15.9 kOhm), the south banks' misses run 140 um to the miss arbiter, and the
+scan pins of the east banks sit 250 um from the top's pins, where a 100 ps
+allowance cannot cover the wire.
 
 Hand-off views
 --------------
+
+``make handoff`` writes the views of each level into ``build/handoff/tl1_bank``
+and ``build/handoff/yambio_tl1`` from that level's routed database, together
+with a README. The chip needs both folders, because the top's netlist and
+layout hold the bank as a cell.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - layout of the top with the four partitions merged in
+     - ``LEVEL.gds``
+     - layout with the kit's cells merged in, and in the top's file the
+       bank's layout as well
    * - LEF
-     - abstract with the pins, the M8 and M9 supply straps and the blockages
+     - ``LEVEL.lef``
+     - abstract with the outline, the signal pins, the supply pins (M5 on the
+       bank, M8 and M9 on the top) and the blockages of the used layers
    * - Liberty
-     - timing model at the slow and the fast corner, each written in a session
-       of its own
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model at SS, TT and FF, each written in a session of its own
+       from the routed database and its parasitics, with arcs from the clock
+       pin through the routed tree, without derates
    * - netlist
-     - Verilog of both levels, with the scan flops and the clock tree
+     - ``LEVEL.v``
+     - Verilog with the scan flops, lockup latches and clock tree, without
+       the physical-only cells
    * - SPEF
-     - extracted parasitics of both levels, at each corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics, the same extraction in all three files, since
+       the kit's extraction rules hold one RC corner
    * - SDC
-     - constraints of the ``func``, ``shift`` and ``capture`` modes
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - each mode's constraints as written by the tool from the routed
+       database, with every port budget set against one register near the
+       mean clock arrival (``-reference_pin``), so no procedure of the
+       sign-off installation is needed
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout. The SDC files are
+written by ``flow/scripts/mode_sdc.tcl`` in a session of their own. That rule
+has not yet run inside ``make handoff``. A scratch session on the clean
+rebuild's routed bank wrote the ``shift`` SDC and read it back.
 
 Limits of the views
 -------------------
 
 The views rest on the kit's fakeram and fakeregfile macros, whose Liberty is
-typical only (218 ps access, 50 ps setup and hold on every input). Our timing
-derates them by 10%, but every figure that rests on them, including the
-block's Liberty arcs through the reorder buffer and the signature table, is an
-estimate. The macro power figures are estimates of the same kind. The Liberty
-view models the block at its ports only, so a chip that times with it sees no
-path inside the block. Flat timing of both levels with their parasitics is part
-of the block's sign-off, and the chip can repeat it with the netlists and the
-SPEF.
+typical only (218 ps access, 50 ps setup and hold on every input), and the
+same view serves at SS, TT and FF. The kit has no layout for them, so their
+cells in the GDS are empty. Our timing derates them by 10%, but every figure
+that rests on them is an estimate, and with it the block's own sign-off
+behind the Liberty views. Every Liberty and SDC file begins with a comment
+line that says so, and each level's README repeats it. The macro power
+figures are estimates of the same kind.
+
+The Liberty view models the block at its ports only, so a chip that times with
+it sees no path inside the block. Flat timing of both levels with their
+parasitics is part of the block's sign-off, and the chip can repeat it with
+the netlists and the SPEF.
