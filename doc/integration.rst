@@ -339,7 +339,7 @@ keeps 909 - 27 - budget ps for its side. An output budget holds the wire from
 the pin, any logic ahead of the top's register and its setup time (about
 25 ps). Across one boundary the two sides therefore add up to the period less
 the uncertainty. The only rate that the plan sets for a long wire is the
-trunk's 0.67 ps per um, so the allowance per um below is compared with it.
+trunk's 0.68 ps per um, so the allowance per um below is compared with it.
 
 The distances are from the new floorplan, from the bank's pins to the region
 that holds the top register. The slacks are the worst over the four copies,

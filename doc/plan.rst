@@ -563,77 +563,190 @@ M8 and M9 carry power only.
 Clock tree
 ----------
 
-We build the clock tree with our own script on M6 and M7. The trunk runs from
-the corner pin through the clock multiplexer, up the west ring to the
-horizontal arm and east along that arm to the centre of the spine. The spine
-centre lies at (165.300, 135.132), 3.1 um east of the die centre because the
-west ring is wider than the east ring, so the trunk is 135.1 + 165.3 = 300 um
-long. Its buffers stand in top-level area.
+We build the clock tree with our own script, ``flow/yambio_tl1/cts.tcl``,
+which is the top's tree stage (``make top-cts``), on M6 and M7. The trunk runs
+from the corner pin through the clock multiplexer, up the middle of the west
+ring to the horizontal arm and east along that arm to the centre of the spine.
+The spine centre lies at (165.300, 135.132), 3.1 um east of the die centre
+because the west ring is wider than the east ring. The trunk starts at
+(6.540, 1.080), so it is 134.1 + 158.8 = 292.8 um long. Its buffers stand in
+top-level area.
 
-From the centre the H-tree runs on M6 along the horizontal arm to the middle of
-each partition column, 79.6 um away, and then on M7 over the partitions to the
-four partition clock pins. The partition's clock pin is on M5, half way up
-and in the middle of the data channel nearest the partition's centre, on an M5
-track. That is 14.4 um from the centre toward the spine. The centre itself
-lies on a data macro, where the bank's own root net found no way out below M6,
-as the bank's routing record shows. Every copy is mirrored so that its ports
-face the spine, so the four pins sit alike and the four branches stay equal,
-each about 14 um shorter than from the centre.
+From the centre the H-tree runs along the horizontal arm to the two columns of
+partition clock pins, 65.3 um to either side (x = 100.044 and 230.556 um), and
+then on M7 over the partitions, 65.6 um up or down, to the four partition
+clock pins. The partition's clock pin is on M5, half way up and in the middle
+of the data channel nearest the partition's centre, on an M5 track. That is
+14.4 um from the centre toward the spine. The centre itself lies on a data
+macro, where the bank's own root net found no way out below M6, as the bank's
+routing record shows. Every copy is mirrored so that its ports face the spine,
+so the four pins sit alike and the four branches stay equal.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - Budget (ps)
-   * - clock multiplexer and trunk
+     - Tree stage, new floorplan (SS, placement parasitics)
+     - Routed, clean rebuild (SS late, 5% OCV)
+   * - clock multiplexer and trunk, from the ``core_clk`` pin to the input
+       of ``htree_centre``
      - 200
-   * - H-tree to the taps
+     - 172.6
+     - 194.2
+   * - H-tree, from there to the four tap buffer outputs and the four bank
+       clock pins
      - 120
-   * - local tree in the partition or the top
+     - 102.3 to 103.2
+     - 98.0 to 124.0
+   * - local tree, below a tap or a bank clock pin
      - 200
+     - banks 165.5 to 322.7 (the bank's view), top flops about 229 to 320
+     - banks 189.6 to 347.9, top flops about 200 to 476
    * - margin
      - 75
+     -
+     -
    * - total, corner pin to any flop
      - 595
+     - 597.7
+     - 781.6
 
-The trunk spends much of the budget ahead of the tree. Its 200 ps for 300 um
-allow about 0.67 ps per um, multiplexer included. The top's own flops hang from
-taps at the same depth as the partition pins, and their local trees are built
-to the partition's internal insertion delay. The skew limit is 100 ps across
-the flops of both levels, and the taps may spread by at most 20 ps. Tap spread is
-the difference between the latest and the earliest clock arrival over the
-eight ends of the H-tree, which are the outputs of the four tap buffers and
-the clock pins of the four banks. It is read from the routed top with its
-extracted parasitics and the banks' timing views, one corner per session, as
-late arrivals at SS and early arrivals at FF, and each corner must stay within
-20 ps. The clock record measures it (``make clock-record``), and ``make
-own-checks`` judges the record's figures.
+The tree stage figures are the stage's own report (``clock_tree.rpt``) of the
+new floorplan at commit 87cf872 (runs: Top regions from the data flow). The
+routed trunk and H come from the clean rebuild's routed top with its SPEF,
+read in the clock record's setup (``func`` SDC, one corner a session). Its
+tap and bank pin arrivals are those of the clock record (runs: Clock record),
+and the flop arrivals those of ``make own-checks``. No make target reports
+the routed trunk and H yet. At FF, with early arrivals, the same reading gives 118.6 ps for the
+trunk and 61.0 to 70.5 ps for the H. The first routed run of the new
+floorplan, with ``make clock-record`` and ``make own-checks``, will refresh
+the routed column.
 
-The top's clock tree stage builds the trunk and the H from what it finds in the
-database: the banks, the spine between them and the multiplexer that
-``core_clk`` drives. The first trunk buffer stands beside the multiplexer at the
-corner and the others at equal steps of at most 75 um, moved back along the
-trunk where a macro leaves no rows. Each column buffer in the horizontal arm
-drives the two bank branches and the two taps of its column. A flop or clock
-gate hangs from the tap of its quadrant, judged by its place against the die
-centre. Below the taps the tool's tree builder makes the local trees, and
-below every clock gate with 30 flops or more, while a smaller gate drives its
-flops through one buffer. Each branch below a tap (a clock gate or a
-free-running subtree) is then padded with small SLVT buffers until its flops
-arrive, on average, at the bank's internal insertion, with the pads placed as
-high in the tree as all branches below can share them. The top's macros get
-branches of their own, padded to 35 ps ahead of the flops, because the long
-wire to the west ring would slow every flop on a shared net. Last, each tap is
-padded at its input until it arrives with the bank pins of its column, which
-lie 67 um of wire and the bank's pin load away. The router takes clock nets
-above the leaves on M4 to M7, since it has no layer range for single nets, so
-only the bank branches, which cross the banks, are held to M6 and M7.
+The trunk spends much of the budget ahead of the tree. Its 200 ps for 293 um
+allow about 0.68 ps per um, multiplexer included. The top's own flops hang
+from taps at the same depth as the partition pins, and their local trees are
+built to the partition's internal insertion delay. The skew limit is 100 ps
+across the flops of both levels, and the taps may spread by at most 20 ps. Tap
+spread is the difference between the latest and the earliest clock arrival
+over the eight ends of the H-tree, which are the outputs of the four tap
+buffers and the clock pins of the four banks. It is read from the routed top
+with its extracted parasitics and the banks' timing views, one corner per
+session, as late arrivals at SS and early arrivals at FF, and each corner must
+stay within 20 ps. The clock record measures it (``make clock-record``), and
+``make own-checks`` judges the record's figures. The clean rebuild reads
+26.0 ps at SS and 9.5 ps at FF, and the new floorplan's tree stage 0.8 ps at
+SS before routing.
 
-The top's flops at a partition boundary are clocked from the branch that feeds
-that partition. Their clock path then shares most of its length with the
-partition's flops. With 5% OCV on both sides, every 100 ps of clock path that
-two flops do not share costs 10 ps of hold margin, so a long common path keeps
-the hold across each boundary closable.
+How the script finds its objects
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage names no instance of the design. It finds what it builds around
+from the database, and it stops with an error where the design does not match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - How the script finds it
+   * - banks
+     - every instance of the master ``tl1_bank``, each put in the quadrant
+       that holds its centre, and the stage stops unless every quadrant has
+       one
+   * - spine
+     - the vertical arm's centre line midway between the northwest bank's east
+       edge and the northeast bank's west edge, and the horizontal arm's
+       midway between the southwest bank's top and the northwest bank's
+       bottom, which cross at the spine centre
+   * - columns and west ring
+     - a column lies at the mean x of the ``clk`` pins of its two banks, and
+       the west ring's middle halfway between the core's west edge and the
+       southwest bank
+   * - corner pin and clock multiplexer
+     - the block pin ``core_clk``, whose net must have exactly one load, the
+       multiplexer, and the net on the multiplexer's output is the root
+   * - sinks
+     - every pin on the root net is taken off it: the banks' ``clk`` pins,
+       the clock pins of the other macros, and flops, latches and clock gates
+       by the quadrant of their centre, and any other cell stops the stage
+   * - rows
+     - every row of the block, so that a trunk buffer is put only where a row
+       can hold it
+
+Trunk and H
+~~~~~~~~~~~
+
+The multiplexer is placed on the core's lower edge at the pin. The trunk
+takes ``HTREE_TRUNK_STEP_UM`` (75 um) as its longest step. The first trunk
+buffer (``htree_trunk_0``) stands at the trunk's start beside the
+multiplexer, and the others at equal steps along the path. A step that falls
+on a macro or its halo, where there is no row, moves back along the path one
+micron at a time until it reaches a row. On the new floorplan that gave four
+trunk buffers, and the second moved back 21 um to the nearest row, at
+y = 53.3 um. The
+trunk and the H use ``BUFx16f_ASAP7_75t_SL``.
+
+The centre buffer (``htree_centre``) ends the trunk at the spine centre and
+drives the two column buffers (``htree_column_w`` and ``htree_column_e``) in
+the horizontal arm. Each column buffer drives four leaf buffers
+(``BUFx12f_ASAP7_75t_SL``) 2 um off the arm's centre line on their quadrant's
+side: the bank branch ``htree_bank_<quadrant>`` at the column, which drives
+the bank's ``clk`` pin, and the tap ``htree_tap_<quadrant>``, 4 um toward the
+spine, which takes every sink of its quadrant. The tree's cells are legalized
+once and then fixed in place.
+
+Local trees and padding
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Below the taps the tool's tree builder makes the local trees. A clock gate on
+a tap net goes to the tree builder as well when it drives 30 flops or more
+(``CTS_CLUSTER_SIZE``) or its flops spread over more than two cluster
+diameters (100 um). A smaller gate drives its flops through one
+``BUFx4_ASAP7_75t_SL`` beside it. On the new floorplan the four tap nets and
+28 gated nets went to the tree builder, and 16 gates got a single buffer.
+
+The script then pads the tree with ``BUFx2_ASAP7_75t_SL`` cells in four steps,
+against ``BANK_CLOCK_INSERTION_PS`` (270 ps), the median arrival at the bank's
+flops below its pin in the bank's tree stage.
+
+1. Each top macro gets a branch of its own from its quadrant's tap and is
+   padded to 35 ps ahead of that insertion (``MACRO_CLOCK_ADVANCE_PS``),
+   because the long wire to the west ring would slow every flop on a shared
+   net. The mean delay of these pads sets the pad step (15.7 ps on the new
+   floorplan).
+2. A branch is a clock gate, or a free-running subtree, below a tap. For each
+   node from a branch root up to the tap, the shortfall is the least over the
+   branches below it, and the node takes as many pads as that shortfall holds
+   after the pads above it. Pads therefore go as high in the tree as every
+   branch below can share them (102 pads at 26 pins on the new floorplan).
+3. Each branch root then takes the pads that still bring its flops' mean
+   arrival nearest the insertion, in up to three passes with the measured pad
+   delay (13 pads on the new floorplan, for 48 branches).
+4. Each tap is padded at its input until its output arrives with its
+   quadrant's bank pin, whose branch runs 65.6 um over the bank and sees the
+   bank's pin load (one pad at each tap on the new floorplan).
+
+The stage then repairs setup with 20 ps of margin and hold with 10 ps, the
+kit's HB delay cells released for hold alone, and legalizes. Its clock report
+gives the trunk, the taps and bank pins at SS and FF, the H, the tap spread
+and the insertion and skew of the top's flops. The router takes
+clock nets above the leaves on M4 to M7, since it has no layer range for
+single nets, so only the bank branches, which cross the banks, are held to M6
+and M7.
+
+Clocks at the boundaries and at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flops at a partition boundary hang from the tap of their own
+quadrant, beside the branch that feeds the partition. A flop in the same
+column as its bank shares the clock path with the bank's flops down to the
+column buffer (263 to 267 ps of the bank pin's 292 to 301 ps at SS in the
+clean rebuild), and a flop in the other column only down to the centre buffer
+(225 ps). With 5% OCV on both sides, every 100 ps of clock path that two
+flops do not share costs 10 ps of hold margin. The worst hold across a
+boundary in the clean rebuild is -18.8 ps at FF, from ``u_bank0/miss_tag``
+into the miss arbiter (yambio-tl1 integration notes, section Partition
+budgets of ``tl1_bank``).
 
 A bank has 4 x (128 + 8 + 2) + 4 x (28 + 6 + 2) = 696 macro inputs, each
 with 50 ps of hold. About 25 ps of that remains beyond the driving flop's own
@@ -641,10 +754,13 @@ clock-to-output at the fast corner. Plain buffers for it would take about 10%
 of the cell area. We therefore tap the macros' clock pins 30 to 40 ps ahead of
 the flops that drive them (yambio-tl1 design review, R10). Their inputs come
 straight from registers, so setup can spare that time, and the read paths gain
-it. The kit's HB delay cells are released for the remaining hold repair, and we
-expect hold buffers near 3% of the cell area. The early macro pins are not
-flops, so they stay out of the skew figure and are listed in the record of tap
-arrivals.
+it. The kit's HB delay cells are released for the remaining hold repair. We
+expected hold buffers near 3% of the cell area, and measured 6.54% in the
+bank after its ECO stage and 7.97% in the routed top of the clean rebuild.
+The early macro pins are not flops, so they stay out of the skew figure. The
+top's tree stage logs each macro's arrival against its quadrant's flops
+(36.3, 37.1 and 45.7 ps ahead on the new floorplan), and the bank's tree stage
+does the same for the bank's macros.
 
 Power
 -----
