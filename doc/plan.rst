@@ -618,10 +618,10 @@ routed trunk and H come from the clean rebuild's routed top with its SPEF,
 read in the clock record's setup (``func`` SDC, one corner a session). Its
 tap and bank pin arrivals are those of the clock record (runs: Clock record),
 and the flop arrivals those of ``make own-checks``. No make target reports
-the routed trunk and H yet. At FF, with early arrivals, the same reading gives 118.6 ps for the
-trunk and 61.0 to 70.5 ps for the H. The first routed run of the new
-floorplan, with ``make clock-record`` and ``make own-checks``, will refresh
-the routed column.
+the routed trunk and H yet. At FF, with early arrivals, the same reading
+gives 118.6 ps for the trunk and 61.0 to 70.5 ps for the H. The first routed
+run of the new floorplan, with ``make clock-record`` and ``make own-checks``,
+will refresh the routed column.
 
 The trunk spends much of the budget ahead of the tree. Its 200 ps for 293 um
 allow about 0.68 ps per um, multiplexer included. The top's own flops hang
