@@ -226,8 +226,9 @@ the limit between the levels, since a bank cell sees the drop of both.
      - new grid rebuilt on the clean rebuild's routed top,
        ``signoff run --only ir`` (runs: Top static IR drop)
 
-The top's share is met only by the new grid, which no flow run has built
-yet. The macros draw an estimated 86.5 mW, and the cells' power comes from
+The top's share is met only by the new grid. The new floorplan's run has
+built that grid and taken it through the clock tree stage, but no routed
+database has it yet, so its drop is not measured in the flow. The macros draw an estimated 86.5 mW, and the cells' power comes from
 the sustained workload's activity.
 
 Scan
@@ -320,9 +321,9 @@ setup and 8 ps of hold uncertainty.
      - as in ``func``
 
 The SDC assumes that the chip balances its registers at the ports against
-the block's mean register clock arrival, that the chip's drivers and loads
-are no weaker than a ``BUFx4_ASAP7_75t_R`` and 4 fF, and that the clock
-controller keeps to the rules above. No mode times ``core_clk`` and
+the block's mean register clock arrival, that it drives every input at least
+as strongly as a ``BUFx4_ASAP7_75t_R`` and loads every output with no more
+than 4 fF, and that the clock controller keeps to the rules above. No mode times ``core_clk`` and
 ``test_clk`` together, so the chip must never run both at the flops at once.
 
 Partition budgets of ``tl1_bank``
