@@ -556,7 +556,9 @@ layout hold the bank as a cell.
 The Makefile builds every view from a clean checkout. The SDC files are
 written by ``flow/scripts/mode_sdc.tcl`` in a session of their own. That rule
 has not yet run inside ``make handoff``. A scratch session on the clean
-rebuild's routed bank wrote the ``shift`` SDC and read it back.
+rebuild's routed bank wrote the ``shift`` SDC, and sta read it back, comment
+line included, on the bank's netlist (``test_clk`` at 10 ns, both test
+controls at 1).
 
 Limits of the views
 -------------------
