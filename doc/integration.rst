@@ -504,12 +504,16 @@ at FF from ``u_bank0/miss_tag`` into the miss arbiter. The clock record
 (runs: Clock record) gives hold across each boundary from the top's view of
 the banks, with -13.9 ps at FF on that path.
 
-The misses point at the wires rather than the budgets. The fill data and the
-request tag and set reach their banks through nets that the clean rebuild
-left on M2 to M5 with detours (one ``fill_data`` bit is 155 fF and
-15.9 kOhm), the south banks' misses run 140 um to the miss arbiter, and the
-scan pins of the east banks sit 250 um from the top's pins, where a 100 ps
-allowance cannot cover the wire.
+Only the worst miss has been traced. One ``fill_data`` bit is a single net
+of 155 fF and 15.9 kOhm that the clean rebuild's router left on M2 to M5 with
+detours (runs: Clean rebuild by make signoff). The other setup misses
+(``breq_tag`` and ``breq_set`` of banks 0 and 2, ``breq_ready``,
+``miss_valid`` and ``miss_ready`` of bank 3, ``fill_beat``, ``scan_in``) were
+not traced, because a path search through one pin of the flat design did not
+finish in 15 minutes. In the new floorplan the south banks' miss ports lie
+140 um from the miss arbiter, and the east banks' scan pins 250 um from the
+top's pins, where the 100 ps that the test budget allows for the wire cannot
+cover it at the trunk's rate.
 
 Hand-off views
 --------------
