@@ -507,7 +507,7 @@ the banks, with -13.9 ps at FF on that path.
 Only the worst miss has been traced. One ``fill_data`` bit is a single net
 of 155 fF and 15.9 kOhm that the clean rebuild's router left on M2 to M5 with
 detours (runs: Clean rebuild by make signoff). The other setup misses
-(``breq_tag``, ``breq_set`` and ``breq_valid`` of banks 0 and 2,
+(``breq_tag`` and ``breq_set`` of banks 0 and 2, ``breq_valid`` of bank 0,
 ``breq_ready``, every miss port of bank 3, ``fill_beat``, ``fill_valid``,
 ``scan_in`` and ``scan_out``) were not traced, because a path search through one pin of the flat design did not
 finish in 15 minutes. In the new floorplan the south banks' miss ports lie
