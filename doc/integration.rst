@@ -84,15 +84,20 @@ those of the new floorplan's pin stage.
      - west
      - the lowest 5 um of the output region
      - 96.0
-   * - ``l2_*``
+   * - ``l2_fill_*``
      - north
      - 70 um either side of the vertical arm's centre line (165.300 um)
-     - 147.9 to 177.7
+     - 152.1 to 177.7
+   * - ``l2_req_*``
+     - north
+     - from 85 um east of the vertical arm's centre line to 8 um from the
+       east edge, over the miss arbiter
+     - 250.3 to 254.5
    * - ``safety_flag``, ``test_clk``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
      - south
-     - from 14 um to 30 um east of the vertical arm's centre line
-     - 14.1 to 195.2
+     - from 14 um to 8 um from the east edge
+     - 14.1 to 302.2
    * - ``core_clk``
      - south
      - fixed at half the west ring's width from the west edge
@@ -264,8 +269,8 @@ enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
      - bank 1 (``u_bank1``, northeast)
      - 570
      - 570
-     - 192.3 to 195.2
-     - 193.1 to 193.8
+     - 300.2 to 302.2
+     - 277.0 to 278.2
    * - 24 to 31
      - bank 2 (``u_bank2``, southwest)
      - 570
@@ -276,8 +281,8 @@ enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
      - bank 3 (``u_bank3``, southeast)
      - 570
      - 570
-     - 193.9 to 194.6
-     - 192.3 to 193.0
+     - 299.9 to 302.1
+     - 277.4 to 278.5
 
 The flow orders the top's chains by the quadrant tap that clocks each flop and
 puts a lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is

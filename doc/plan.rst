@@ -527,29 +527,36 @@ fails when a region holds more than 65% of its free rows after placement.
      - west ring, from the signature table up to the west arm
      - texel output buffer, reset pipeline
    * - rob
-     - west arm, 136 um from the west ring
+     - west arm, 142 um from the west ring
      - ROB control beside its two macros
    * - merge
      - west arm east of the ROB, the centre and 50 um of the east arm
      - crossbar, write merger
-   * - response_north, response_south
-     - vertical arm, 66 um on either side of the centre
-     - response buffers of banks 0 and 1, and of banks 2 and 3
+   * - response_north
+     - vertical arm, from 30 um north of the centre up to the north ring
+     - response buffers of banks 0 and 1
+   * - response_south
+     - vertical arm, 65 um south of the centre
+     - response buffers of banks 2 and 3
    * - miss
-     - vertical arm, north of the response buffers
-     - miss arbiter
+     - north ring, east of the fill region
+     - miss arbiter, beside the L2 request pins
    * - fill
      - north ring, 80 um on either side of the vertical arm
-     - fill router, beside the L2 pins
+     - fill router, beside the L2 fill pins
    * - signature
      - south ring, from the west edge to 60 um east of the vertical arm
      - signature unit, below its table
 
 The request pins enter the west edge beside the request region, the texel pins
-leave beside the output region, and the L2 pins sit on the north edge around
-the vertical arm. The east arm, the east ring and the rest of the north and
-south rings hold no unit, since no port or unit of the top faces them, and they
-take repeaters and clock buffers. Every top net longer than 100 um gets
+leave beside the output region, the L2 fill pins sit on the north edge around
+the vertical arm, and the L2 request pins east of them. The test and scan pins
+spread over the whole south edge, so that each bank's chains leave near its
+scan ports. The stretch of the vertical arm between the centre and the north
+response buffers holds no cells, because the buffers' outputs pass there on
+their way to the crossbar. The east arm, the east ring and the east half of
+the south ring hold no unit, since no port or unit of the top faces them, and
+they take repeaters and clock buffers. Every top net longer than 100 um gets
 repeaters at placed points (``MAX_WIRE_LENGTH_UM``), which covers the fill
 bus from the north ring to the four banks' fill pins and the write data from
 the merger to the ROB macros.

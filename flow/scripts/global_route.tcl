@@ -6,7 +6,12 @@ source flow/scripts/fences.tcl
 
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_LAYER_ADJUSTMENT)
 set iterations [expr {[info exists ::env(GRT_CONGESTION_ITERATIONS)] ? $::env(GRT_CONGESTION_ITERATIONS) : 50}]
-global_route -congestion_iterations $iterations \
+# A level whose overflow the congestion iterations do not clear hands it to the detailed router
+set congestion {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion -allow_congestion
+}
+global_route -congestion_iterations $iterations {*}$congestion \
   -congestion_report_file $::env(STAGE_REPORTS)/congestion.rpt -verbose
 
 # Repair
@@ -27,7 +32,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 global_route -start_incremental
 join_fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(STAGE_REPORTS)/congestion_incremental.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $::env(STAGE_REPORTS)/congestion_incremental.rpt
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

@@ -45,9 +45,11 @@ export BANK_HALO = 1.08
 export ROW_MIN_WIDTH = 2
 
 # Top regions, lengths along the spine in um, and the most of its rows that a region may hold
-export ROB_REGION_UM = 136
+export ROB_REGION_UM = 142
 export CENTRE_EAST_UM = 50
-export RESPONSE_REGION_UM = 66
+# RESPONSE_REGION_UM sizes the south response region, RESPONSE_GAP_UM starts the north one.
+export RESPONSE_REGION_UM = 65
+export RESPONSE_GAP_UM = 30
 export L2_RING_REACH_UM = 80
 export SIGNATURE_EAST_UM = 60
 export REGION_FILL_LIMIT = 65
@@ -69,8 +71,10 @@ export SCAN_CHAINS = 8
 
 # Placement
 # The top's cells fill less than half of the channels' rows, but timing wants them packed
-# in the spine.
-export PLACE_DENSITY = 0.75
+# in the spine. At 0.75 the fill router and the response buffers packed their wiring into the
+# ring and the arm, and at 0.65, with a longer merge
+# region, the ROB write path lost 60 ps.
+export PLACE_DENSITY = 0.70
 
 # Every top net longer than this in um gets repeaters at placed points, since the spine nets run
 # 100 to 300 um between the units' regions.

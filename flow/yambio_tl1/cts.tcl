@@ -566,7 +566,7 @@ foreach corner $quadrants {
 estimate_parasitics -placement
 report_clock_skew
 join_fences
-detailed_placement
+detailed_placement -max_displacement {2000 300}
 
 # Timing repair against the constraints of the built tree
 set ::clock_tree_built 1

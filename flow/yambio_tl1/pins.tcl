@@ -39,13 +39,17 @@ set_io_pin_constraint -region [span left [expr {[$output_box yMin] / $micron + 6
 set_io_pin_constraint -region [span left [expr {[$output_box yMin] / $micron}] [expr {[$output_box yMin] / $micron + 5}]] \
   -pin_names [port_names {rst_n}]
 
-# North edge: misses and fills on either side of the vertical arm, where the miss arbiter and
-# the fill input registers sit
-set_io_pin_constraint -region [span top [expr {$vertical_arm - 70}] [expr {$vertical_arm + 70}]] \
-  -pin_names [port_names {l2_*}]
+# North edge: fills over the fill router on either side of the vertical arm, misses east of it
+# over the miss arbiter
+set l2_reach $::env(L2_RING_REACH_UM)
+set_io_pin_constraint -region [span top [expr {$vertical_arm - $l2_reach + 10}] [expr {$vertical_arm + $l2_reach - 10}]] \
+  -pin_names [port_names {l2_fill_*}]
+set_io_pin_constraint -region [span top [expr {$vertical_arm + $l2_reach + 5}] [expr {$width - 8}]] \
+  -pin_names [port_names {l2_req_*}]
 
-# South edge: test and scan pins along the west half, the safety flag by the signature unit
-set_io_pin_constraint -region [span bottom 14 [expr {$vertical_arm + 30}]] \
+# South edge: test pins and chains along the whole edge, so that the east banks' chains need not
+# cross the die, and the safety flag by the signature unit
+set_io_pin_constraint -region [span bottom 14 [expr {$width - 8}]] \
   -pin_names [port_names {safety_flag test_clk test_mode scan_en scan_in* scan_out*}]
 
 # The clock enters at the southwest corner, beside the clock multiplexer.

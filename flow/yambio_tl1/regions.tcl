@@ -35,11 +35,16 @@ set south_ring [expr {$south_ring - $bank_halo}]
 
 # Lengths along the spine. The ROB's entry state takes the west arm next to its macros, and the
 # crossbar and write merger the stretch on either side of the centre, where the bank request and
-# response pins are. Responses and misses split the vertical arm, and the fill router takes the
-# north ring by the L2 pins.
+# response pins are. The fill router takes the north ring by the L2 fill pins, and the miss
+# arbiter the ring east of it by the L2 request pins.
+# The north response buffers start RESPONSE_GAP_UM above the centre and fill the vertical arm up
+# to the ring. With the misses above them in the arm, their cells and the miss buses met at the
+# banks' miss pins (1,104 vertical overflows), and with the arm's lower part full, at the response
+# pins; the empty stretch carries their outputs to the crossbar.
 set rob_end [expr {$west_ring + $::env(ROB_REGION_UM)}]
 set centre_east [expr {$vertical_east + $::env(CENTRE_EAST_UM)}]
 set response_reach $::env(RESPONSE_REGION_UM)
+set response_gap $::env(RESPONSE_GAP_UM)
 set l2_reach $::env(L2_RING_REACH_UM)
 
 # Region name, box and member patterns. Global placement keeps a fence's cells inside the
@@ -53,11 +58,11 @@ set regions [list \
     {u_rob/*} \
   merge [list $rob_end $arm_bottom $centre_east $arm_top] \
     {u_crossbar/* u_write_merger/*} \
-  response_north [list $vertical_west $arm_top $vertical_east [expr {$arm_top + $response_reach}]] \
+  response_north [list $vertical_west [expr {$arm_top + $response_gap}] $vertical_east $north_ring] \
     {g_response?0?.* g_response?1?.*} \
   response_south [list $vertical_west [expr {$arm_bottom - $response_reach}] $vertical_east $arm_bottom] \
     {g_response?2?.* g_response?3?.*} \
-  miss [list $vertical_west [expr {$arm_top + $response_reach}] $vertical_east $north_ring] \
+  miss [list [expr {$vertical_middle + $l2_reach}] $north_ring $core_right $core_top] \
     {u_miss_arbiter/*} \
   fill [list [expr {$vertical_middle - $l2_reach}] $north_ring [expr {$vertical_middle + $l2_reach}] $core_top] \
     {u_fill_router/*} \

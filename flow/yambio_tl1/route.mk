@@ -7,6 +7,10 @@ export HOLD_SLACK_MARGIN_PS = 10
 # Global route
 export GRT_LAYER_ADJUSTMENT = 0.25
 export GRT_CONGESTION_ITERATIONS = 10
+# About 2,800 overflows stay after 10 iterations in the centre and over the north banks' top
+# edge, and 40 iterations on an earlier floorplan still left 328 (runs: Top global route on the
+# regions), so the detailed router takes what is left.
+export GRT_ALLOW_CONGESTION = 1
 
 # Clock tree
 # Trunk and H buffers are SLVT, as in the bank's tree, to keep the trunk within its 200 ps.
