@@ -28,4 +28,12 @@ proc detailed_placement {args} {
   detailed_placement_stock -max_displacement {2000 300} {*}$args
 }
 
+# Buffer removal in repair_timing crashed the stage with global-route parasitics on the
+# regions' floorplan (signal 11 in Resizer::stitchTrees, after GRT-0304 on the write merger's
+# repeaters), so the top's repair keeps the buffers that placement and repair_design put in.
+rename repair_timing repair_timing_stock
+proc repair_timing {args} {
+  repair_timing_stock -skip_buffer_removal {*}$args
+}
+
 source flow/scripts/global_route.tcl
