@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
+
+# The tree is legalized once as built, outside every fence, and then stays where it is while the
+# cells added or sized below move. A leaf buffer that the builder put in the halo between two
+# tag macros was otherwise joined to a data channel's fence and pulled 30 um into it, away from
+# its loads.
+detailed_placement
+set built_tree {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|delaybuf|clkload)} [$inst getName]]} {
+    lappend built_tree $inst
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -38,8 +50,9 @@ proc median {values} {
 }
 
 proc is_tree_buffer {inst} {
-  return [expr {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]] ||
-                [string match macro_clock* [$inst getName]] || [string match gate_clock* [$inst getName]]}]
+  set name [$inst getName]
+  return [expr {[string match clkbuf* $name] || [string match delaybuf* $name] || [string match leaf_pad* $name] ||
+                [string match macro_clock* $name] || [string match gate_clock* $name]}]
 }
 
 proc net_driver {net} {
@@ -214,7 +227,13 @@ foreach inst [$block getInsts] {
     lappend branch_nets [[$inst findITerm GCLK] getNet]
   }
 }
+# A flop far from every leaf would hang at the end of a long leaf wire instead (line_low[218],
+# 73 um from the nearest flop of its gate, had 108 ps of clock slew at TT). It gets a buffer of its
+# own beside it, fed from the input of the nearest leaf buffer, so that the long wire is on that
+# buffer's input and the flop arrives with the leaf.
+set leaf_reach [expr {20 * $micron}]
 set rehung 0
+set own_buffers 0
 foreach net $branch_nets {
   if {![llength [tree_loads $net]]} {
     continue
@@ -229,19 +248,34 @@ foreach net $branch_nets {
     set best ""
     set best_distance 1e18
     foreach leaf $leaves {
-      lassign [[[net_driver $leaf] getInst] getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
+      foreach pin [$leaf getITerms] {
+        lassign [[$pin getInst] getLocation] pin_x pin_y
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
       }
     }
     $iterm disconnect
-    $iterm connect $best
-    incr rehung
+    if {$best_distance <= $leaf_reach} {
+      $iterm connect $best
+      incr rehung
+      continue
+    }
+    set leaf_input [[[[net_driver $best] getInst] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $hook_buffer clkbuf_flop_$own_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clknet_flop_$own_buffers]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $leaf
+    $iterm connect $leaf
+    incr own_buffers
   }
 }
-puts "Flops moved from branch nets to leaf nets: $rehung"
+puts "Flops moved from branch nets to leaf nets: $rehung, given a buffer of their own: $own_buffers"
 estimate_parasitics -placement
 
 # Clock gates whose flops arrive late move up the tree, and those whose flops arrive early move
@@ -277,6 +311,65 @@ foreach inst [$block getInsts] {
     incr gate_count
   }
 }
+
+# Early leaves
+# A leaf whose flops arrive well ahead of the median gets delay buffers in front of its leaf
+# buffer. After routing, a fill buffer leaf stood 48 ps ahead of the port registers' mean, past
+# the port skew limit of 45.45 ps, with only 23 ps showing at this stage.
+set flop_arrivals {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    lappend flop_arrivals [pin_arrival "[$inst getName]/CLK"]
+  }
+}
+set flop_median [median $flop_arrivals]
+set padded_leaves 0
+set pad_buffers 0
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst] || [string match macro_clock* [$inst getName]]} {
+    continue
+  }
+  set leaf [[$inst findITerm Y] getNet]
+  if {[llength [tree_loads $leaf]]} {
+    continue
+  }
+  set arrivals {}
+  foreach iterm [$leaf getITerms] {
+    if {![$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
+      lappend arrivals [pin_arrival "[[$iterm getInst] getName]/CLK"]
+    }
+  }
+  if {![llength $arrivals] || [mean $arrivals] >= $flop_median - $::env(LEAF_PAD_THRESHOLD_PS)} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set first $inst
+  set count 0
+  while {[mean $arrivals] < $flop_median - 8 && $count < 6} {
+    set buffer [odb::dbInst_create $block $delay_buffer leaf_pad_$pad_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block leaf_pad_net_$pad_buffers]
+    $net setSigType CLOCK
+    set upstream [[$first findITerm A] getNet]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $net
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $upstream
+    set first $buffer
+    incr count
+    incr pad_buffers
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
+        lappend arrivals [pin_arrival "[[$iterm getInst] getName]/CLK"]
+      }
+    }
+  }
+  incr padded_leaves
+}
+puts "Early leaves padded: $padded_leaves, with $pad_buffers delay buffers"
 
 # Macros arrive MACRO_CLOCK_ADVANCE_PS ahead of the median flop
 set flop_arrivals {}
@@ -316,8 +409,59 @@ foreach bterm [$block getBTerms] {
 }
 puts "Request and fill port buffers sized up: $resized_ports"
 
+# Long nets get repeaters. The request broadcast from breq_valid ran 108 um from its port buffer
+# across the PRQ to the entry clock gates in one wire, and a PRQ read select spread over 53 um,
+# each taking 180 ps after routing, where the placement estimate had shown them well inside.
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(REPEATER_LENGTH_UM)
+
+# A repeater of a fenced channel net, or one over a macro, would be pulled back into its fence
+# and leave the long wire after it, so those go again.
+set halo [expr {round($::env(MACRO_HALO) * $micron)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set dropped {}
+set kept 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    continue
+  }
+  set drop [expr {[$inst getGroup] ne "NULL"}]
+  lassign [$inst getLocation] x y
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set drop 1
+    }
+  }
+  set cell [get_cells -quiet [$inst getName]]
+  if {$drop && $cell ne ""} {
+    lappend dropped $cell
+  } else {
+    incr kept
+  }
+}
+if {[llength $dropped]} {
+  remove_buffers {*}$dropped
+}
+puts "Repeaters kept: $kept, removed from fenced or covered nets: [llength $dropped]"
+
 estimate_parasitics -placement
 report_clock_skew
+
+foreach inst $built_tree {
+  $inst setPlacementStatus LOCKED
+}
 join_fences
 detailed_placement
 
@@ -336,6 +480,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
 set_dont_use $::env(HOLD_REPAIR_CELLS)
 join_fences
 detailed_placement
+foreach inst $built_tree {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -8,6 +8,11 @@ export HOLD_SLACK_MARGIN_PS = 10
 # at the channel mouths.
 export GRT_LAYER_ADJUSTMENT = 0.15
 
+# Tree stage: a leaf whose flops arrive this much ahead of the median flop is padded, and nets
+# longer than the repeater length get repeaters.
+export LEAF_PAD_THRESHOLD_PS = 12
+export REPEATER_LENGTH_UM = 80
+
 # Clock tree buffers are SLVT, which keeps the insertion delay inside the partition's share of
 # the 595 ps limit. They are a few hundred cells against the 25% share allowed.
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
