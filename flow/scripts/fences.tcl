@@ -1,9 +1,10 @@
 # Cells that repair adds join no fence. Before each legalization, a cell that lies inside a fence,
-# or over a macro within 70 um of one (half a bank), joins that fence, so that the legalizer
-# neither fails on it nor moves it far from the channel.
+# or over a macro within 70 um of one (half a bank; a level may set FENCE_REACH_UM), joins that
+# fence, so that the legalizer neither fails on it nor moves it far from the channel.
 proc join_fences {} {
   set block [ord::get_db_block]
-  set reach [expr {70 * [$block getDbUnitsPerMicron]}]
+  set reach_um [expr {[info exists ::env(FENCE_REACH_UM)] ? $::env(FENCE_REACH_UM) : 70}]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set fences {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {

@@ -34,6 +34,9 @@ export CORE_UTILIZATION = 54
 export CORE_MARGIN = 1.08
 export DATA_CHANNEL_WIDTH = 24
 export MACRO_HALO = 2
+# A cell over a macro joins a data channel's fence only within this distance of it. At the top's
+# 70 um, repair and tree buffers over the tag macros were pulled 20 to 30 um into channel 1.
+export FENCE_REACH_UM = 20
 
 # Power grid
 export PDN_STRAP_PITCH = 5.4

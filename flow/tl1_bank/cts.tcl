@@ -20,10 +20,9 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -apply_ndr none
 
-# The tree is legalized once as built, outside every fence, and then stays where it is while the
-# cells added or sized below move. A leaf buffer that the builder put in the halo between two
-# tag macros was otherwise joined to a data channel's fence and pulled 30 um into it, away from
-# its loads.
+# The tree is legalized once as built, and then stays where it is while the cells added or sized
+# below move.
+join_fences
 detailed_placement
 set built_tree {}
 foreach inst [$block getInsts] {
