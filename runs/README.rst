@@ -403,6 +403,37 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top regions from the data flow
+   * - tree stage with far flops on own buffers, early leaves padded, repeaters
+       over 80 um, fence reach 20 um, commit 9c3f3ac
+     - bank
+     - clock tree
+     - +2.0
+     - 0
+     - +9.8
+     -
+     -
+     - 10,150 (design area)
+     - Bank tree stage, repeaters and fence reach
+   * - same
+     - bank
+     - global route
+     - -46.0
+     - -46.0
+     - -83.9
+     - 0
+     -
+     - 10,157 (design area)
+     - Bank tree stage, repeaters and fence reach
+   * - same, detailed route stopped in its 43rd iteration
+     - bank
+     - detailed route (stopped)
+     -
+     -
+     -
+     -
+     - 2 (router)
+     -
+     - Bank tree stage, repeaters and fence reach
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -468,7 +499,15 @@ the RTL of commit afce45a and the bank's views of the clean rebuild. Slack
 there is the placement report's and the tree stage's, with placement
 parasitics.
 
-Each record has a page of its own in this folder: Top regions from the data
+The three rows of commit 9c3f3ac come from ``make bank-gds bank-abstract
+FLOW_THREADS=8`` in the working tree, which rebuilt the bank from synthesis
+and was stopped in detailed route. Slack there is the stages' own report over
+both corners with the flow's constraints. They decided that the PRQ and miss
+queue paths of the bank's setup row have slack at global route. The bank's
+sign-off figures are still those of the ECO'd database above.
+
+Each record has a page of its own in this folder: Bank tree stage, repeaters
+and fence reach, Top regions from the data
 flow, Bank layout fixes, clock tree and the ECO on the routed database, Bank
 sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route

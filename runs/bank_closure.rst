@@ -1,0 +1,154 @@
+Bank tree stage, repeaters and fence reach
+==========================================
+
+These runs went after the bank's open sign-off rows of the ECO'd database
+(runs/, Bank layout fixes, clock tree and the ECO on the routed database):
+setup -28.3 ps at SS, port register skew 45.54 ps against 45.45 ps, a clock
+slew of 107.8 ps at TT on one fill buffer flop, hold -13.5 ps at FF and slew
+over 0.32 ns on 48 pins. Trials ran in scratch sessions on 4 threads with the
+bank's own stage scripts on copies of its databases. The rebuild ran on 8
+threads in the working tree.
+
+Causes
+------
+
+The worst setup path runs from a miss queue register through the PRQ's read
+select back into the miss queue's ``miss_tag[22]`` register, which drives the
+output port. One stage of it, a select buffer driving 24 loads over 53 um of
+the PRQ, took 184 ps on the routed extraction (sign-off, func, SS)::
+
+    23   52.53   29.29   31.84  809.30 ^ u_prq/place1667/Y (BUFx10_ASAP7_75t_L)  @(136.1,15.9)
+     1    0.66   69.17  183.83  993.13 v u_prq/_11482_/Y (OAI22x1_ASAP7_75t_R)  @(89.6,4.9)
+
+The PRQ clock gate enables behind ``breq_valid`` fail the same way: the port
+buffer at (127.0, 2.2) drives one wire of 36 fF and 8.1 kOhm to a buffer at
+(19.0, 20.0), 184 ps. The PRQ's 8,419 cells fill the whole band below the
+macros, and every entry spans it (each entry's registers lie between x = 1
+and 133 um), so no fence can bring the entries near the request pins. At the
+tree stage the same paths had 26 ps to spare with placement estimates, so the
+first stage that shows them is global route.
+
+The clock rows come from the tree stage. ``line_low[218]`` stands at (138.0,
+17.8), 73 um from the nearest flop of its gate's tree, and the move from its
+branch net to the nearest leaf gave it a 76 um leaf wire. The port register
+skew came from one leaf of the fill buffer's upper gate whose 21 line
+registers arrived 48 ps ahead of the mean after routing, where the tree stage
+had seen 23 ps.
+
+The ECO stage times every net that it changes without its wires
+(``EST-0027``), so its own report read +0.6 ps setup and +10.0 ps hold where
+sign-off then read -28.3 and -13.5 ps, and its slew repair left 48 pins over
+the limit on nets that it had rerouted.
+
+Fixes
+-----
+
+The tree stage (``flow/tl1_bank/cts.tcl``, settings in
+``flow/tl1_bank/route.mk``) now
+
+- legalizes the tree right after it is built and keeps it locked while the
+  cells added later are legalized;
+- gives a flop that lies more than 20 um from every pin of the leaf nets below
+  its branch a BUFx4 of its own beside it, fed from the input of the nearest
+  leaf buffer, so the long wire is on that buffer's input (five flops);
+- pads every leaf whose flops arrive more than 12 ps ahead of the median flop
+  with BUFx2 cells in front of its leaf buffer, up to 8 ps of the median (56
+  leaves, 57 buffers);
+- adds repeaters on nets longer than 80 um (``repair_design
+  -max_wire_length``) and removes those that fall over a macro or into a
+  fenced channel, since the fence would pull them back and leave the long
+  wire after them (388 inserted, 262 kept).
+
+The merge of the main branch brought a new ``join_fences`` in
+``flow/scripts/fences.tcl``, which pulls a cell over a macro into a fence
+within 70 um. On the bank this put the leaf buffer of 12 fill buffer flops,
+which the tree builder had placed between two tag macros, 30 um into data
+channel 1, and a trial read hold -130 ps at global route on that leaf. The
+reach is now a setting (``FENCE_REACH_UM``, default 70 for the top), and the
+bank sets it to 20 um, as before the merge.
+
+The bank's timing views were already written one corner per session: each
+Liberty view is its own ``make`` target that passes ``CORNERS`` with one
+corner, and ``flow/scripts/abstract.tcl`` stops if more than one is loaded.
+The views of the earlier database agree. Over the 189 outputs, the clock to
+output at the smallest load reads 232.7 to 398.9 ps in the fast view and
+385.0 to 585.8 ps in the slow one (``miss_tag[22]`` 275.0 and 437.8 ps), so
+the fast view does not carry slow arcs. Nothing was changed there.
+
+A second ECO round on a fresh extraction of the first round's result (a stage
+``5_4_eco`` reading ``5_3_eco.spef``) was prepared and not run, because the
+rebuild below left no time for it. A repair with global-route estimates for
+the changed nets was tried in a scratch session and stopped with
+``RSZ-0074 Failed to build tree from global routes``, because the guides of a
+routed database miss pins (``EST-0026``).
+
+Runs
+----
+
+``make bank-gds bank-abstract FLOW_THREADS=8`` at commit 9c3f3ac rebuilt the
+bank from synthesis, because the merged shared scripts and the bank's
+``config.mk`` changed. The pins came out as before (531 pins, same places and
+layers, compared against the earlier final DEF). The run passed the tree
+stage and global route and was stopped at 22:20 in the detailed router's
+43rd iteration, which had held two violations (one M2 short, one M3 spacing)
+since its 23rd and took 7 minutes an iteration, so no routed database, ECO or
+sign-off run came of it.
+
+Global route is the earliest stage that showed the setup misses, so the new
+global-route database was read in a scratch session with the ``func``
+constraints at SS and global-route parasitics::
+
+    u_prq/g_entry[17].u_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)  952.29  931.40   20.89 (MET)
+    u_miss_queue/miss_tag[4]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1207.64 1185.23   22.41 (MET)
+
+The PRQ gate enables and the miss queue's tag registers, the two groups of the
+setup row, have 20.9 and 22.4 ps to spare there. The one setup miss is the
+output ``scan_out[7]`` at -46.1 ps: the last flop of chain 7,
+``u_valid_lru/valid_bits[29][0]`` in the north-east corner, clocked at 391.7 ps
+against a mean of about 299 ps, drives the pin on the south edge through four
+repeaters. Hold misses by -83.9 ps at FF on a scan hop between fill buffer
+flops clocked 120 ps apart (``line_high[162]`` at 174.5 ps,
+``line_low[127]`` at 294.7 ps), which the ECO stage repairs with buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage figure
+     - Earlier database
+     - This run
+   * - tree stage: setup and hold (flow constraints, both corners)
+     - +4.8 ps, +9.9 ps
+     - +2.0 ps, +9.8 ps
+   * - tree stage: flop clock arrival, placement estimate
+     - 266.4 to 323.5 ps (median 289.3)
+     - 280.3 to 318.0 ps (median 291.9)
+   * - tree stage: hold buffers
+     - 2,245
+     - 2,369
+   * - global route: overflow
+     - 0
+     - 0
+   * - global route: setup and hold after repair
+     - -16.6 ps (TNS -181.8), -40.9 ps
+     - -46.0 ps (one endpoint, ``scan_out[7]``), -83.9 ps
+
+Open and not checked
+--------------------
+
+Every row of the bank in ``signoff/pending`` stays at the figure of the
+earlier database, which is still ``build/tl1_bank/6_1_final.odb`` with its
+GDS and views. The build folder now holds this run's databases through global
+route, so ``make bank-gds`` will route again from there. What was not done:
+
+- a detailed route that ends; the two violations that stalled it were not
+  located, because the router writes its report only at the end;
+- the ECO stage and any sign-off run on the new tree, so the clock rows
+  (port register skew, clock slew) are judged only by the tree stage's
+  estimate, and hold and slew not at all;
+- the second ECO round, and an ECO repair that sees the wires of the nets it
+  changes;
+- the late clock of the north-east corner's valid bit registers, which sets the
+  ``scan_out[7]`` miss and the upper end of the flop arrivals, and the
+  120 ps between the fill buffer's two gated trees at FF;
+- the top on the new fence reach: its default stays 70 um, so the top's stages
+  are unchanged.
