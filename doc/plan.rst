@@ -646,6 +646,14 @@ expect hold buffers near 3% of the cell area. The early macro pins are not
 flops, so they stay out of the skew figure and are listed in the record of tap
 arrivals.
 
+Inside the bank the tool's tree builder makes the register tree, and the tree
+stage then evens it out. A leaf whose flops arrive more than 12 ps ahead of the
+median flop gets small delay buffers in front of its leaf buffer, because the
+bank's port registers must stay within 5% of the period (45.45 ps) of their
+mean. A flop that the builder left on a branch net, more than 20 um from every
+leaf, gets a buffer of its own beside it, so that its clock pin does not sit at
+the end of a long leaf wire.
+
 Power
 -----
 

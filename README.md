@@ -16,7 +16,11 @@ Both levels are rebuilt from a clean checkout by `make signoff` to GDS with thei
 and each has had a whole `signoff run` in every mode on that rebuild; neither is signed off. The
 bank partition `tl1_bank` was rebuilt from its tree stage with an ECO stage on the routed
 database and passes 21 checks, open on slack, clocks and electrical (runs/, Bank layout fixes,
-clock tree and the ECO on the routed database). The top level `yambio_tl1` is still a dirty pass that reads
+clock tree and the ECO on the routed database). Its tree stage has since changed (repeaters on
+long nets, padded early leaves, own buffers for far flops), and the rebuild on it has reached
+global route, where the paths of the bank's setup row have 20 ps to spare, but no routed
+database yet (runs/, Bank tree stage, repeaters and fence reach). The bank figures below are
+still those of the earlier database. The top level `yambio_tl1` is still a dirty pass that reads
 SIGNOFF OPEN with 21 checks passed: its detailed route stops at its iteration cap with 5,438
 violations in the crowded spine, long spine nets left on M2 to M5 cost up to 2.2 ns a stage, and
 slack, clocks, electrical, IR drop, routing, DRC, LVS and levels are open. Each miss is a row of
