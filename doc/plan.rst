@@ -769,6 +769,14 @@ top's tree stage logs each macro's arrival against its quadrant's flops
 (36.3, 37.1 and 45.7 ps ahead on the new floorplan), and the bank's tree stage
 does the same for the bank's macros.
 
+Inside the bank the tool's tree builder makes the register tree, and the tree
+stage then evens it out. A leaf whose flops arrive more than 12 ps ahead of the
+median flop gets small delay buffers in front of its leaf buffer, because the
+bank's port registers must stay within 5% of the period (45.45 ps) of their
+mean. A flop that the builder left on a branch net, more than 20 um from every
+leaf, gets a buffer of its own beside it, so that its clock pin does not sit at
+the end of a long leaf wire.
+
 Power
 -----
 
