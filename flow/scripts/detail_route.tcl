@@ -5,6 +5,9 @@ source flow/scripts/open.tcl
 
 # The routing layers are those that open.tcl sets for global route.
 set route_args [list -output_drc $::env(STAGE_REPORTS)/route_drc.rpt -save_guide_updates -verbose 1]
+if {[info exists ::env(DETAIL_ROUTE_ITERATIONS)]} {
+  lappend route_args -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
 detailed_route {*}$route_args
 
 # Antenna repair reroutes only the nets that it changed

@@ -20,3 +20,9 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
 # The kit's fake macros have no layout, so the GDS merge leaves them as empty cells.
 export GDS_ALLOW_EMPTY = fake.*
+
+# Detailed route
+# A bank route with the tree stage of commit c822d44 sat at two violations from its 23rd
+# iteration at about 7 minutes an iteration (runs: Bank tree stage, repeaters and fence reach),
+# so the router stops at 30 and leaves the rest to the ECO stage's route and the DRC check.
+export DETAIL_ROUTE_ITERATIONS = 30
