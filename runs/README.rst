@@ -434,6 +434,86 @@ fakeregfile views are estimates, because those views are typical only.
      - 2 (router)
      -
      - Bank tree stage, repeaters and fence reach
+   * - regions, same placement, 40 congestion iterations (scratch)
+     - top
+     - global route (failed)
+     - 
+     - 
+     - 
+     - 328
+     -
+     - 
+     - Top global route on the regions
+   * - regions run A: north responses to the ring, miss arbiter in the north ring, merge 90 um, ROB 150 um, density 0.65 (scratch)
+     - top
+     - global route (failed)
+     - -210.4 (tree)
+     - 
+     - 
+     - 3,887
+     -
+     - 
+     - Top global route on the regions
+   * - regions run B: miss arbiter above the north responses, merge 50 um, ROB 142 um, density 0.75 (scratch)
+     - top
+     - global route (failed)
+     - -116.0 (tree)
+     - 
+     - 
+     - 2,823
+     -
+     - 
+     - Top global route on the regions
+   * - regions run C: as B with the miss arbiter in the north ring (scratch)
+     - top
+     - global route (failed)
+     - -77.6 (tree)
+     - 
+     - -42.2
+     - 5,737
+     -
+     - 
+     - Top global route on the regions
+   * - regions run D: as C at density 0.70 (scratch)
+     - top
+     - global route (failed)
+     - -71.1 (tree)
+     - 
+     - +6.7
+     - 2,797
+     -
+     - 
+     - Top global route on the regions
+   * - run D with the scan pins on the whole south edge, commit 4905a3c
+     - top
+     - detailed placement
+     - -55.8
+     - -268.0
+     - +2.7
+     - 
+     -
+     - 3,636.0
+     - Top global route on the regions
+   * - same
+     - top
+     - clock tree
+     - -139.1
+     - -88,327
+     - -9.5
+     - 
+     -
+     - 
+     - Top global route on the regions
+   * - same, global route passing its overflow on, repair without buffer removal
+     - top
+     - global route (failed, EST-0005)
+     - -530.3
+     - -156,738
+     - 
+     - 2,350
+     -
+     - 
+     - Top global route on the regions
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
@@ -506,8 +586,8 @@ both corners with the flow's constraints. They decided that the PRQ and miss
 queue paths of the bank's setup row have slack at global route. The bank's
 sign-off figures are still those of the ECO'd database above.
 
-Each record has a page of its own in this folder: Bank tree stage, repeaters
-and fence reach, Top regions from the data
+Each record has a page of its own in this folder: Top global route on the
+regions, Bank tree stage, repeaters and fence reach, Top regions from the data
 flow, Bank layout fixes, clock tree and the ECO on the routed database, Bank
 sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route

@@ -103,9 +103,54 @@ Result
 ------
 
 The committed flow is run D with the scan pins on the south edge and
-``GRT_ALLOW_CONGESTION = 1``: after the ten iterations the overflow passes to
-the detailed router. The goal of no overflow after ten iterations is missed
-after four attempts and stays in the pending list.
+``GRT_ALLOW_CONGESTION = 1``, so that after the ten iterations the overflow
+passes to the detailed router. ``make top-grt`` at commit 4905a3c (8 threads)
+gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement (``make top-check top-report``)
+     - every region 40.6% to 63.9% of its rows; setup -55.8 ps on
+       ``scan_out[22]`` (bank 1's chain, 141 um over bank 3 to its pin), -8.4 ps
+       at worst on the ROB macros' write mask; hold +2.7 ps; 21,431 cells,
+       3,636.0 um²
+   * - tree stage
+     - setup -139.1 ps (TNS -88.3 ns), hold -9.5 ps; top flops at 480.3 to
+       608.5 ps at SS, skew 128.1 ps
+   * - global route
+     - 2,350 overflows after 10 iterations (M2 478, M3 26, M4 462, M5 27,
+       M6 1,323, M7 34), 715,751 um of wire
+
+The vertical arm stays clear. The global-route parasitics then read -559.5 ps
+before repair (1,177 endpoints), worst at the miss arbiter's write pointer.
+That path starts at the south banks' miss pins (y 66 to 87 um in the vertical
+arm) and ends in the miss region at the east end of the north ring, about
+270 um away, through the crowded centre. Repair reached -530.3 ps.
+
+The stage failed twice. First, ``repair_timing`` crashed while it tried to
+remove a buffer::
+
+   [WARNING GRT-0304] Fail to restore routing segments from guides for net u_write_merger/net5157. ...
+   Signal 11 received
+    8# rsz::Resizer::stitchTrees(...)
+    9# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+
+The top's stage now calls it with ``-skip_buffer_removal``. Second, after the
+incremental route that follows repair, which also ends with congestion,
+``estimate_parasitics -global_routing`` found no routes::
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+So the stage writes no database, and no detailed route was started. The goal
+of no overflow after ten iterations is missed after four placements and stays
+in the pending list. The miss region's place is wrong for timing: the miss
+arbiter serves the south banks as well as the north ring's L2 request pins, so
+the next floorplan should put it in the vertical arm between the two pairs of
+miss pins and find the congestion relief elsewhere.
 
 Not checked
 -----------

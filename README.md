@@ -28,10 +28,12 @@ slack, clocks, electrical, IR drop, routing, DRC, LVS and levels are open. Each 
 at commit 0a5bcbe, with later changes whose reasons are recorded (runs/, RTL freeze). The top's
 RTL has since been cut to 17,813 cells (runs/, Top RTL changes after the freeze), and the top is
 being laid out again with every unit fenced next to its pins, banks and macros (plan, Top regions
-and layers). That floorplan has been placed and taken through the clock tree, but its global route
-still ends with 2,707 overflows after the ten congestion iterations allowed (runs/, Top regions
-from the data flow), so the top's routed figures below still come from the clean rebuild of the
-earlier RTL and floorplan. The
+and layers). After four placements judged at global route (runs/, Top global route on the
+regions), every region holds under 65% of its rows, placed setup is -55.8 ps on one `scan_out`
+port and -8.4 ps at worst on the functional paths, and global route leaves 2,350 overflows after
+the ten congestion iterations, at the centre crossing and over the top edge of bank 0; the
+detailed router now takes what is left. That floorplan has not been routed in detail yet, so the
+top's routed figures below still come from the clean rebuild of the earlier RTL and floorplan. The
 picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the rebuilt top: the top's M2
 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 
@@ -42,7 +44,7 @@ to M7 wires over the four banks' abstracts, with the top's cells in the 12 um ch
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,080 routed; top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 20,928 placed); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,080 routed; top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 21,431 placed at commit 4905a3c); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
 | SLVT share | at most 25% of cells | bank 4.08% (after its ECO stage), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
 | Hold buffers | under 10% of cell area | bank 6.54% (after its ECO stage), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
 | Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
@@ -119,13 +121,18 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top's new floorplan does not yet route. Global route ends with 10,564 overflows after ten
-  congestion iterations with the platform's adjustment of 0.25, and 2,707 with the first pass's
-  0.15 on M2 to M5 and 0.05 on M6 and M7, mostly in the vertical arm north of the centre, over
-  the banks and in the west ring. The ROB's region holds 66.2% of its rows after placement
-  against 65%, so `make top-check` fails on it. Setup after placement is -72.2 ps on seven
-  `scan_out` ports, whose chains cross the die from the north banks, and -111.8 ps after the
-  tree. No detailed route, ECO stage or sign-off run has been made on the new floorplan.
+- The top's new floorplan does not yet route cleanly at global route. With the north response
+  buffers above the centre and the miss arbiter in the north ring, 2,350 overflows stay after the
+  ten congestion iterations (M6 1,323, M2 478, M4 462), at the centre crossing and where
+  `l2_fill_data` runs over the top edge of bank 0 (runs/, Top global route on the regions). The
+  goal of no overflow after ten iterations is missed after four placements, and the flow hands
+  the overflow to the detailed router. Setup after the tree is -139.1 ps at SS, and the global
+  route stage's repair goes from -559.5 to -530.3 ps (1,170 endpoints, worst at the miss
+  arbiter's write pointer, whose region lies 270 um from the south banks' miss pins), so the miss
+  arbiter must move back toward the vertical arm. Its repair with buffer removal crashed once
+  (signal 11), and the stage now repairs without it; after its incremental route the stage stops
+  at EST-0005 and writes no database. No detailed route, ECO stage or sign-off run has been made
+  on the new floorplan.
 - The routed top of the clean rebuild (earlier RTL and floorplan) detours long nets on M2 to M5:
   the fill data broadcast carries 155 fF and 15.9 kOhm per bit (flat setup -1,775.3 ps), the
   write merger drives the ROB macros over 91 to 111 fF (top setup -1,601.5 ps), and one ROB
