@@ -64,7 +64,8 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
 
 # Hold repair leaves an endpoint now and then (RSZ-0064). A delay cell at the flop's pin mends
 # it where setup has room for the cell.
-set delay_cell [get_lib_cells */HB1xp67_ASAP7_75t_R]
+# Both corners' libraries hold the cell, and insert_buffer takes one of them.
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set mended 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "direction == input"] {
   set hold [get_property $pin slack_min]
