@@ -63,11 +63,11 @@ unset_dont_use $::env(HOLD_REPAIR_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
 
 # Hold repair leaves an endpoint now and then (RSZ-0064). A delay cell at the flop's data or scan
-# input mends it where setup has room for the cell. The cell stands at the flop, so that the
-# net's routed wire stays with its driver. With a single load, insert_buffer ignores -net and
-# the cell took over the routed net, which this stage times by its extraction: the bank's
-# setup then read -972 ps where it had read -43 ps.
-# Both corners' libraries hold the cell, and insert_buffer takes one of them.
+# input mends it where setup has room for the cell, and stands beside the flop. The first version
+# of this loop took every input pin, clock pins among them, and the bank's setup read -972 ps
+# after it where it had read -43 ps.
+# Both corners' libraries hold the cell, and insert_buffer takes one of them. It returns the new
+# cell, whose name it extends with a number.
 set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set mended 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "direction == input"] {
@@ -79,12 +79,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
     continue
   }
   set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-    -buffer_name hold_eco$mended -net_name hold_eco_net$mended
-  set cell [$block findInst hold_eco$mended]
-  if {$cell eq "NULL"} {
-    error "ECO: insert_buffer left no cell hold_eco$mended at [get_full_name $pin]"
-  }
+  set cell [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] \
+    -load_pins $pin -buffer_name hold_eco$mended -net_name hold_eco_net$mended]]
   $cell setLocation {*}[$flop getLocation]
   incr mended
 }
