@@ -539,8 +539,8 @@ fails when a region holds more than 65% of its free rows after placement.
      - vertical arm, 65 um south of the centre
      - response buffers of banks 2 and 3
    * - miss
-     - north ring, east of the fill region
-     - miss arbiter, beside the L2 request pins
+     - east arm, 60 um east of the merge region
+     - miss arbiter, between the four banks' miss pins and the L2 request pins
    * - fill
      - north ring, 80 um on either side of the vertical arm
      - fill router, beside the L2 fill pins
@@ -554,7 +554,11 @@ the vertical arm, and the L2 request pins east of them. The test and scan pins
 spread over the whole south edge, so that each bank's chains leave near its
 scan ports. The stretch of the vertical arm between the centre and the north
 response buffers holds no cells, because the buffers' outputs pass there on
-their way to the crossbar. The east arm, the east ring and the east half of
+their way to the crossbar. The miss arbiter sits in the east arm, where the
+miss buses of the north and south banks come down and up over bank 1 and
+bank 3 and its L2 request bus leaves north over bank 1: each leg is about
+130 um, where the north ring east of the fill router left 270 um from the south
+banks' miss pins. The rest of the east arm, the east ring and the east half of
 the south ring hold no unit, since no port or unit of the top faces them, and
 they take repeaters and clock buffers. Every top net longer than 100 um gets
 repeaters at placed points (``MAX_WIRE_LENGTH_UM``), which covers the fill
@@ -702,10 +706,32 @@ the bank's ``clk`` pin, and the tap ``htree_tap_<quadrant>``, 4 um toward the
 spine, which takes every sink of its quadrant. The tree's cells are legalized
 once and then fixed in place.
 
+Channel taps
+~~~~~~~~~~~~
+
+A quadrant's flops and clock gates lie in the channels around its bank: the
+horizontal arm beside the tap, the vertical arm, the ring above or below the
+bank, and the west or east ring. The tree builder roots each net's tree at the
+middle of its sinks, which for a whole quadrant lies over the bank, where there
+are no rows, and legalization moved those first buffers up to 80 um. On the
+regions' floorplan the fill router's clock gates in the north ring were then
+clocked through the west ring, 706 ps from the corner pin. So the sinks in the
+outer ring and in the west or east ring hang on a channel tap
+(``htree_channel_<quadrant>_<channel>_<step>``) at their middle. Its chain
+starts beside the quadrant's tap from the column buffer, so that it is no sink
+of the tap net's tree, and runs along the channels (horizontal arm, then the
+vertical arm or the side ring, then the outer ring, the shorter way) with a
+``BUFx12f_ASAP7_75t_SL`` every ``HTREE_TRUNK_STEP_UM`` at most. The tree
+builder then builds one tree in each such ring. The vertical arm stays on the
+quadrant's tap: with a channel tap there as well, the response buffers' flops
+came 110 ps later. The tree stage's figures with and without channel taps are
+in runs/ (Top miss arbiter in the east arm and channel taps).
+
 Local trees and padding
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Below the taps the tool's tree builder makes the local trees. A clock gate on
+Below the taps and the channel taps the tool's tree builder makes the local
+trees. A clock gate on
 a tap net goes to the tree builder as well when it drives 30 flops or more
 (``CTS_CLUSTER_SIZE``) or its flops spread over more than two cluster
 diameters (100 um). A smaller gate drives its flops through one

@@ -205,6 +205,119 @@ foreach corner $quadrants {
   }
 }
 
+# Channel taps. A quadrant's flops and clock gates lie in the channels around its bank: the
+# horizontal arm beside the tap, the vertical arm, the outer ring above or below the bank, and the
+# west or east ring. The tree builder roots a net's tree at the middle of its sinks, which for a
+# whole quadrant lies over the bank, where there are no rows, and legalization then moved its
+# first buffers up to 80 um away: the fill router's clock gates in the north ring were clocked
+# through the west ring and read 706 ps of insertion against 595 ps. So the sinks in the outer
+# ring and in the west or east ring hang on a tap of their own at their middle, fed from the
+# column buffer beside the quadrant's tap by buffers at HTREE_TRUNK_STEP_UM steps along the
+# channels, and the tree builder builds one tree in each of those rings. The vertical arm stays
+# on the quadrant's tap: with a tap of its own there, the response buffers' flops came 110 ps
+# later.
+set east_ring_x [expr {([$core xMax] + [[$bank(se) getBBox] xMax]) / 2.0}]
+proc channel_of {corner x y} {
+  global bank
+  set box [$bank($corner) getBBox]
+  set north [expr {[string index $corner 0] eq "n"}]
+  set west [expr {[string index $corner 1] eq "w"}]
+  if {($north && $y >= [$box yMax]) || (!$north && $y <= [$box yMin])} {
+    return outer
+  }
+  if {($west && $x <= [$box xMin]) || (!$west && $x >= [$box xMax])} {
+    return side
+  }
+  if {($west && $x >= [$box xMax]) || (!$west && $x <= [$box xMin])} {
+    return vertical
+  }
+  return arm
+}
+proc path_length {path} {
+  set length 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x0 y0
+    lassign [lindex $path $i] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+set channel_tap_nets {}
+foreach corner $quadrants {
+  set local_roots($corner) [list $tap_net($corner)]
+  set tap_inst [[$tap_net($corner) getFirstOutput] getInst]
+  lassign [$tap_inst getLocation] tap_x tap_y
+  set side_x [expr {[string index $corner 1] eq "w" ? $ring_x : $east_ring_x}]
+  foreach channel {vertical outer side} {
+    set members($channel) {}
+  }
+  foreach iterm [$tap_net($corner) getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set channel [channel_of $corner $x $y]
+    if {$channel in {outer side}} {
+      lappend members($channel) $iterm
+    }
+  }
+  foreach channel {vertical outer side} {
+    set count [llength $members($channel)]
+    if {$count == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members($channel) {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set mid_x [expr {$sum_x / $count}]
+    set mid_y [expr {$sum_y / $count}]
+    # Along the horizontal arm, then up or down the vertical arm or the side ring, then along
+    # the outer ring; of the two ways to the outer ring, the shorter
+    switch $channel {
+      vertical {
+        set path [list [list $tap_x $tap_y] [list $arm_x $tap_y] [list $arm_x $mid_y]]
+      }
+      side {
+        set path [list [list $tap_x $tap_y] [list $side_x $tap_y] [list $side_x $mid_y]]
+      }
+      outer {
+        set path [list [list $tap_x $tap_y] [list $arm_x $tap_y] [list $arm_x $mid_y] [list $mid_x $mid_y]]
+        set other [list [list $tap_x $tap_y] [list $side_x $tap_y] [list $side_x $mid_y] [list $mid_x $mid_y]]
+        if {[path_length $other] < [path_length $path]} {
+          set path $other
+        }
+      }
+    }
+    set length [path_length $path]
+    set steps [expr {max(1, int(ceil($length / [dbu $::env(HTREE_TRUNK_STEP_UM)])))}]
+    # The chain starts beside the tap from the tap's own input, so that it is no sink of the
+    # tap net's tree: hung on the tap, it came out of two levels of that tree, 120 ps late.
+    set net [tree_buffer htree_channel_${corner}_${channel}_0 $::env(HTREE_LEAF_BUFFER) $tap_x $tap_y \
+      $column_net([string index $corner 1])]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set distance [expr {$step * $length / $steps}]
+      lassign [path_point $path $distance] x y
+      while {![on_row $x $y] && $distance > 0} {
+        set distance [expr {$distance - $micron}]
+        lassign [path_point $path $distance] x y
+      }
+      set net [tree_buffer htree_channel_${corner}_${channel}_$step $::env(HTREE_LEAF_BUFFER) $x $y $net]
+    }
+    foreach iterm $members($channel) {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend local_roots($corner) $net
+    lappend channel_tap_nets $net
+    puts [format "Channel tap %s %s: %d sinks around (%.1f, %.1f) um, %d buffers over %.1f um" \
+      $corner $channel $count [um $mid_x] [um $mid_y] $steps [um $length]]
+  }
+}
+
 # The tree's own cells are legalized once and then stay where they are.
 join_fences
 detailed_placement
@@ -245,11 +358,13 @@ proc mean_arrival {pins} {
 set clock_nets {}
 set gated_nets {}
 foreach corner $quadrants {
-  lappend clock_nets [$tap_net($corner) getName]
-  foreach iterm [$tap_net($corner) getITerms] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gated_nets [[$inst findITerm GCLK] getNet]
+  foreach local_root $local_roots($corner) {
+    lappend clock_nets [$local_root getName]
+    foreach iterm [$local_root getITerms] {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[$inst findITerm GCLK] getNet]
+      }
     }
   }
 }
@@ -318,7 +433,8 @@ proc branch_of {iterm} {
       error "[pin_name $iterm] hangs from no tap"
     }
     set inst [$driver getInst]
-    if {[regexp {^htree_tap_(..)$} [$inst getName] -> corner]} {
+    if {[regexp {^htree_tap_(..)$} [$inst getName] -> corner] ||
+        [regexp {^htree_channel_(..)_[a-z]+_0$} [$inst getName] -> corner]} {
       return [list $corner [expr {$gate_pin ne "" ? $gate_pin : $iterm}] $iterm]
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -434,7 +550,7 @@ proc path_up {pin} {
   set path [list $pin]
   while {1} {
     set inst [[driver_of [$pin getNet]] getInst]
-    if {[string match htree_tap_* [$inst getName]]} {
+    if {[string match htree_tap_* [$inst getName]] || [regexp {^htree_channel_.*_0$} [$inst getName]]} {
       return $path
     }
     set pin [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]

@@ -36,4 +36,36 @@ proc repair_timing {args} {
   repair_timing_stock -skip_buffer_removal {*}$args
 }
 
+# The platform has no antenna diode cell, so the shared stage's antenna repair finds nothing to
+# insert (GRT-0246). On the congested top it then left the block with no routes at all: the next
+# parasitics estimate stopped the stage (EST-0005) and no database was written. With the miss
+# arbiter in the east arm, the stage that routed the whole block again after it ended with 5,194
+# overflows, against 2,149 before repair. So the top's stage skips antenna repair here (the
+# detailed route stage checks antennas on the routed wires), checks for routes after its
+# incremental route, routes the whole block again where there are none, and fails if even that
+# leaves none.
+proc ensure_routes {step} {
+  if {[grt::have_routes]} {
+    return
+  }
+  puts "No global routes after $step: routing the whole block again"
+  global_route_stock -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+    {*}[expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}] \
+    -congestion_report_file $::env(STAGE_REPORTS)/congestion_[string map {{ } _} $step].rpt -verbose
+  if {![grt::have_routes]} {
+    error "No global routes after $step and a second global route"
+  }
+}
+rename global_route global_route_stock
+proc global_route {args} {
+  global_route_stock {*}$args
+  if {"-end_incremental" in $args} {
+    ensure_routes "incremental route"
+  }
+}
+rename repair_antennas repair_antennas_stock
+proc repair_antennas {args} {
+  puts "Antenna repair skipped at global route: the platform has no diode cell"
+}
+
 source flow/scripts/global_route.tcl

@@ -35,8 +35,10 @@ set south_ring [expr {$south_ring - $bank_halo}]
 
 # Lengths along the spine. The ROB's entry state takes the west arm next to its macros, and the
 # crossbar and write merger the stretch on either side of the centre, where the bank request and
-# response pins are. The fill router takes the north ring by the L2 fill pins, and the miss
-# arbiter the ring east of it by the L2 request pins.
+# response pins are. The fill router takes the north ring by the L2 fill pins. The miss arbiter
+# takes the east arm next to the merge region, about as far from the north banks' miss pins as
+# from the south banks' and the L2 request pins. In the north ring east of the fill router, its
+# write pointer lay 270 um from the south banks' miss pins and read -530 ps after global route.
 # The north response buffers start RESPONSE_GAP_UM above the centre and fill the vertical arm up
 # to the ring. With the misses above them in the arm, their cells and the miss buses met at the
 # banks' miss pins (1,104 vertical overflows), and with the arm's lower part full, at the response
@@ -62,7 +64,7 @@ set regions [list \
     {g_response?0?.* g_response?1?.*} \
   response_south [list $vertical_west [expr {$arm_bottom - $response_reach}] $vertical_east $arm_bottom] \
     {g_response?2?.* g_response?3?.*} \
-  miss [list [expr {$vertical_middle + $l2_reach}] $north_ring $core_right $core_top] \
+  miss [list $centre_east $arm_bottom [expr {$centre_east + $::env(MISS_REGION_UM)}] $arm_top] \
     {u_miss_arbiter/*} \
   fill [list [expr {$vertical_middle - $l2_reach}] $north_ring [expr {$vertical_middle + $l2_reach}] $core_top] \
     {u_fill_router/*} \
