@@ -514,6 +514,52 @@ fakeregfile views are estimates, because those views are typical only.
      -
      - 
      - Top global route on the regions
+   * - miss arbiter in the east arm (scratch bank views)
+     - top
+     - detailed placement
+     - +6.0
+     - 0
+     - -17.7
+     -
+     -
+     - 3,607.7
+     - Top miss arbiter in the east arm and channel taps
+   * - same, tree stage of commit 4905a3c
+     - top
+     - clock tree
+     - -184.1
+     - -101,442
+     - -8.0
+     -
+     -
+     -
+     - Top miss arbiter in the east arm and channel taps
+   * - same, global route and repair, full reroute after antenna repair
+     - top
+     - global route
+     - -345.1 (-286.3 after repair)
+     - -201,511
+     - -123.7
+     - 2,149 (5,194 after the reroute)
+     -
+     -
+     - Top miss arbiter in the east arm and channel taps
+   * - same placement, channel taps in the outer and side rings from the column buffers
+     - top
+     - clock tree
+     - -107.6
+     - -70,233
+     - -9.8
+     -
+     -
+     -
+     - Top miss arbiter in the east arm and channel taps
+
+The four rows of the miss arbiter in the east arm ran in a scratch clone of
+commit 4ea5387 with the changes of commit db0593d, ``FLOW_THREADS=7``, on bank
+views written from the bank's tree-stage database with placement parasitics;
+the three tree-stage variants ran the stage script alone on the same placed
+database with four threads.
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report
 top-place top-report top-check CHECK_CI=1`` in a fresh clone, 1,264 s on 8
