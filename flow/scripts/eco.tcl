@@ -157,6 +157,14 @@ if {[file exists $reroute_file]} {
 }
 
 set route_args [list -output_drc $::env(STAGE_REPORTS)/eco_route_drc.rpt -save_guide_updates -verbose 1]
+# The router's default of 64 iterations is no cap here: the bank's ECO route sat at one violation
+# from its 22nd iteration, at up to 6 minutes an iteration. A level caps it by ECO_ROUTE_ITERATIONS,
+# or else by its detailed route's DETAIL_ROUTE_ITERATIONS.
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)]} {
+  lappend route_args -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+} elseif {[info exists ::env(DETAIL_ROUTE_ITERATIONS)]} {
+  lappend route_args -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
+}
 utl::teeStringBegin
 set failed [catch {detailed_route {*}$route_args} message]
 set log [utl::teeStringEnd]

@@ -12,6 +12,10 @@ export GRT_CONGESTION_ITERATIONS = 10
 # regions), so the detailed router takes what is left.
 export GRT_ALLOW_CONGESTION = 1
 
+# Detailed route: the top's own stage stops after six optimization iterations (flow/yambio_tl1/
+# detail_route.tcl), at about 9 minutes each; the ECO stage's route after four.
+export ECO_ROUTE_ITERATIONS = 4
+
 # Clock tree
 # Trunk and H buffers are SLVT, as in the bank's tree, to keep the trunk within its 200 ps.
 export HTREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
