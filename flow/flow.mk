@@ -42,8 +42,10 @@ endef
 
 # $(call run_stage,LEVEL,SCRIPT,INPUT[,ATTEMPTS]) runs one of the project's stages in the ORFS
 # environment, up to ATTEMPTS times (default once). The database is written under a temporary
-# name, so a failed stage leaves no output behind.
+# name, so a failed stage leaves no output behind. A list of nets that an earlier attempt left for
+# the next one (eco.tcl) is removed first, so that a run that was stopped passes none on.
 define run_stage
+	rm -f $(@D)/reports/$(basename $(@F))_reroute.txt
 	for attempt in $(shell seq $(or $(4),1)); do \
 	  if $(call orfs,$(1)) run \
 	    RUN_SCRIPT=$(CURDIR)/$(2) \
