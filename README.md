@@ -29,11 +29,15 @@ at commit 0a5bcbe, with later changes whose reasons are recorded (runs/, RTL fre
 RTL has since been cut to 17,813 cells (runs/, Top RTL changes after the freeze), and the top is
 being laid out again with every unit fenced next to its pins, banks and macros (plan, Top regions
 and layers). After four placements judged at global route (runs/, Top global route on the
-regions), every region holds under 65% of its rows, placed setup is -55.8 ps on one `scan_out`
-port and -8.4 ps at worst on the functional paths, and global route leaves 2,350 overflows after
-the ten congestion iterations, at the centre crossing and over the top edge of bank 0; the
-detailed router now takes what is left. That floorplan has not been routed in detail yet, so the
-top's routed figures below still come from the clean rebuild of the earlier RTL and floorplan. The
+regions), the miss arbiter moved to the east arm, about 130 um from each pair of banks' miss pins
+and from the L2 request pins (runs/, Top miss arbiter in the east arm and channel taps): on bank
+views of the bank's tree stage, placed setup is +6.0 ps, every region holds at most 63.6% of its
+rows, and global route leaves 2,149 overflows after the ten congestion iterations, now all at the
+centre crossing. The top's tree stage hangs the sinks in the rings around each bank on channel
+taps of their own, and its global-route stage no longer stops (EST-0005) after the antenna
+repair that the platform's missing diode cell made void. That floorplan is being routed in a
+fresh clone on the routed bank's views; until its run ends, the top's routed figures below still
+come from the clean rebuild of the earlier RTL and floorplan. The
 picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the rebuilt top: the top's M2
 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 
@@ -121,18 +125,18 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top's new floorplan does not yet route cleanly at global route. With the north response
-  buffers above the centre and the miss arbiter in the north ring, 2,350 overflows stay after the
-  ten congestion iterations (M6 1,323, M2 478, M4 462), at the centre crossing and where
-  `l2_fill_data` runs over the top edge of bank 0 (runs/, Top global route on the regions). The
-  goal of no overflow after ten iterations is missed after four placements, and the flow hands
-  the overflow to the detailed router. Setup after the tree is -139.1 ps at SS, and the global
-  route stage's repair goes from -559.5 to -530.3 ps (1,170 endpoints, worst at the miss
-  arbiter's write pointer, whose region lies 270 um from the south banks' miss pins), so the miss
-  arbiter must move back toward the vertical arm. Its repair with buffer removal crashed once
-  (signal 11), and the stage now repairs without it; after its incremental route the stage stops
-  at EST-0005 and writes no database. No detailed route, ECO stage or sign-off run has been made
-  on the new floorplan.
+- The top's new floorplan does not yet route cleanly at global route. With the miss arbiter in
+  the east arm, 2,149 overflows stay after the ten congestion iterations (M6 1,228, M4 443, M2
+  358), all at the centre crossing (x 168 to 180 um), where the write merger's own nets, repeater
+  chains along the arm and the bank request broadcast meet, and where a wire that leaves the arm
+  over a bank's edge finds no horizontal track (runs/, Top miss arbiter in the east arm and
+  channel taps). The goal of no overflow after ten iterations is missed after five placements,
+  and the flow hands the overflow to the detailed router. On bank views of the bank's tree stage
+  the tree stage reads setup -107.6 ps and top flops at 519.8 to 656.7 ps (skew 136.9 ps); the
+  latest are the fill router's, behind seven pads that the tree padding step put at the head of
+  the north-west ring's channel tap for a reason not yet found. The global-route stage's repair
+  took setup from -439.0 to -286.3 ps on the first of these floorplans, worst into the ROB
+  macros' write data.
 - The routed top of the clean rebuild (earlier RTL and floorplan) detours long nets on M2 to M5:
   the fill data broadcast carries 155 fF and 15.9 kOhm per bit (flat setup -1,775.3 ps), the
   write merger drives the ROB macros over 91 to 111 fF (top setup -1,601.5 ps), and one ROB
