@@ -514,6 +514,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      - 
      - Top global route on the regions
+   * - bank, tree stage of commit 9c3f3ac, ECO stage of commit 293ac4f (release clone)
+     - bank
+     - whole sign-off run
+     - -72.0
+     - -1,827
+     - +2.6
+     - 0
+     - 0 (one router violation)
+     - 4,152.0
+     - Bank tree stage, repeaters and fence reach
    * - miss arbiter in the east arm (scratch bank views)
      - top
      - detailed placement
@@ -554,6 +564,11 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top miss arbiter in the east arm and channel taps
+
+The bank row of the release clone is ``signoff run signoff/tl1_bank.toml
+--record`` there, on the databases that ``make handoff-bank`` built in a
+fresh clone (empty ``HOME``, 8 threads a stage) of commit 4ea5387 carried on
+to commit 72193d7; its figures stand in runs/signoff.csv.
 
 The four rows of the miss arbiter in the east arm ran in a scratch clone of
 commit 4ea5387 with the changes of commit db0593d, ``FLOW_THREADS=7``, on bank

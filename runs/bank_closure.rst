@@ -152,3 +152,69 @@ route, so ``make bank-gds`` will route again from there. What was not done:
   120 ps between the fill buffer's two gated trees at FF;
 - the top on the new fence reach: its default stays 70 um, so the top's stages
   are unchanged.
+
+Routed bank with the new tree stage and the ECO stage
+-----------------------------------------------------
+
+``make handoff-bank`` in a fresh clone (release clone, empty ``HOME``, 8
+threads) of commit 4ea5387, carried on after ``git pull`` at the ECO stage's
+fixes below, routed the bank with this tree stage and wrote its GDS, views
+and mode SDCs. The stages up to the detailed route ran once; only the ECO
+stage and those after it ran again at each fix, since only their inputs
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - tree stage
+     - setup +1.95 ps, hold +9.79 ps (the stage's own report, placement
+       parasitics)
+   * - global route
+     - no overflow, 355,608 um; setup -46.0 ps, hold -83.9 ps
+   * - detailed route (30 iterations)
+     - two violations from its 23rd iteration, no antenna violation
+   * - ECO stage, start (extracted)
+     - setup -43.2 ps, hold -44.5 ps (416 endpoints)
+   * - ECO stage, end
+     - 6 hold buffers, 44 delay cells at flop inputs, 409 new or changed
+       cells; its route sat at one violation from its 22nd iteration
+   * - whole run, ``signoff run --record``
+     - SIGNOFF FAIL, 23 passed; setup -72.0 ps (136 endpoints), hold +2.6 ps
+       at FF; DRC and LVS pass; one router violation; port register skew
+       52.0 ps; slew over 0.32 ns on 77 pins
+
+Three faults in the ECO stage showed up on the way, since this was the first
+run of its hold mending on a database where hold repair left endpoints:
+
+- ``get_lib_cells`` returned the delay cell of both corners' libraries, and
+  ``insert_buffer`` stopped the stage (STA-0116); it now takes one.
+- The loop took every input pin, clock pins among them, and setup then read
+  -971.8 ps in the stage. It now takes data and scan inputs with 100 ps of
+  setup slack, puts the cell beside its flop, and finds the cell by the
+  object that ``insert_buffer`` returns, whose name it extends with a number.
+- The ECO route had no iteration cap and sat at one violation from its 22nd
+  iteration at up to 6 minutes an iteration, so it was stopped at its 48th;
+  it now stops at ``DETAIL_ROUTE_ITERATIONS`` (30 for the bank).
+
+What the whole run shows:
+
+- Hold passes in every mode and corner (+2.6 ps at FF, +3.7 ps at SS), where
+  the earlier database missed by 13.5 ps at FF.
+- Setup is worse: the worst path runs from ``breq_valid`` through a hold
+  buffer, ``u_prq/hold6712`` (HB4xp67_ASAP7_75t_R), that the ECO stage's hold
+  repair put on the input's net, into the PRQ's order counter. That cell
+  drives 9.5 fF of wire with 243 ps of delay once routed; the stage timed its
+  new net without a wire. The cell is absent from the routed database before
+  the ECO stage.
+- The clock slew row now passes (40.6 ps at TT), and skew is 88.2 ps. The
+  port register skew is 52.0 ps at SS, latest at
+  ``u_valid_lru/valid_bits[29][0]`` (348 ps against a mean of 296 ps), the
+  late north-east valid bit registers that the tree stage record named.
+- The layout passes DRC and LVS, and one M3 spacing fault between VDD and a
+  PRQ net at (101.6, 15.4) um stays from the router.
+
+Not done: a second ECO round, and hold repair that sees the wires of the nets
+it makes, which is what the setup miss needs; and a route that ends with no
+violation.
