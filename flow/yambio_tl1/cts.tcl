@@ -425,8 +425,15 @@ estimate_parasitics -placement
 
 # The tap above a flop, the root of its branch (the clock pin of the clock gate above it, or the
 # pin by which a free-running branch leaves the tap net) and the pin by which it leaves the tap net
+# A free-running flop's branch root is the input of the buffer that drives its clock pin (or the
+# clock pin itself, on a tap net). With the pin by which the subtree leaves the tap net as the
+# root, the clock gates below that pin were padded along with the free-running flops: the
+# north-west ring's channel tap took seven pads, 120 ps, at its head, for the few free-running
+# flops on its tree, and the fill router's gated flops came 656.7 ps from the corner pin.
 proc branch_of {iterm} {
   set gate_pin ""
+  set leaf_pin ""
+  set flop_pin $iterm
   while {1} {
     set driver [driver_of [$iterm getNet]]
     if {$driver eq ""} {
@@ -435,13 +442,17 @@ proc branch_of {iterm} {
     set inst [$driver getInst]
     if {[regexp {^htree_tap_(..)$} [$inst getName] -> corner] ||
         [regexp {^htree_channel_(..)_[a-z]+_0$} [$inst getName] -> corner]} {
-      return [list $corner [expr {$gate_pin ne "" ? $gate_pin : $iterm}] $iterm]
+      set free_root [expr {$leaf_pin ne "" ? $leaf_pin : $flop_pin}]
+      return [list $corner [expr {$gate_pin ne "" ? $gate_pin : $free_root}] $iterm]
     }
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set gate_pin [$inst findITerm CLK]
       set iterm $gate_pin
     } else {
       set iterm [$inst findITerm A]
+      if {$leaf_pin eq "" && $gate_pin eq ""} {
+        set leaf_pin $iterm
+      }
     }
   }
 }
@@ -604,9 +615,26 @@ dict for {root flops} $branches {
   set pad_delay_of($root) $pad_delay
   set insertion($root) $now
 }
+# A root that lies on another branch's way up (a leaf buffer that also clocks a clock gate) takes
+# no pads of its own here: they would delay that branch as well. The tree padding above gave it
+# what every branch below could share.
+foreach {root flops} $branches {
+  set shared_root($root) 0
+}
+dict for {root flops} $branches {
+  foreach node [lrange [path_up $root] 1 end] {
+    if {[info exists shared_root($node)]} {
+      set shared_root($node) 1
+    }
+  }
+}
 for {set pass 0} {$pass < 3} {incr pass} {
   set added 0
   dict for {root flops} $branches {
+    if {$shared_root($root)} {
+      set added_count($root) 0
+      continue
+    }
     set count [expr {int(round(($bank_insertion - $insertion($root)) / $pad_delay_of($root)))}]
     set added_count($root) [expr {max(0, $count)}]
     if {$count > 0} {
