@@ -747,14 +747,21 @@ flops below its pin in the bank's tree stage.
    because the long wire to the west ring would slow every flop on a shared
    net. The mean delay of these pads sets the pad step (15.7 ps on the new
    floorplan).
-2. A branch is a clock gate, or a free-running subtree, below a tap. For each
+2. A branch is a clock gate below a tap, or the free-running flops on one
+   leaf buffer (or on the tap net itself). For each
    node from a branch root up to the tap, the shortfall is the least over the
    branches below it, and the node takes as many pads as that shortfall holds
    after the pads above it. Pads therefore go as high in the tree as every
    branch below can share them (102 pads at 26 pins on the new floorplan).
 3. Each branch root then takes the pads that still bring its flops' mean
    arrival nearest the insertion, in up to three passes with the measured pad
-   delay (13 pads on the new floorplan, for 48 branches).
+   delay (13 pads on the new floorplan, for 48 branches). A root that another
+   branch passes on its way up (a leaf buffer that also clocks a clock gate)
+   takes none here, since they would delay that branch as well. With the
+   subtree's exit pin from the tap net as the free-running root, the pads for
+   a ring's few free-running flops went to the head of its channel tap and
+   delayed its clock gates by 120 ps (runs/, Top miss arbiter in the east arm
+   and channel taps).
 4. Each tap is padded at its input until its output arrives with its
    quadrant's bank pin, whose branch runs 65.6 um over the bank and sees the
    bank's pin load (one pad at each tap on the new floorplan).

@@ -564,6 +564,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top miss arbiter in the east arm and channel taps
+   * - same, free-running branches rooted at their leaf buffers
+     - top
+     - clock tree
+     - -72.2
+     - -43,173
+     - +5.0
+     -
+     -
+     -
+     - Top miss arbiter in the east arm and channel taps
 
 The bank row of the release clone is ``signoff run signoff/tl1_bank.toml
 --record`` there, on the databases that ``make handoff-bank`` built in a
@@ -573,7 +583,7 @@ to commit 72193d7; its figures stand in runs/signoff.csv.
 The four rows of the miss arbiter in the east arm ran in a scratch clone of
 commit 4ea5387 with the changes of commit db0593d, ``FLOW_THREADS=7``, on bank
 views written from the bank's tree-stage database with placement parasitics;
-the three tree-stage variants ran the stage script alone on the same placed
+the four tree-stage variants ran the stage script alone on the same placed
 database with four threads.
 
 The two rows for commit 05cfffb come from ``make ci`` followed by ``make bank-report

@@ -118,12 +118,19 @@ the west ring and a leaf buffer at (86, 265), and their flops arrived at up to
      - -107.5, -16.5
      - 1,342
    * - channel taps in the outer and side rings, chains from the column buffer
-       (committed)
+       (commit db0593d)
      - 519.8 to 656.7
      - 136.9
      - 619.5, 552.3, 573.6, 545.8
      - -107.6, -9.8
      - 1,315
+   * - as above, free-running branches rooted at their leaf buffers, no
+       branch pads at a root that another branch passes (commit 1f327fe)
+     - 517.6 to 566.8
+     - 49.2
+     - 537.4, 551.9, 542.7, 545.9
+     - -72.2, +5.0
+     - 1,049
 
 With a channel tap in the vertical arm the response buffers' gated trees came
 about 110 ps later, so the vertical arm stays on the quadrant's tap. Hung on
@@ -131,13 +138,20 @@ the tap net, a chain came out of two levels of the tap net's own tree (the
 west-ring chain started at 395 ps), so the chains now start beside the tap
 from the column buffer. The committed stage's tap spread is 9.3 ps.
 
-The latest flops are still the fill router's (656.7 ps). The arrivals by leaf
-net show seven pad buffers, about 120 ps, at the input of the north-west
-outer chain's first buffer, which the tree padding step put there, and about
-80 ps in the fill router's gated trees of three levels below their clock
-gates. Why the padding step found a shortfall of that size at the chain's
-top was not found in these runs; it stays a listed weakness of the tree
-stage, and the insertion target is still missed (595 ps).
+With chains from the column buffers the latest flops were still the fill
+router's (656.7 ps). The arrivals by leaf net showed seven pad buffers, about
+120 ps, at the input of the north-west outer chain's first buffer. The branch
+padding step put them there: a free-running flop's branch root was the pin by
+which its subtree left the tap net, which for a channel tap is the head of
+the chain, so the pads meant for the ring's few free-running flops, 110 ps
+short, delayed the fill router's clock gates below the same pin as well. The
+tree stage now roots a free-running flop's branch at the input of the leaf
+buffer that drives it, and a root that another branch passes on its way up
+takes no branch pads (the tree padding step already gives it what every
+branch below can share). With that, every top flop is within 566.8 ps of the
+corner pin at SS, against the 595 ps target, and the skew among them is
+49.2 ps, on the placement parasitics of the tree stage and the scratch bank
+views.
 
 Not run
 -------

@@ -34,7 +34,8 @@ and from the L2 request pins (runs/, Top miss arbiter in the east arm and channe
 views of the bank's tree stage, placed setup is +6.0 ps, every region holds at most 63.6% of its
 rows, and global route leaves 2,149 overflows after the ten congestion iterations, now all at the
 centre crossing. The top's tree stage hangs the sinks in the rings around each bank on channel
-taps of their own, and its global-route stage no longer stops (EST-0005) after the antenna
+taps of their own and pads free-running flops at their leaf buffers, which puts every top flop
+within 566.8 ps of the corner pin at the tree stage, and its global-route stage no longer stops (EST-0005) after the antenna
 repair that the platform's missing diode cell made void. That floorplan is being routed in a
 fresh clone on the routed bank's views; until its run ends, the top's routed figures below still
 come from the clean rebuild of the earlier RTL and floorplan. The
@@ -132,9 +133,9 @@ Open:
   over a bank's edge finds no horizontal track (runs/, Top miss arbiter in the east arm and
   channel taps). The goal of no overflow after ten iterations is missed after five placements,
   and the flow hands the overflow to the detailed router. On bank views of the bank's tree stage
-  the tree stage reads setup -107.6 ps and top flops at 519.8 to 656.7 ps (skew 136.9 ps); the
-  latest are the fill router's, behind seven pads that the tree padding step put at the head of
-  the north-west ring's channel tap for a reason not yet found. The global-route stage's repair
+  the tree stage reads setup -72.2 ps, hold +5.0 ps and top flops at 517.6 to 566.8 ps (skew
+  49.2 ps), since free-running branches are now padded at their leaf buffers and not at the head
+  of a ring's channel tap, above its clock gates. The global-route stage's repair
   took setup from -439.0 to -286.3 ps on the first of these floorplans, worst into the ROB
   macros' write data.
 - The routed top of the clean rebuild (earlier RTL and floorplan) detours long nets on M2 to M5:
