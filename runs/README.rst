@@ -524,6 +524,16 @@ fakeregfile views are estimates, because those views are typical only.
      - 0 (one router violation)
      - 4,152.0
      - Bank tree stage, repeaters and fence reach
+   * - bank, ECO stage moving hold repair's delay cells to their loads (scratch, not taken)
+     - bank
+     - ECO and final stage, partial sign-off run
+     - -133.9
+     - -2,959
+     - -0.4
+     - 0
+     - 0 (one router violation)
+     -
+     - Bank tree stage, repeaters and fence reach
    * - miss arbiter in the east arm (scratch bank views)
      - top
      - detailed placement

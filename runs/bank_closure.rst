@@ -218,3 +218,18 @@ What the whole run shows:
 Not done: a second ECO round, and hold repair that sees the wires of the nets
 it makes, which is what the setup miss needs; and a route that ends with no
 violation.
+
+A fix of the setup miss that failed
+-----------------------------------
+
+To keep the ECO's hold cells off routed wires, a scratch clone moved every
+delay cell that the ECO stage had not found in the routed database to the
+middle of its loads, after hold repair, and ran the ECO stage and the final
+stage again on the same routed database (8 threads), then ``signoff run
+--only slack,clocks,electrical,routing``. The stage took 347 delay cells for
+new where hold repair reported six, so most of the cells it moved had been
+placed and routed by the tree stage. Setup fell to -133.9 ps at SS
+(``breq_words[2]`` into a PRQ entry, 120 endpoints), TT setup and FF hold
+missed too (-15.0 ps and -0.4 ps), and slew rose to 0.835 ns at the inputs of
+the moved cells. The change was not taken. Why the stage did not find those
+cells by name in its list of routed cells was not found.
