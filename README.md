@@ -13,14 +13,14 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 ## Status
 
 Both levels are rebuilt from a clean checkout by `make signoff` to GDS with their hand-off views,
-and each has had a whole `signoff run` in every mode on that rebuild; neither is signed off. The
-bank partition `tl1_bank` was rebuilt from its tree stage with an ECO stage on the routed
-database and passes 21 checks, open on slack, clocks and electrical (runs/, Bank layout fixes,
-clock tree and the ECO on the routed database). Its tree stage has since changed (repeaters on
-long nets, padded early leaves, own buffers for far flops), and the rebuild on it has reached
-global route, where the paths of the bank's setup row have 20 ps to spare, but no routed
-database yet (runs/, Bank tree stage, repeaters and fence reach). The bank figures below are
-still those of the earlier database. The top level `yambio_tl1` is still a dirty pass that reads
+and each has had a whole `signoff run` in every mode; neither is signed off. The bank partition
+`tl1_bank` was rebuilt in a fresh clone with its new tree stage (repeaters on long nets, padded
+early leaves, own buffers for far flops) and its ECO stage on the routed database, and `make
+handoff-bank` wrote its GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode there. Its
+whole run reads SIGNOFF FAIL with 23 checks passed: hold, clock slew, DRC and LVS now pass, one
+M3 spacing fault stays from the router (a new pending row), and setup (-72.0 ps, through a hold
+buffer that the ECO put on `breq_valid`'s net), port register skew (52.0 ps) and slew (77 pins)
+are open (runs/, Bank tree stage, repeaters and fence reach). The top level `yambio_tl1` is still a dirty pass that reads
 SIGNOFF OPEN with 21 checks passed: its detailed route stops at its iteration cap with 5,438
 violations in the crowded spine, long spine nets left on M2 to M5 cost up to 2.2 ns a stage, and
 slack, clocks, electrical, IR drop, routing, DRC, LVS and levels are open. Each miss is a row of
@@ -44,31 +44,32 @@ to M7 wires over the four banks' abstracts, with the top's cells in the 12 um ch
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (after its ECO stage, runs/, Bank layout fixes, clock tree and the ECO on the routed database): setup -28.3 ps (SS), +92.5 ps (FF), hold +15.5 ps (SS) and -13.5 ps (FF), the same in all three modes but shift setup; top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (new tree stage and ECO stage, built in a fresh clone, runs/, Bank tree stage, repeaters and fence reach): setup -72.0 ps (SS), +92.0 ps (FF), hold +3.7 ps (SS) and +2.6 ps (FF), the same in all three modes but shift setup; top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,080 routed; top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 21,431 placed at commit 4905a3c); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
-| SLVT share | at most 25% of cells | bank 4.08% (after its ECO stage), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Hold buffers | under 10% of cell area | bank 6.54% (after its ECO stage), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,874 routed (fresh clone); top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 21,431 placed at commit 4905a3c); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
+| SLVT share | at most 25% of cells | bank 4.07% (fresh clone), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 6.76% (fresh clone), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
 | Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; tap spread 26.0 ps at SS and 9.5 ps at FF over the tap buffers' outputs and the bank pins (plan, Clock tree) | `make own-checks`; `make clock-record` |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank VDD 0.65%, VSS 0.57%; top VDD 6.13%, VSS 5.90% against the top's 1.5% (1.21% and 1.13% with the new grid rebuilt on the same routed top, runs/, Top static IR drop) | whole runs; `signoff run --only ir` |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router fault, no DRC marker beyond a stock block's, LVS passes; top: overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers | whole runs; stage logs |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 6.13%, VSS 5.90% against the top's 1.5% (1.21% and 1.13% with the new grid rebuilt on the same routed top, runs/, Top static IR drop) | whole runs; `signoff run --only ir` |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, one router fault (M3 spacing), no DRC marker beyond a stock block's, LVS passes; top: overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank 21 passed, open on slack, clocks and electrical (whole run with `--record` after its ECO stage); top SIGNOFF OPEN (21 passed) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, 23 passed, failed on routing (one router fault, now a pending row), open on slack, clocks and electrical (whole run with `--record` in the fresh clone); top SIGNOFF OPEN (21 passed) | whole runs |
 
-All figures come from the clean rebuild: `make -j2 signoff` in a fresh clone of commit 49c9de4
-(runs/, Clean rebuild by make signoff). That run skipped the top's whole run through a Makefile
-dependency, fixed in commit 391578a, after which `make signoff-top` in the same clone ran it
-without redoing a stage, and
-`make signoff` at commit 1b864fc in that clone then ran every step on those databases. The whole runs above were repeated with `--record` on the same databases
-in the working tree, at commit 4cd3e4e for the bank (which adds the bank's own bench) and 391578a
-for the top; their figures stand in runs/signoff.csv. `make ci` (run by `.ci/run` with an empty
-HOME) took 11.7 minutes (6 passed) in a fresh clone of commit eec215f. The earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile
-views are estimates, because those views are typical only.
+The bank's figures marked "fresh clone" come from `make handoff-bank` in a fresh clone of commit
+4ea5387 (empty HOME, 8 threads a stage), carried on by `git pull` to commit 72193d7 at the ECO
+stage's fixes, which reran only the ECO stage and those after it, and from `signoff run
+signoff/tl1_bank.toml --record` on those databases; they stand in runs/signoff.csv. The top's
+figures and the flat ones still come from the clean rebuild: `make -j2 signoff` in a fresh clone
+of commit 49c9de4 (runs/, Clean rebuild by make signoff), whose top run was repeated with
+`--record` at commit 391578a, since no routed top of the new floorplan exists yet. `make ci` (run
+by `.ci/run` with an empty HOME) took 599 s (6 passed) in a fresh clone of commit 72193d7. The
+earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
+estimates, because those views are typical only.
 
 ## Layout of the repository
 
@@ -96,7 +97,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (11.7 minutes on 8 threads in a fresh clone of commit eec215f) |
+| `make ci` | the test command: what CI runs on every landing (599 s on 8 threads in a fresh clone of commit 72193d7) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
