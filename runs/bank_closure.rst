@@ -219,6 +219,10 @@ Not done: a second ECO round, and hold repair that sees the wires of the nets
 it makes, which is what the setup miss needs; and a route that ends with no
 violation.
 
+The pictures ``doc/images/tl1_bank_placed.png`` and
+``doc/images/tl1_bank_routed.png`` are ``make build/tl1_bank/reports/3_3_detail.png
+build/tl1_bank/reports/6_1_final.png`` in the same clone.
+
 A fix of the setup miss that failed
 -----------------------------------
 

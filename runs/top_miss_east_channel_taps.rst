@@ -153,6 +153,11 @@ corner pin at SS, against the 595 ps target, and the skew among them is
 49.2 ps, on the placement parasitics of the tree stage and the scratch bank
 views.
 
+The picture ``doc/images/yambio_tl1_placed.png`` is ``make
+build/yambio_tl1/reports/3_3_detail.png`` of the placed top in the release
+clone, on the routed bank's views (commit 1f327fe): the miss arbiter is the
+block in the east arm.
+
 Not run
 -------
 
