@@ -153,6 +153,30 @@ corner pin at SS, against the 595 ps target, and the skew among them is
 49.2 ps, on the placement parasitics of the tree stage and the scratch bank
 views.
 
+On the routed bank
+------------------
+
+The release clone then built the top on the routed bank's views (``make
+handoff-top``, empty ``HOME``, 8 threads a stage, commit 1f327fe from the tree
+stage on; the stages before it are those of commit 72193d7, whose inputs are
+the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement (``make top-report top-check``)
+     - every region 28.5% (miss) to 63.6% (rob) of its rows, check passes;
+       setup -12.8 ps at ``scan_out[15]`` and -3.5 ps at worst on the
+       functional paths (ROB entry flags), within the 45 ps (5% of the
+       period) that the plan allows at placement; hold +2.2 ps; 21,524 cells,
+       3,595.8 um², 7.0% SLVT
+   * - tree stage
+     - setup -105.8 ps, hold +8.3 ps; top flops 520.6 to 561.4 ps at SS,
+       skew 40.8 ps; bank flops through the view up to 612.9 ps; tap spread
+       8.2 ps; 1,071 hold cells
+
 The picture ``doc/images/yambio_tl1_placed.png`` is ``make
 build/yambio_tl1/reports/3_3_detail.png`` of the placed top in the release
 clone, on the routed bank's views (commit 1f327fe): the miss arbiter is the
