@@ -58,6 +58,16 @@ east banks' pins at x 232 to 244 um. Where such a wire leaves the arm over a
 bank's edge, the cell has no horizontal capacity (M2 to M5 are the bank's, and
 M6 is taken by the grid's straps).
 
+A shorter merge region does not fit. With the merge region ending 20 um east
+of the vertical arm (``CENTRE_EAST_UM`` 20 in place of 50, scratch clone,
+same views), so that fewer of the write merger's and crossbar's cells sit
+east of the crossing, the crossbar and write merger filled 92.9% of its rows
+and ``make top-check`` failed; at 50 um the first global route of the placed
+database (ten iterations, no repair) left 1,826 overflows, 1,489 of them at x
+168 to 180 um. The horizontal arm has no rows to spare between the ROB
+(63.6%) and the merge region (56.6%), so the relief has to come from moving
+wiring or cells out of the arm, which was not tried.
+
 Why the stage stopped
 ---------------------
 
