@@ -230,10 +230,14 @@ To keep the ECO's hold cells off routed wires, a scratch clone moved every
 delay cell that the ECO stage had not found in the routed database to the
 middle of its loads, after hold repair, and ran the ECO stage and the final
 stage again on the same routed database (8 threads), then ``signoff run
---only slack,clocks,electrical,routing``. The stage took 347 delay cells for
-new where hold repair reported six, so most of the cells it moved had been
-placed and routed by the tree stage. Setup fell to -133.9 ps at SS
+--only slack,clocks,electrical,routing``. It moved 347 delay cells: hold
+repair's summary reports six hold buffers, but a scratch session of the
+stage up to its hold repair on the same database found 347 new HB4xp67 cells
+(``hold7003`` and on), none of them in the routed database. Setup fell to
+-133.9 ps at SS
 (``breq_words[2]`` into a PRQ entry, 120 endpoints), TT setup and FF hold
 missed too (-15.0 ps and -0.4 ps), and slew rose to 0.835 ns at the inputs of
-the moved cells. The change was not taken. Why the stage did not find those
-cells by name in its list of routed cells was not found.
+the moved cells. The change was not taken. So the ECO's hold repair adds some
+350 delay cells, placed where the tool puts them and timed without their
+wires, and that, not one cell, is what the bank's setup and slew rows now
+rest on.
