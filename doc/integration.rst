@@ -9,10 +9,15 @@ plan.
 
 Figures below name the run that gave them. The routed figures come from the
 clean rebuild of commit 49c9de4 (runs: Clean rebuild by make signoff), which
-has the earlier RTL and top floorplan. The top's new floorplan has been taken
-through its clock tree stage only (runs: Top regions from the data flow). The
-first routed run of the new floorplan, with ``make own-checks`` and ``make
-clock-record`` on it, will refresh every routed figure here.
+has the earlier RTL and top floorplan. The top's new floorplan, with the miss
+arbiter since moved to the east arm, has been taken through global route on
+the routed bank's views (runs: Top miss arbiter in the east arm and channel
+taps), so the distances from the miss arbiter's registers to the banks in the
+budgets table below are still the clean rebuild's. The bank's views in the
+hand-off now come from its rebuild with the new tree stage (runs: Bank tree
+stage, repeaters and fence reach). The first routed run of the new floorplan,
+with ``make own-checks`` and ``make clock-record`` on it, will refresh every
+routed figure here.
 
 Rules for the chip
 ------------------
