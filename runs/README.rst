@@ -514,6 +514,36 @@ fakeregfile views are estimates, because those views are typical only.
      -
      - 
      - Top global route on the regions
+   * - top, new floorplan on the routed bank's views (release clone, commit 1f327fe)
+     - top
+     - detailed placement
+     - -12.8
+     - -28.5
+     - +2.2
+     -
+     -
+     - 3,595.8
+     - Top miss arbiter in the east arm and channel taps
+   * - same
+     - top
+     - clock tree
+     - -105.8
+     -
+     - +8.3
+     -
+     -
+     -
+     - Top miss arbiter in the east arm and channel taps
+   * - same
+     - top
+     - global route
+     - -351.8
+     - -129,425
+     - -110.9
+     - 2,558
+     -
+     -
+     - Top miss arbiter in the east arm and channel taps
    * - bank, tree stage of commit 9c3f3ac, ECO stage of commit 293ac4f (release clone)
      - bank
      - whole sign-off run

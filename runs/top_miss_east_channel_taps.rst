@@ -186,6 +186,25 @@ the same).
      - setup -105.8 ps, hold +8.3 ps; top flops 520.6 to 561.4 ps at SS,
        skew 40.8 ps; bank flops through the view up to 612.9 ps; tap spread
        8.2 ps; 1,071 hold cells
+   * - global route, 10 congestion iterations
+     - 2,558 overflows (M2 472, M3 21, M4 497, M5 13, M6 1,544, M7 11),
+       1,638 report entries, most at x 168 to 180 um as before
+   * - global-route repair
+     - 1,214 buffers by repair_design; setup -378.3 ps before repair,
+       -198.4 ps after it (1,377 endpoints)
+   * - end of the stage (after the incremental route)
+     - setup -351.8 ps (TNS -129,425 ps), hold -110.9 ps; the stage wrote its
+       database, with antenna repair skipped
+
+The stage's own end figure is worse than its repair's, because the
+incremental route after legalization detours the repaired nets again. Its
+worst path (global-route parasitics, SS) runs from a response buffer's read
+pointer through the write merger into the low ROB macro's write data: a
+repeater (``BUFx16f``) drives 46.4 fF of wire with 247.4 ps of delay on the way
+from the merge region to the macro in the west ring, and the launching flop's
+clock arrives at 638.4 ps against 558.6 ps at the macro, 77 ps later than the
+tree stage estimated on placement parasitics. The detailed route of this
+database started in the same clone at 05:16 and was stopped with the session.
 
 The picture ``doc/images/yambio_tl1_placed.png`` is ``make
 build/yambio_tl1/reports/3_3_detail.png`` of the placed top in the release
