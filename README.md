@@ -36,9 +36,11 @@ rows, and global route leaves 2,149 overflows after the ten congestion iteration
 centre crossing. The top's tree stage hangs the sinks in the rings around each bank on channel
 taps of their own and pads free-running flops at their leaf buffers, which puts every top flop
 within 566.8 ps of the corner pin at the tree stage, and its global-route stage no longer stops (EST-0005) after the antenna
-repair that the platform's missing diode cell made void. That floorplan is being routed in a
-fresh clone on the routed bank's views; until its run ends, the top's routed figures below still
-come from the clean rebuild of the earlier RTL and floorplan. The
+repair that the platform's missing diode cell made void. On the routed bank's views, in a
+fresh clone, that floorplan is placed with setup -12.8 ps and reaches the end of global route
+with 2,558 overflows, setup -351.8 ps and hold -110.9 ps; its detailed route has not been run to
+its end, so the top's routed figures below still come from the clean rebuild of the earlier RTL
+and floorplan. The
 picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the rebuilt top: the top's M2
 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 
@@ -128,17 +130,19 @@ rebuild of every level from a clean checkout by `make signoff`.
 Open:
 
 - The top's new floorplan does not yet route cleanly at global route. With the miss arbiter in
-  the east arm, 2,149 overflows stay after the ten congestion iterations (M6 1,228, M4 443, M2
-  358), all at the centre crossing (x 168 to 180 um), where the write merger's own nets, repeater
+  the east arm, 2,558 overflows stay after the ten congestion iterations on the routed bank's
+  views (M6 1,544, M4 497, M2 472), all at the centre crossing (x 168 to 180 um), where the write merger's own nets, repeater
   chains along the arm and the bank request broadcast meet, and where a wire that leaves the arm
   over a bank's edge finds no horizontal track (runs/, Top miss arbiter in the east arm and
   channel taps). The goal of no overflow after ten iterations is missed after five placements,
   and the flow hands the overflow to the detailed router. On bank views of the bank's tree stage
   the tree stage reads setup -72.2 ps, hold +5.0 ps and top flops at 517.6 to 566.8 ps (skew
   49.2 ps), since free-running branches are now padded at their leaf buffers and not at the head
-  of a ring's channel tap, above its clock gates. The global-route stage's repair
-  took setup from -439.0 to -286.3 ps on the first of these floorplans, worst into the ROB
-  macros' write data.
+  of a ring's channel tap, above its clock gates. On the routed bank's views the
+  global-route stage's repair took setup from -378.3 to -198.4 ps, and its incremental route
+  then brought it back to -351.8 ps (hold -110.9 ps), worst into the low ROB macro's write data,
+  where a repeater drives 46.4 fF of detoured wire. The ROB write path and the centre crossing
+  are the next floorplan work; a shorter merge region does not fit its rows (92.9%).
 - The routed top of the clean rebuild (earlier RTL and floorplan) detours long nets on M2 to M5:
   the fill data broadcast carries 155 fF and 15.9 kOhm per bit (flat setup -1,775.3 ps), the
   write merger drives the ROB macros over 91 to 111 fF (top setup -1,601.5 ps), and one ROB
