@@ -527,19 +527,23 @@ fails when a region holds more than 65% of its free rows after placement.
      - west ring, from the signature table up to the west arm
      - texel output buffer, reset pipeline
    * - rob
-     - west arm, 142 um from the west ring
+     - the whole west arm, from the west ring to the vertical arm
      - ROB control beside its two macros
+   * - merger
+     - vertical arm, from 20 um south of the horizontal arm to 20 um north of
+       it, the centre included
+     - write merger, between the response buffers that feed it
    * - merge
-     - west arm east of the ROB, the centre and 50 um of the east arm
-     - crossbar, write merger
+     - east arm, 50 um from the vertical arm
+     - crossbar, beside the east banks' request pins
    * - response_north
-     - vertical arm, from 30 um north of the centre up to the north ring
+     - vertical arm, from the merger up to the north ring
      - response buffers of banks 0 and 1
    * - response_south
-     - vertical arm, 65 um south of the centre
+     - vertical arm, 65 um south of the merger
      - response buffers of banks 2 and 3
    * - miss
-     - east arm, 60 um east of the merge region
+     - east arm, 60 um east of the crossbar
      - miss arbiter, between the four banks' miss pins and the L2 request pins
    * - fill
      - north ring, 80 um on either side of the vertical arm
@@ -552,9 +556,14 @@ The request pins enter the west edge beside the request region, the texel pins
 leave beside the output region, the L2 fill pins sit on the north edge around
 the vertical arm, and the L2 request pins east of them. The test and scan pins
 spread over the whole south edge, so that each bank's chains leave near its
-scan ports. The stretch of the vertical arm between the centre and the north
-response buffers holds no cells, because the buffers' outputs pass there on
-their way to the crossbar. The miss arbiter sits in the east arm, where the
+scan ports. The write merger sits in the vertical arm around the centre,
+between the response buffers that feed it, and sends its write data west along
+the arm to the ROB macros. Together with the crossbar on both sides of the
+centre, its own nets crossed the centre more than 500 times, and the first
+global route of the placed top left 5,429 overflows (10 congestion
+iterations, M6 3,072, M4 1,075, M2 935), most of them at the centre; with the
+write merger in the vertical arm, the same route left 1,527 (runs, Top write
+merger in the vertical arm). The miss arbiter sits in the east arm, where the
 miss buses of the north and south banks come down and up over bank 1 and
 bank 3 and its L2 request bus leaves north over bank 1: each leg is about
 130 um, where the north ring east of the fill router left 270 um from the south

@@ -45,11 +45,11 @@ export BANK_HALO = 1.08
 export ROW_MIN_WIDTH = 2
 
 # Top regions, lengths along the spine in um, and the most of its rows that a region may hold
-export ROB_REGION_UM = 142
 export CENTRE_EAST_UM = 50
-# RESPONSE_REGION_UM sizes the south response region, RESPONSE_GAP_UM starts the north one.
+# MERGER_REACH_UM is the write merger's reach into the vertical arm above and below the horizontal
+# arm; RESPONSE_REGION_UM sizes the south response region below it.
+export MERGER_REACH_UM = 20
 export RESPONSE_REGION_UM = 65
-export RESPONSE_GAP_UM = 30
 export L2_RING_REACH_UM = 80
 export MISS_REGION_UM = 60
 export SIGNATURE_EAST_UM = 60

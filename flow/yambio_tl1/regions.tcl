@@ -33,20 +33,23 @@ set vertical_east [expr {$vertical_east - $bank_halo}]
 set north_ring [expr {$north_ring + $bank_halo}]
 set south_ring [expr {$south_ring - $bank_halo}]
 
-# Lengths along the spine. The ROB's entry state takes the west arm next to its macros, and the
-# crossbar and write merger the stretch on either side of the centre, where the bank request and
-# response pins are. The fill router takes the north ring by the L2 fill pins. The miss arbiter
-# takes the east arm next to the merge region, about as far from the north banks' miss pins as
-# from the south banks' and the L2 request pins. In the north ring east of the fill router, its
-# write pointer lay 270 um from the south banks' miss pins and read -530 ps after global route.
-# The north response buffers start RESPONSE_GAP_UM above the centre and fill the vertical arm up
-# to the ring. With the misses above them in the arm, their cells and the miss buses met at the
-# banks' miss pins (1,104 vertical overflows), and with the arm's lower part full, at the response
-# pins; the empty stretch carries their outputs to the crossbar.
-set rob_end [expr {$west_ring + $::env(ROB_REGION_UM)}]
+# Lengths along the spine. The ROB's entry state takes the whole west arm next to its macros.
+# The write merger takes the vertical arm around the centre, MERGER_REACH_UM above and below the
+# horizontal arm, between the response buffers that feed it and on the way to the ROB macros;
+# spread over the horizontal arm on both sides of the centre together with the crossbar, its own
+# nets crossed the centre more than 500 times, and the first global route of the placed top left
+# 5,429 overflows, most of them there. The crossbar takes the horizontal arm east of the centre,
+# beside the east banks' request pins. The fill router takes the north ring by the L2 fill pins.
+# The miss arbiter takes the east arm next to the crossbar, about as far from the north banks'
+# miss pins as from the south banks' and the L2 request pins. In the north ring east of the fill
+# router, its write pointer lay 270 um from the south banks' miss pins and read -530 ps after
+# global route. The response buffers fill the vertical arm beyond the write merger: up to the
+# ring in the north, RESPONSE_REGION_UM in the south. With the misses above them in the arm,
+# their cells and the miss buses met at the banks' miss pins (1,104 vertical overflows).
+set rob_end $vertical_west
+set merger_reach $::env(MERGER_REACH_UM)
 set centre_east [expr {$vertical_east + $::env(CENTRE_EAST_UM)}]
 set response_reach $::env(RESPONSE_REGION_UM)
-set response_gap $::env(RESPONSE_GAP_UM)
 set l2_reach $::env(L2_RING_REACH_UM)
 
 # Region name, box and member patterns. Global placement keeps a fence's cells inside the
@@ -58,11 +61,14 @@ set regions [list \
     {u_output_buffer/* u_reset/*} \
   rob [list $west_ring $arm_bottom $rob_end $arm_top] \
     {u_rob/*} \
-  merge [list $rob_end $arm_bottom $centre_east $arm_top] \
-    {u_crossbar/* u_write_merger/*} \
-  response_north [list $vertical_west [expr {$arm_top + $response_gap}] $vertical_east $north_ring] \
+  merge [list $vertical_east $arm_bottom $centre_east $arm_top] \
+    {u_crossbar/*} \
+  merger [list $vertical_west [expr {$arm_bottom - $merger_reach}] $vertical_east [expr {$arm_top + $merger_reach}]] \
+    {u_write_merger/*} \
+  response_north [list $vertical_west [expr {$arm_top + $merger_reach}] $vertical_east $north_ring] \
     {g_response?0?.* g_response?1?.*} \
-  response_south [list $vertical_west [expr {$arm_bottom - $response_reach}] $vertical_east $arm_bottom] \
+  response_south [list $vertical_west [expr {$arm_bottom - $merger_reach - $response_reach}] $vertical_east \
+    [expr {$arm_bottom - $merger_reach}]] \
     {g_response?2?.* g_response?3?.*} \
   miss [list $centre_east $arm_bottom [expr {$centre_east + $::env(MISS_REGION_UM)}] $arm_top] \
     {u_miss_arbiter/*} \

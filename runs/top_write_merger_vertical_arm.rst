@@ -1,0 +1,111 @@
+Top write merger in the vertical arm
+====================================
+
+The floorplan of the record Top miss arbiter in the east arm and channel taps
+left 2,558 overflows at the end of the top's first global route on the routed
+bank's views, most of them at the centre crossing. This record finds which
+nets cross the centre, moves the write merger out of the horizontal arm into
+the vertical arm around the centre, and judges that at the first global route
+of the placed top.
+
+Which nets cross the centre
+---------------------------
+
+A scratch session read the release clone's global-route database (commit
+1f327fe, ``build/yambio_tl1/5_1_grt.odb``) and counted the route guides of
+the layers M2 to M7 that cross the vertical line x = 180 um, 9 um east of the
+vertical arm's east edge, between y = 96 and 156 um, by the unit of each net's
+driver and sinks (repeaters and repair buffers counted as buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Sinks
+     - Guides crossing x = 180 um
+   * - write merger
+     - write merger
+     - 553
+   * - buffers
+     - buffers
+     - 288
+   * - write merger
+     - ROB
+     - 116
+   * - response buffers 0 to 3
+     - write merger
+     - 320
+   * - buffers
+     - banks 1 and 3 (fill and request broadcast)
+     - 86
+   * - buffers
+     - write merger
+     - 76
+   * - crossbar
+     - crossbar lanes
+     - 119
+
+In all 1,739 guides crossed that line (M2 492, M4 323, M6 501), and 1,476 the
+line x = 200 um, 496 of them the write merger's own nets. The merge region
+held the crossbar and the write merger together from x = 154 to 221 um, so the
+placer spread the write merger's mux trees over 67 um of a 10 um high arm,
+and its own nets, its inputs from the response buffers in the vertical arm
+and its outputs to the ROB macros in the west ring all crossed the centre.
+The congestion report's horizontal overflow lay in a column over the west
+edges of banks 1 and 3 (x = 177 to 183 um, y = 93 to 153 um), where such a
+wire leaves the arm on M6.
+
+The change
+----------
+
+The write merger gets a region of its own in the vertical arm, from 20 um
+below to 20 um above the horizontal arm, the centre included
+(``MERGER_REACH_UM``). The response buffers that feed it lie directly above
+and below it, and its write data leave west along the arm to the ROB macros.
+The ROB's region now reaches the vertical arm, and the crossbar keeps the 50 um
+of the horizontal arm east of the centre, beside the east banks' request pins.
+The empty stretch of the vertical arm above the centre, which carried the
+north response buffers' outputs to the old merge region, is the merger's.
+
+Figures
+-------
+
+Both placed databases were built on the routed bank's views of the release
+clone: the old floorplan by ``make handoff-top`` in the release clone (commit
+1f327fe), the new one by ``make top-check top-report`` in a scratch clone with
+``FLOW_THREADS=4``. The first global route is a scratch session on each placed
+database with the flow's layer adjustment (0.25 on M2 to M7) and ten congestion
+iterations, without repair, on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old floorplan
+     - Write merger in the vertical arm
+   * - regions at placement
+     - 28.5% (miss) to 63.6% (rob)
+     - 28.5% (miss) to 61.6% (output); rob 60.6%, merge 43.0%, merger 36.2%
+   * - placed setup at SS
+     - -12.8 ps (``scan_out[15]``), -3.5 ps on functional paths
+     - -6.5 ps (``scan_out[15]``), +5.0 ps on functional paths (response
+       buffer read pointer to the high ROB macro)
+   * - placed hold
+     - +2.2 ps
+     - +0.9 ps
+   * - first global route, overflow
+     - 5,429 (M2 935, M3 154, M4 1,075, M5 101, M6 3,072, M7 92)
+     - 1,527 (M2 444, M3 43, M4 370, M5 51, M6 586, M7 33)
+   * - wire length
+     - 658,230 um
+     - 624,532 um
+   * - overflow at x = 168 to 180 um
+     - 3,396 of 5,429 (congestion report entries, 12 um bins)
+     - 341 of 1,527
+
+The overflow left by the new floorplan lies along the ROB's stretch of the
+horizontal arm (x = 36 to 120 um, where the west banks' request and fill pins
+are) and at the centre (341), with 85 at the fill router in the north ring.
+
+The global-route stage of the new floorplan (tree stage, repair, incremental
+route) runs in the same scratch clone; its figures follow below when it ends.
