@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 SIGNOFF_JOBS ?= 8
+# The whole sign-off runs of make signoff write their figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -156,7 +158,7 @@ $(TOP_BUILD)/views/yambio_tl1_%.sdc: $(TOP_BUILD)/6_1_final.odb flow/scripts/mod
 # Every step runs, and any failure fails the target.
 # The top's run reads the bank's run for the banks' power and levels, so the bank's goes first,
 # but a bank that is not signed off must not stop the top's run.
-.PHONY: signoff signoff-bank signoff-top
+.PHONY: signoff signoff-bank signoff-top release-check
 signoff:
 	status=0; \
 	$(MAKE) -k handoff scan-sim || status=1; \
@@ -167,10 +169,18 @@ signoff:
 	exit $$status
 
 signoff-bank: handoff-bank
-	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: handoff-top
-	signoff run signoff/yambio_tl1.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/yambio_tl1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The release bars at both levels, on what make signoff built; an open item fails them. Both
+# levels run whatever the first one says.
+release-check:
+	status=0; \
+	signoff run signoff/tl1_bank.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-tl1_bank || status=1; \
+	signoff run signoff/yambio_tl1.toml --release -j $(SIGNOFF_JOBS) --out build/signoff/release-yambio_tl1 || status=1; \
+	exit $$status
 
 # Record of tap arrivals and of hold across each bank boundary, from the routed top by default.
 # RECORD_SPEF=global_route records a top that is routed globally only.

@@ -111,7 +111,8 @@ package `rumur` for `make model`.
 | `make bank-final bank-gds` | bank through the clock tree, routing, the ECO stage on the routed database and extraction to GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of both levels in `build/handoff/`, with a README in each level's folder |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
-| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the own checks and the scan shift simulation |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (figures into `runs/signoff.csv`), the clock record, the own checks and the scan shift simulation |
+| `make release-check` | `signoff run --release` at both levels on what `make signoff` built |
 
 `make ci` runs the reference model's self-test and compares freshly generated cases with the
 committed ones, runs the four-state reset check, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, builds the
