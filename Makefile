@@ -196,4 +196,5 @@ clock-record: scripts/clock_record.tcl scripts/clock_record.py
 	    RECORD_FILE=$(CURDIR)/$(TOP_BUILD)/reports/clock_record_$$corner.txt || exit 1; \
 	done
 	python3 scripts/clock_record.py --slow $(TOP_BUILD)/reports/clock_record_slow.txt \
-	  --fast $(TOP_BUILD)/reports/clock_record_fast.txt --out runs/clock_record.rst
+	  --fast $(TOP_BUILD)/reports/clock_record_fast.txt --out runs/clock_record.rst \
+	  --commit "$$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"

@@ -76,6 +76,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--result", type=Path, help="PASS or FAIL lines of the tap spread for make own-checks")
     parser.add_argument("--tap-limit", type=float, default=20.0, help="tap spread limit in ps at each corner")
+    parser.add_argument("--commit", default="", help="commit of the checkout that the record is made in")
     arguments = parser.parse_args()
 
     slow = read_corner(arguments.slow, "slow")
@@ -92,6 +93,8 @@ def main():
         f"Database ``{slow['database']}`` with parasitics ``{slow['parasitics']}`` (SS) and "
         f"``{fast['parasitics']}`` (FF), one corner per OpenROAD session, functional mode, "
         "5% OCV, the banks by their timing views. Times are in ps from the ``core_clk`` pin.",
+        "",
+        f"Made in a checkout of commit {arguments.commit or 'unknown (no commit given)'}.",
         "",
         "Tap arrivals",
         "------------",
