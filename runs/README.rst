@@ -614,6 +614,64 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top miss arbiter in the east arm and channel taps
+   * - release clone, old floorplan, detailed route of the global-route database (stopped)
+     - top
+     - detailed route, first iteration
+     -
+     -
+     -
+     - 63,659 router violations
+     -
+     -
+     - Top write merger in the vertical arm
+   * - write merger in the vertical arm, placed (scratch, 4 threads)
+     - top
+     - detailed placement
+     - -6.5 (+5.0 functional)
+     - -8.9
+     - +0.9
+     - 1,527 at a first route without repair (5,429 for the old floorplan)
+     -
+     - 3,590.6
+     - Top write merger in the vertical arm
+   * - same, tree and global-route stages (scratch, 4 threads)
+     - top
+     - global route
+     - -530.3 (-150.7 after repair)
+     - -163,169
+     - -168.1
+     - 606
+     -
+     -
+     - Top write merger in the vertical arm
+   * - same, release clone (8 threads)
+     - top
+     - global route
+     - -321.2 (-167.4 after repair)
+     - -72,737
+     - -48.5
+     - 573
+     -
+     -
+     - Top write merger in the vertical arm
+   * - second ECO round on the release clone's routed bank (scratch, 4 threads)
+     - bank
+     - ECO and final stage
+     - -16.9
+     - -236
+     - +2.6
+     - 0 (no router violation)
+     -
+     -
+     - Bank tree stage, repeaters and fence reach
+
+The rows of the write merger in the vertical arm come from ``make top-check
+top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on
+the release clone's routed bank, and from ``make signoff`` in the release
+clone at commit a225d67 (8 threads a stage). The second ECO round's row is
+the ECO stage's script run again without hold repair on a copy of the release
+clone's ECO'd bank, then the final stage, and ``signoff run --only
+timing,electrical,clocks,routing``; its hold is the FF corner's.
 
 The bank row of the release clone is ``signoff run signoff/tl1_bank.toml
 --record`` there, on the databases that ``make handoff-bank`` built in a
@@ -697,8 +755,9 @@ both corners with the flow's constraints. They decided that the PRQ and miss
 queue paths of the bank's setup row have slack at global route. The bank's
 sign-off figures are still those of the ECO'd database above.
 
-Each record has a page of its own in this folder: Top global route on the
-regions, Bank tree stage, repeaters and fence reach, Top regions from the data
+Each record has a page of its own in this folder: Top write merger in the
+vertical arm, Top miss arbiter in the east arm and channel taps, Top global
+route on the regions, Bank tree stage, repeaters and fence reach, Top regions from the data
 flow, Bank layout fixes, clock tree and the ECO on the routed database, Bank
 sizing by PRQ depth,
 Bank placement and global-route congestion, Bank clock tree and global-route

@@ -74,7 +74,8 @@ Both placed databases were built on the routed bank's views of the release
 clone: the old floorplan by ``make handoff-top`` in the release clone (commit
 1f327fe), the new one by ``make top-check top-report`` in a scratch clone with
 ``FLOW_THREADS=4``. The first global route is a scratch session on each placed
-database with the flow's layer adjustment (0.25 on M2 to M7) and ten congestion
+database with the shared stage's layer adjustment (0.25 on M2 to M7; the top's
+own stage uses 0.15 on M2 to M5 and 0.05 on M6 and M7) and ten congestion
 iterations, without repair, on one thread.
 
 .. list-table::
@@ -107,5 +108,65 @@ The overflow left by the new floorplan lies along the ROB's stretch of the
 horizontal arm (x = 36 to 120 um, where the west banks' request and fill pins
 are) and at the centre (341), with 85 at the fill router in the north ring.
 
-The global-route stage of the new floorplan (tree stage, repair, incremental
-route) runs in the same scratch clone; its figures follow below when it ends.
+Tree and global-route stages
+----------------------------
+
+The new floorplan then went through the tree stage and the global-route stage
+twice: in the scratch clone with ``FLOW_THREADS=4``, and in the release clone
+(``make signoff`` from commit a225d67 on, 8 threads a stage, the bank's
+databases unchanged). The old floorplan's figures are the release clone's at
+commit 1f327fe (record Top miss arbiter in the east arm and channel taps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Old floorplan, 8 threads
+     - New, 4 threads
+     - New, 8 threads
+   * - tree stage: setup, hold
+     - -105.8 ps, +8.3 ps
+     - -111.6 ps, +7.9 ps
+     - -111.6 ps, +7.2 ps
+   * - tree stage: top flops at SS, skew, tap spread
+     - 520.6 to 561.4 ps, 40.8 ps, 8.2 ps
+     - 519.7 to 571.1 ps, 51.5 ps, 7.8 ps
+     - 519.8 to 575.4 ps, 55.6 ps, 7.8 ps
+   * - global route, overflow after 10 iterations
+     - 2,558 (M2 472, M4 497, M6 1,544)
+     - 606 (M2 140, M4 203, M5 2, M6 261)
+     - 573
+   * - repair: setup before, after
+     - -378.3 ps, -198.4 ps
+     - -274.0 ps, -150.7 ps
+     - -199.8 ps, -167.4 ps
+   * - end of the stage: setup (TNS), hold
+     - -351.8 ps (-129.4 ns), -110.9 ps
+     - -530.3 ps (-163.2 ns), -168.1 ps
+     - -321.2 ps (-72.7 ns), -48.5 ps
+
+The first route's overflow fell to a quarter, and the centre crossing is no
+longer where it lies. The stage's end figures differ by 200 ps between two
+runs of the same flow at four and eight threads, and both lose most of their
+repair in the incremental route after it. Both worst paths now run from the
+coalescer's dispatch registers in the west ring to the crossbar's lanes in
+the east arm: in the 4-thread run the dispatch register drives 56.8 fF
+(746 ps slew) to an inverter at (8.2, 220.1) um, which drives 34.8 fF over
+112 um to the first repair repeater at (38.4, 138.5) um in the arm (590 ps),
+and the launch clock arrives at 658 ps through the north-west side channel's
+chain, against about 520 ps at the crossbar's lanes. The 8-thread run's worst
+path is the same bus (45.3 and 39.0 fF, -321.2 ps). The repeaters of such a
+bus are placed on the repair's Steiner tree, which runs over bank 0, and the
+legalizer moves them up to 103 um into the rings and the arm (the stage's
+largest displacement), so the stretch before the first repeater is left long.
+The crossbar sits 20 to 50 um further east than in the old merge region, which
+lengthens this bus. A planned answer for such buses (repeaters at placed points
+along the rings and the arm) is not written yet.
+
+The incremental route also left routes missing at repair's repeaters: the
+8-thread stage printed GRT-0304 279 times during repair and EST-0026 472 times
+at its end (236 pins), the 4-thread stage 39 and 50 times.
+
+The old floorplan's detailed route, started from its global-route database in
+the release clone, read 63,659 violations after its first iteration
+(20 minutes) and was stopped for this floorplan.
