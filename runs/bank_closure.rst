@@ -241,3 +241,56 @@ the moved cells. The change was not taken. So the ECO's hold repair adds some
 350 delay cells, placed where the tool puts them and timed without their
 wires, and that, not one cell, is what the bank's setup and slew rows now
 rest on.
+
+A second ECO round
+------------------
+
+The first round times the nets that it changes without their wires. A second
+round on its own output, with the wires in the extraction, can mend what the
+first round's delay cells did to setup and slew. A scratch clone took the
+release clone's bank databases (commit 72193d7 of the bank flow), extracted
+``5_3_eco.odb`` in a session of its own, and ran the ECO stage's script on it
+again with hold repair and the delay-cell mending turned off, then the final
+stage, the GDS and ``signoff run --only timing,electrical,clocks,routing``
+(4 threads a stage).
+
+The round's own report, on the extraction, read setup -50.4 ps before repair
+(114 endpoints, worst at a miss queue register) and -24.7 ps after it (one
+endpoint, ``scan_out[7]``): 90 cells resized (81 of them to a faster
+threshold flavor, 9 up in size) and 2 buffers inserted on 11 slew misses. Its
+incremental route destroyed the wires of 57 nets and ended with no violation
+after six iterations, in 30 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (SS unless named)
+     - After the first round (whole run)
+     - After the second round
+   * - setup, func and capture
+     - -72.0 ps, 136 of 9,846 endpoints, 1.827 ns in all
+     - -16.9 ps, 42 endpoints, 0.236 ns in all, worst ``breq_cmd[0]`` into a
+       PRQ entry's order index
+   * - setup at TT and FF
+     - +59.1 ps, +92.0 ps
+     - +58.4 ps, +91.5 ps
+   * - hold
+     - +3.7 ps (SS), +2.6 ps (FF)
+     - +3.9 ps (SS), +2.6 ps (FF)
+   * - output setup
+     - -1.1 ps at ``scan_out[7]``
+     - -1.8 ps at ``scan_out[7]``
+   * - slew over 0.32 ns
+     - 77 pins, worst 0.4177 ns
+     - 40 pins, worst 0.4185 ns at a PRQ gate input (``u_prq/_11658_/B1``)
+   * - router violations
+     - 1 (M3 spacing to VDD)
+     - 0; the pending routing row then fails as having nothing under it
+   * - port register skew
+     - 52.0 ps
+     - 52.1 ps (unchanged: the round does not touch the tree)
+
+The second round roughly quarters the setup miss and halves the slew misses,
+and its route ended clean. The release run's bank was built before it, so the
+bank's rows in ``signoff/pending`` keep the first round's figures; the round
+joins the flow as a stage of its own after the ECO stage only after that run.
