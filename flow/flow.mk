@@ -59,14 +59,14 @@ define run_stage
 	mv $@.partial $@
 endef
 
-# The ECO stage may stop on a pin that lost its access point, and then runs again (eco.tcl).
-stage_attempts = $(if $(filter 5_3_eco,$(1)),3)
+# The ECO stages may stop on a pin that lost its access point, and then run again (eco.tcl).
+stage_attempts = $(if $(filter 5_3_eco 5_4_eco_setup,$(1)),3)
 
 FLOW_SETTINGS = $(FLOW_THREADS) $(FLOW_DONT_USE) $(SYNTH_DONT_USE) $(DIE_ASPECT_RATIO) $(WEST_RING_WIDTH) $(SPINE_WIDTH) $(OUTER_RING_WIDTH)
 STAGE_COMMON := flow/scripts/open.tcl
 
 # Stages that legalize cells read the fence procedures too.
-stage_fences = $(if $(filter 3_3_% 4_% 5_1_% 5_3_%,$(1)),flow/scripts/fences.tcl)
+stage_fences = $(if $(filter 3_3_% 4_% 5_1_% 5_3_% 5_4_%,$(1)),flow/scripts/fences.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -83,7 +83,7 @@ $(BANK_BUILD)/1_synth.odb: $(BANK_BUILD)/1_synth.inputs
 
 # Bank stages, each from the database of the one before
 BANK_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
-  4_1_cts 5_1_grt 5_2_route 5_3_eco 6_1_final
+  4_1_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco_setup 6_1_final
 bank_script_2_1_scan := flow/scripts/scan_swap.tcl
 bank_script_2_2_floorplan := flow/tl1_bank/floorplan.tcl
 bank_script_2_3_macros := flow/tl1_bank/macros.tcl
@@ -96,6 +96,7 @@ bank_script_4_1_cts := flow/tl1_bank/cts.tcl
 bank_script_5_1_grt := flow/scripts/global_route.tcl
 bank_script_5_2_route := flow/scripts/detail_route.tcl
 bank_script_5_3_eco := flow/scripts/eco.tcl
+bank_script_5_4_eco_setup := flow/scripts/eco_setup.tcl
 bank_script_6_1_final := flow/scripts/final.tcl
 bank_input_2_1_scan := 1_synth
 bank_input_2_2_floorplan := 2_1_scan
@@ -109,7 +110,8 @@ bank_input_4_1_cts := 3_3_detail
 bank_input_5_1_grt := 4_1_cts
 bank_input_5_2_route := 5_1_grt
 bank_input_5_3_eco := 5_2_route
-bank_input_6_1_final := 5_3_eco
+bank_input_5_4_eco_setup := 5_3_eco
+bank_input_6_1_final := 5_4_eco_setup
 
 # Stages from the clock tree on also read route.mk.
 bank_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/tl1_bank/route.mk)
@@ -123,12 +125,13 @@ $(BANK_BUILD)/$(1).odb: $(BANK_BUILD)/$(1).inputs
 endef
 $(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(stage))))
 
-# The ECO stage repairs on the routed database's own extraction, made in a session of its own
-$(BANK_BUILD)/5_2_route.spef: $(BANK_BUILD)/%.spef: $(BANK_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
+# The ECO stages repair on their input database's own extraction, made in a session of its own
+$(BANK_BUILD)/5_2_route.spef $(BANK_BUILD)/5_3_eco.spef: $(BANK_BUILD)/%.spef: $(BANK_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
 	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=$*_extract STAGE_INPUT=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@.partial
 	mv $@.partial $@
 $(BANK_BUILD)/5_3_eco.inputs: $(BANK_BUILD)/5_2_route.spef flow/scripts/net_names.tcl
+$(BANK_BUILD)/5_4_eco_setup.inputs: $(BANK_BUILD)/5_3_eco.spef flow/scripts/eco.tcl flow/scripts/net_names.tcl
 
 # GDS of the routed bank, merged with the kit's cell and macro layouts
 BANK_FINAL := $(BANK_BUILD)/results/asap7/tl1_bank/base
@@ -218,7 +221,7 @@ top-netlist: $(TOP_NETLIST_BUILD)/1_synth.v
 
 # Top stages, each from the database of the one before
 TOP_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
-  4_1_cts 5_1_grt 5_2_route 5_3_eco 6_1_final
+  4_1_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco_setup 6_1_final
 top_script_2_1_scan := flow/scripts/scan_swap.tcl
 top_script_2_2_floorplan := flow/yambio_tl1/floorplan.tcl
 top_script_2_3_macros := flow/yambio_tl1/macros.tcl
@@ -231,6 +234,7 @@ top_script_4_1_cts := flow/yambio_tl1/cts.tcl
 top_script_5_1_grt := flow/yambio_tl1/global_route.tcl
 top_script_5_2_route := flow/yambio_tl1/detail_route.tcl
 top_script_5_3_eco := flow/scripts/eco.tcl
+top_script_5_4_eco_setup := flow/scripts/eco_setup.tcl
 top_script_6_1_final := flow/yambio_tl1/final.tcl
 top_input_2_1_scan := 1_synth
 top_input_2_2_floorplan := 2_1_scan
@@ -244,7 +248,8 @@ top_input_4_1_cts := 3_3_detail
 top_input_5_1_grt := 4_1_cts
 top_input_5_2_route := 5_1_grt
 top_input_5_3_eco := 5_2_route
-top_input_6_1_final := 5_3_eco
+top_input_5_4_eco_setup := 5_3_eco
+top_input_6_1_final := 5_4_eco_setup
 
 top_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/yambio_tl1/route.mk)
 
@@ -262,11 +267,12 @@ $(TOP_BUILD)/5_1_grt.inputs: flow/scripts/global_route.tcl
 $(TOP_BUILD)/5_2_route.inputs: flow/scripts/detail_route.tcl
 $(TOP_BUILD)/6_1_final.inputs: flow/scripts/final.tcl
 
-$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
+$(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
 	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=$*_extract STAGE_INPUT=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@.partial
 	mv $@.partial $@
 $(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.spef flow/scripts/net_names.tcl
+$(TOP_BUILD)/5_4_eco_setup.inputs: $(TOP_BUILD)/5_3_eco.spef flow/scripts/eco.tcl flow/scripts/net_names.tcl
 
 # GDS of the routed top, merged with the kit's cells and the bank's GDS
 TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base

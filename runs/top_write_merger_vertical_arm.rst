@@ -170,3 +170,67 @@ at its end (236 pins), the 4-thread stage 39 and 50 times.
 The old floorplan's detailed route, started from its global-route database in
 the release clone, read 63,659 violations after its first iteration
 (20 minutes) and was stopped for this floorplan.
+
+Routes missing after repair
+---------------------------
+
+The shared global-route stage runs ``repair_design`` and ``repair_timing``
+back to back and routes the changed nets again only once, after both. So
+``repair_timing`` estimated the nets that ``repair_design`` had made (1,206
+repeaters in 1,124 nets) from guides that did not reach their new pins
+(GRT-0304 on 279 nets), and after the incremental route 236 pins of repair's
+repeaters still had no route (EST-0026), in the release clone's stage. The
+platform's own stage legalizes and routes again between the two repairs. A
+scratch clone ran the top's stage that way (legalization, incremental route
+and new parasitics right after ``repair_design``) on the release clone's tree
+database, 8 threads, like the release clone's stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stage of commit a225d67 (release clone)
+     - Routed again after ``repair_design`` (scratch)
+   * - setup before ``repair_timing``
+     - -199.8 ps
+     - -295.7 ps (on routes that reach every repeater)
+   * - setup after ``repair_timing``
+     - -167.4 ps
+     - -123.6 ps
+   * - end of the stage: setup (TNS), hold
+     - -321.2 ps (-72.7 ns), -48.5 ps
+     - -231.5 ps (-97.4 ns), -56.8 ps
+   * - GRT-0304 and EST-0026 warnings
+     - 279 and 472
+     - none
+   * - largest legalization move
+     - 103.0 um
+     - 103.0 um after ``repair_design``, 27.6 um after ``repair_timing``
+
+The worst path gains 90 ps and no route is missing any more, though the total
+of the misses grows by a third; the change is taken into the top's stage
+(``flow/yambio_tl1/global_route.tcl``) after the release clone's run, which was
+already routing.
+
+Detailed route of the new floorplan
+-----------------------------------
+
+The release clone's detailed route of the global-route database of commit
+a225d67 (six optimization iterations, 8 threads, 114 minutes) went from
+59,289 violations after the first iteration to 44,686, 41,717, 35,062, 32,601,
+31,106 and 30,096, so it stopped far from clean. The violation report (which
+counts at most 10,000 of a kind) lists shorts and end-of-line keep-outs on M2
+to M4 above all, and binned by 24 um they lie in the ROB's stretch of the
+horizontal arm (x = 24 to 144 um: about 16,400 entries), in the output region
+of the west ring (x = 0 to 24 um, y = 96 to 120 um: 4,531) and at the centre
+(2,772). The nets named are the ROB's own (21,100 mentions), the crossbar's
+lanes toward the west banks' request pins (6,100) and the output buffer's
+(5,400). The global route showed almost none of this (573 overflows, most of
+them there too), because what binds in the ROB region is pin access on M2 and
+M3 among cells that fill 60.6% of a 10 um high strip, not the tracks between
+global-route cells. Extracted, the routed database read setup -355.9 ps
+(TNS -130.8 ns) at the start of the ECO stage.
+
+The ROB's entry state needs fewer cells or more rows than the west arm has;
+the crossbar's lanes for banks 0 and 2 cross the ROB region on their way to
+pins at x = 133 to 139 um. Neither was changed in this record.

@@ -1,5 +1,6 @@
 # ECO on the routed database: electrical, setup and hold repair on extracted parasitics, then an
-# incremental global and detailed route
+# incremental global and detailed route. The second round (eco_setup.tcl) runs it again on the
+# first round's database and extraction, without hold repair.
 set ::clock_tree_built 1
 source flow/scripts/open.tcl
 source flow/scripts/fences.tcl
@@ -58,9 +59,14 @@ report_check_types -max_slew -max_capacitance -violators
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
 
-# Hold repair alone may use the HB delay cells
+# Hold repair alone may use the HB delay cells. The second round (eco_setup.tcl) repairs no hold:
+# the first round's delay cells are in the extraction it reads, and it mends setup and slew on
+# their wires.
+set eco_hold [expr {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD)}]
 unset_dont_use $::env(HOLD_REPAIR_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
+if {$eco_hold} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN_PS)
+}
 
 # Hold repair leaves an endpoint now and then (RSZ-0064). A delay cell at the flop's data or scan
 # input mends it where setup has room for the cell, and stands beside the flop. The first version
@@ -75,7 +81,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -fil
     continue
   }
   set hold [get_property $pin slack_min]
-  if {$hold eq "INF" || $hold >= 0 || [get_property $pin slack_max] < 100} {
+  if {!$eco_hold || $hold eq "INF" || $hold >= 0 || [get_property $pin slack_max] < 100} {
     continue
   }
   set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]

@@ -63,6 +63,24 @@ proc global_route {args} {
     ensure_routes "incremental route"
   }
 }
+# The shared stage routes again only once, after repair_timing, so repair_timing estimated the
+# nets that repair_design had changed without their routes: GRT-0304 on 279 nets during repair,
+# EST-0026 on 236 pins of repair's repeaters after the incremental route, and setup from -167.4 ps
+# after repair to -321.2 ps at the stage's end (write merger in the vertical arm, 8 threads). As
+# the platform's own stage does, the top's legalizes and routes again right after repair_design,
+# and estimates the parasitics on those routes before repair_timing.
+rename repair_design repair_design_stock
+proc repair_design {args} {
+  repair_design_stock {*}$args
+  global_route_stock -start_incremental
+  join_fences
+  detailed_placement
+  global_route_stock -end_incremental \
+    {*}[expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}] \
+    -congestion_report_file $::env(STAGE_REPORTS)/congestion_repair_design.rpt
+  ensure_routes "incremental route after repair_design"
+  estimate_parasitics -global_routing
+}
 rename repair_antennas repair_antennas_stock
 proc repair_antennas {args} {
   puts "Antenna repair skipped at global route: the platform has no diode cell"
