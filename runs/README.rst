@@ -654,6 +654,26 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top write merger in the vertical arm
+   * - same, global-route stage routed again after repair_design (scratch, 8 threads)
+     - top
+     - global route
+     - -231.5 (-123.6 after repair)
+     - -97,383
+     - -56.8
+     - 573
+     -
+     -
+     - Top write merger in the vertical arm
+   * - same, release clone, detailed route (six iterations)
+     - top
+     - detailed route
+     - -355.9 (extracted, at the ECO stage's start)
+     - -130,790
+     - -20.6
+     - 30,096 router violations
+     -
+     -
+     - Top write merger in the vertical arm
    * - second ECO round on the release clone's routed bank (scratch, 4 threads)
      - bank
      - ECO and final stage

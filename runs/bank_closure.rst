@@ -292,5 +292,7 @@ after six iterations, in 30 minutes.
 
 The second round roughly quarters the setup miss and halves the slew misses,
 and its route ended clean. The release run's bank was built before it, so the
-bank's rows in ``signoff/pending`` keep the first round's figures; the round
-joins the flow as a stage of its own after the ECO stage only after that run.
+bank's rows in ``signoff/pending`` keep the first round's figures. The round
+is now a stage of its own after the ECO stage at both levels
+(``5_4_eco_setup``, ``flow/scripts/eco_setup.tcl``), which the next rebuild
+runs.
