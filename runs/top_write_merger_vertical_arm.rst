@@ -234,3 +234,10 @@ global-route cells. Extracted, the routed database read setup -355.9 ps
 The ROB's entry state needs fewer cells or more rows than the west arm has;
 the crossbar's lanes for banks 0 and 2 cross the ROB region on their way to
 pins at x = 133 to 139 um. Neither was changed in this record.
+
+Pictures: ``doc/images/yambio_tl1_placed.png`` is ``make top-image`` of the
+scratch clone's placed top (commit a225d67 of the floorplan, 4 threads), and
+``doc/images/yambio_tl1_route_stage.png`` is ``make
+build/yambio_tl1/reports/5_2_route_wires.png`` of the release clone's detailed
+route: the top's M2 to M7 wires over the banks' abstracts, where its long
+wires run on M7 over the two west banks.

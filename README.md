@@ -12,37 +12,42 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 ## Status
 
-Both levels are rebuilt from a clean checkout by `make signoff` to GDS with their hand-off views,
-and each has had a whole `signoff run` in every mode; neither is signed off. The bank partition
-`tl1_bank` was rebuilt in a fresh clone with its new tree stage (repeaters on long nets, padded
-early leaves, own buffers for far flops) and its ECO stage on the routed database, and `make
-handoff-bank` wrote its GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode there. Its
-whole run reads SIGNOFF FAIL with 23 checks passed: hold, clock slew, DRC and LVS now pass, one
-M3 spacing fault stays from the router (a new pending row), and setup (-72.0 ps, through a hold
-buffer that the ECO put on `breq_valid`'s net), port register skew (52.0 ps) and slew (77 pins)
-are open (runs/, Bank tree stage, repeaters and fence reach). The top level `yambio_tl1` is still a dirty pass that reads
-SIGNOFF OPEN with 21 checks passed: its detailed route stops at its iteration cap with 5,438
-violations in the crowded spine, long spine nets left on M2 to M5 cost up to 2.2 ns a stage, and
-slack, clocks, electrical, IR drop, routing, DRC, LVS and levels are open. Each miss is a row of
-`signoff/pending` (`yambio_tl1:*` and `tl1_bank:*`, and the own checks' rows). The RTL is frozen
-at commit 0a5bcbe, with later changes whose reasons are recorded (runs/, RTL freeze). The top's
-RTL has since been cut to 17,813 cells (runs/, Top RTL changes after the freeze), and the top is
-being laid out again with every unit fenced next to its pins, banks and macros (plan, Top regions
-and layers). After four placements judged at global route (runs/, Top global route on the
-regions), the miss arbiter moved to the east arm, about 130 um from each pair of banks' miss pins
-and from the L2 request pins (runs/, Top miss arbiter in the east arm and channel taps): on bank
-views of the bank's tree stage, placed setup is +6.0 ps, every region holds at most 63.6% of its
-rows, and global route leaves 2,149 overflows after the ten congestion iterations, now all at the
-centre crossing. The top's tree stage hangs the sinks in the rings around each bank on channel
-taps of their own and pads free-running flops at their leaf buffers, which puts every top flop
-within 566.8 ps of the corner pin at the tree stage, and its global-route stage no longer stops (EST-0005) after the antenna
-repair that the platform's missing diode cell made void. On the routed bank's views, in a
-fresh clone, that floorplan is placed with setup -12.8 ps and reaches the end of global route
-with 2,558 overflows, setup -351.8 ps and hold -110.9 ps; its detailed route has not been run to
-its end, so the top's routed figures below still come from the clean rebuild of the earlier RTL
-and floorplan. The
-picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the rebuilt top: the top's M2
-to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
+Neither level is signed off, and release 1.0 has not been taken: the top of the current floorplan
+has no clean detailed route and no whole sign-off run yet, and the figures in the table below
+that the top's and the flat rows give still come from the clean rebuild of the earlier RTL and
+floorplan.
+
+The bank partition `tl1_bank` was rebuilt in a fresh clone (`make handoff-bank`, empty HOME) with
+its tree stage and one ECO round on the routed database, which wrote its GDS, LEF, netlist,
+Liberty and SPEF per corner and SDC per mode. Its whole run reads SIGNOFF FAIL with 23 checks
+passed: hold, clock slew, DRC and LVS pass; one M3 spacing fault stays from the router, and setup
+(-72.0 ps, through a hold buffer that the ECO put on `breq_valid`'s net), port register skew
+(52.0 ps) and slew (77 pins) are open (runs/, Bank tree stage, repeaters and fence reach). A
+second ECO round, which repairs setup and slew on the wires of the first round's cells, took
+setup to -16.9 ps and the slew misses to 40 pins on a copy of that bank, and its route ended with
+no violation; it is now a stage of both levels (`5_4_eco_setup`) and has not yet run in a whole
+rebuild.
+
+The top level `yambio_tl1` has every unit fenced next to its pins, banks and macros (plan, Top
+regions and layers). The write merger now sits in the vertical arm around the centre, between the
+response buffers that feed it, since its own nets had crossed the centre more than 500 times: on
+the routed bank's views the first global route of the placed top leaves 1,527 overflows against
+5,429, and the global-route stage 573 against 2,558 (runs/, Top write merger in the vertical arm).
+Its detailed route in the release clone, six iterations, stops at 30,096 violations, most of them
+pin access among the ROB's cells in the west arm, and the routed database reads setup -355.9 ps
+(extracted). The worst paths run on the coalescer's dispatch bus to the crossbar, whose repeaters
+the legalizer moves up to 103 um off the repair's Steiner tree over bank 0. The top's
+global-route stage now routes again right after `repair_design`, as the platform's own stage does,
+which left no route missing at repair's repeaters and took the stage's end from -321.2 ps to
+-231.5 ps on the same tree database (scratch). Each miss is a row of `signoff/pending`
+(`yambio_tl1:*`, `tl1_bank:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe, with
+later changes whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the freeze). The
+picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the clean rebuild's top: the
+top's M2 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels
+(grey). `doc/images/yambio_tl1_placed.png` is the placed top of the current floorplan (`make
+top-image` in the scratch clone of that record) and `doc/images/yambio_tl1_route_stage.png` its
+detailed route in the release clone (`make build/yambio_tl1/reports/5_2_route_wires.png`), with
+the 30,096 violations still in it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
