@@ -62,7 +62,7 @@ the 30,096 violations still in it.
 | Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; tap spread 26.0 ps at SS and 9.5 ps at FF over the tap buffers' outputs and the bank pins (plan, Clock tree) | `make own-checks`; `make clock-record` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 6.13%, VSS 5.90% against the top's 1.5% (1.21% and 1.13% with the new grid rebuilt on the same routed top, runs/, Top static IR drop) | whole runs; `signoff run --only ir` |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, one router fault (M3 spacing), no DRC marker beyond a stock block's, LVS passes; top: overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers | whole runs; stage logs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, one router fault (M3 spacing), no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (release clone, not signed off): 573 overflows after 10 congestion iterations, 30,096 router violations after six detailed-route iterations | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, 23 passed, failed on routing (one router fault, now a pending row), open on slack, clocks and electrical (whole run with `--record` in the fresh clone); top SIGNOFF OPEN (21 passed) | whole runs |
@@ -73,8 +73,9 @@ stage's fixes, which reran only the ECO stage and those after it, and from `sign
 signoff/tl1_bank.toml --record` on those databases; they stand in runs/signoff.csv. The top's
 figures and the flat ones still come from the clean rebuild: `make -j2 signoff` in a fresh clone
 of commit 49c9de4 (runs/, Clean rebuild by make signoff), whose top run was repeated with
-`--record` at commit 391578a, since no routed top of the new floorplan exists yet. `make ci` (run
-by `.ci/run` with an empty HOME) took 599 s (6 passed) in a fresh clone of commit 72193d7. The
+`--record` at commit 391578a, since the top of the current floorplan has no whole run yet. `make
+ci` (run by `.ci/run` with an empty HOME) took 907 s (6 passed) in a fresh clone of commit
+eeda9dd, at the lowest priority beside a detailed route on 8 threads. The
 earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
 estimates, because those views are typical only.
 
@@ -104,7 +105,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (599 s on 8 threads in a fresh clone of commit 72193d7) |
+| `make ci` | the test command: what CI runs on every landing (907 s on 8 threads in a fresh clone of commit eeda9dd, beside another run) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -113,7 +114,7 @@ package `rumur` for `make model`.
 | `make bank-place bank-report` | bank flow through detailed placement, and its timing report |
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
-| `make bank-final bank-gds` | bank through the clock tree, routing, the ECO stage on the routed database and extraction to GDS |
+| `make bank-final bank-gds` | bank through the clock tree, routing, the two ECO rounds on the routed database (hold, setup and slew; then setup and slew on the first round's wires) and extraction to GDS |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of both levels in `build/handoff/`, with a README in each level's folder |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (figures into `runs/signoff.csv`), the clock record, the own checks and the scan shift simulation |
@@ -135,34 +136,30 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top's new floorplan does not yet route cleanly at global route. With the miss arbiter in
-  the east arm, 2,558 overflows stay after the ten congestion iterations on the routed bank's
-  views (M6 1,544, M4 497, M2 472), all at the centre crossing (x 168 to 180 um), where the write merger's own nets, repeater
-  chains along the arm and the bank request broadcast meet, and where a wire that leaves the arm
-  over a bank's edge finds no horizontal track (runs/, Top miss arbiter in the east arm and
-  channel taps). The goal of no overflow after ten iterations is missed after five placements,
-  and the flow hands the overflow to the detailed router. On bank views of the bank's tree stage
-  the tree stage reads setup -72.2 ps, hold +5.0 ps and top flops at 517.6 to 566.8 ps (skew
-  49.2 ps), since free-running branches are now padded at their leaf buffers and not at the head
-  of a ring's channel tap, above its clock gates. On the routed bank's views the
-  global-route stage's repair took setup from -378.3 to -198.4 ps, and its incremental route
-  then brought it back to -351.8 ps (hold -110.9 ps), worst into the low ROB macro's write data,
-  where a repeater drives 46.4 fF of detoured wire. The ROB write path and the centre crossing
-  are the next floorplan work; a shorter merge region does not fit its rows (92.9%).
-- The routed top of the clean rebuild (earlier RTL and floorplan) detours long nets on M2 to M5:
-  the fill data broadcast carries 155 fF and 15.9 kOhm per bit (flat setup -1,775.3 ps), the
-  write merger drives the ROB macros over 91 to 111 fF (top setup -1,601.5 ps), and one ROB
-  entry's gated clock reaches 781.6 ps with a 553 ps slew, so insertion, skew (299.8 ps), pulse
-  width and hold miss there.
-- Every other miss of both whole runs is a row of `signoff/pending`. At the top: IR drop of 6.1%
-  against 1.5% with the M9 pins as ideal sources (the new grid is measured only on the old routed
-  top), slew on 1,086 pins, port register skew, and
-  LVS (eight M2 shapes missing from the GDS, and the merged GDS's bank cell not drawn as in the
-  bank's own GDS). In the bank, after its ECO stage on the routed database: setup -28.3 ps,
-  hold -13.5 ps at FF on two scan inputs, port register skew 45.54 ps against 45.45 ps, one clock
-  pin's slew and slew on 48 pins. The top's missing M2 shapes look like the bank's, which the final
-  stage's new order fixed, but the top has not been rerun, and its ECO stage is wired but not yet
-  run.
+- The top of the current floorplan does not route. With the write merger in the vertical arm,
+  global route leaves 573 overflows after its ten congestion iterations (2,558 before the move),
+  and the detailed route stops at its cap of six iterations with 30,096 violations, most of them
+  pin access on M2 to M4 among the ROB's cells, which fill 60.6% of the west arm's 10 um high
+  rows, and where the crossbar's lanes for banks 0 and 2 cross them (runs/, Top write merger in
+  the vertical arm). The ROB's entry state needs fewer cells or more rows than the arm has; that
+  is the next change, and the release waits for it. Setup reads -355.9 ps on the routed database
+  (extracted), worst on the coalescer's dispatch bus to the crossbar, whose repair repeaters are
+  legalized up to 103 um off their Steiner tree over bank 0; a planned answer for such buses
+  (repeaters at placed points along the rings and arm) is not written yet. The top's tree stage
+  puts its flops at 519.8 to 575.4 ps at SS on placement parasitics, but the coalescer's clock
+  arrives at 658 ps at global route, through the north-west side channel's chain, so insertion
+  over both levels (latest bank flop 613.1 ps through its view) and skew stay open.
+- The bank's setup (-72.0 ps), slew (77 pins) and router fault rest on the first ECO round, which
+  times the nets it changes without their wires; the second round (now a stage) mended much of it
+  on a copy (-16.9 ps, 40 pins, no router violation) and runs in the next rebuild. Port register
+  skew stays at 52.0 ps (u_valid_lru's north-east valid bit registers, 348 ps against a mean of
+  296 ps).
+- The routed top and flat figures of the table are the clean rebuild's, of the earlier RTL and
+  floorplan. Its other misses, each a row of `signoff/pending`: IR drop of 6.1% against 1.5%
+  with the M9 pins as ideal sources (the new grid, 1.21%, is measured only on that old routed
+  top), slew on 1,086 pins, port register skew, and LVS (eight M2 shapes missing from the GDS,
+  and the merged GDS's bank cell not drawn as in the bank's own GDS). The final stage's new order,
+  which fixed the bank's missing shapes, has not reached a routed top of the current floorplan.
 - Surviving mutants. In the mutant runs at commit d526ac2 one survives, in the bank: the fill
   buffer's tag register loading on every cycle instead of on `fill_accept` (19 of 20 control
   mutants). The register is read only while its fill is pending or draining, when `fill_ready` is
