@@ -9,15 +9,16 @@ plan.
 
 Figures below name the run that gave them. The routed figures come from the
 clean rebuild of commit 49c9de4 (runs: Clean rebuild by make signoff), which
-has the earlier RTL and top floorplan. The top's new floorplan, with the miss
-arbiter since moved to the east arm, has been taken through global route on
-the routed bank's views (runs: Top miss arbiter in the east arm and channel
-taps), so the distances from the miss arbiter's registers to the banks in the
-budgets table below are still the clean rebuild's. The bank's views in the
-hand-off now come from its rebuild with the new tree stage (runs: Bank tree
-stage, repeaters and fence reach). The first routed run of the new floorplan,
-with ``make own-checks`` and ``make clock-record`` on it, will refresh every
-routed figure here.
+has the earlier RTL and top floorplan. The top's current floorplan, with the
+miss arbiter in the east arm and the write merger in the vertical arm, has
+been routed in the release clone but not cleanly (runs: Top write merger in
+the vertical arm), so no sign-off run, ``make own-checks`` or ``make
+clock-record`` has read it, and the distances from the top's registers to the
+banks in the budgets table below are still the clean rebuild's. The bank's
+views in the hand-off come from its rebuild with the new tree stage and one
+ECO round (runs: Bank tree stage, repeaters and fence reach). The first clean
+routed run of the current floorplan, with the own checks and the clock record
+on it, will refresh every routed figure here.
 
 Rules for the chip
 ------------------

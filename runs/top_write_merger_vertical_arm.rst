@@ -231,6 +231,11 @@ M3 among cells that fill 60.6% of a 10 um high strip, not the tracks between
 global-route cells. Extracted, the routed database read setup -355.9 ps
 (TNS -130.8 ns) at the start of the ECO stage.
 
+The route stalls rather than runs out of iterations: the bank's detailed route
+in the same clone went from 16,719 violations to 6,241, 5,336, 1,022 and 398
+in its first five iterations, while the top's lost only 1,000 to 2,500 an
+iteration from the fourth on, so a higher cap would not clear it.
+
 The ROB's entry state needs fewer cells or more rows than the west arm has;
 the crossbar's lanes for banks 0 and 2 cross the ROB region on their way to
 pins at x = 133 to 139 um. Neither was changed in this record.
