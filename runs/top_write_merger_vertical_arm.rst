@@ -229,7 +229,10 @@ lanes toward the west banks' request pins (6,100) and the output buffer's
 them there too), because what binds in the ROB region is pin access on M2 and
 M3 among cells that fill 60.6% of a 10 um high strip, not the tracks between
 global-route cells. Extracted, the routed database read setup -355.9 ps
-(TNS -130.8 ns) at the start of the ECO stage.
+(TNS -130.8 ns) at the start of the ECO stage. That stage was stopped
+during its setup repair, after 30 minutes, so that the release clone could
+rebuild the bank with the second ECO round; the top of this floorplan has no
+ECO'd, final or signed-off database.
 
 The route stalls rather than runs out of iterations: the bank's detailed route
 in the same clone went from 16,719 violations to 6,241, 5,336, 1,022 and 398
