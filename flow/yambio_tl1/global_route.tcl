@@ -10,14 +10,24 @@
 # overflows after the 10 congestion iterations, over the banks (M6 and M7) and in the vertical
 # arm and west ring (runs: Top regions from the data flow). These values replace the single
 # GRT_LAYER_ADJUSTMENT that the shared stage applies.
-set ::top_lower_adjustment 0.15
-set ::top_upper_adjustment 0.05
+#
+# M2 and M3 are derated more, because the detailed router needs them for pin access among the
+# channels' cells and the global router does not see that. On the same global-route database,
+# 0.5 on M2 and 0.35 on M3 left 40,843 violations after the router's first iteration, against
+# 61,044 with 0.15 there (runs: Top pin access in the channels).
+set ::top_layer_adjustments {
+  M2 0.5
+  M3 0.35
+  M4-M5 0.15
+  M6-M7 0.05
+}
 
 rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_all
 proc set_global_routing_layer_adjustment {layers adjustment} {
-  set_global_routing_layer_adjustment_all M2-M5 $::top_lower_adjustment
-  set_global_routing_layer_adjustment_all M6-M7 $::top_upper_adjustment
-  puts "Layer adjustment M2-M5 $::top_lower_adjustment, M6-M7 $::top_upper_adjustment (in place of $layers $adjustment)"
+  foreach {top_layers top_adjustment} $::top_layer_adjustments {
+    set_global_routing_layer_adjustment_all $top_layers $top_adjustment
+  }
+  puts "Layer adjustments $::top_layer_adjustments (in place of $layers $adjustment)"
 }
 
 # Repair after global route adds cells where the west ring and the west end of the spine are
