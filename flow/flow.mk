@@ -60,13 +60,13 @@ define run_stage
 endef
 
 # The ECO stages may stop on a pin that lost its access point, and then run again (eco.tcl).
-stage_attempts = $(if $(filter 5_3_eco 5_4_eco_setup,$(1)),3)
+stage_attempts = $(if $(filter 5_3_eco 5_4_eco_setup 5_5_eco_close,$(1)),3)
 
 FLOW_SETTINGS = $(FLOW_THREADS) $(FLOW_DONT_USE) $(SYNTH_DONT_USE) $(DIE_ASPECT_RATIO) $(WEST_RING_WIDTH) $(SPINE_WIDTH) $(OUTER_RING_WIDTH)
 STAGE_COMMON := flow/scripts/open.tcl
 
 # Stages that legalize cells read the fence procedures too.
-stage_fences = $(if $(filter 3_3_% 4_% 5_1_% 5_3_% 5_4_%,$(1)),flow/scripts/fences.tcl)
+stage_fences = $(if $(filter 3_3_% 4_% 5_1_% 5_3_% 5_4_% 5_5_% 5_6_%,$(1)),flow/scripts/fences.tcl)
 
 .PHONY: FORCE
 FORCE:
@@ -83,7 +83,7 @@ $(BANK_BUILD)/1_synth.odb: $(BANK_BUILD)/1_synth.inputs
 
 # Bank stages, each from the database of the one before
 BANK_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
-  4_1_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco_setup 6_1_final
+  4_1_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco_setup 5_5_eco_close 5_6_eco_hold 6_1_final
 bank_script_2_1_scan := flow/scripts/scan_swap.tcl
 bank_script_2_2_floorplan := flow/tl1_bank/floorplan.tcl
 bank_script_2_3_macros := flow/tl1_bank/macros.tcl
@@ -97,6 +97,8 @@ bank_script_5_1_grt := flow/scripts/global_route.tcl
 bank_script_5_2_route := flow/scripts/detail_route.tcl
 bank_script_5_3_eco := flow/scripts/eco.tcl
 bank_script_5_4_eco_setup := flow/scripts/eco_setup.tcl
+bank_script_5_5_eco_close := flow/scripts/eco_close.tcl
+bank_script_5_6_eco_hold := flow/scripts/eco_hold.tcl
 bank_script_6_1_final := flow/scripts/final.tcl
 bank_input_2_1_scan := 1_synth
 bank_input_2_2_floorplan := 2_1_scan
@@ -111,7 +113,9 @@ bank_input_5_1_grt := 4_1_cts
 bank_input_5_2_route := 5_1_grt
 bank_input_5_3_eco := 5_2_route
 bank_input_5_4_eco_setup := 5_3_eco
-bank_input_6_1_final := 5_4_eco_setup
+bank_input_5_5_eco_close := 5_4_eco_setup
+bank_input_5_6_eco_hold := 5_5_eco_close
+bank_input_6_1_final := 5_6_eco_hold
 
 # Stages from the clock tree on also read route.mk.
 bank_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/tl1_bank/route.mk)
@@ -126,12 +130,14 @@ endef
 $(foreach stage,$(BANK_STAGES),$(eval $(call bank_stage,$(stage))))
 
 # The ECO stages repair on their input database's own extraction, made in a session of its own
-$(BANK_BUILD)/5_2_route.spef $(BANK_BUILD)/5_3_eco.spef: $(BANK_BUILD)/%.spef: $(BANK_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
+$(BANK_BUILD)/5_2_route.spef $(BANK_BUILD)/5_3_eco.spef $(BANK_BUILD)/5_4_eco_setup.spef $(BANK_BUILD)/5_5_eco_close.spef: $(BANK_BUILD)/%.spef: $(BANK_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
 	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=$*_extract STAGE_INPUT=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@.partial
 	mv $@.partial $@
 $(BANK_BUILD)/5_3_eco.inputs: $(BANK_BUILD)/5_2_route.spef flow/scripts/net_names.tcl
 $(BANK_BUILD)/5_4_eco_setup.inputs: $(BANK_BUILD)/5_3_eco.spef flow/scripts/eco.tcl flow/scripts/net_names.tcl
+$(BANK_BUILD)/5_5_eco_close.inputs: $(BANK_BUILD)/5_4_eco_setup.spef flow/scripts/net_names.tcl
+$(BANK_BUILD)/5_6_eco_hold.inputs: $(BANK_BUILD)/5_5_eco_close.spef flow/scripts/net_names.tcl
 
 # GDS of the routed bank, merged with the kit's cell and macro layouts
 BANK_FINAL := $(BANK_BUILD)/results/asap7/tl1_bank/base

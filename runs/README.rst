@@ -684,6 +684,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Bank tree stage, repeaters and fence reach
+   * - closing ECO round on the second round's extraction (scratch, 3 threads)
+     - bank
+     - ECO and final stage
+     - +7.5
+     - 0
+     - -1.4
+     - 0 (no router violation)
+     -
+     -
+     - Bank closing ECO rounds
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on
@@ -691,7 +701,11 @@ the release clone's routed bank, and from ``make signoff`` in the release
 clone at commit a225d67 (8 threads a stage). The second ECO round's row is
 the ECO stage's script run again without hold repair on a copy of the release
 clone's ECO'd bank, then the final stage, and ``signoff run --only
-timing,electrical,clocks,routing``; its hold is the FF corner's.
+timing,electrical,clocks,routing``; its hold is the FF corner's. The closing
+round's row is ``make -o build/tl1_bank/5_4_eco_setup.odb FLOW_THREADS=3
+bank-gds`` in a scratch clone with the release clone's bank databases, then
+``signoff run --only slack,clocks,electrical,routing``; its hold is the FF
+corner's.
 
 The bank row of the release clone is ``signoff run signoff/tl1_bank.toml
 --record`` there, on the databases that ``make handoff-bank`` built in a
@@ -775,7 +789,7 @@ both corners with the flow's constraints. They decided that the PRQ and miss
 queue paths of the bank's setup row have slack at global route. The bank's
 sign-off figures are still those of the ECO'd database above.
 
-Each record has a page of its own in this folder: Top write merger in the
+Each record has a page of its own in this folder: Bank closing ECO rounds, Top write merger in the
 vertical arm, Top miss arbiter in the east arm and channel taps, Top global
 route on the regions, Bank tree stage, repeaters and fence reach, Top regions from the data
 flow, Bank layout fixes, clock tree and the ECO on the routed database, Bank
