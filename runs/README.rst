@@ -694,6 +694,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Bank closing ECO rounds
+   * - same, with the hold and skew check on its extraction, commit 628383d
+     - bank
+     - ECO and final stage
+     - +7.8
+     - 0
+     - +7.7
+     - 0 (no router violation)
+     -
+     -
+     - Bank closing ECO rounds
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

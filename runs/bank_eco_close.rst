@@ -80,33 +80,50 @@ register read -1.4 ps of hold at FF::
 On that database a BUFx12f in place of the SW copy read 40.3 ps in a scratch
 session, which is the size ``5_6_eco_hold`` now chooses.
 
+``bank3-3``: both stages at commit 628383d. ``5_6_eco_hold`` sized the SW copy
+up and put 18 delay cells at flop inputs under 10 ps of hold (``fill_data[242]``
+into both line registers, ``entry_primary[7]/SI`` and 15 scan hops); its route
+ended with no violation in five iterations. Every slack, clock and electrical
+item passes, and the three bank rows of ``signoff/pending`` then fail as
+having nothing under them, so they go. ``signoff run --only drc,lvs``
+(``bank3-3-layout``) passes both.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure (SS unless named)
      - Release run (``bank3-0``)
      - ``bank3-2``
+     - ``bank3-3``
    * - setup, func and capture
      - -16.9 ps, 42 endpoints
      - +7.5 ps (``breq_cmd[0]`` into ``order_index[14][3]``)
+     - +7.8 ps (same path)
    * - output setup
      - -1.8 ps at ``scan_out[7]``
      - +24.2 ps
+     - +23.9 ps
    * - setup at TT and FF
      - +58.4 ps, +91.5 ps
      - +82.9 ps, +114.7 ps
+     - +83.0 ps, +114.5 ps
    * - hold, SS and FF (every mode)
      - +3.9 ps, +2.6 ps
      - +3.4 ps, -1.4 ps (one endpoint)
+     - +14.0 ps, +7.7 ps (``fill_beat`` into ``fill_keep``)
    * - slew over 0.32 ns
      - 40 pins (55 at FF), worst 0.4185 ns
      - none, worst 0.3143 ns (0.309 ns at FF)
+     - none, worst 0.3134 ns (0.3122 ns at FF)
    * - port register skew, SS, TT, FF
      - 52.1, 50.5, 51.0 ps
      - 47.6, 40.8, 41.8 ps
+     - 41.2, 40.8, 41.8 ps
    * - clock skew
      - 88.4 ps
      - 90.4 ps
+     - 90.4 ps
    * - router violations
+     - 0
      - 0
      - 0
