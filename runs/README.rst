@@ -694,7 +694,7 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Bank closing ECO rounds
-   * - same, with the hold and skew check on its extraction, commit 628383d
+   * - same, with the hold and skew check on its extraction, commit 9c15e65
      - bank
      - ECO and final stage
      - +7.8
@@ -704,6 +704,66 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Bank closing ECO rounds
+   * - pin-access probe A, global route again with 0.15 on M2 to M5 (scratch, 3 threads)
+     - top
+     - detailed route, two iterations
+     -
+     -
+     -
+     - 3,427; 61,044 and 46,867 router violations
+     -
+     -
+     - Top pin access in the channels
+   * - probe B, 0.5 on M2 and 0.35 on M3 (scratch, 3 threads)
+     - top
+     - detailed route, two iterations
+     -
+     -
+     -
+     - 6,925; 40,843 and 26,252 router violations
+     -
+     -
+     - Top pin access in the channels
+   * - probe C, 0.65 on M2, 0.5 on M3, 0.3 on M4 (scratch, 3 threads)
+     - top
+     - detailed route, two iterations
+     -
+     -
+     -
+     - 31,738 and 16,430 router violations
+     -
+     -
+     - Top pin access in the channels
+   * - release clone, global-route stage with A, commit c261bc0
+     - top
+     - global route
+     - -185.9
+     - -42,173
+     - -44.2
+     - 651
+     -
+     -
+     - Top pin access in the channels
+   * - release clone, global-route stage with B, commit ac8f03b
+     - top
+     - global route
+     - -270.3
+     - -126,022
+     - -53.4
+     - 1,252
+     -
+     -
+     - Top pin access in the channels
+   * - same, detailed route (six iterations)
+     - top
+     - detailed route
+     - -409.6 (extracted, at the ECO stage's start)
+     - -163,080
+     - -18.6
+     - 14,022 router violations
+     -
+     -
+     - Top pin access in the channels
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on
@@ -799,7 +859,15 @@ both corners with the flow's constraints. They decided that the PRQ and miss
 queue paths of the bank's setup row have slack at global route. The bank's
 sign-off figures are still those of the ECO'd database above.
 
-Each record has a page of its own in this folder: Bank closing ECO rounds, Top write merger in the
+The rows of the top's pin access come from the release clone (``make signoff``
+in a fresh clone with an empty HOME, carried by ``git pull``, 8 threads a
+stage, on the bank with both ECO rounds) and from scratch sessions on the
+global-route database of the scratch clone of the record Top write merger in
+the vertical arm (3 threads), where the global-route column gives the overflow
+of a global route from scratch, then the router's violations.
+
+Each record has a page of its own in this folder: Top pin access in the
+channels, Bank closing ECO rounds, Top write merger in the
 vertical arm, Top miss arbiter in the east arm and channel taps, Top global
 route on the regions, Bank tree stage, repeaters and fence reach, Top regions from the data
 flow, Bank layout fixes, clock tree and the ECO on the routed database, Bank

@@ -80,7 +80,7 @@ register read -1.4 ps of hold at FF::
 On that database a BUFx12f in place of the SW copy read 40.3 ps in a scratch
 session, which is the size ``5_6_eco_hold`` now chooses.
 
-``bank3-3``: both stages at commit 628383d. ``5_6_eco_hold`` sized the SW copy
+``bank3-3``: both stages at commit 9c15e65. ``5_6_eco_hold`` sized the SW copy
 up and put 18 delay cells at flop inputs under 10 ps of hold (``fill_data[242]``
 into both line registers, ``entry_primary[7]/SI`` and 15 scan hops); its route
 ended with no violation in five iterations. Every slack, clock and electrical
