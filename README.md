@@ -12,46 +12,46 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 ## Status
 
-Neither level is signed off, and release 1.0 has not been taken: the top of the current floorplan
-has no clean detailed route and no whole sign-off run yet, and the figures in the table below
-that the top's and the flat rows give still come from the clean rebuild of the earlier RTL and
-floorplan.
+Neither level is signed off, and release 1.0 has not been taken: the top still has no clean
+detailed route, and its rebuild by `make signoff` takes longer than a working session (about 100
+minutes for the global-route stage and 90 for the six detailed-route iterations, before the two
+ECO rounds). The figures in the table below that the top's and the flat rows give still come from
+the clean rebuild of the earlier RTL and floorplan.
 
-The bank partition `tl1_bank` was rebuilt in a fresh clone (`make handoff-bank`, empty HOME) with
-its tree stage and one ECO round on the routed database, which wrote its GDS, LEF, netlist,
-Liberty and SPEF per corner and SDC per mode. Its whole run reads SIGNOFF FAIL with 23 checks
-passed: hold, clock slew, DRC and LVS pass; one M3 spacing fault stays from the router, and setup
-(-72.0 ps, through a hold buffer that the ECO put on `breq_valid`'s net), port register skew
-(52.0 ps) and slew (77 pins) are open (runs/, Bank tree stage, repeaters and fence reach). A
-second ECO round, which repairs setup and slew on the wires of the first round's cells, took
-setup to -16.9 ps and the slew misses to 40 pins on a copy of that bank, and its route ended with
-no violation; it is now a stage of both levels (`5_4_eco_setup`) and has not yet run in a whole
-rebuild.
+The bank partition `tl1_bank` was rebuilt in the release clone (a fresh clone with an empty HOME,
+carried by `git pull`; `make signoff-bank` at commit a892e6d, 8 threads a stage) with its tree
+stage and two ECO rounds on the routed database, and wrote its GDS, LEF,
+netlist, Liberty and SPEF per corner and SDC per mode. Its whole run reads 23 checks passed,
+hold, routing, DRC and LVS among them, with setup (-16.9 ps), port register skew (52.1 ps) and slew
+(40 pins) open (runs/signoff.csv). Two closing ECO rounds (`5_5_eco_close`, `5_6_eco_hold`) read
+the SDC again after the extraction, since the port budgets' reference register moved by 22 ps
+once the wires were in, split four long select nets, and move the late port registers onto a
+leaf buffer of their own. On a copy of that bank at 3 threads they close all three: setup
++7.8 ps, no slew miss, port register skew 41.8 ps, hold +14.0 ps at SS and +7.7 ps at FF, a clean
+route, DRC and LVS (runs/, Bank closing ECO rounds). They are stages of the flow now, and the
+bank's pending rows stay until a whole run of make's own build reads the same.
 
 The top level `yambio_tl1` has every unit fenced next to its pins, banks and macros (plan, Top
-regions and layers). The write merger now sits in the vertical arm around the centre, between the
-response buffers that feed it, since its own nets had crossed the centre more than 500 times: on
-the routed bank's views the first global route of the placed top leaves 1,527 overflows against
-5,429, and the global-route stage 573 against 2,558 (runs/, Top write merger in the vertical arm).
-Its detailed route in the release clone, six iterations, stops at 30,096 violations, most of them
-pin access among the ROB's cells in the west arm, and the routed database reads setup -355.9 ps
-(extracted). The worst paths run on the coalescer's dispatch bus to the crossbar, whose repeaters
-the legalizer moves up to 103 um off the repair's Steiner tree over bank 0. The top's
-global-route stage now routes again right after `repair_design`, as the platform's own stage does,
-which left no route missing at repair's repeaters and took the stage's end from -321.2 ps to
--231.5 ps on the same tree database (scratch). Each miss is a row of `signoff/pending`
-(`yambio_tl1:*`, `tl1_bank:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe, with
-later changes whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the freeze). The
-picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the clean rebuild's top: the
-top's M2 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels
-(grey). `doc/images/yambio_tl1_placed.png` is the placed top of the current floorplan (`make
-top-image` in the scratch clone of that record) and `doc/images/yambio_tl1_route_stage.png` its
-detailed route in the release clone (`make build/yambio_tl1/reports/5_2_route_wires.png`), with
-the 30,096 violations still in it.
+regions and layers), with the write merger in the vertical arm around the centre. Its detailed
+route fails on pin access, which global route does not see: the ROB's cells fill the west arm's
+rows, and global route filled M2 there as a routing layer. With M2 and M3 derated for pin access
+(0.5 and 0.35), the release clone's six router iterations end at 14,022 violations against 30,096
+(runs/, Top pin access in the channels), half of them in the ROB's stretch of the arm and a third
+in the output region of the west ring. The global-route stage then ends at -270.3 ps (-185.9 ps
+with the old derating), and the extracted route reads -409.6 ps at the ECO stage's start, worst
+into the low ROB macro's write data. Each miss is a row of `signoff/pending` (`yambio_tl1:*`,
+`tl1_bank:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe, with later changes
+whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the freeze). The picture is
+`make build/yambio_tl1/reports/6_1_final_wires.png` of the clean rebuild's top: the top's M2 to M7
+wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
+`doc/images/yambio_tl1_placed.png` is the placed top of the current floorplan (`make top-image` in
+a scratch clone of commit a225d67) and `doc/images/yambio_tl1_route_stage.png` its detailed route
+with the old derating in the release clone (`make build/yambio_tl1/reports/5_2_route_wires.png`),
+with the 30,096 violations still in it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (new tree stage and ECO stage, built in a fresh clone, runs/, Bank tree stage, repeaters and fence reach): setup -72.0 ps (SS), +92.0 ps (FF), hold +3.7 ps (SS) and +2.6 ps (FF), the same in all three modes but shift setup; top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (two ECO rounds, release clone): setup -16.9 ps (SS), +91.5 ps (FF), hold +3.9 ps (SS) and +2.6 ps (FF); with the closing rounds on a copy (runs/, Bank closing ECO rounds): +7.8 ps, hold +14.0 ps (SS) and +7.7 ps (FF); top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
@@ -62,15 +62,16 @@ the 30,096 violations still in it.
 | Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; tap spread 26.0 ps at SS and 9.5 ps at FF over the tap buffers' outputs and the bank pins (plan, Clock tree) | `make own-checks`; `make clock-record` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 6.13%, VSS 5.90% against the top's 1.5% (1.21% and 1.13% with the new grid rebuilt on the same routed top, runs/, Top static IR drop) | whole runs; `signoff run --only ir` |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, one router fault (M3 spacing), no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (release clone, not signed off): 573 overflows after 10 congestion iterations, 30,096 router violations after six detailed-route iterations | whole runs; stage logs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (release clone, not signed off): 573 overflows after 10 congestion iterations, 30,096 router violations after six detailed-route iterations, 14,022 with M2 and M3 derated for pin access | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, 23 passed, failed on routing (one router fault, now a pending row), open on slack, clocks and electrical (whole run with `--record` in the fresh clone); top SIGNOFF OPEN (21 passed) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, 23 passed, failed on routing only because its pending row had nothing left under it (the row went at commit c261bc0), open on slack, clocks and electrical (whole run with `--record` in the release clone, two ECO rounds); top SIGNOFF OPEN (21 passed) | whole runs |
 
 The bank's figures marked "fresh clone" come from `make handoff-bank` in a fresh clone of commit
 4ea5387 (empty HOME, 8 threads a stage), carried on by `git pull` to commit 72193d7 at the ECO
 stage's fixes, which reran only the ECO stage and those after it, and from `signoff run
-signoff/tl1_bank.toml --record` on those databases; they stand in runs/signoff.csv. The top's
+signoff/tl1_bank.toml --record` on those databases. The same clone, carried on to commit a892e6d,
+ran the second ECO round and the bank's whole run whose figures stand in runs/signoff.csv. The top's
 figures and the flat ones still come from the clean rebuild: `make -j2 signoff` in a fresh clone
 of commit 49c9de4 (runs/, Clean rebuild by make signoff), whose top run was repeated with
 `--record` at commit 391578a, since the top of the current floorplan has no whole run yet. `make
@@ -136,24 +137,25 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top of the current floorplan does not route. With the write merger in the vertical arm,
-  global route leaves 573 overflows after its ten congestion iterations (2,558 before the move),
-  and the detailed route stops at its cap of six iterations with 30,096 violations, most of them
-  pin access on M2 to M4 among the ROB's cells, which fill 60.6% of the west arm's 10 um high
-  rows, and where the crossbar's lanes for banks 0 and 2 cross them (runs/, Top write merger in
-  the vertical arm). The ROB's entry state needs fewer cells or more rows than the arm has; that
-  is the next change, and the release waits for it. Setup reads -355.9 ps on the routed database
-  (extracted), worst on the coalescer's dispatch bus to the crossbar, whose repair repeaters are
-  legalized up to 103 um off their Steiner tree over bank 0; a planned answer for such buses
-  (repeaters at placed points along the rings and arm) is not written yet. The top's tree stage
-  puts its flops at 519.8 to 575.4 ps at SS on placement parasitics, but the coalescer's clock
-  arrives at 658 ps at global route, through the north-west side channel's chain, so insertion
-  over both levels (latest bank flop 613.1 ps through its view) and skew stay open.
-- The bank's setup (-72.0 ps), slew (77 pins) and router fault rest on the first ECO round, which
-  times the nets it changes without their wires; the second round (now a stage) mended much of it
-  on a copy (-16.9 ps, 40 pins, no router violation) and runs in the next rebuild. Port register
-  skew stays at 52.0 ps (u_valid_lru's north-east valid bit registers, 348 ps against a mean of
-  296 ps).
+- The top of the current floorplan does not route. Its router fails on pin access on M2 to M4
+  among the ROB's cells, which fill 60.6% of the west arm's rows, and in the output region of the
+  west ring; global route does not see this. Derating M2 and M3 for pin access took the six
+  iterations' end from 30,096 to 14,022 violations (arm 7,033, output region 4,498), and a
+  stronger derating of M2 to M4 read 16,430 after two iterations against 26,252 in a scratch probe
+  (runs/, Top pin access in the channels). The output region needs a change of its own. Setup
+  reads -409.6 ps on the extracted route, worst into the low ROB macro's write data; a planned
+  answer for long buses (repeaters at placed points along the rings and arm) is not written yet.
+  The top's tree stage puts its flops at 519.8 to 575.4 ps at SS on placement parasitics, but the
+  coalescer's clock arrived at 658 ps at global route, so insertion over both levels (latest bank
+  flop 613.1 ps through its view) and skew stay open.
+- A whole `make signoff` of the top takes longer than a working session (global-route stage about
+  100 minutes, detailed route 90, then two ECO rounds with their own routes), so the release run
+  must start at the beginning of a session, or the top's stages must get faster.
+- The bank's setup (-16.9 ps), slew (40 pins) and port register skew (52.1 ps) are open in its
+  whole run. The closing ECO rounds close all three on a copy at 3 threads, with FF hold at +7.7 ps
+  (under the 10 ps block margin that flat timing asks for) and FF port skew 3.7 ps inside its
+  limit. The flow's other stages still read the SDC before the parasitics, so their own reports
+  misjudge the port paths by about 22 ps (runs/, Bank closing ECO rounds).
 - The routed top and flat figures of the table are the clean rebuild's, of the earlier RTL and
   floorplan. Its other misses, each a row of `signoff/pending`: IR drop of 6.1% against 1.5%
   with the M9 pins as ideal sources (the new grid, 1.21%, is measured only on that old routed
