@@ -153,7 +153,8 @@ hold -18.6 ps on the extraction of this route at its start, and was still
 running at the end of this record.
 
 Probe C read 16,430 after its second iteration on the scratch database,
-against 26,252 for B, so a stronger derating of M2 to M4 is the next step for
-the arm. The output region needs a change of its own: its cells fill 61.6% of
+against 26,252 for B, and the top's global-route stage takes C from the commit
+after this record on. No global-route stage, timing repair or full detailed
+route has run with C yet. The output region needs a change of its own: its cells fill 61.6% of
 the west ring's stretch between the low ROB macro and the arm, beside
 the texel pins on the die's west edge.

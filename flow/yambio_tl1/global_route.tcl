@@ -11,16 +11,11 @@
 # arm and west ring (runs: Top regions from the data flow). These values replace the single
 # GRT_LAYER_ADJUSTMENT that the shared stage applies.
 #
-# M2 and M3 are derated more, because the detailed router needs them for pin access among the
-# channels' cells and the global router does not see that. On the same global-route database,
-# 0.5 on M2 and 0.35 on M3 left 40,843 violations after the router's first iteration, against
-# 61,044 with 0.15 there (runs: Top pin access in the channels).
-set ::top_layer_adjustments {
-  M2 0.5
-  M3 0.35
-  M4-M5 0.15
-  M6-M7 0.05
-}
+# M2 to M4 are derated more, because the detailed router needs them for pin access among the
+# channels' cells and the global router does not see that. On one global-route database the
+# router's second iteration left 46,867 violations with 0.15 on M2 to M4, 26,252 with 0.5 on M2
+# and 0.35 on M3, and 16,430 with the values below (runs: Top pin access in the channels).
+set ::top_layer_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.15 M6-M7 0.05}
 
 rename set_global_routing_layer_adjustment set_global_routing_layer_adjustment_all
 proc set_global_routing_layer_adjustment {layers adjustment} {

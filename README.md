@@ -141,8 +141,9 @@ Open:
   among the ROB's cells, which fill 60.6% of the west arm's rows, and in the output region of the
   west ring; global route does not see this. Derating M2 and M3 for pin access took the six
   iterations' end from 30,096 to 14,022 violations (arm 7,033, output region 4,498), and a
-  stronger derating of M2 to M4 read 16,430 after two iterations against 26,252 in a scratch probe
-  (runs/, Top pin access in the channels). The output region needs a change of its own. Setup
+  stronger derating of M2 to M4, which the flow takes now but has not yet run in a stage, read
+  16,430 after two iterations against 26,252 in a scratch probe (runs/, Top pin access in the
+  channels). The output region needs a change of its own. Setup
   reads -409.6 ps on the extracted route, worst into the low ROB macro's write data; a planned
   answer for long buses (repeaters at placed points along the rings and arm) is not written yet.
   The top's tree stage puts its flops at 519.8 to 575.4 ps at SS on placement parasitics, but the
