@@ -75,8 +75,9 @@ ran the second ECO round and the bank's whole run whose figures stand in runs/si
 figures and the flat ones still come from the clean rebuild: `make -j2 signoff` in a fresh clone
 of commit 49c9de4 (runs/, Clean rebuild by make signoff), whose top run was repeated with
 `--record` at commit 391578a, since the top of the current floorplan has no whole run yet. `make
-ci` (run by `.ci/run` with an empty HOME) took 907 s (6 passed) in a fresh clone of commit
-eeda9dd, at the lowest priority beside a detailed route on 8 threads. The
+ci` (run by `.ci/run` with an empty HOME) took 1,228 s (6 passed) in a fresh clone of commit
+18fbb62, at the lowest priority beside the top's ECO stage and the bank's closing rounds on 8
+threads each (907 s at commit eeda9dd beside one detailed route). The
 earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
 estimates, because those views are typical only.
 
