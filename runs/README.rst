@@ -764,6 +764,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top pin access in the channels
+   * - same with PLACE_DENSITY 0.63 (scratch, 3 threads)
+     - top
+     - detailed route, two iterations
+     - -286.3 (end of the global-route stage)
+     - -178,052
+     - -38.3
+     - 1,072; 31,670 and 17,689 router violations
+     -
+     -
+     - Top pin access in the channels
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

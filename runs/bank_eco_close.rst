@@ -85,8 +85,24 @@ up and put 18 delay cells at flop inputs under 10 ps of hold (``fill_data[242]``
 into both line registers, ``entry_primary[7]/SI`` and 15 scan hops); its route
 ended with no violation in five iterations. Every slack, clock and electrical
 item passes, and the three bank rows of ``signoff/pending`` then fail as
-having nothing under them, so they go. ``signoff run --only drc,lvs``
+having nothing under them. ``signoff run --only drc,lvs``
 (``bank3-3-layout``) passes both.
+
+make's own build
+----------------
+
+``make handoff-bank`` then ran both stages at the flow's 8 threads on a clone
+of commit 18fbb62 with a copy of the release clone's bank databases (only the
+two new stages, the final stage, the GDS and the views ran), and ``make
+signoff-bank`` read setup +7.8 ps at SS (+114.5 ps at FF), hold +14.0 ps at SS
+and +7.7 ps at FF, port register skew 41.8 ps, clock slew 40.5 ps, no router
+violation and no DRC marker, failing only on the three pending rows. With the
+rows removed (commit 8ab146a) the same databases read::
+
+    SIGNOFF PASS tl1_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``make build/checks/cells_tl1_bank.result`` on them reads hold buffers at
+6.75% of cell area and an SLVT share of 4.47%.
 
 .. list-table::
    :header-rows: 1

@@ -158,3 +158,31 @@ after this record on. No global-route stage, timing repair or full detailed
 route has run with C yet. The output region needs a change of its own: its cells fill 61.6% of
 the west ring's stretch between the low ROB macro and the arm, beside
 the texel pins on the die's west edge.
+
+Placement density
+-----------------
+
+A scratch clone of commit ac8f03b with ``PLACE_DENSITY`` at 0.63 in place of
+0.70 (``make top-grt FLOW_THREADS=3`` on the release clone's bank with both ECO
+rounds, then the router stopped after its second iteration) lets the ROB's
+cells spread over the whole arm. Against the release clone's run with B at
+0.70 (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 0.70 (release clone)
+     - 0.63 (scratch)
+   * - global-route stage: first overflow
+     - 1,252
+     - 1,072
+   * - end of the stage: setup (TNS), hold
+     - -270.3 ps (-126.0 ns), -53.4 ps
+     - -286.3 ps (-178.1 ns), -38.3 ps
+   * - router violations, iterations 0 and 1
+     - 41,233 and 26,563
+     - 31,670 and 17,689
+
+The flow takes 0.63 together with C from the commit after this record on;
+the two have not run together yet.

@@ -71,11 +71,11 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 8
 
 # Placement
-# The top's cells fill less than half of the channels' rows, but timing wants them packed
-# in the spine. At 0.75 the fill router and the response buffers packed their wiring into the
-# ring and the arm, and at 0.65, with a longer merge
-# region, the ROB write path lost 60 ps.
-export PLACE_DENSITY = 0.70
+# The ROB's and the output region's cells fill about 61% of their rows. At 0.70 the placer packed
+# the ROB into the west end of the arm, where the router then failed on pin access; at 0.63 the
+# router's second iteration left 17,689 violations against 26,563, for 16 ps more at the end of
+# the global-route stage (runs: Top pin access in the channels).
+export PLACE_DENSITY = 0.63
 
 # Every top net longer than this in um gets repeaters at placed points, since the spine nets run
 # 100 to 300 um between the units' regions.

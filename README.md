@@ -12,24 +12,24 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 ## Status
 
-Neither level is signed off, and release 1.0 has not been taken: the top still has no clean
+The bank partition `tl1_bank` is signed off: its whole run reads SIGNOFF PASS (27 passed). The top
+is not, and release 1.0 has not been taken: the top still has no clean
 detailed route, and its rebuild by `make signoff` takes longer than a working session (about 100
 minutes for the global-route stage and 90 for the six detailed-route iterations, before the two
 ECO rounds). The figures in the table below that the top's and the flat rows give still come from
 the clean rebuild of the earlier RTL and floorplan.
 
-The bank partition `tl1_bank` was rebuilt in the release clone (a fresh clone with an empty HOME,
-carried by `git pull`; `make signoff-bank` at commit a892e6d, 8 threads a stage) with its tree
-stage and two ECO rounds on the routed database, and wrote its GDS, LEF,
-netlist, Liberty and SPEF per corner and SDC per mode. Its whole run reads 23 checks passed,
-hold, routing, DRC and LVS among them, with setup (-16.9 ps), port register skew (52.1 ps) and slew
-(40 pins) open (runs/signoff.csv). Two closing ECO rounds (`5_5_eco_close`, `5_6_eco_hold`) read
-the SDC again after the extraction, since the port budgets' reference register moved by 22 ps
-once the wires were in, split four long select nets, and move the late port registers onto a
-leaf buffer of their own. On a copy of that bank at 3 threads they close all three: setup
-+7.8 ps, no slew miss, port register skew 41.8 ps, hold +14.0 ps at SS and +7.7 ps at FF, a clean
-route, DRC and LVS (runs/, Bank closing ECO rounds). They are stages of the flow now, and the
-bank's pending rows stay until a whole run of make's own build reads the same.
+The bank was rebuilt in the release clone (a fresh clone with an empty HOME, carried by `git pull`;
+`make signoff-bank` at commit a892e6d, 8 threads a stage) with its tree stage and two ECO rounds,
+which left setup (-16.9 ps), port register skew (52.1 ps) and slew (40 pins) open. Two closing ECO
+rounds (`5_5_eco_close`, `5_6_eco_hold`) read the SDC again after the extraction, since the port
+budgets' reference register moved by 22 ps once the wires were in, split four long select nets,
+and move the late port registers onto a leaf buffer of their own. `make handoff-bank` and `make
+signoff-bank` ran them at 8 threads on a copy of the release clone's bank databases (build at
+commit 18fbb62, whole run at commit 8ab146a, where the bank's pending rows went): setup +7.8 ps at SS (+114.5 ps at FF), hold +14.0 ps at SS and +7.7 ps at FF, port
+register skew 41.8 ps, no slew or capacitance miss, no router violation, DRC and LVS pass, IR drop
+0.63%, and SIGNOFF PASS (runs/signoff.csv; runs/, Bank closing ECO rounds). That build wrote the
+bank's GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode.
 
 The top level `yambio_tl1` has every unit fenced next to its pins, banks and macros (plan, Top
 regions and layers), with the write merger in the vertical arm around the centre. Its detailed
@@ -39,7 +39,9 @@ rows, and global route filled M2 there as a routing layer. With M2 and M3 derate
 (runs/, Top pin access in the channels), half of them in the ROB's stretch of the arm and a third
 in the output region of the west ring. The global-route stage then ends at -270.3 ps (-185.9 ps
 with the old derating), and the extracted route reads -409.6 ps at the ECO stage's start, worst
-into the low ROB macro's write data. Each miss is a row of `signoff/pending` (`yambio_tl1:*`,
+into the low ROB macro's write data. The flow now derates M2 to M4 further and places the top at
+a density of 0.63, which scratch probes judged at the router's second iteration (16,430 and
+17,689 violations against 26,252 and 26,563); the two have not run together in a stage. Each miss is a row of `signoff/pending` (`yambio_tl1:*`,
 `tl1_bank:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe, with later changes
 whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the freeze). The picture is
 `make build/yambio_tl1/reports/6_1_final_wires.png` of the clean rebuild's top: the top's M2 to M7
@@ -51,21 +53,21 @@ with the 30,096 violations still in it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (two ECO rounds, release clone): setup -16.9 ps (SS), +91.5 ps (FF), hold +3.9 ps (SS) and +2.6 ps (FF); with the closing rounds on a copy (runs/, Bank closing ECO rounds): +7.8 ps, hold +14.0 ps (SS) and +7.7 ps (FF); top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (closing ECO rounds, whole run at commit 8ab146a): setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,874 routed (fresh clone); top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 21,431 placed at commit 4905a3c); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
-| SLVT share | at most 25% of cells | bank 4.07% (fresh clone), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Hold buffers | under 10% of cell area | bank 6.76% (fresh clone), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed (closing rounds, commit 8ab146a); top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 21,431 placed at commit 4905a3c); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
+| SLVT share | at most 25% of cells | bank 4.47% (closing rounds, commit 8ab146a), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 6.75% (closing rounds, commit 8ab146a), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
 | Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; tap spread 26.0 ps at SS and 9.5 ps at FF over the tap buffers' outputs and the bank pins (plan, Clock tree) | `make own-checks`; `make clock-record` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 6.13%, VSS 5.90% against the top's 1.5% (1.21% and 1.13% with the new grid rebuilt on the same routed top, runs/, Top static IR drop) | whole runs; `signoff run --only ir` |
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (release clone, not signed off): 573 overflows after 10 congestion iterations, 30,096 router violations after six detailed-route iterations, 14,022 with M2 and M3 derated for pin access | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF FAIL, 23 passed, failed on routing only because its pending row had nothing left under it (the row went at commit c261bc0), open on slack, clocks and electrical (whole run with `--record` in the release clone, two ECO rounds); top SIGNOFF OPEN (21 passed) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run with `--record` at commit 8ab146a); top SIGNOFF OPEN (21 passed) | whole runs |
 
 The bank's figures marked "fresh clone" come from `make handoff-bank` in a fresh clone of commit
 4ea5387 (empty HOME, 8 threads a stage), carried on by `git pull` to commit 72193d7 at the ECO
@@ -153,11 +155,10 @@ Open:
 - A whole `make signoff` of the top takes longer than a working session (global-route stage about
   100 minutes, detailed route 90, then two ECO rounds with their own routes), so the release run
   must start at the beginning of a session, or the top's stages must get faster.
-- The bank's setup (-16.9 ps), slew (40 pins) and port register skew (52.1 ps) are open in its
-  whole run. The closing ECO rounds close all three on a copy at 3 threads, with FF hold at +7.7 ps
-  (under the 10 ps block margin that flat timing asks for) and FF port skew 3.7 ps inside its
-  limit. The flow's other stages still read the SDC before the parasitics, so their own reports
-  misjudge the port paths by about 22 ps (runs/, Bank closing ECO rounds).
+- The bank passes with thin margins: hold +7.7 ps at FF, under the 10 ps that flat timing was seen
+  to take from a block, and FF port register skew 3.7 ps inside its limit. The flow's stages before
+  the closing rounds, and the top's ECO stages, still read the SDC before the parasitics, so their
+  own reports misjudge the port paths by about 22 ps (runs/, Bank closing ECO rounds).
 - The routed top and flat figures of the table are the clean rebuild's, of the earlier RTL and
   floorplan. Its other misses, each a row of `signoff/pending`: IR drop of 6.1% against 1.5%
   with the M9 pins as ideal sources (the new grid, 1.21%, is measured only on that old routed
