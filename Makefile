@@ -157,12 +157,12 @@ $(TOP_BUILD)/views/yambio_tl1_%.sdc: $(TOP_BUILD)/6_1_final.odb flow/scripts/mod
 # (the own checks take the tap spread from the clock record).
 # Every step runs, and any failure fails the target.
 # The top's run reads the bank's run for the banks' power and levels, so the bank's goes first,
-# but a bank that is not signed off must not stop the top's run.
+# but a bank that is not signed off must not stop the top's run. The bank's run needs only the
+# bank, so it runs beside the top's flow (two jobs), whose global-route repair is single-threaded.
 .PHONY: signoff signoff-bank signoff-top release-check
 signoff:
 	status=0; \
-	$(MAKE) -k handoff scan-sim || status=1; \
-	$(MAKE) signoff-bank || status=1; \
+	$(MAKE) -k -j2 signoff-bank handoff-top scan-sim || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) clock-record || status=1; \
 	$(MAKE) own-checks || status=1; \

@@ -227,7 +227,7 @@ top-netlist: $(TOP_NETLIST_BUILD)/1_synth.v
 
 # Top stages, each from the database of the one before
 TOP_STAGES := 2_1_scan 2_2_floorplan 2_3_macros 2_4_pins 2_5_pdn 3_1_global 3_2_stitch 3_3_detail \
-  4_1_cts 5_1_grt 5_2_route 5_3_eco 5_4_eco_setup 6_1_final
+  4_1_cts 5_1_grt 5_2_route 5_3_eco 6_1_final
 top_script_2_1_scan := flow/scripts/scan_swap.tcl
 top_script_2_2_floorplan := flow/yambio_tl1/floorplan.tcl
 top_script_2_3_macros := flow/yambio_tl1/macros.tcl
@@ -239,8 +239,7 @@ top_script_3_3_detail := flow/scripts/detail_place.tcl
 top_script_4_1_cts := flow/yambio_tl1/cts.tcl
 top_script_5_1_grt := flow/yambio_tl1/global_route.tcl
 top_script_5_2_route := flow/yambio_tl1/detail_route.tcl
-top_script_5_3_eco := flow/scripts/eco.tcl
-top_script_5_4_eco_setup := flow/scripts/eco_setup.tcl
+top_script_5_3_eco := flow/yambio_tl1/eco.tcl
 top_script_6_1_final := flow/yambio_tl1/final.tcl
 top_input_2_1_scan := 1_synth
 top_input_2_2_floorplan := 2_1_scan
@@ -254,8 +253,7 @@ top_input_4_1_cts := 3_3_detail
 top_input_5_1_grt := 4_1_cts
 top_input_5_2_route := 5_1_grt
 top_input_5_3_eco := 5_2_route
-top_input_5_4_eco_setup := 5_3_eco
-top_input_6_1_final := 5_4_eco_setup
+top_input_6_1_final := 5_3_eco
 
 top_route_settings = $(if $(filter 4_% 5_% 6_%,$(1)),flow/yambio_tl1/route.mk)
 
@@ -273,12 +271,11 @@ $(TOP_BUILD)/5_1_grt.inputs: flow/scripts/global_route.tcl
 $(TOP_BUILD)/5_2_route.inputs: flow/scripts/detail_route.tcl
 $(TOP_BUILD)/6_1_final.inputs: flow/scripts/final.tcl
 
-$(TOP_BUILD)/5_2_route.spef $(TOP_BUILD)/5_3_eco.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
+$(TOP_BUILD)/5_2_route.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/net_names.tcl
 	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl \
 	  RUN_LOG_NAME_STEM=$*_extract STAGE_INPUT=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@.partial
 	mv $@.partial $@
-$(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.spef flow/scripts/net_names.tcl
-$(TOP_BUILD)/5_4_eco_setup.inputs: $(TOP_BUILD)/5_3_eco.spef flow/scripts/eco.tcl flow/scripts/net_names.tcl
+$(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/net_names.tcl
 
 # GDS of the routed top, merged with the kit's cells and the bank's GDS
 TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base

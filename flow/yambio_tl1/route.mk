@@ -16,6 +16,10 @@ export GRT_ALLOW_CONGESTION = 1
 # detail_route.tcl), at about 9 minutes each; the ECO stage's route after four.
 export ECO_ROUTE_ITERATIONS = 4
 
+# The top's one ECO round (flow/yambio_tl1/eco.tcl) stops setup repair after this many
+# iterations, so that a rebuild of the top ends within a working session.
+export ECO_SETUP_ITERATIONS = 300
+
 # Clock tree
 # Trunk and H buffers are SLVT, as in the bank's tree, to keep the trunk within its 200 ps.
 export HTREE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
