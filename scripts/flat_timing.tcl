@@ -150,7 +150,15 @@ set boundary_worst {}
 # one of its ports, so the slack at those loads is the worst slack across the boundary. The
 # clock port is left out, and so are bank pins wired straight to a top port. -through on the
 # ports themselves took far too long on the whole top.
+# A port group is the bank port's name without its bit index (breq_tag for breq_tag[3]).
+proc port_group {port} {
+  set name [get_full_name $port]
+  regsub {^.*/} $name {} name
+  regsub {\\?\[[0-9]+\\?\]$} $name {} name
+  return $name
+}
 set crossings {}
+set group_worst {}
 foreach bank $bank_names {
   foreach port [get_pins $bank/*] {
     set inward [expr {[get_property $port direction] eq "input"}]
@@ -162,7 +170,7 @@ foreach bank $bank_names {
       if {[sta::is_clock $load]} {
         continue
       }
-      lappend crossings [list $bank [expr {$inward ? "in" : "out"}] $load]
+      lappend crossings [list $bank [expr {$inward ? "in" : "out"}] $load [port_group $port]]
     }
   }
 }
@@ -172,9 +180,13 @@ if {![llength $crossings]} {
 foreach {name side} {boundary_setup max boundary_hold min} {
   set worst ""
   foreach crossing $crossings {
-    lassign $crossing bank direction load
+    lassign $crossing bank direction load group
     set value [get_property $load slack_$side]
     if {[string is double -strict $value]} {
+      set group_key "$group $direction"
+      if {![dict exists $group_worst $name $group_key] || $value < [lindex [dict get $group_worst $name $group_key] 0]} {
+        dict set group_worst $name $group_key [list $value $bank [get_full_name $load]]
+      }
       set key "$bank $direction"
       if {![dict exists $boundary_worst $name $key] || $value < [lindex [dict get $boundary_worst $name $key] 0]} {
         dict set boundary_worst $name $key [list $value [get_full_name $load]]
@@ -206,6 +218,15 @@ foreach name {boundary_setup boundary_hold} {
   if {[dict exists $boundary_worst $name]} {
     dict for {key worst} [dict get $boundary_worst $name] {
       puts $report [format "  %-14s %-10s %8.1f  at %s" $name $key {*}$worst]
+    }
+  }
+}
+puts $report ""
+puts $report "worst slack across the bank boundaries by port group, over the four copies"
+foreach name {boundary_setup boundary_hold} {
+  if {[dict exists $group_worst $name]} {
+    foreach key [lsort [dict keys [dict get $group_worst $name]]] {
+      puts $report [format "  %-14s %-18s %8.1f  %s at %s" $name $key {*}[dict get $group_worst $name $key]]
     }
   }
 }
