@@ -15,4 +15,13 @@ proc repair_timing {args} {
   repair_timing_stock {*}$args
 }
 
+# Hold repair puts its buffers where the channels are full. With the legalizer's default search
+# (500 sites, 100 rows) the top's round failed on 14 of the 91 cells it had to place (DPL-0036,
+# release clone, commit de2db80), so its legalization searches as far as the global-route
+# stage's does.
+rename detailed_placement detailed_placement_stock
+proc detailed_placement {args} {
+  detailed_placement_stock -max_displacement {2000 300} {*}$args
+}
+
 source flow/scripts/eco.tcl
