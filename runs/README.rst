@@ -774,6 +774,56 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top pin access in the channels
+   * - release clone, C and density 0.63 together, commit de2db80
+     - top
+     - global-route stage
+     - -291.5
+     - -129,387
+     - -56.4
+     - 2,595
+     -
+     -
+     - Top pin access in the channels
+   * - same, detailed route (six iterations)
+     - top
+     - detailed route
+     - -349.4 (extracted, at the ECO round's start)
+     - -169,286
+     - -18.1
+     - 2,852 router violations
+     -
+     -
+     - Release run of the current flow
+   * - same, ECO round with the wider legalizer search, commit 6e8409d
+     - top
+     - final stage
+     - -1,007.4 (a hold buffer on ``l2_fill_data[69]`` driving 68.9 fF)
+     - -178,869
+     - -8.8
+     - 5,537 router violations
+     -
+     -
+     - Release run of the current flow
+   * - same, whole run, clock record and own checks
+     - top
+     - whole run
+     - -1,019.5 (flat -1,021.2)
+     - -181,400
+     - -16.4 (shift, FF)
+     - 5,524 routing violations
+     - 13,314
+     - 4,542.6
+     - Release run of the current flow
+   * - release clone's flow with two cuts a rail via stack (scratch, 8 threads on 4 cores)
+     - top
+     - detailed route, three iterations
+     - -309.8 (end of the global-route stage)
+     - -130,281
+     - -85.6
+     - 1,933; 19,138, 4,702 and 4,025 router violations
+     -
+     -
+     - Top rail via stacks
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on
@@ -876,7 +926,14 @@ global-route database of the scratch clone of the record Top write merger in
 the vertical arm (3 threads), where the global-route column gives the overflow
 of a global route from scratch, then the router's violations.
 
-Each record has a page of its own in this folder: Top pin access in the
+The rows of the release run come from ``make signoff`` in the release clone
+(record Release run of the current flow); slack there is the stages' own
+report over both corners. The rail via row is ``make top-grt`` in a scratch
+clone of commit de2db80 with the grid change alone, then the top's
+detailed-route stage stopped after its third iteration.
+
+Each record has a page of its own in this folder: Release run of the current
+flow, Top rail via stacks, Top pin access in the
 channels, Bank closing ECO rounds, Top write merger in the
 vertical arm, Top miss arbiter in the east arm and channel taps, Top global
 route on the regions, Bank tree stage, repeaters and fence reach, Top regions from the data

@@ -186,3 +186,43 @@ cells spread over the whole arm. Against the release clone's run with B at
 
 The flow takes 0.63 together with C from the commit after this record on;
 the two have not run together yet.
+
+Both in the release run
+-----------------------
+
+The release clone (``make signoff`` with an empty HOME, 8 threads a stage, the
+closed bank's databases copied in; record Release 1.0 run) ran the top from
+synthesis at commit de2db80 with the strongest derating and density 0.63
+together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B at 0.70 (commit ac8f03b)
+     - C at 0.63 (commit de2db80)
+   * - global route: overflow after 10 iterations, wire
+     - 1,252
+     - 2,595; 718,435 um
+   * - setup before ``repair_timing``, and after it
+     - -404.8 ps; -269.4 ps
+     - -387.4 ps (1,548 endpoints); -267.8 ps
+   * - end of the stage: setup (TNS), hold
+     - -270.3 ps (-126.0 ns), -53.4 ps
+     - -291.5 ps (-129.4 ns), -56.4 ps
+   * - router violations after iterations 0 to 5
+     - 41,233; 26,563; 24,999; 18,204; 16,477; 14,022
+     - 25,224; 10,150; 8,913; 4,447; 3,456; 2,852
+   * - detailed route's time, wire, vias
+     - 86 minutes
+     - 48 minutes; 680,240 um; 486,109 vias
+   * - extracted route at the ECO round's start: setup (TNS), hold
+     - -409.6 ps (-163.1 ns), -18.6 ps
+     - -349.4 ps (-169.3 ns), -18.1 ps
+
+Global route reports twice the overflow, since it now keeps M2 to M4 free for
+pin access, and the router ends at a fifth of the violations in half the
+time. Its report holds 2,462 entries: 1,569 in the arm, 508 in the output
+region (4,337 before), 186 at the centre and 199 elsewhere; 800 of them name
+a supply net (record Top rail via stacks). The kinds are M3 shorts (701), M2
+and M4 end-of-line keep-outs (342 and 292) and M2 shorts (271).

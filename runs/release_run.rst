@@ -1,0 +1,131 @@
+Release run of the current flow
+===============================
+
+``make signoff`` in the release clone: a fresh clone with an empty HOME,
+carried by ``git pull``, 8 threads a stage, only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set. Its bank databases are those
+of the record Bank closing ECO rounds (``make handoff-bank`` in a clone of
+commit 18fbb62 on the release clone's earlier bank databases), copied in
+with one time stamp; ``make handoff-bank`` at commit de2db80 then rebuilt
+nothing, since no stage's inputs had changed. Release 1.0 was not taken from
+it (section End of the run).
+
+First start, commit de2db80
+---------------------------
+
+Started at 19:15 with the bank's whole run beside the top's flow (``make -j2``
+in the first step of ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - scan shift simulation, bank and top
+     - before 19:45
+     - SCAN PASS, 8 chains and 40 chains, 770 shift cycles
+   * - bank's whole run (``--record``)
+     - by 20:06
+     - SIGNOFF PASS tl1_bank: 27 passed
+   * - top synthesis to detailed placement
+     - 19:26
+     -
+   * - top tree stage
+     - 19:41
+     - setup -120.3 ps, hold +7.6 ps (placement parasitics)
+   * - top global-route stage (110 minutes)
+     - 21:31
+     - -291.5 ps (TNS -129.4 ns), hold -56.4 ps
+   * - top detailed route (48 minutes)
+     - 22:19
+     - 2,852 router violations after six iterations
+   * - top ECO round
+     - 22:47
+     - failed, three attempts and three more in the next step
+
+The global-route stage and the detailed route are those of the record Top pin
+access in the channels (section Both in the release run). The ECO round read
+-349.4 ps (TNS -169.3 ns) and hold -18.1 ps on the route's extraction,
+repaired setup to -309.4 ps (TNS -103.9 ns, 1,014 of 1,492 endpoints left),
+hold at 459 endpoints with 240 hold buffers and 42 delay cells at flop inputs,
+and then stopped in legalization: 14 of the 91 cells to place found no site
+within the legalizer's default search (DPL-0036). ``make signoff`` went on to
+its next step, which ran the same failing stage three times again. It was
+stopped there.
+
+Second start, commit 6e8409d
+----------------------------
+
+Commit 6e8409d gives the top's ECO round the same legalizer search as its
+global-route stage (2,000 sites, 300 rows). ``make signoff`` started again at
+22:47 in the same clone; every stage up to the detailed route was kept, since
+their inputs had not changed. The bank's whole run read SIGNOFF PASS (27
+passed) again, and both shift simulations passed.
+
+The ECO round's first attempt stopped in its route on a pin without an
+access point (DRT-1231, ``u_write_merger/age_head[6]`` D pin); the stage's
+second attempt destroyed that net's wires and ended at 23:55. Its repair gave
+the same figures as above, legalization moved cells up to 52.2 um, and its
+route went from 30,112 violations after iteration 0 to 9,454, 8,242, 6,237 and
+5,537 after iteration 4, with no antenna violation. The final stage, GDS and
+views followed by 23:57.
+
+The final stage's own report then read setup -1,007.4 ps (TNS -178.9 ns) and
+hold -8.8 ps. A scratch session on ``6_1_final.odb`` with its extraction at
+SS (``report_checks``, func mode) gives the cause: the worst eight endpoints
+are fill router input registers, and on the worst one a hold buffer that the
+round put on ``l2_fill_data[69]`` (``hold12821``, ``HB4xp67``) drives 68.9 fF
+at a slew of 1,704 ps, 479 ps in the cell and 692 ps in the next, because
+legalization placed it far from the pin and its net was timed without its
+wire when it was inserted. This is the weakness listed for the bank's first
+ECO round (hold repair timing new nets without wires), now at the top's L2 fill
+ports. The wider search let the stage end, at this cost. The router
+violations rose from 2,852 to 5,537 in the round.
+
+The round's setup repair was bounded by ``repair_timing -max_iterations 300``
+(``ECO_SETUP_ITERATIONS``). Its table reached iteration 1,776 before the final
+row, so the option does not count endpoints as the top's ECO wrapper said (its
+comment now says so); the repair ended with 1,014 of its 1,492 endpoints
+failing.
+
+End of the run
+--------------
+
+``make signoff`` ended at 00:35 with its error status, as it must while checks
+fail. After the views: the top's whole run (``--record``, runs/signoff.csv)
+read SIGNOFF FAIL yambio_tl1, 20 passed; failed ``ir`` (the pending row had no
+miss left: VDD 1.21%, VSS 1.14% against 1.5%; the row is removed) and
+``constrained`` (four registers ``u_miss_arbiter/g_held[*].id_q[5]`` behind
+the bank's tie-driven ``miss_id[5]``, which has no arc in the bank's views);
+open: routing (5,524 violations), DRC (13,314 markers over 18 rules, M4.W.3
+9,057, M4.S.1 2,731, M4.AUX.3 1,103), LVS (the merged GDS's bank cell differs
+from the bank's own GDS), slack (setup -1,019.5 ps at SS, -707.2 ps at TT,
+-535.5 ps at FF; hold -1.0 ps at FF; shift hold -9.3 ps at SS and -16.4 ps at
+FF), clocks (slew 196.8 ps at TT on 13 pins) and electrical (slew on 146 pins,
+capacitance on 11, at the far hold buffers). Its DRC took most of its 21
+minutes.
+
+``make clock-record`` (runs/clock_record.rst): tap buffer outputs and bank
+pins at 299.6 to 327.3 ps late at SS (spread 27.6 ps) and 185.2 to 195.6 ps
+early at FF (10.4 ps); worst hold across a bank boundary +21.2 ps at FF.
+
+``make own-checks``: 33 passed, 10 failed. Flat setup -1,021.2 ps at SS
+(func and capture), -549.1 ps at FF; flat hold +18.9 ps at SS and +8.6 ps at
+FF; shift setup +4,558.8 ps and hold +9.8 ps at FF; across the bank
+boundaries setup -267.0 ps at SS (``fill_data`` into ``u_bank2``) and +66.9 ps
+at FF, hold +20.2 ps and +15.4 ps, by port group in doc/integration.rst;
+insertion 669.9 ps, skew 105.5 ps; top cells 25,786, SLVT 19.08%, hold-buffer
+area 3.16%; bank utilization 58.1% routed.
+
+``signoff run --release`` on the bank in the release clone (commit 6e8409d)
+read SIGNOFF PASS tl1_bank, 28 passed. The top's was started beside it and
+stopped, since no release was to be taken.
+
+Not run: ``make release-check`` on the top, and release 1.0, which was not
+taken: two misses of this run (the unconstrained registers and the far hold
+buffers) have no recorded attempt yet, and the route before the ECO round had
+half the violations of the final one. Next: the top's ECO round
+with hold repair that keeps its buffers at their loads, then the rest of
+``make signoff`` in the same clone, which keeps every stage before the ECO
+round.
