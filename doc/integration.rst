@@ -7,18 +7,13 @@ around the block and what the delivered views contain. Port behaviour is
 specified in yambio-tl1 interface, and the block's structure in yambio-tl1
 plan.
 
-Figures below name the run that gave them. The routed figures come from the
-clean rebuild of commit 49c9de4 (runs: Clean rebuild by make signoff), which
-has the earlier RTL and top floorplan. The top's current floorplan, with the
-miss arbiter in the east arm and the write merger in the vertical arm, has
-been routed in the release clone but not cleanly (runs: Top write merger in
-the vertical arm), so no sign-off run, ``make own-checks`` or ``make
-clock-record`` has read it, and the distances from the top's registers to the
-banks in the budgets table below are still the clean rebuild's. The bank's
-views in the hand-off come from its rebuild with the new tree stage and one
-ECO round (runs: Bank tree stage, repeaters and fence reach). The first clean
-routed run of the current floorplan, with the own checks and the clock record
-on it, will refresh every routed figure here.
+Figures below name the run that gave them. The routed figures of the top
+come from the release run of commit 6e8409d (runs: Release run of the current
+flow), whose top is routed but not clean and not signed off; where that run
+has no figure yet, the clean rebuild's of commit 49c9de4 (runs: Clean rebuild
+by make signoff) stands, which has the earlier RTL and top floorplan, and says
+so. The bank's figures and views come from the closed bank (runs: Bank closing
+ECO rounds), which the release run read as it was built.
 
 Rules for the chip
 ------------------
@@ -136,20 +131,20 @@ is the insertion delay that the chip sees.
      - Run
    * - clock tree path of the top's Liberty view, least to most (no
        derate)
-     - 264.4 to 739.6
-     - 214.0 to 602.0
-     - 187.3 to 528.1
-     - clean rebuild, ``make handoff``
+     - 270.9 to 316.3
+     - 219.9 to 255.4
+     - 193.0 to 222.7
+     - release run, ``make handoff``
    * - every flop of both levels, SS late with 5% OCV
-     - 481.8 to 781.6
+     - 564.4 to 669.9 (top flops 571.8 to 650.4)
      -
      -
-     - clean rebuild, ``make own-checks``
+     - release run, ``make own-checks``
    * - tap buffer outputs and bank clock pins, SS late and FF early
-     - 292.2 to 318.2
+     - 299.6 to 327.3
      -
-     - 179.6 to 189.1
-     - clean rebuild, ``make clock-record``
+     - 185.2 to 195.6
+     - release run, ``make clock-record``
    * - top flops, and bank flops through the bank's view (placement
        parasitics)
      - 504.5 to 595.4, banks to 597.7
@@ -157,9 +152,9 @@ is the insertion delay that the chip sees.
      - from 281.5
      - new floorplan, tree stage
 
-The limit is 595 ps from the pin to any flop. The clean rebuild misses it at
-one ROB entry behind a clock gate whose leaf net has a slew of 553 ps. The
-new floorplan's tree stage reads 597.7 ps before routing.
+The limit is 595 ps from the pin to any flop. The release run misses it by
+74.9 ps at the latest bank flop (``u_bank0``'s valid bits, 669.9 ps), and its
+top flops reach 650.4 ps; the clean rebuild reached 781.6 ps.
 
 The chip's registers at the block's ports must be clocked to match the
 block's registers, because every port budget counts from the mean clock
@@ -209,8 +204,8 @@ The block's supply pins are the straps of its M8 and M9 mesh, ``VDD`` and
 straps from above. On M9 each rail has 15 straps 1.6 um wide at a pitch of
 21.6 um, which run the full height of the block (``VDD`` from x = 5.48 um,
 ``VSS`` from x = 2.28 um). The chip lands its grid on these M9 straps. The
-clean rebuild's LEF also lists 13 M8 straps a rail as pins, and the top's new
-grid has 50.
+release run's LEF also lists 50 M8 straps a rail as pins (the clean rebuild's
+13).
 
 The static IR limit of 2.5% per rail covers the block from the M9 straps
 down, and the chip's own drop up to the straps comes on top of it. We share
@@ -225,21 +220,18 @@ the limit between the levels, since a bank cell sees the drop of both.
      - Run
    * - partition
      - 1.0% (6.3 mV)
-     - 0.65%, 0.57%
-     - clean rebuild, bank's whole sign-off run
+     - 0.63%, 0.63%
+     - closed bank, its whole sign-off run in the release run
    * - top, as routed
+     - 1.5% (9.45 mV)
+     - 1.21%, 1.14%
+     - release run, top's whole sign-off run
+   * - top, old grid
      - 1.5% (9.45 mV)
      - 6.13%, 5.90%
      - clean rebuild, top's whole sign-off run
-   * - top, new grid
-     - 1.5% (9.45 mV)
-     - 1.21%, 1.13%
-     - new grid rebuilt on the clean rebuild's routed top,
-       ``signoff run --only ir`` (runs: Top static IR drop)
 
-The top's share is met only by the new grid. The new floorplan's run has
-built that grid and taken it through the clock tree stage, but no routed
-database has it yet, so its drop is not measured in the flow. The macros draw an estimated 86.5 mW, and the cells' power comes from
+The top's share is met by the new grid in the flow. The macros draw an estimated 86.5 mW, and the cells' power comes from
 the sustained workload's activity.
 
 Scan
@@ -256,7 +248,7 @@ enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
    * - Chains
      - Where
      - Flops per chain, clean rebuild
-     - Flops per chain, new floorplan
+     - Flops per chain, release run
      - ``scan_in`` on the south edge (um)
      - ``scan_out`` on the south edge (um)
    * - 0 to 7
@@ -268,7 +260,7 @@ enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
    * - 8 to 15
      - bank 0 (``u_bank0``, northwest)
      - 570
-     - 570 (bank views of the clean rebuild)
+     - 570
      - 29.3 to 30.8
      - 52.5 to 53.9
    * - 16 to 23
@@ -292,17 +284,19 @@ enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
 
 The flow orders the top's chains by the quadrant tap that clocks each flop and
 puts a lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is
-low) wherever a chain passes to another tap. The clean rebuild has two:
-``scan_lockup_0`` in chain 2 (southeast to southwest) and ``scan_lockup_1``
-in chain 4 (northwest to northeast). The new floorplan's stitch has three, in
-chains 3, 4 and 5. The longest chain takes 697 shift cycles, about 7 us at
-100 MHz. ``make scan-sim`` shifted 200 random bits through all 40 chains of
-the clean rebuild's placed top in 897 shift cycles without a mismatch.
+low) wherever a chain passes to another tap. The release run's stitch has two:
+``scan_lockup_0`` in chain 1 (northeast to southeast) and ``scan_lockup_1`` in
+chain 3 (southeast to southwest); the clean rebuild had two as well, in chains
+2 and 4. The longest chains, the banks', take 570 shift cycles, about 5.7 us at
+100 MHz. ``make scan-sim`` in the release run shifted 200 random bits through
+all 40 chains of the placed top, the banks' chains through the bank's placed
+netlist, in 770 shift cycles without a mismatch.
 
 The scan flops have only an inverted output, so a chain may invert its data.
-In the clean rebuild chain 0 inverts and the others do not. The test pattern
-tool reads this from the netlist. Clock gates pass the clock while ``scan_en``
-is high.
+In the release run the top's chains 0 to 6 invert and chain 7 and the banks'
+chains do not (the clean rebuild inverted chain 0 only). The test pattern tool
+reads this from the netlist. Clock gates pass the clock while ``scan_en`` is
+high.
 
 Constraints by mode
 -------------------
@@ -356,14 +350,11 @@ trunk's 0.68 ps per um, so the allowance per um below is compared with it.
 The distances are from the new floorplan, from the bank's pins to the region
 that holds the top register. The slacks are the worst over the four copies,
 measured at the far side of each bank port in the flat timing of both levels
-with their extracted parasitics. They were read from the clean rebuild's
-routed netlists and SPEF with the libraries, SDC and annotation of
-``scripts/flat_timing.tcl``, split by port group. ``make own-checks`` reports
-only the worst per bank and direction, and the split gives the same worst
-figures (setup -1,775.3 ps at SS and -1,047.7 ps at FF, hold -7.2 ps at SS
-and -18.8 ps at FF). ``capture`` gives the same slacks as ``func``. The first
-``make own-checks`` on the routed top of the new floorplan will refresh these
-columns.
+with their extracted parasitics, as ``make own-checks`` of the release run
+reports them by port group (``scripts/flat_timing.tcl``, functional mode, SS
+and FF; runs: Release run of the current flow). Over the whole boundary the
+worst are setup -267.0 ps at SS (``fill_data`` into ``u_bank2``) and +66.9 ps
+at FF, hold +20.2 ps at SS and +15.4 ps at FF. ``capture`` gives the same slacks as ``func`` at SS.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +365,8 @@ columns.
      - ``func``, ``shift``, ``capture`` (ps)
      - Top register and distance
      - How the budget follows
-     - Flat SS setup, hold (ps), clean rebuild
-     - Flat FF setup, hold (ps), clean rebuild
+     - Flat SS setup, hold (ps), release run
+     - Flat FF setup, hold (ps), release run
    * - ``breq_valid``, ``breq_cmd``, ``breq_rob``, ``breq_lanes``,
        ``breq_tag``, ``breq_set``, ``breq_words``, ``breq_arg``
      - in
@@ -386,8 +377,8 @@ columns.
      - 232 ps for 15 um leaves much room on the top's side, and the bank
        keeps 582 ps, which ``breq_valid`` needs to cross the bank to the
        PRQ's clock gate enables
-     - -921.3 (``breq_tag``, ``u_bank0``), +125.0
-     - -39.6, +36.8
+     - -3.2 (``breq_valid``, ``u_bank0``), +90.2 (``breq_cmd``, ``u_bank3``)
+     - +389.5 (``breq_valid``, ``u_bank0``), +44.6 (``breq_cmd``, ``u_bank3``)
    * - ``breq_credit``, ``breq_ready``
      - out
      - 400, 4,200, 400
@@ -397,8 +388,8 @@ columns.
      - about 1.5 ps per um at 240 um after the setup, ahead of the credit
        counter's adder, and the reset hold's AND of the four ``breq_ready``
        ahead of its register
-     - -288.9 (``breq_ready``, ``u_bank1``), +184.2
-     - +148.2, +109.5
+     - -179.6 (``breq_ready``, ``u_bank1``), +349.7 (``breq_ready``, ``u_bank0``)
+     - +121.1 (``breq_ready``, ``u_bank1``), +192.0 (``breq_ready``, ``u_bank0``)
    * - ``bresp_valid``, ``bresp_rob``, ``bresp_lanes``, ``bresp_data``
      - out
      - 400, 4,200, 400
@@ -408,15 +399,15 @@ columns.
      - far more than the wire needs, and the top spends it on
        ``bresp_valid``, which reaches a slot's clock gate enable and the
        next ``bresp_ready``
-     - +224.7 (``bresp_valid``), -7.2 (``bresp_data``, ``u_bank1``)
-     - +513.7, -0.9
+     - +107.0 (``bresp_valid``, ``u_bank0``), +20.2 (``bresp_data``, ``u_bank1``)
+     - +443.8 (``bresp_valid``, ``u_bank0``), +15.4 (``bresp_data``, ``u_bank1``)
    * - ``bresp_ready``
      - in
      - 300, 4,200, 300
      - ``bresp_ready`` register of the response buffer, 1 to 11 um
      - as for ``breq_*``
-     - +89.2, +308.6
-     - +376.0, +155.4
+     - +73.1 (``u_bank3``), +263.8 (``u_bank0``)
+     - +389.7 (``u_bank3``), +139.2 (``u_bank0``)
    * - ``miss_valid``, ``miss_tag``, ``miss_set``, ``miss_id``
      - out
      - 400, 4,200, 400
@@ -425,15 +416,15 @@ columns.
        of the centre), within 15 um for banks 0 and 1, about 140 um for
        banks 2 and 3
      - about 2.7 ps per um for the south banks after the setup
-     - -152.6 (``miss_valid``, ``u_bank3``), +20.2
-     - +97.0, -18.8 (``miss_tag``, ``u_bank0``)
+     - +287.4 (``miss_valid``, ``u_bank2``), +192.4 (``miss_tag``, ``u_bank1``)
+     - +513.6 (``miss_id``, ``u_bank2``), +129.1 (``miss_tag``, ``u_bank1``)
    * - ``miss_ready``
      - in
      - 300, 4,200, 300
      - ``miss_ready`` register of the miss arbiter, same distances
      - about 1.7 ps per um for the south banks
-     - -464.0 (``u_bank3``), +253.9
-     - +56.1, +110.3
+     - -8.4 (``u_bank3``), +340.4 (``u_bank1``)
+     - +395.1 (``u_bank3``), +138.6 (``u_bank1``)
    * - ``fill_valid``, ``fill_id``, ``fill_beat``, ``fill_data``
      - in
      - 450, 4,200, 450
@@ -445,8 +436,8 @@ columns.
      - the largest input budget, because one register drives four banks:
        about 1.8 ps per um along the arms, and the bank keeps 432 ps for
        its fill buffer registers below the data channels
-     - -1,775.3 (``fill_data``, ``u_bank1``), +219.8
-     - -1,047.7, +106.6
+     - -267.0 (``fill_data``, ``u_bank2``), +273.8 (``fill_data``, ``u_bank1``)
+     - +127.5 (``fill_data``, ``u_bank2``), +162.6 (``fill_data``, ``u_bank1``)
    * - ``fill_ready``
      - out
      - 400, 4,200, 400
@@ -455,8 +446,8 @@ columns.
        distances
      - about 1.9 ps per um along the arms, less the OR and the gate
        enables' setup
-     - +14.8, +149.1
-     - +353.7, +32.2
+     - +18.5 (``u_bank0``), +345.9 (``u_bank1``)
+     - +378.7 (``u_bank0``), +179.5 (``u_bank3``)
    * - ``rst_n``
      - in
      - 300, 4,200, 300
@@ -464,8 +455,8 @@ columns.
        region, west ring), about 40 um for banks 0 and 2, 270 um for banks
        1 and 3
      - about 0.86 ps per um for the east banks, just above the trunk's rate
-     - +125.2, +348.6
-     - +456.9, +180.6
+     - +11.5 (``u_bank3``), +407.3 (``u_bank0``)
+     - +412.6 (``u_bank3``), +177.2 (``u_bank0``)
    * - ``scan_in``
      - in
      - 555, 4,200, 555
@@ -474,15 +465,15 @@ columns.
      - the top's test budget of 455 ps at its pin plus 100 ps for the wire
        across the top, 0.4 ps per um for the east banks (in ``shift`` the
        top's 4,000 ps plus 200 ps)
-     - -90.8 (``u_bank3``), +123.2
-     - +144.6, +51.3
+     - -79.9 (``u_bank1``), +157.7 (``u_bank3``)
+     - +119.2 (``u_bank1``), +84.9 (``u_bank0``)
    * - ``scan_out``
      - out
      - 555, 4,200, 555
      - the top's ``scan_out`` pins on the south edge, 130 to 225 um
      - as for ``scan_in``
-     - -5.7 (``u_bank1``), +189.0
-     - +106.5, +104.8
+     - -77.9 (``u_bank0``), +288.2 (``u_bank1``)
+     - +66.9 (``u_bank1``), +166.7 (``u_bank1``)
    * - ``scan_en``, ``test_mode``
      - in
      - 555, 4,200, 555
@@ -509,22 +500,22 @@ router is fenced in the north ring. The budgets date from the first
 constraints (commit 4a579fd), before the top was placed, and were not changed
 since.
 
-In ``shift`` every setup slack across the boundaries of the clean rebuild
-exceeds 5.4 ns, and the worst hold is the same path as in ``func``, -18.8 ps
-at FF from ``u_bank0/miss_tag`` into the miss arbiter. The clock record
-(runs: Clock record) gives hold across each boundary from the top's view of
-the banks, with -13.9 ps at FF on that path.
+In ``shift`` every setup slack across the boundaries of the release run
+exceeds 5.4 ns (5,413.9 ps at SS), and the worst hold across them is +77.2 ps
+at FF. The clock record (runs: Clock record) gives hold across each boundary
+from the top's view of the banks, with +21.2 ps at FF as its worst
+(``u_bank1/bresp_data[69]`` into a response buffer slot).
 
-Only the worst miss has been traced. One ``fill_data`` bit is a single net
-of 155 fF and 15.9 kOhm that the clean rebuild's router left on M2 to M5 with
-detours (runs: Clean rebuild by make signoff). The other setup misses
-(``breq_tag`` and ``breq_set`` of banks 0 and 2, ``breq_valid`` of bank 0,
-``breq_ready``, every miss port of bank 3, ``fill_beat``, ``fill_valid``,
-``scan_in`` and ``scan_out``) were not traced, because a path search through one pin of the flat design did not
-finish in 15 minutes. In the new floorplan the south banks' miss ports lie
-140 um from the miss arbiter, and the east banks' scan pins 250 um from the
-top's pins, where the 100 ps that the test budget allows for the wire cannot
-cover it at the trunk's rate.
+Setup misses across the boundary at SS: ``fill_data`` into ``u_bank2``
+(-267.0 ps, at the hold buffer ``u_bank2/hold4969`` behind the pin), ``breq_ready`` and
+``breq_credit`` out of ``u_bank1`` and ``u_bank3`` (-179.6 and -166.2 ps) into
+the reset hold and the coalescer's credit counters in the west ring, the test
+ports ``scan_in`` and ``scan_out`` (-79.9 and -77.9 ps), ``fill_id``
+(-19.3 ps), ``miss_ready`` (-8.4 ps) and ``breq_valid`` (-3.2 ps). None of them
+has been traced in the release run. In the current floorplan the coalescer's credit counters lie 160 to 240
+um from the banks' ``breq_credit`` pins, and the east banks' scan pins 250 um
+from the top's pins, where the 100 ps that the test budget allows for the wire
+cannot cover it at the trunk's rate.
 
 Hand-off views
 --------------

@@ -3,9 +3,10 @@
 # On the routed top, setup misses by about 400 ps at some 1,500 endpoints, and the shared round's
 # setup repair ran 75 minutes on extracted parasitics without ending its first 1,500 iterations
 # (release clone, commit ac8f03b), which took a top rebuild beyond a working session. The top's
-# round therefore stops setup repair after ECO_SETUP_ITERATIONS endpoints (the worst ones, which
-# repair_timing takes first), keeps its electrical and hold repair whole, and is the top's only
-# ECO round; the bank keeps its four.
+# round therefore gives setup repair -max_iterations ECO_SETUP_ITERATIONS, keeps its electrical and
+# hold repair whole, and is the top's only ECO round; the bank keeps its four. The option does not
+# count endpoints: with 300, the release run's repair table reached iteration 1,776 and ended with
+# 1,014 of 1,492 endpoints failing (-349.4 to -309.4 ps).
 rename repair_timing repair_timing_stock
 proc repair_timing {args} {
   if {"-setup" in $args && [info exists ::env(ECO_SETUP_ITERATIONS)]} {

@@ -12,62 +12,69 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 ## Status
 
-The bank partition `tl1_bank` is signed off: its whole run reads SIGNOFF PASS (27 passed). The top
-is not, and release 1.0 has not been taken: the top still has no clean
-detailed route, and its rebuild by `make signoff` takes longer than a working session (about 100
-minutes for the global-route stage and 90 for the six detailed-route iterations, before the two
-ECO rounds). The figures in the table below that the top's and the flat rows give still come from
-the clean rebuild of the earlier RTL and floorplan.
+The bank partition `tl1_bank` is signed off: its whole run reads SIGNOFF PASS (27 passed, run at
+commit 8ab146a on the databases of the record Bank closing ECO rounds), and it read the same twice
+in the release clone's `make signoff` (commits de2db80 and 6e8409d). Its two closing ECO rounds
+read the SDC again after the extraction, split four long select nets and move the late port
+registers onto a leaf buffer of their own: setup +7.8 ps at SS (+114.5 ps at FF), hold +14.0 ps at
+SS and +7.7 ps at FF, port register skew 41.8 ps, no slew or capacitance miss, no router
+violation, DRC and LVS pass, IR drop 0.63% (runs/signoff.csv). `signoff run --release` on it in
+the release clone reads SIGNOFF PASS (28 passed, commit 6e8409d).
 
-The bank was rebuilt in the release clone (a fresh clone with an empty HOME, carried by `git pull`;
-`make signoff-bank` at commit a892e6d, 8 threads a stage) with its tree stage and two ECO rounds,
-which left setup (-16.9 ps), port register skew (52.1 ps) and slew (40 pins) open. Two closing ECO
-rounds (`5_5_eco_close`, `5_6_eco_hold`) read the SDC again after the extraction, since the port
-budgets' reference register moved by 22 ps once the wires were in, split four long select nets,
-and move the late port registers onto a leaf buffer of their own. `make handoff-bank` and `make
-signoff-bank` ran them at 8 threads on a copy of the release clone's bank databases (build at
-commit 18fbb62, whole run at commit 8ab146a, where the bank's pending rows went): setup +7.8 ps at SS (+114.5 ps at FF), hold +14.0 ps at SS and +7.7 ps at FF, port
-register skew 41.8 ps, no slew or capacitance miss, no router violation, DRC and LVS pass, IR drop
-0.63%, and SIGNOFF PASS (runs/signoff.csv; runs/, Bank closing ECO rounds). That build wrote the
-bank's GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode.
+The top is not signed off, and release 1.0 has not been taken. The release run (`make signoff` in
+a fresh clone with an empty HOME, carried by `git pull`, 8 threads a stage) rebuilt the top from
+synthesis on the closed bank and routed it, but its ECO round ended with the top at -1,007.4 ps:
+a hold buffer that the round put on an L2 fill port was legalized far from its pin and drives
+68.9 fF (runs/, Release run of the current flow). With M2 to M4 derated for pin access and a
+placement density of 0.63 together, the top's detailed route ends at 2,852 router violations
+after six iterations in 48 minutes, against 14,022 in 86 minutes before, and the extracted route
+reads -349.4 ps (runs/, Top pin access in the channels). A third of what is left lies on the
+columns where the M7 straps' via stacks cross the rails; with two cuts a stack, a scratch probe
+left 4,025 after three iterations against 8,913 (runs/, Top rail via stacks). That change waits
+until release 1.0 has been taken from the release run, whose stages from the grid on it would
+rebuild. Release 1.0 was not taken from this run: two of its misses (the unconstrained registers
+below and the far hold buffers) have no recorded attempt yet, and its route before the ECO round
+had half the violations of its final one, so it is not the best routed database.
 
-The top level `yambio_tl1` has every unit fenced next to its pins, banks and macros (plan, Top
-regions and layers), with the write merger in the vertical arm around the centre. Its detailed
-route fails on pin access, which global route does not see: the ROB's cells fill the west arm's
-rows, and global route filled M2 there as a routing layer. With M2 and M3 derated for pin access
-(0.5 and 0.35), the release clone's six router iterations end at 14,022 violations against 30,096
-(runs/, Top pin access in the channels), half of them in the ROB's stretch of the arm and a third
-in the output region of the west ring. The global-route stage then ends at -270.3 ps (-185.9 ps
-with the old derating), and the extracted route reads -409.6 ps at the ECO stage's start, worst
-into the low ROB macro's write data. The flow now derates M2 to M4 further and places the top at
-a density of 0.63, which scratch probes judged at the router's second iteration (16,430 and
-17,689 violations against 26,252 and 26,563); the two have not run together in a stage. Each miss is a row of `signoff/pending` (`yambio_tl1:*`,
-`tl1_bank:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe, with later changes
-whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the freeze). The picture is
-`make build/yambio_tl1/reports/6_1_final_wires.png` of the clean rebuild's top: the top's M2 to M7
-wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
+The top's whole run in the release run (`make signoff-top`, commit 6e8409d) reads SIGNOFF FAIL
+(20 passed): it fails `constrained` on four top registers behind the bank's constant `miss_id[5]`,
+and `ir` only because the pending row for the drop no longer had a miss (VDD 1.21%, VSS 1.14%
+against 1.5%; the row is gone); routing (5,524), DRC (13,314 markers against 51,603 in the clean
+rebuild), LVS (the merged GDS's bank cell), slack, clock slew and electrical are open. Its clock
+record puts the tap buffers' outputs and the bank pins within 27.6 ps at SS (limit 20 ps) and 10.4
+ps at FF, and the worst hold across a bank boundary at +21.2 ps (runs/, Clock record). Its own checks (`make own-checks`) read 33 passed and 10 failed: flat setup -1,021.2 ps at SS
+and -549.1 ps at FF, flat hold +18.9 ps at SS and +8.6 ps at FF (shift +27.0 and +9.8 ps),
+insertion 669.9 ps against 595, skew 105.5 ps against 100 and tap spread 27.6 ps at SS; the SLVT
+share (19.08%), hold-buffer area (3.16%), channels and the bank's utilization pass.
+
+The top level has every unit fenced next to its pins, banks and macros (plan, Top regions and
+layers), with the write merger in the vertical arm around the centre. Each miss is a row of
+`signoff/pending` (`yambio_tl1:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe,
+with later changes whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the
+freeze). The picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the release run's routed
+top (commit 6e8409d, after its ECO round, with the 5,524 routing violations still in it): the top's
+M2 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 `doc/images/yambio_tl1_placed.png` is the placed top of the current floorplan (`make top-image` in
 a scratch clone of commit a225d67) and `doc/images/yambio_tl1_route_stage.png` its detailed route
-with the old derating in the release clone (`make build/yambio_tl1/reports/5_2_route_wires.png`),
-with the 30,096 violations still in it.
+with the old derating (30,096 violations).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (closing ECO rounds, whole run at commit 8ab146a): setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top: setup -1,601.5 ps (SS) and -1,170.0 ps (FF), hold -81.7 ps (SS) and -118.4 ps (FF); flat over both levels: setup -1,775.3 ps, hold -118.4 ps | bank: whole run; top: whole run; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (closing ECO rounds, whole run at commit 8ab146a): setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top (release run, commit 6e8409d): setup -1,019.5 ps (SS), -707.2 ps (TT), -535.5 ps (FF), hold -1.0 ps (FF), shift hold -16.4 ps (FF); flat over both levels: setup -1,021.2 ps (SS), -549.1 ps (FF), hold +18.9 ps (SS), +8.6 ps (FF) | bank: whole run; top: whole run; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
-| Partition utilization | 54% starting | 53.8% at the floorplan, 57.4% routed; outline 147.312 x 123.120 um | `make own-checks` |
+| Partition utilization | 54% starting | 53.8% at the floorplan, 58.1% routed (release run); outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed (closing rounds, commit 8ab146a); top 21,701 at synthesis, 28,689 routed (17,813 at synthesis since commit 9a18b2f, 21,431 placed at commit 4905a3c); 101,757 over all levels | whole runs; `make top-netlist`, `make top-report` |
-| SLVT share | at most 25% of cells | bank 4.47% (closing rounds, commit 8ab146a), top 14.28% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Hold buffers | under 10% of cell area | bank 6.75% (closing rounds, commit 8ab146a), top 7.97% (routed) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Insertion delay | at most 595 ps from the corner pin | 781.6 ps (ROB entry 13, behind a clock gate whose leaf net has a 553 ps slew); bank flops from 481.8 ps | `make own-checks` |
-| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 299.8 ps; tap spread 26.0 ps at SS and 9.5 ps at FF over the tap buffers' outputs and the bank pins (plan, Clock tree) | `make own-checks`; `make clock-record` |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 6.13%, VSS 5.90% against the top's 1.5% (1.21% and 1.13% with the new grid rebuilt on the same routed top, runs/, Top static IR drop) | whole runs; `signoff run --only ir` |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (release clone, not signed off): 573 overflows after 10 congestion iterations, 30,096 router violations after six detailed-route iterations, 14,022 with M2 and M3 derated for pin access | whole runs; stage logs |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed (closing rounds, commit 8ab146a); top 17,907 at synthesis and 25,786 routed (release run, commit 6e8409d; 21,701 and 28,689 in the clean rebuild); 133,414 routed over all levels | whole runs; `make top-netlist`, `make top-report` |
+| SLVT share | at most 25% of cells | bank 4.47% (closing rounds, commit 8ab146a), top 19.08% (release run) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 6.75% (closing rounds, commit 8ab146a), top 3.16% (release run) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Insertion delay | at most 595 ps from the corner pin | 669.9 ps at the latest bank flop, top flops 571.8 to 650.4 ps (release run; 781.6 ps in the clean rebuild) | `make own-checks` |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 105.5 ps; tap spread 27.6 ps at SS and 10.4 ps at FF over the tap buffers' outputs and the bank pins (release run; 299.8 and 26.0 ps in the clean rebuild) | `make own-checks`; `make clock-record` |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 1.21%, VSS 1.14% against the top's 1.5% (release run; the clean rebuild's old grid read 6.13% and 5.90%, runs/, Top static IR drop) | whole runs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (release run, commit 6e8409d, not signed off): 2,595 overflows after 10 congestion iterations, 2,852 router violations after six detailed-route iterations, 5,524 routing violations after the ECO round (whole run), 13,314 DRC markers; earlier: 30,096 and 14,022 router violations before the pin-access derating and density | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run with `--record` at commit 8ab146a); top SIGNOFF OPEN (21 passed) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run with `--record` at commit 8ab146a, and in the release run at commits de2db80 and 6e8409d); top SIGNOFF FAIL, 20 passed (release run, commit 6e8409d, `--record`) | whole runs |
 
 The bank's figures marked "fresh clone" come from `make handoff-bank` in a fresh clone of commit
 4ea5387 (empty HOME, 8 threads a stage), carried on by `git pull` to commit 72193d7 at the ECO
@@ -109,7 +116,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (907 s on 8 threads in a fresh clone of commit eeda9dd, beside another run) |
+| `make ci` | the test command: what CI runs on every landing (738 s in CI's own run of the landing of commit d371bb5) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -118,7 +125,8 @@ package `rumur` for `make model`.
 | `make bank-place bank-report` | bank flow through detailed placement, and its timing report |
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
-| `make bank-final bank-gds` | bank through the clock tree, routing, the two ECO rounds on the routed database (hold, setup and slew; then setup and slew on the first round's wires) and extraction to GDS |
+| `make bank-final bank-gds` | bank through the clock tree, routing, four ECO rounds on the routed database (hold, setup and slew; setup and slew on the first round's wires; the closing round on the SDC read after the extraction; hold) and extraction to GDS |
+| `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (slew, setup repair with `-max_iterations 300`, hold) and extraction to GDS with the bank's layout merged in |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of both levels in `build/handoff/`, with a README in each level's folder |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (figures into `runs/signoff.csv`), the clock record, the own checks and the scan shift simulation |
@@ -140,31 +148,36 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top of the current floorplan does not route. Its router fails on pin access on M2 to M4
-  among the ROB's cells, which fill 60.6% of the west arm's rows, and in the output region of the
-  west ring; global route does not see this. Derating M2 and M3 for pin access took the six
-  iterations' end from 30,096 to 14,022 violations (arm 7,033, output region 4,498), and a
-  stronger derating of M2 to M4, which the flow takes now but has not yet run in a stage, read
-  16,430 after two iterations against 26,252 in a scratch probe (runs/, Top pin access in the
-  channels). The output region needs a change of its own. Setup
-  reads -409.6 ps on the extracted route, worst into the low ROB macro's write data; a planned
-  answer for long buses (repeaters at placed points along the rings and arm) is not written yet.
-  The top's tree stage puts its flops at 519.8 to 575.4 ps at SS on placement parasitics, but the
-  coalescer's clock arrived at 658 ps at global route, so insertion over both levels (latest bank
-  flop 613.1 ps through its view) and skew stay open.
-- A whole `make signoff` of the top takes longer than a working session (global-route stage about
-  100 minutes, detailed route 90, then two ECO rounds with their own routes), so the release run
-  must start at the beginning of a session, or the top's stages must get faster.
+- The top does not route clean. With M2 to M4 derated for pin access and a placement density of
+  0.63, the detailed route ends at 2,852 router violations, and the ECO round's route at 5,537
+  (runs/, Release run of the current flow), most of them in the ROB's stretch of the west arm. A
+  third lie on the via stacks under the M7 straps; two cuts a stack halved the router's
+  violations in a scratch probe (runs/, Top rail via stacks), and that change waits until release
+  1.0 has been taken from the release run. Setup reads -349.4 ps on the extracted route, worst into
+  the low ROB macro's write data; a planned answer for long buses (repeaters at placed points along
+  the rings and arm) is not written yet.
+- The top's ECO round mends hold with buffers that it times without their wires, and legalization
+  can then place them far from their pins: in the release run one on an L2 fill port drives
+  68.9 fF, and the top reads -1,019.5 ps at SS where the round's repair had left -309.4 ps. Its
+  setup repair's bound (`-max_iterations 300`) does not count endpoints, as the top's ECO wrapper
+  said until this record; what it counts has not been read.
+- A whole `make signoff` of the top takes about five hours (global-route stage 110 minutes,
+  detailed route 48, the ECO round about 40 with one retry), so the release run must start at the
+  beginning of a session. The release clone keeps every stage up to the detailed route, and its
+  `make signoff` goes on from there.
+- Four top registers (`u_miss_arbiter/g_held[*].id_q[5]`) are unconstrained, since the bank drives
+  `miss_id[5]` from a tie cell and its timing views have no arc from that pin (pending row
+  `yambio_tl1:constrained`).
 - The bank passes with thin margins: hold +7.7 ps at FF, under the 10 ps that flat timing was seen
   to take from a block, and FF port register skew 3.7 ps inside its limit. The flow's stages before
   the closing rounds, and the top's ECO stages, still read the SDC before the parasitics, so their
   own reports misjudge the port paths by about 22 ps (runs/, Bank closing ECO rounds).
-- The routed top and flat figures of the table are the clean rebuild's, of the earlier RTL and
-  floorplan. Its other misses, each a row of `signoff/pending`: IR drop of 6.1% against 1.5%
-  with the M9 pins as ideal sources (the new grid, 1.21%, is measured only on that old routed
-  top), slew on 1,086 pins, port register skew, and LVS (eight M2 shapes missing from the GDS,
-  and the merged GDS's bank cell not drawn as in the bank's own GDS). The final stage's new order,
-  which fixed the bank's missing shapes, has not reached a routed top of the current floorplan.
+- The top's other misses in the release run's whole run, each a row of `signoff/pending`: clock
+  slew at TT on 13 pins, slew on 146 pins and capacitance on 11, all at the ECO round's far hold
+  buffers, LVS (the merged GDS's bank cell is not drawn as in the bank's own GDS) and DRC
+  (13,314 markers, mostly M4 width and spacing in the channels). The top's IR drop now passes with the new grid (VDD 1.21%, VSS 1.14% against 1.5%).
+  Flat setup (-1,021.2 ps), insertion (669.9 ps), skew (105.5 ps) and tap spread at SS (27.6
+  ps) miss in the release run's own checks.
 - Surviving mutants. In the mutant runs at commit d526ac2 one survives, in the bank: the fill
   buffer's tag register loading on every cycle instead of on `fill_accept` (19 of 20 control
   mutants). The register is read only while its fill is pending or draining, when `fill_ready` is
