@@ -116,7 +116,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (738 s in CI's own run of the landing of commit d371bb5) |
+| `make ci` | the test command: what CI runs on every landing (598 s by `.ci/run` with an empty HOME in a fresh clone of commit 4533053, idle machine) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
