@@ -76,19 +76,15 @@ with the old derating (30,096 violations).
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run with `--record` at commit 8ab146a, and in the release run at commits de2db80 and 6e8409d); top SIGNOFF FAIL, 20 passed (release run, commit 6e8409d, `--record`) | whole runs |
 
-The bank's figures marked "fresh clone" come from `make handoff-bank` in a fresh clone of commit
-4ea5387 (empty HOME, 8 threads a stage), carried on by `git pull` to commit 72193d7 at the ECO
-stage's fixes, which reran only the ECO stage and those after it, and from `signoff run
-signoff/tl1_bank.toml --record` on those databases. The same clone, carried on to commit a892e6d,
-ran the second ECO round and the bank's whole run whose figures stand in runs/signoff.csv. The top's
-figures and the flat ones still come from the clean rebuild: `make -j2 signoff` in a fresh clone
-of commit 49c9de4 (runs/, Clean rebuild by make signoff), whose top run was repeated with
-`--record` at commit 391578a, since the top of the current floorplan has no whole run yet. `make
-ci` (run by `.ci/run` with an empty HOME) took 1,228 s (6 passed) in a fresh clone of commit
-18fbb62, at the lowest priority beside the top's ECO stage and the bank's closing rounds on 8
-threads each (907 s at commit eeda9dd beside one detailed route). The
-earlier runs are in `runs/`. Figures that rest on the fakeram and fakeregfile views are
-estimates, because those views are typical only.
+The bank's figure marked "fresh clone" (IR) comes from `make handoff-bank` in a fresh clone of
+commit 4ea5387 and its whole run; the bank's other figures come from its closing rounds' whole run
+at commit 8ab146a and the release run. The top's figures marked "release run" and the flat ones
+come from `make signoff` in the release clone at commit 6e8409d (runs/, Release run of the current
+flow), which wrote the top's row of runs/signoff.csv; figures marked "clean rebuild" come from
+`make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/, Clean rebuild by make signoff) and
+are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 598 s
+(6 passed) in a fresh clone of commit 4533053. The earlier runs are in `runs/`. Figures that rest
+on the fakeram and fakeregfile views are estimates, because those views are typical only.
 
 ## Layout of the repository
 
