@@ -20,9 +20,128 @@ proc repair_timing {args} {
 # (500 sites, 100 rows) the top's round failed on 14 of the 91 cells it had to place (DPL-0036,
 # release clone, commit de2db80), so its legalization searches as far as the global-route
 # stage's does.
+#
+# Hold repair times the net that its new buffer drives without a wire (EST-0027), while the
+# driver's net keeps its routed extraction, and it places the buffer between the two. In the
+# release run (commit 6e8409d) hold12821, an HB4xp67 on l2_fill_data[69], stood 14.3 um from its
+# driver and 51.5 um short of its load, drove 68.9 fF at a 1,704 ps slew, and the final stage
+# read -1,007.4 ps against -309.4 ps after repair. Each new hold buffer is therefore moved onto the
+# centre of its loads before legalization, so that the driver's own net keeps the long wire that
+# its extraction describes and the buffer drives only the short one that repair assumed. A chain
+# of new buffers is moved from its last buffer back, one pass a link.
+proc hold_buffer_targets {} {
+  set targets {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::routed_cells $name] || ![regexp {^hold[0-9]+$} $name]} {
+      continue
+    }
+    dict set targets $name $inst
+  }
+  return $targets
+}
+
+proc load_center {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return {}
+    }
+    set count 0
+    set x 0
+    set y 0
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
+      set box [[$load getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {$count == 0} {
+      return {}
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  return {}
+}
+
+proc move_hold_buffers {} {
+  set buffers [hold_buffer_targets]
+  set ::hold_buffer_goal {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    dict for {name inst} $buffers {
+      set center [load_center $inst]
+      if {$center eq {}} {
+        continue
+      }
+      set master [$inst getMaster]
+      set x [expr {[lindex $center 0] - [$master getWidth] / 2}]
+      set y [expr {[lindex $center 1] - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      dict set ::hold_buffer_goal $name [list $x $y]
+      # Repair gave the buffer its driver's fence; it takes its loads' instead, if they share one.
+      set group [load_group $inst]
+      if {[$inst getGroup] ne $group} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        if {$group ne "NULL"} {
+          $group addInst $inst
+        }
+      }
+    }
+  }
+  puts "ECO: [dict size $::hold_buffer_goal] of [dict size $buffers] new hold buffers moved onto their loads"
+  join_fences
+}
+
+proc load_group {inst} {
+  set groups {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getInst] ne $inst} {
+          set groups [lsort -unique [concat $groups [list [[$load getInst] getGroup]]]]
+        }
+      }
+    }
+  }
+  if {[llength $groups] == 1} {
+    return [lindex $groups 0]
+  }
+  return NULL
+}
+
+proc report_hold_buffer_moves {} {
+  set far 0
+  set worst 0
+  set worst_name {}
+  dict for {name goal} $::hold_buffer_goal {
+    set inst [$::block findInst $name]
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($x - [lindex $goal 0]) + abs($y - [lindex $goal 1])) / [$::block getDbUnitsPerMicron]}]
+    if {$distance > 10} {
+      incr far
+    }
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name $name
+    }
+  }
+  puts [format "ECO: after legalization %d moved hold buffers stand over 10 um from their load centre, farthest %s at %.1f um" \
+    $far $worst_name $worst]
+}
+
 rename detailed_placement detailed_placement_stock
 proc detailed_placement {args} {
+  move_hold_buffers
   detailed_placement_stock -max_displacement {2000 300} {*}$args
+  report_hold_buffer_moves
 }
 
 source flow/scripts/eco.tcl
