@@ -279,11 +279,18 @@ $(TOP_BUILD)/5_3_eco.inputs: $(TOP_BUILD)/5_2_route.spef flow/scripts/eco.tcl fl
 
 # GDS of the routed top, merged with the kit's cells and the bank's GDS
 TOP_FINAL := $(TOP_BUILD)/results/asap7/yambio_tl1/base
-# ORFS runs the merge in a make of its own that reads config.mk but not route.mk, so the bank's
-# layout is passed on the command line, which reaches that make too.
-$(TOP_FINAL)/6_final.gds: $(TOP_BUILD)/6_1_final.odb $(BANK_FINAL)/6_final.gds
+# The top is merged with the standard cells alone, its bank cell left empty, and the bank's GDS is
+# then read in by merge_block_gds.py, which keeps the cells that the two levels name alike but
+# draw differently apart (KLayout's own merge added their shapes together). ORFS runs the merge in
+# a make of its own that reads config.mk but not route.mk, so the empty cells it allows are passed
+# on the command line, which reaches that make too.
+$(TOP_FINAL)/6_final.gds: $(TOP_BUILD)/6_1_final.odb $(BANK_FINAL)/6_final.gds flow/scripts/merge_block_gds.py
+	rm -f $@
 	cp $< $(TOP_FINAL)/6_final.odb
-	$(call orfs,yambio_tl1) ADDITIONAL_GDS=$(CURDIR)/$(BANK_FINAL)/6_final.gds do-gds
+	$(call orfs,yambio_tl1) GDS_ALLOW_EMPTY='fake.*|tl1_bank' do-gds
+	rm $@
+	$(PYTHON_EXE) flow/scripts/merge_block_gds.py $(TOP_FINAL)/6_1_merged.gds $(BANK_FINAL)/6_final.gds $@.partial
+	mv $@.partial $@
 
 # Abstract of the routed top for chip integration, as for the bank
 TOP_VIEWS := $(addprefix $(TOP_BUILD)/views/yambio_tl1,.lef _slow.lib _fast.lib _typical.lib)
