@@ -33,7 +33,7 @@ proc hold_buffer_targets {} {
   set targets {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::routed_cells $name] || ![regexp {^hold[0-9]+$} $name]} {
+    if {[dict exists $::routed_cells $name] || ![regexp {(^|/)hold[0-9]+$} $name]} {
       continue
     }
     dict set targets $name $inst
