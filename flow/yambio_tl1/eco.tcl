@@ -137,6 +137,78 @@ proc report_hold_buffer_moves {} {
     $far $worst_name $worst]
 }
 
+# A pin that loses its access point in the round's route stops it (DRT-1231), and the next attempt
+# destroys that pin's net (flow/scripts/eco.tcl). In the release run at commit d60759d the first
+# two attempts stopped on the D pins of u_write_merger/age_head[1] and then age_head[5], two of
+# seven flops of one master stacked in one column, so each attempt found the next flop of the
+# stack. Each listed net is therefore widened to the nets of every cell of the same master in the
+# same column as a flop that the net enters and within 5 um of it (nets of more than eight pins,
+# such as scan enable and resets, and clocks aside), before the round reads the list after its
+# incremental global route.
+proc widen_reroute_list {} {
+  set file $::env(STAGE_REPORTS)/$::env(RUN_LOG_NAME_STEM)_reroute.txt
+  if {![file exists $file]} {
+    return
+  }
+  set channel [open $file]
+  set listed [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  set columns [dict create]
+  foreach name $listed {
+    set net [$::block findNet $name]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        dict lappend columns "[[$inst getMaster] getName] $x" $y
+      }
+    }
+  }
+  set names [dict create]
+  foreach name $listed {
+    dict set names $name 1
+  }
+  set reach [expr {5 * [$::block getDbUnitsPerMicron]}]
+  foreach inst [$::block getInsts] {
+    lassign [$inst getLocation] x y
+    set column "[[$inst getMaster] getName] $x"
+    if {![dict exists $columns $column]} {
+      continue
+    }
+    set stacked 0
+    foreach listed_y [dict get $columns $column] {
+      if {abs($y - $listed_y) <= $reach} {
+        set stacked 1
+      }
+    }
+    if {!$stacked} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$iterm getSigType] ne "CLOCK" &&
+          [llength [$net getITerms]] + [llength [$net getBTerms]] <= 8} {
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  set channel [open $file w]
+  puts $channel [join [dict keys $names] \n]
+  close $channel
+  puts "ECO: [llength $listed] nets listed by earlier attempts widened to [dict size $names] nets of the cells stacked with theirs"
+}
+
+rename global_route global_route_stock
+proc global_route {args} {
+  if {"-end_incremental" in $args} {
+    widen_reroute_list
+  }
+  global_route_stock {*}$args
+}
+
 rename detailed_placement detailed_placement_stock
 proc detailed_placement {args} {
   move_hold_buffers
