@@ -209,6 +209,119 @@ proc global_route {args} {
   global_route_stock {*}$args
 }
 
+# A leaf net of the tree builder can hold flops far apart: in the release run at commit 6e8409d,
+# clkbuf_2_0_0_htree_tap_se_regs (a BUFx12f) drove twelve flops from (163.6, 68.9) to
+# (186.6, 132.6) um, and the whole run read a clock slew of 196.8 ps at TT on them, against 60 ps.
+# Before repair, such a net is split: its flops are halved along the longer side of their box,
+# and the half farther from the buffer gets a copy of the buffer at its centre, on the buffer's
+# own input net, so that no level is added; each part is split again while its flops and buffer
+# span more than 80 um (half-perimeter; the release run's leaves reach 93 um, and only the one above
+# missed the slew limit).
+set clock_leaf_span_um 80
+proc leaf_span {driver sinks} {
+  lassign [$driver getLocation] x0 y0
+  set xs [list $x0]
+  set ys [list $y0]
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_clock_leaf {driver sinks limit} {
+  lassign [leaf_span $driver $sinks] width height
+  if {$width + $height <= $limit || [llength $sinks] < 2} {
+    return
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set half [expr {[llength $sorted] / 2}]
+  set low [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+  set high [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+  set own [lindex [$driver getLocation] $axis]
+  set low_reach [expr {abs($own - [lindex [[[lindex $low 0] getInst] getLocation] $axis])}]
+  set high_reach [expr {abs($own - [lindex [[[lindex $high end] getInst] getLocation] $axis])}]
+  if {$low_reach > $high_reach} {
+    set near $high
+    set far $low
+  } else {
+    set near $low
+    set far $high
+  }
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set x [expr {$x / [llength $far]}]
+  set y [expr {$y / [llength $far]}]
+  incr ::clock_leaf_copies
+  set name "clock_leaf_copy$::clock_leaf_copies"
+  set copy [odb::dbInst_create $::block [$driver getMaster] $name]
+  set net [odb::dbNet_create $::block "${name}_net"]
+  $net setSigType [[[$driver findITerm Y] getNet] getSigType]
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  # The copy takes its flops' fence, if they share one (load_group, below).
+  set group [load_group $copy]
+  if {$group ne "NULL"} {
+    $group addInst $copy
+  }
+  split_clock_leaf $driver $near $limit
+  split_clock_leaf $copy $far $limit
+}
+
+proc split_clock_leaves {} {
+  set ::clock_leaf_copies 0
+  set limit [expr {$::clock_leaf_span_um * [$::block getDbUnitsPerMicron]}]
+  set split 0
+  foreach inst [$::block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] != [llength [[$output getNet] getITerms]] - 1} {
+      continue
+    }
+    lassign [leaf_span $inst $sinks] width height
+    if {$width + $height > $limit} {
+      puts [format "ECO: clock leaf %s spans %.1f um over %d flops" [$inst getName] \
+        [expr {double($width + $height) / [$::block getDbUnitsPerMicron]}] [llength $sinks]]
+      split_clock_leaf $inst $sinks $limit
+      incr split
+    }
+  }
+  puts "ECO: $split clock leaves split with $::clock_leaf_copies copies of their buffers"
+}
+
+rename repair_design repair_design_stock
+proc repair_design {args} {
+  split_clock_leaves
+  repair_design_stock {*}$args
+}
+
 rename detailed_placement detailed_placement_stock
 proc detailed_placement {args} {
   move_hold_buffers
