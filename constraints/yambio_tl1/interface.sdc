@@ -47,3 +47,10 @@ set_input_delay {*}$outside -min 0 $test_inputs
 set test_outputs [get_ports {safety_flag scan_out*}]
 set_output_delay {*}$outside -max $top_budget(test) $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+
+# Constant bank outputs: the miss ID is six bits wide and a bank's pending-request index five
+# (24 entries), so each bank drives miss_id[5] low from a tie cell, and its timing views have no
+# arc from that pin. The case analysis states that constant, so the miss arbiter's held ID bit 5
+# and l2_req_id[5] are constant in every mode instead of unconstrained. The testbench's L2 model
+# fails any request whose ID carries a pending-request index of 24 or more.
+set_case_analysis 0 [get_pins {u_bank*/miss_id[5]}]
