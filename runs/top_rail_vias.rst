@@ -76,8 +76,11 @@ change, but it has not been shown either way.
 
 The change is one option on that line of ``flow/yambio_tl1/pdn.tcl``:
 ``add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
--max_columns 2``. It is not in the flow yet. The release run's stages from the
-grid on rest on the grid as it stands, and a change there builds them all
-again (about three and a half hours to the detailed route), so the change
-waits until release 1.0 has been taken from that run. No stage after the
-detailed route, no whole run and no drop analysis has read it.
+-max_columns 2``. It waited until the release run's stages from the grid on
+had served, since a change there builds them all again (about three and a
+half hours to the detailed route). Those databases were lost with the machine
+they stood on, so every top stage was to be built again in any case, and the
+change went into the flow ahead of that rebuild (record Release run of the
+current flow, section Rebuild on a new machine). A stack carries some
+microamperes (one rail segment of 10.8 um, about 2.9 um2 of cells), for which
+two cuts a level are ample in silicon as well as in the solver.

@@ -67,8 +67,12 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks under the M7 straps take a cut pitch too: the default V6 array, 34 nm apart, broke
-# the kit's cut spacing of 45 nm at every rail.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
+# the kit's cut spacing of 45 nm at every rail. Two cuts a column: sized to the strap's width,
+# each stack drew M3 to M5 landings about 0.5 um wide across the vertical tracks at every rail,
+# and a quarter of the detailed router's violations lay on those columns. A stack feeds one rail
+# segment of 10.8 um (about 2.9 um2 of cells, some microamperes), for which two cuts a level are
+# ample in silicon too. The M6 to M7 array stays as wide as the strap, since M6 runs along it.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
