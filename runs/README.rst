@@ -933,7 +933,7 @@ clone of commit de2db80 with the grid change alone, then the top's
 detailed-route stage stopped after its third iteration.
 
 Each record has a page of its own in this folder: Release run of the current
-flow, Top rail via stacks, Top pin access in the
+flow, Top ECO round, GDS merge and the constant miss ID bit, Top rail via stacks, Top pin access in the
 channels, Bank closing ECO rounds, Top write merger in the
 vertical arm, Top miss arbiter in the east arm and channel taps, Top global
 route on the regions, Bank tree stage, repeaters and fence reach, Top regions from the data

@@ -3,12 +3,12 @@ Release run of the current flow
 
 ``make signoff`` in the release clone: a fresh clone with an empty HOME,
 carried by ``git pull``, 8 threads a stage, only ``PATH``, ``FLOW_HOME``,
-``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set. Its bank databases are those
-of the record Bank closing ECO rounds (``make handoff-bank`` in a clone of
+``PDK_ROOT``, ``PYTHON_EXE`` and ``TMPDIR`` set. Up to its third start, its
+bank databases were those of the record Bank closing ECO rounds (``make handoff-bank`` in a clone of
 commit 18fbb62 on the release clone's earlier bank databases), copied in
 with one time stamp; ``make handoff-bank`` at commit de2db80 then rebuilt
 nothing, since no stage's inputs had changed. Release 1.0 was not taken from
-it (section End of the run).
+it (sections End of the second start and Rebuild on a new machine).
 
 First start, commit de2db80
 ---------------------------
@@ -89,8 +89,8 @@ row, so the option does not count endpoints as the top's ECO wrapper said (its
 comment now says so); the repair ended with 1,014 of its 1,492 endpoints
 failing.
 
-End of the run
---------------
+End of the second start
+-----------------------
 
 ``make signoff`` ended at 00:35 with its error status, as it must while checks
 fail. After the views: the top's whole run (``--record``, runs/signoff.csv)
@@ -129,3 +129,81 @@ half the violations of the final one. Next: the top's ECO round
 with hold repair that keeps its buffers at their loads, then the rest of
 ``make signoff`` in the same clone, which keeps every stage before the ECO
 round.
+
+Third start, commits d60759d to 26caf5e
+---------------------------------------
+
+The changes of the record Top ECO round, GDS merge and the constant miss ID
+bit were carried into the release clone by ``git pull`` and ``make signoff``
+started again; every stage up to the detailed route was kept, since their
+inputs had not changed, and the bank's whole run read SIGNOFF PASS (27
+passed) once more. At commit d60759d (hold buffers moved to their loads) the
+ECO round's three attempts each stopped in the route on a pin without an
+access point, ``u_write_merger/age_head[1]``, then ``[5]`` and ``[3]`` (about
+25 minutes an attempt), which led to the widened list of commit 9b3bf7f.
+
+At commit 26caf5e the round's first attempt split three clock leaves (three
+copies), inserted 29 buffers in ``repair_design``, repaired setup from
+-349.4 ps to -313.2 ps (TNS -107.9 ns, 1,014 of 1,494 endpoints left), and
+mended hold at 460 endpoints with 241 hold buffers and 42 delay cells (hold
+-3.84 ps left in the round's own report). All 241 buffers were moved to their
+loads; after legalization 49 stood more than 10 um from their goal, the
+farthest ``hold12955`` at 23.4 um. The round changed 772 cells and destroyed
+the wires of 1,521 nets; its route went from 37,158 violations to 11,222 and
+then stopped on two pins without access, ``u_write_merger/age_head[6]`` and
+``u_fill_router/fill_data[229]`` (D pins). The second attempt, with the
+widened list, was running when the machine was lost, and every database of
+the release clone with it.
+
+Rebuild on a new machine
+------------------------
+
+The release clone was made again, a fresh clone with an empty HOME, and
+``make signoff`` started at 03:32 on commit 03ae032 (the constant miss ID bit
+added), all levels from synthesis. Commit 4871f62 (two cuts a rail via stack,
+record Top rail via stacks) was carried in by ``git pull`` before any top
+stage had started; it changes only the top's grid script, so the bank's
+stages kept their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank stage
+     - Ended
+     - Result
+   * - synthesis to detailed placement
+     - 03:42
+     -
+   * - tree stage
+     - 03:56
+     - setup +1.95 ps, hold +9.79 ps (placement parasitics)
+   * - global-route stage
+     - 04:00
+     - setup -45.99 ps, hold -83.94 ps
+   * - detailed route (70 minutes)
+     - 05:10
+     - 2 router violations after its 30 iterations; extracted: setup
+       -43.15 ps, hold -44.51 ps
+   * - first ECO round (hold, setup, slew), three attempts
+     - 06:26
+     - attempts 1 and 2 stopped on pins without access (DRT-1231:
+       ``u_prq/g_entry[12].words[13]`` SE, then
+       ``u_response_queue/g_store[4].entry[41]`` D and
+       ``u_prq/g_entry[9].words[1]`` SE); the third routed to 1 violation
+   * - second ECO round (setup and slew)
+     - 07:03
+     - extracted before it: setup -50.44 ps, hold -18.23 ps; after its
+       repair -24.66 ps; 1 router violation at its cap
+   * - closing round
+     - running
+     - extracted before it: setup -16.10 ps, hold +1.12 ps; six nets
+       split for slew, repair to -2.64 ps, 27 port registers moved to
+       seven leaf copies
+
+The bank's detailed route and each ECO round ran to the cap of 30 iterations
+with one or two violations left, at about a minute an iteration. The bank's
+databases of the earlier starts had come from a chain of runs on older
+flows (section First start); this is the first bank built from synthesis to
+its last round with the current flow in one run, and its figures before the
+closing round are worse than those of the closing record's database
+(-16.9 ps at SS before its closing round).
