@@ -21,6 +21,17 @@ SS and +7.7 ps at FF, port register skew 41.8 ps, no slew or capacitance miss, n
 violation, DRC and LVS pass, IR drop 0.63% (runs/signoff.csv). `signoff run --release` on it in
 the release clone reads SIGNOFF PASS (28 passed, commit 6e8409d).
 
+The release clone's databases were lost with the machine they stood on, and `make signoff` was
+started again from synthesis in a new fresh clone with an empty HOME (commit 03ae032, carried to
+4871f62 by `git pull` before any top stage; runs/, Release run of the current flow, section
+Rebuild on a new machine). Built from synthesis to its last ECO round in one run for the first
+time (4 h 28 min at 8 threads a stage), the bank's whole run there reads SIGNOFF PASS tl1_bank (27
+passed) with every figure of runs/signoff.csv as before, to the last digit: setup +7.8 ps, hold
++7.7 ps. The top's stages of that run had reached global placement when this README was written;
+the top's figures below are still those of the release run at commit 6e8409d, which came before
+the changes of the records Top ECO round, GDS merge and the constant miss ID bit, and Top rail via
+stacks.
+
 The top is not signed off, and release 1.0 has not been taken. The release run (`make signoff` in
 a fresh clone with an empty HOME, carried by `git pull`, 8 threads a stage) rebuilt the top from
 synthesis on the closed bank and routed it, but its ECO round ended with the top at -1,007.4 ps:
@@ -82,8 +93,9 @@ at commit 8ab146a and the release run. The top's figures marked "release run" an
 come from `make signoff` in the release clone at commit 6e8409d (runs/, Release run of the current
 flow), which wrote the top's row of runs/signoff.csv; figures marked "clean rebuild" come from
 `make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/, Clean rebuild by make signoff) and
-are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 598 s
-(6 passed) in a fresh clone of commit 4533053. The earlier runs are in `runs/`. Figures that rest
+are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 1,153 s
+(6 passed) in a fresh clone of commit 03ae032, at the lowest priority beside the bank's flow (598 s
+on an idle machine at commit 4533053). The earlier runs are in `runs/`. Figures that rest
 on the fakeram and fakeregfile views are estimates, because those views are typical only.
 
 ## Layout of the repository
@@ -112,7 +124,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (598 s by `.ci/run` with an empty HOME in a fresh clone of commit 4533053, idle machine) |
+| `make ci` | the test command: what CI runs on every landing (1,153 s by `.ci/run` with an empty HOME in a fresh clone of commit 03ae032 beside the bank's flow; 598 s on an idle machine at commit 4533053) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -157,13 +169,17 @@ Open:
   68.9 fF, and the top reads -1,019.5 ps at SS where the round's repair had left -309.4 ps. Its
   setup repair's bound (`-max_iterations 300`) does not count endpoints, as the top's ECO wrapper
   said until this record; what it counts has not been read.
-- A whole `make signoff` of the top takes about five hours (global-route stage 110 minutes,
-  detailed route 48, the ECO round about 40 with one retry), so the release run must start at the
-  beginning of a session. The release clone keeps every stage up to the detailed route, and its
-  `make signoff` goes on from there.
-- Four top registers (`u_miss_arbiter/g_held[*].id_q[5]`) are unconstrained, since the bank drives
-  `miss_id[5]` from a tie cell and its timing views have no arc from that pin (pending row
-  `yambio_tl1:constrained`).
+- A whole `make signoff` from a clean checkout takes longer than one working session: the bank
+  took 4 h 28 min from synthesis to its views in the rebuild on a new machine (detailed route 70
+  minutes, four ECO rounds 2 h 50 min, the first with two retries on pins without access), and
+  the top about five hours more (global-route stage 110 minutes, detailed route 48, the ECO round
+  about 40 with one retry). Each stage writes its database under a temporary name and is kept when
+  its inputs are unchanged, so the run goes on from its last finished stage, but a machine that is
+  replaced takes every stage with it.
+- Four top registers (`u_miss_arbiter/g_held[*].id_q[5]`) were unconstrained in the release run,
+  since the bank drives `miss_id[5]` from a tie cell and its timing views have no arc from that
+  pin (pending row `yambio_tl1:constrained`). The top's constraints now hold that pin at 0 by case
+  analysis; no whole run has read it yet.
 - The bank passes with thin margins: hold +7.7 ps at FF, under the 10 ps that flat timing was seen
   to take from a block, and FF port register skew 3.7 ps inside its limit. The flow's stages before
   the closing rounds, and the top's ECO stages, still read the SDC before the parasitics, so their
