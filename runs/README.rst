@@ -824,6 +824,31 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Top rail via stacks
+   * - rebuild on a new machine from synthesis, commit 03ae032 (bank stages)
+     - bank
+     - whole run and ``--release``
+     - +7.8 (SS, sign-off)
+     - 0
+     - +7.7 (FF, sign-off)
+     - 0; no router violation after the hold round
+     - pass
+     - 4,156.3
+     - Release run of the current flow
+   * - same, carried to commit 4871f62 (two cuts a rail via stack) before the top's stages
+     - top
+     - tree stage
+     - -120.3
+     - -4,619
+     - +7.7
+     -
+     -
+     -
+     - Release run of the current flow
+
+The rows of the rebuild on a new machine come from ``make signoff`` in a new
+release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
+its whole run with ``--record`` and ``signoff run --release -j 4``, the top's
+the tree stage's own report with placement parasitics.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

@@ -195,10 +195,56 @@ stages kept their inputs.
      - extracted before it: setup -50.44 ps, hold -18.23 ps; after its
        repair -24.66 ps; 1 router violation at its cap
    * - closing round
-     - running
+     - 07:36
      - extracted before it: setup -16.10 ps, hold +1.12 ps; six nets
        split for slew, repair to -2.64 ps, 27 port registers moved to
-       seven leaf copies
+       seven leaf copies; no router violation
+   * - hold round
+     - 07:59
+     - extracted before it: setup +8.67 ps, hold -1.36 ps; one leaf copy
+       sized up, delay cells at eight flop inputs; no router violation
+   * - final stage, GDS and views
+     - 08:00 to about 08:05
+     - the stage's own report: setup +2.64 ps, hold -10.07 ps (the SDC read
+       before the parasitics, the weakness of the record Bank closing ECO
+       rounds)
+   * - bank's whole run (``--record``)
+     - about 08:19
+     - SIGNOFF PASS tl1_bank: 27 passed; setup +7.8 ps, hold +7.7 ps, and
+       every figure of runs/signoff.csv as before, to the last digit
+   * - ``signoff run --release`` on the bank (``-j 4``, its own ``--out``)
+     - 08:49
+     - SIGNOFF PASS tl1_bank: 28 passed
+   * - scan shift simulation of the bank
+     - before 08:05
+     - SCAN PASS, 8 chains, 770 shift cycles
+
+The top's stages started at 08:02 on the bank's new views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Ended
+     - Result
+   * - synthesis to detailed placement
+     - 08:20
+     - global placement's HPWL 364,502,742 at its last iteration, as in the
+       earlier starts
+   * - tree stage
+     - 08:42
+     - setup -120.33 ps (TNS -4.6 ns), hold +7.68 ps (placement
+       parasitics), as in the earlier starts
+   * - global-route stage
+     - running at the end of the session
+     -
+
+The session ended with the top's global-route stage running; the run stops
+with it. No top stage after the tree stage, no top GDS, view or whole run,
+no clock record and no own check exists from this rebuild, and release 1.0
+was not taken. The bank's stages and the top's up to the tree stage are kept
+in the release clone, so that a ``make signoff`` there goes on from the
+top's global-route stage while the machine stays.
 
 The bank's detailed route and each ECO round ran to the cap of 30 iterations
 with one or two violations left, at about a minute an iteration. The bank's

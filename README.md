@@ -27,8 +27,10 @@ started again from synthesis in a new fresh clone with an empty HOME (commit 03a
 Rebuild on a new machine). Built from synthesis to its last ECO round in one run for the first
 time (4 h 28 min at 8 threads a stage), the bank's whole run there reads SIGNOFF PASS tl1_bank (27
 passed) with every figure of runs/signoff.csv as before, to the last digit: setup +7.8 ps, hold
-+7.7 ps. The top's stages of that run had reached global placement when this README was written;
-the top's figures below are still those of the release run at commit 6e8409d, which came before
++7.7 ps, and `signoff run --release` on it reads SIGNOFF PASS tl1_bank (28 passed). The top's
+stages of that run had passed the tree stage (setup -120.3 ps and hold +7.7 ps with placement
+parasitics, as in the earlier release run) and were in the global-route stage when this README was
+written; that run stops with the session. The top's figures below are still those of the release run at commit 6e8409d, which came before
 the changes of the records Top ECO round, GDS merge and the constant miss ID bit, and Top rail via
 stacks.
 
