@@ -95,8 +95,9 @@ at commit 8ab146a and the release run. The top's figures marked "release run" an
 come from `make signoff` in the release clone at commit 6e8409d (runs/, Release run of the current
 flow), which wrote the top's row of runs/signoff.csv; figures marked "clean rebuild" come from
 `make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/, Clean rebuild by make signoff) and
-are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 1,153 s
-(6 passed) in a fresh clone of commit 03ae032, at the lowest priority beside the bank's flow (598 s
+are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 1,165 s
+(6 passed) in a fresh clone of commit 2c5def9, at the lowest priority beside the top's flow (1,153 s at
+commit 03ae032 beside the bank's) (598 s
 on an idle machine at commit 4533053). The earlier runs are in `runs/`. Figures that rest
 on the fakeram and fakeregfile views are estimates, because those views are typical only.
 
@@ -126,7 +127,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (1,153 s by `.ci/run` with an empty HOME in a fresh clone of commit 03ae032 beside the bank's flow; 598 s on an idle machine at commit 4533053) |
+| `make ci` | the test command: what CI runs on every landing (1,165 s by `.ci/run` with an empty HOME in a fresh clone of commit 2c5def9 beside the top's flow; 598 s on an idle machine at commit 4533053) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
