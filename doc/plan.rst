@@ -34,12 +34,12 @@ Levels
    * - top
      - ``yambio_tl1``
      - 1
-     - 17,813 (synthesis)
+     - 17,907 (synthesis)
      - 2 ``fakeregfile_128x64`` (reorder buffer), 1 ``fakeram7_256x32``
        (signature references)
 
 The whole block is about 106,000 cells and 35 macros. The top was first
-estimated at 16,000 cells. Its synthesized netlist has 17,813, broken down by
+estimated at 16,000 cells. Its synthesized netlist has 17,907, broken down by
 unit under Units below, and we keep that size rather than give up function to
 reach the estimate. The pending-request queue depth per bank (``PRQ_DEPTH``)
 sets the size of the partition. We plan 16 entries, and any depth from 8 to
@@ -216,9 +216,11 @@ checks it. The miss arbiter serves the four banks round-robin, and the fill
 router picks the bank from ``l2_fill_id[7:6]`` and broadcasts one fill data
 register to all banks.
 
-The top's synthesized netlist has the cells below (``make top-netlist`` at
-commit 9a18b2f, counted by ``scripts/cells_by_unit.py``, as recorded in Top RTL
-changes after the freeze).
+The top's synthesized netlist has the cells below (the synthesis stage of the
+release run at commit 03ae032, counted by ``scripts/cells_by_unit.py``). The
+count at commit 9a18b2f, recorded in Top RTL changes after the freeze, was
+17,813: since then the signature unit gained 44 cells, the miss arbiter 45,
+the fill router and the configuration, reset and clock mux units 1 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +234,7 @@ changes after the freeze).
      - 862
      - 16
    * - signature unit
-     - 2,947
+     - 2,991
      - 337
      - 0
    * - response buffers (four)
@@ -244,7 +246,7 @@ changes after the freeze).
      - 390
      - 3
    * - fill router
-     - 1,417
+     - 1,418
      - 534
      - 2
    * - write merger
@@ -256,7 +258,7 @@ changes after the freeze).
      - 234
      - 1
    * - miss arbiter
-     - 886
+     - 931
      - 246
      - 4
    * - crossbar
@@ -268,16 +270,16 @@ changes after the freeze).
      - 347
      - 2
    * - configuration, reset, clock mux
-     - 447
-     - 141
+     - 451
+     - 142
      - 4
    * - top-level glue
      - 14
      - 0
      - 0
    * - total
-     - 17,813
-     - 4,486
+     - 17,907
+     - 4,487
      - 44
 
 The bank contains the input arbiter with its credits, the tag stage (four tag
@@ -412,7 +414,8 @@ exactly 1.2:1.
 The die is 12.000 + 2 x 147.312 + 11.976 + 5.724 = 324.324 um wide and
 6.024 + 2 x 123.120 + 11.976 + 6.030 = 270.270 um tall, 1.2:1 and 87,655 um².
 The top keeps about 15,100 um² outside the partitions, with about 10,100 um²
-of cell rows. Its 17,813 cells (2,684 um² at synthesis) and 913 um² of macros
+of cell rows. Its 17,907 cells (2,698 um² at synthesis in the release run at
+commit 03ae032) and 913 um² of macros
 fill those rows to 36%, before placement adds scan flops, buffers and the
 clock tree.
 
