@@ -239,12 +239,9 @@ The top's stages started at 08:02 on the bank's new views:
      - running at the end of the session
      -
 
-The session ended with the top's global-route stage running; the run stops
-with it. No top stage after the tree stage, no top GDS, view or whole run,
-no clock record and no own check exists from this rebuild, and release 1.0
-was not taken. The bank's stages and the top's up to the tree stage are kept
-in the release clone, so that a ``make signoff`` there goes on from the
-top's global-route stage while the machine stays.
+The session ended with the top's global-route stage running, and the run
+stopped with it. The bank's stages and the top's up to the tree stage were
+kept in the release clone (section Fourth start).
 
 The bank's detailed route and each ECO round ran to the cap of 30 iterations
 with one or two violations left, at about a minute an iteration. The bank's
@@ -253,3 +250,41 @@ flows (section First start); this is the first bank built from synthesis to
 its last round with the current flow in one run, and its figures before the
 closing round are worse than those of the closing record's database
 (-16.9 ps at SS before its closing round).
+
+Fourth start, commit 4871f62
+----------------------------
+
+The machine stayed, and so did the release clone's databases. ``git pull``
+carried in only documents (commit b732bdf), and ``make signoff`` started again
+at 09:38 with the same command. Every bank stage and the top's stages up to the
+tree stage were kept, since their inputs had not changed. The bank's whole run
+read SIGNOFF PASS tl1_bank (27 passed) once more, with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Ended
+     - Result
+   * - global-route stage (130 minutes)
+     - 11:48
+     - the first global route leaves 2,031 overflows after its 10 congestion
+       iterations (1,340 on M6, 394 on M4, 277 on M2), against 2,595 in the
+       release run at commit 6e8409d; repair_design adds 1,765 buffers on
+       1,553 long wires; setup -287.1 ps (TNS -123.7 ns), hold -45.7 ps
+   * - detailed route (69 minutes)
+     - 13:01
+     - router violations after iterations 0 to 6: 18,614; 4,526; 4,315;
+       979; 652; 536; 439 (2,852 in the release run at commit 6e8409d);
+       no antenna violation
+   * - ECO round
+     - @ECO_END@
+     - extracted before it: setup -317.6 ps, hold -26.1 ps; three clock
+       leaves over 80 um split (three copies of their buffers); slew
+       repair 26 buffers on 82 nets; setup repair -321.8 ps to -298.6 ps
+       (984 of 1,453 endpoints left); hold at 452 endpoints with 244 hold
+       buffers and 38 delay cells (-5.1 ps left in the round's own report);
+       all 244 buffers moved onto their loads, and after legalization 39
+       stand more than 10 um from their goal, the farthest at 23.4 um; 755
+       new or changed cells, wires of 1,401 nets destroyed; @ECO_ROUTE@
+@REST@

@@ -78,6 +78,10 @@ if len(tops) != 1:
     sys.exit(f"merge_block_gds: the merged layout has {len(tops)} top cells: {', '.join(tops)}")
 if top.cell(block_top.name).is_empty():
     sys.exit(f"merge_block_gds: {block_top.name} is still empty after the merge")
-top.write(out_gds)
+# The flow writes to a temporary name (6_final.gds.partial), from which KLayout cannot tell the
+# format, so it is given.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+top.write(out_gds, save_options)
 print(f"merge_block_gds: {block_top.name} from {block_gds}; {shared} cells shared with the top, "
       f"{len(renamed)} renamed in the block's copy: {', '.join(renamed) if renamed else 'none'}")
