@@ -8,9 +8,11 @@ specified in yambio-tl1 interface, and the block's structure in yambio-tl1
 plan.
 
 Figures below name the run that gave them. The routed figures of the top
-come from the release run of commit 6e8409d (runs: Release run of the current
-flow), whose top is routed but not clean and not signed off; where that run
-has no figure yet, the clean rebuild's of commit 49c9de4 (runs: Clean rebuild
+come from the release run's fourth start at commit a200d1d (runs: Release
+run of the current flow, section Fourth start), whose top is routed but not
+clean and not signed off; the port budget table's slacks are still those of
+the release run at commit 6e8409d, as its heading says; where neither run
+has a figure, the clean rebuild's of commit 49c9de4 (runs: Clean rebuild
 by make signoff) stands, which has the earlier RTL and top floorplan, and says
 so. The bank's figures and views come from the closed bank (runs: Bank closing
 ECO rounds), which the release run read as it was built.
@@ -131,20 +133,21 @@ is the insertion delay that the chip sees.
      - Run
    * - clock tree path of the top's Liberty view, least to most (no
        derate)
-     - 270.9 to 316.3
-     - 219.9 to 255.4
-     - 193.0 to 222.7
-     - release run, ``make handoff``
+     - 272.4 to 318.5
+     - 221.3 to 257.5
+     - 194.3 to 224.8
+     - fourth start, ``make handoff``
    * - every flop of both levels, SS late with 5% OCV
-     - 564.4 to 669.9 (top flops 571.8 to 650.4)
+     - up to 672.0 (release run at commit 6e8409d: 564.4 to 669.9, top
+       flops 571.8 to 650.4)
      -
      -
-     - release run, ``make own-checks``
+     - fourth start, ``make own-checks``
    * - tap buffer outputs and bank clock pins, SS late and FF early
-     - 299.6 to 327.3
+     - 301.2 to 329.4
      -
-     - 185.2 to 195.6
-     - release run, ``make clock-record``
+     - 186.4 to 195.3
+     - fourth start, ``make clock-record``
    * - top flops, and bank flops through the bank's view (placement
        parasitics)
      - 504.5 to 595.4, banks to 597.7
@@ -152,9 +155,10 @@ is the insertion delay that the chip sees.
      - from 281.5
      - new floorplan, tree stage
 
-The limit is 595 ps from the pin to any flop. The release run misses it by
-74.9 ps at the latest bank flop (``u_bank0``'s valid bits, 669.9 ps), and its
-top flops reach 650.4 ps; the clean rebuild reached 781.6 ps.
+The limit is 595 ps from the pin to any flop. The fourth start misses it by
+77.0 ps (672.0 ps); the release run at commit 6e8409d missed it by 74.9 ps at
+the latest bank flop (``u_bank0``'s valid bits, 669.9 ps), with its top flops
+at up to 650.4 ps; the clean rebuild reached 781.6 ps.
 
 The chip's registers at the block's ports must be clocked to match the
 block's registers, because every port budget counts from the mean clock
@@ -222,10 +226,14 @@ the limit between the levels, since a bank cell sees the drop of both.
      - 1.0% (6.3 mV)
      - 0.63%, 0.63%
      - closed bank, its whole sign-off run in the release run
-   * - top, as routed
+   * - top, as routed, two cuts a rail via stack
+     - 1.5% (9.45 mV)
+     - 1.34%, 1.14%
+     - fourth start, top's whole sign-off run
+   * - top, as routed, stacks as wide as the strap
      - 1.5% (9.45 mV)
      - 1.21%, 1.14%
-     - release run, top's whole sign-off run
+     - release run at commit 6e8409d, top's whole sign-off run
    * - top, old grid
      - 1.5% (9.45 mV)
      - 6.13%, 5.90%
@@ -351,10 +359,13 @@ The distances are from the new floorplan, from the bank's pins to the region
 that holds the top register. The slacks are the worst over the four copies,
 measured at the far side of each bank port in the flat timing of both levels
 with their extracted parasitics, as ``make own-checks`` of the release run
-reports them by port group (``scripts/flat_timing.tcl``, functional mode, SS
-and FF; runs: Release run of the current flow). Over the whole boundary the
-worst are setup -267.0 ps at SS (``fill_data`` into ``u_bank2``) and +66.9 ps
-at FF, hold +20.2 ps at SS and +15.4 ps at FF. ``capture`` gives the same slacks as ``func`` at SS.
+at commit 6e8409d reports them by port group (``scripts/flat_timing.tcl``,
+functional mode, SS and FF; runs: Release run of the current flow). Over the
+whole boundary the worst there are setup -267.0 ps at SS (``fill_data`` into
+``u_bank2``) and +66.9 ps at FF, hold +20.2 ps at SS and +15.4 ps at FF. The
+fourth start's own checks read setup -175.1 ps at SS and +63.1 ps at FF,
+hold +21.2 ps at SS and +16.3 ps at FF over the whole boundary; the table
+has not been filled from them by port group. ``capture`` gives the same slacks as ``func`` at SS.
 
 .. list-table::
    :header-rows: 1

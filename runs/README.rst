@@ -844,11 +844,44 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Release run of the current flow
+   * - same, fourth start, commit 4871f62
+     - top
+     - global-route stage
+     - -287.1
+     - -123,707
+     - -45.7
+     - 2,031
+     -
+     -
+     - Release run of the current flow
+   * - same, detailed route (six iterations)
+     - top
+     - detailed route
+     - -317.6 (extracted, at the ECO round's start)
+     - -149,148
+     - -26.1
+     - 439 router violations
+     -
+     -
+     - Release run of the current flow
+   * - same, ECO round (second attempt), GDS merge fixed at commit a200d1d
+     - top
+     - whole run (``--record``)
+     - -341.0 (SS, sign-off)
+     - -158,100
+     - -11.8 (FF, shift)
+     - 2,183 routing violations, 74 LVS shorts
+     - 179
+     - 4,512.8
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
 its whole run with ``--record`` and ``signoff run --release -j 4``, the top's
-the tree stage's own report with placement parasitics.
+the tree stage's own report with placement parasitics. In the fourth start
+the top's rows are the global-route stage's own report, the ECO round's
+reading of the route's extraction before its repair, and the whole run of
+``make signoff-top`` at commit a200d1d.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

@@ -278,7 +278,7 @@ read SIGNOFF PASS tl1_bank (27 passed) once more, with the same figures.
        979; 652; 536; 439 (2,852 in the release run at commit 6e8409d);
        no antenna violation
    * - ECO round
-     - @ECO_END@
+     - 14:48, second attempt
      - extracted before it: setup -317.6 ps, hold -26.1 ps; three clock
        leaves over 80 um split (three copies of their buffers); slew
        repair 26 buffers on 82 nets; setup repair -321.8 ps to -298.6 ps
@@ -286,5 +286,83 @@ read SIGNOFF PASS tl1_bank (27 passed) once more, with the same figures.
        buffers and 38 delay cells (-5.1 ps left in the round's own report);
        all 244 buffers moved onto their loads, and after legalization 39
        stand more than 10 um from their goal, the farthest at 23.4 um; 755
-       new or changed cells, wires of 1,401 nets destroyed; @ECO_ROUTE@
-@REST@
+       new or changed cells, wires of 1,401 nets destroyed. The first
+       attempt's route stopped at the start of its third iteration (5,465
+       violations after its second) on a pin without an access point,
+       ``u_write_merger/age_head[2]`` D (DRT-1231); the second destroyed the
+       wires of that net and of the 14 others of its flop stack, and its
+       route went from 23,070 violations to 5,540, 4,414, 2,921 and 2,178
+       after its five iterations (0 to 4)
+   * - final stage and views
+     - 14:52
+     - the stage's own report: setup -330.3 ps (TNS -156.6 ns), hold
+       -6.9 ps (the SDC read before the parasitics)
+   * - GDS merge
+     - failed
+     - the merge script stopped on its output's name (``6_final.gds.partial``:
+       KLayout's ``Layout.write`` cannot tell the format from it), so
+       ``make handoff-top`` and with it the top's whole run in this
+       ``make signoff`` did not run; commit a200d1d gives the format, and
+       ``make signoff-top`` in the same clone then merged the GDS (14:56)
+       and ran the whole run
+
+``make signoff`` then went on to the clock record and the own checks, which
+do not read the GDS, and ended with its error status. ``make signoff-top``,
+started in the same clone at 14:55 after ``git pull`` had carried in commit
+a200d1d, rebuilt only the GDS and ran the top's whole run (``--record``,
+runs/signoff.csv); ``signoff run --release -j 4`` on the top ran beside it
+with its own ``--out``.
+
+The top's whole run: SIGNOFF FAIL yambio_tl1 (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical. Its misses, each a row of
+``signoff/pending``:
+
+- slack: setup -341.0 ps at SS in func and capture (1,072 of 10,702
+  endpoints, TNS -158.1 ns), -181.8 ps at TT, -109.1 ps at FF; output setup
+  -65.1 ps at ``l2_req_id[1]``; hold -6.0 ps at FF on two endpoints, shift
+  hold -11.8 ps at FF on 68. The worst path runs from ``l2_fill_data[18]``
+  to the fill router's input register: the port's input buffer
+  ``input6456`` (BUFx2) drives 74.4 fF at a slew of 491 ps and costs 410 ps
+  in the next gate. A scratch session on the tree stage's, the global-route
+  stage's and the route's databases puts ``input6456`` at x = 248.1 um in
+  all three, 80 um east of its port (x = 168.0 um) and of its loads (the
+  fill router's gate at x = 172.1 um and the tree stage's hold buffer
+  ``hold9372`` at x = 209.4 um). The far hold buffers of the release run at
+  commit 6e8409d (-1,019.5 ps) no longer appear.
+- electrical: slew over 0.32 ns on 125 pins at SS, worst 0.892 ns on the
+  same net; no capacitance miss (11 pins in the release run at commit
+  6e8409d, at the far hold buffers).
+- clocks: clock slew 82.6 ps at TT on four pins (196.8 ps on 13 before the
+  leaf split).
+- routing: 2,183 violations, 1,436 in the horizontal arm and 740 in the west
+  ring's output region (5,524 in the release run at commit 6e8409d).
+- lvs: 74 shorts between nets, VDD to VSS among them, where the routing
+  violations are; the bank cell of the merged GDS now matches the bank's own
+  GDS.
+- drc: 179 markers over 11 rules, in the west ring's output region and the horizontal arm: M4.S.2 92, M5.S.2 26, V4.S.1-2-3 15, M6.S.1 10, M4.AUX.3 8, V5.S.1-2-3 8, M4.S.1 6, M6.AUX.3 6, M7.S.2 4, M5.AUX.3 2, V6.S.1-2-3 2.
+
+It passes ``ir`` (VDD 1.34%, VSS 1.14% against 1.5%), ``constrained`` apart from its pending row, which
+had no miss left (the case analysis on ``miss_id[5]`` took the four
+unconstrained registers out; the row is removed), and every other check
+(placement, grid, size, design, structure, equiv, bench, parasitics, corners,
+crossings, macros, coverage, power, exceptions, sdc, rtl, gatesim, mutants,
+levels and goals). ``signoff run --only constrained`` with its own ``--out``,
+on the same databases after the row's removal, read PASS constrained, 26 of 26 items passed (SIGNOFF PARTIAL, as a run of one check is).
+
+``make clock-record`` (runs/clock_record.rst): tap buffer outputs and bank
+pins within 28.2 ps at SS (limit 20 ps) and 8.9 ps at FF; worst hold across
+a bank boundary +22.0 ps at FF (``u_bank1/bresp_data[69]``).
+
+``make own-checks``: 30 passed and 13 failed. Flat setup -344.2 ps at SS (func and capture)
+and -124.7 ps at FF; flat hold +1.6 ps at SS and -6.0 ps at FF; shift setup
++4,574.3 ps and hold +1.6 ps at SS, shift hold -1.9 ps at FF; across the bank boundaries setup
+-175.1 ps at SS and +63.1 ps at FF, hold +21.2 ps at SS and +16.3 ps at FF;
+insertion 672.0 ps and skew 106.0 ps.
+
+``signoff run --release`` on the top: SIGNOFF FAIL yambio_tl1 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, constrained (the last on the pending row that no longer had a miss, as in the whole run).
+
+Release 1.0 was not taken from this run. Its misses are far smaller than the
+release run's at commit 6e8409d, but the electrical miss and the setup miss
+behind it have a cause found in this run (an input buffer 80 um from its
+port and loads since placement) with no attempt at it yet, and the routing,
+DRC and LVS misses of the ECO round's route are five times those of the
+detailed route before it.

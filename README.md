@@ -21,51 +21,50 @@ SS and +7.7 ps at FF, port register skew 41.8 ps, no slew or capacitance miss, n
 violation, DRC and LVS pass, IR drop 0.63% (runs/signoff.csv). `signoff run --release` on it in
 the release clone reads SIGNOFF PASS (28 passed, commit 6e8409d).
 
-The release clone's databases were lost with the machine they stood on, and `make signoff` was
-started again from synthesis in a new fresh clone with an empty HOME (commit 03ae032, carried to
-4871f62 by `git pull` before any top stage; runs/, Release run of the current flow, section
-Rebuild on a new machine). Built from synthesis to its last ECO round in one run for the first
-time (4 h 28 min at 8 threads a stage), the bank's whole run there reads SIGNOFF PASS tl1_bank (27
-passed) with every figure of runs/signoff.csv as before, to the last digit: setup +7.8 ps, hold
-+7.7 ps, and `signoff run --release` on it reads SIGNOFF PASS tl1_bank (28 passed). The top's
-stages of that run had passed the tree stage (setup -120.3 ps and hold +7.7 ps with placement
-parasitics, as in the earlier release run) and were in the global-route stage when this README was
-written; that run stops with the session. The top's figures below are still those of the release run at commit 6e8409d, which came before
-the changes of the records Top ECO round, GDS merge and the constant miss ID bit, and Top rail via
-stacks.
+The release run (`make signoff` in a fresh clone with an empty HOME, carried by `git pull`, 8
+threads a stage) was started again from synthesis on a new machine at commit 03ae032 and ran over
+two sessions to commit a200d1d (runs/, Release run of the current flow, sections Rebuild on a new
+machine and Fourth start). Built from synthesis to its last ECO round in one run (4 h 28 min), the
+bank's whole run there reads SIGNOFF PASS tl1_bank (27 passed, twice) with every figure of
+runs/signoff.csv as before, to the last digit: setup +7.8 ps, hold +7.7 ps; `signoff run
+--release` on it reads SIGNOFF PASS tl1_bank (28 passed).
 
-The top is not signed off, and release 1.0 has not been taken. The release run (`make signoff` in
-a fresh clone with an empty HOME, carried by `git pull`, 8 threads a stage) rebuilt the top from
-synthesis on the closed bank and routed it, but its ECO round ended with the top at -1,007.4 ps:
-a hold buffer that the round put on an L2 fill port was legalized far from its pin and drives
-68.9 fF (runs/, Release run of the current flow). With M2 to M4 derated for pin access and a
-placement density of 0.63 together, the top's detailed route ends at 2,852 router violations
-after six iterations in 48 minutes, against 14,022 in 86 minutes before, and the extracted route
-reads -349.4 ps (runs/, Top pin access in the channels). A third of what is left lies on the
-columns where the M7 straps' via stacks cross the rails; with two cuts a stack, a scratch probe
-left 4,025 after three iterations against 8,913 (runs/, Top rail via stacks). That change waits
-until release 1.0 has been taken from the release run, whose stages from the grid on it would
-rebuild. Release 1.0 was not taken from this run: two of its misses (the unconstrained registers
-below and the far hold buffers) have no recorded attempt yet, and its route before the ECO round
-had half the violations of its final one, so it is not the best routed database.
+The top is not signed off, and release 1.0 has not been taken. In the same run the top was built
+from synthesis with two cuts a rail via stack, routed, and given its ECO round with hold buffers
+moved onto their loads and long clock leaves split. Its detailed route ended at 439 router
+violations after six iterations (2,852 in the release run at commit 6e8409d), and its ECO round's
+route at 2,178 after five, on its second attempt (the first stopped on a pin without access,
+DRT-1231). The GDS merge then stopped on its temporary output name; commit a200d1d fixes it, and
+`make signoff-top` in the same clone merged the GDS and ran the top's whole run. Its figures are
+below and in runs/signoff.csv; the figures of the release run at commit 6e8409d, before the
+changes of the records Top ECO round, GDS merge and the constant miss ID bit, and Top rail via
+stacks, are kept where they are named.
 
-The top's whole run in the release run (`make signoff-top`, commit 6e8409d) reads SIGNOFF FAIL
-(20 passed): it fails `constrained` on four top registers behind the bank's constant `miss_id[5]`,
-and `ir` only because the pending row for the drop no longer had a miss (VDD 1.21%, VSS 1.14%
-against 1.5%; the row is gone); routing (5,524), DRC (13,314 markers against 51,603 in the clean
-rebuild), LVS (the merged GDS's bank cell), slack, clock slew and electrical are open. Its clock
-record puts the tap buffers' outputs and the bank pins within 27.6 ps at SS (limit 20 ps) and 10.4
-ps at FF, and the worst hold across a bank boundary at +21.2 ps (runs/, Clock record). Its own checks (`make own-checks`) read 33 passed and 10 failed: flat setup -1,021.2 ps at SS
-and -549.1 ps at FF, flat hold +18.9 ps at SS and +8.6 ps at FF (shift +27.0 and +9.8 ps),
-insertion 669.9 ps against 595, skew 105.5 ps against 100 and tap spread 27.6 ps at SS; the SLVT
-share (19.08%), hold-buffer area (3.16%), channels and the bank's utilization pass.
+The top's whole run (`make signoff-top`, commit a200d1d, `--record`) reads SIGNOFF FAIL yambio_tl1 (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical. Its one
+failure, `constrained`, is its pending row, which no longer had a miss: the case analysis on the
+banks' constant `miss_id[5]` constrains the four registers. The row is removed, and `signoff run
+--only constrained` with its own `--out` then reads PASS constrained, 26 of 26 items passed (SIGNOFF PARTIAL, as a run of one check is). It now passes `ir` (VDD 1.34%,
+VSS 1.14% against 1.5%), and the bank cell of its merged GDS matches the bank's own GDS. Open, each
+a row of `signoff/pending`: slack (setup -341.0 ps at SS, -181.8 ps at TT, -109.1 ps at FF; hold
+-6.0 ps at FF, shift hold -11.8 ps at FF), electrical (slew on 125 pins, worst 0.892 ns), both at
+their worst on one L2 fill port whose input buffer has stood 80 um from its port and its loads
+since placement; clock slew 82.6 ps at TT on four pins (196.8 ps on 13 before); routing (2,183
+violations, in the horizontal arm and the west ring's output region), LVS (74 shorts at those
+violations) and DRC (179 markers over 11 rules, in the west ring's output region and the horizontal arm: M4.S.2 92, M5.S.2 26, V4.S.1-2-3 15, M6.S.1 10, M4.AUX.3 8, V5.S.1-2-3 8, M4.S.1 6, M6.AUX.3 6, M7.S.2 4, M5.AUX.3 2, V6.S.1-2-3 2). Its clock record puts the tap buffers' outputs and the bank pins
+within 28.2 ps at SS (limit 20 ps) and 8.9 ps at FF, and the worst hold across a bank boundary at
++22.0 ps (runs/, Clock record). Its own checks (`make own-checks`) read 30 passed and 13 failed: flat setup
+-344.2 ps at SS and -124.7 ps at FF, flat hold +1.6 ps at SS and -6.0 ps at FF, insertion
+672.0 ps against 595, skew 106.0 ps against 100 and tap spread 28.2 ps at SS; the SLVT share
+(18.57%), hold-buffer area (3.18%), channels and the bank's utilization pass. `signoff run
+--release` on the top reads SIGNOFF FAIL yambio_tl1 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, constrained (the last on the pending row that no longer had a miss, as in the whole run).
 
 The top level has every unit fenced next to its pins, banks and macros (plan, Top regions and
 layers), with the write merger in the vertical arm around the centre. Each miss is a row of
 `signoff/pending` (`yambio_tl1:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe,
 with later changes whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the
-freeze). The picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the release run's routed
-top (commit 6e8409d, after its ECO round, with the 5,524 routing violations still in it): the top's
+freeze). The picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the routed top of the
+release run's fourth start (commit a200d1d, after its ECO round, with the 2,183 routing violations
+still in it): the top's
 M2 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 `doc/images/yambio_tl1_placed.png` is the placed top of the current floorplan (`make top-image` in
 a scratch clone of commit a225d67) and `doc/images/yambio_tl1_route_stage.png` its detailed route
@@ -73,32 +72,32 @@ with the old derating (30,096 violations).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (closing ECO rounds, whole run at commit 8ab146a): setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top (release run, commit 6e8409d): setup -1,019.5 ps (SS), -707.2 ps (TT), -535.5 ps (FF), hold -1.0 ps (FF), shift hold -16.4 ps (FF); flat over both levels: setup -1,021.2 ps (SS), -549.1 ps (FF), hold +18.9 ps (SS), +8.6 ps (FF) | bank: whole run; top: whole run; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (closing ECO rounds, whole run at commit 8ab146a): setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top (fourth start, commit a200d1d): setup -341.0 ps (SS), -181.8 ps (TT), -109.1 ps (FF), hold -6.0 ps (FF), shift hold -11.8 ps (FF) (release run at commit 6e8409d: setup -1,019.5 ps at SS); flat over both levels: setup -344.2 ps (SS), -124.7 ps (FF), hold +1.6 ps (SS), -6.0 ps (FF) | bank: whole run; top: whole run; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 58.1% routed (release run); outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed (closing rounds, commit 8ab146a); top 17,907 at synthesis and 25,786 routed (release run, commit 6e8409d; 21,701 and 28,689 in the clean rebuild); 133,414 routed over all levels | whole runs; `make top-netlist`, `make top-report` |
-| SLVT share | at most 25% of cells | bank 4.47% (closing rounds, commit 8ab146a), top 19.08% (release run) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Hold buffers | under 10% of cell area | bank 6.75% (closing rounds, commit 8ab146a), top 3.16% (release run) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Insertion delay | at most 595 ps from the corner pin | 669.9 ps at the latest bank flop, top flops 571.8 to 650.4 ps (release run; 781.6 ps in the clean rebuild) | `make own-checks` |
-| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 105.5 ps; tap spread 27.6 ps at SS and 10.4 ps at FF over the tap buffers' outputs and the bank pins (release run; 299.8 and 26.0 ps in the clean rebuild) | `make own-checks`; `make clock-record` |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 1.21%, VSS 1.14% against the top's 1.5% (release run; the clean rebuild's old grid read 6.13% and 5.90%, runs/, Top static IR drop) | whole runs |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (release run, commit 6e8409d, not signed off): 2,595 overflows after 10 congestion iterations, 2,852 router violations after six detailed-route iterations, 5,524 routing violations after the ECO round (whole run), 13,314 DRC markers; earlier: 30,096 and 14,022 router violations before the pin-access derating and density | whole runs; stage logs |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed (closing rounds, commit 8ab146a); top 17,907 at synthesis and 25,671 routed (fourth start, commit a200d1d; 25,786 in the release run at commit 6e8409d, 21,701 and 28,689 in the clean rebuild); 133,299 routed over all levels | whole runs; `make top-netlist`, `make top-report` |
+| SLVT share | at most 25% of cells | bank 4.47% (closing rounds, commit 8ab146a), top 18.57% (fourth start) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 6.75% (closing rounds, commit 8ab146a), top 3.18% (fourth start) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Insertion delay | at most 595 ps from the corner pin | 672.0 ps (fourth start; 669.9 ps in the release run at commit 6e8409d, 781.6 ps in the clean rebuild) | `make own-checks` |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 106.0 ps; tap spread 28.2 ps at SS and 8.9 ps at FF over the tap buffers' outputs and the bank pins (fourth start; 105.5, 27.6 and 10.4 ps in the release run at commit 6e8409d, 299.8 and 26.0 ps in the clean rebuild) | `make own-checks`; `make clock-record` |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 1.34%, VSS 1.14% against the top's 1.5% (fourth start, two cuts a rail via stack; 1.21% and 1.14% in the release run at commit 6e8409d; the clean rebuild's old grid read 6.13% and 5.90%, runs/, Top static IR drop) | whole runs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (fourth start, commit a200d1d, not signed off): 2,031 overflows after 10 congestion iterations, 439 router violations after six detailed-route iterations, 2,183 routing violations after the ECO round (whole run), 179 DRC markers, 74 shorts in LVS; release run at commit 6e8409d: 2,595 overflows, 2,852 router violations, 5,524 routing violations, 13,314 DRC markers; earlier: 30,096 and 14,022 router violations before the pin-access derating and density | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run with `--record` at commit 8ab146a, and in the release run at commits de2db80 and 6e8409d); top SIGNOFF FAIL, 20 passed (release run, commit 6e8409d, `--record`) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run with `--record` at commit 8ab146a, and in the release run at commits de2db80 and 6e8409d); top SIGNOFF FAIL, 21 passed (fourth start, commit a200d1d, `--record`; 20 passed in the release run at commit 6e8409d) | whole runs |
 
 The bank's figure marked "fresh clone" (IR) comes from `make handoff-bank` in a fresh clone of
 commit 4ea5387 and its whole run; the bank's other figures come from its closing rounds' whole run
-at commit 8ab146a and the release run. The top's figures marked "release run" and the flat ones
-come from `make signoff` in the release clone at commit 6e8409d (runs/, Release run of the current
-flow), which wrote the top's row of runs/signoff.csv; figures marked "clean rebuild" come from
+at commit 8ab146a and the release run. The top's figures marked "fourth start" and the flat ones
+come from `make signoff` and then `make signoff-top` in the release clone at commit a200d1d (runs/,
+Release run of the current flow, section Fourth start), which wrote the top's row of
+runs/signoff.csv; those marked "release run at commit 6e8409d" from its second start; figures marked "clean rebuild" come from
 `make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/, Clean rebuild by make signoff) and
-are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 1,165 s
-(6 passed) in a fresh clone of commit 2c5def9, at the lowest priority beside the top's flow (1,153 s at
-commit 03ae032 beside the bank's) (598 s
-on an idle machine at commit 4533053). The earlier runs are in `runs/`. Figures that rest
+are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 1,198 s
+(6 passed) in a fresh clone of commit 3835e08, at the lowest priority beside the top's flow (1,165 s at
+commit 2c5def9; 598 s on an idle machine at commit 4533053). The earlier runs are in `runs/`. Figures that rest
 on the fakeram and fakeregfile views are estimates, because those views are typical only.
 
 ## Layout of the repository
@@ -127,7 +126,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (1,165 s by `.ci/run` with an empty HOME in a fresh clone of commit 2c5def9 beside the top's flow; 598 s on an idle machine at commit 4533053) |
+| `make ci` | the test command: what CI runs on every landing (1,198 s by `.ci/run` with an empty HOME in a fresh clone of commit 3835e08 beside the top's flow; 598 s on an idle machine at commit 4533053) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -159,40 +158,37 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top does not route clean. With M2 to M4 derated for pin access and a placement density of
-  0.63, the detailed route ends at 2,852 router violations, and the ECO round's route at 5,537
-  (runs/, Release run of the current flow), most of them in the ROB's stretch of the west arm. A
-  third lie on the via stacks under the M7 straps; two cuts a stack halved the router's
-  violations in a scratch probe (runs/, Top rail via stacks), and that change waits until release
-  1.0 has been taken from the release run. Setup reads -349.4 ps on the extracted route, worst into
-  the low ROB macro's write data; a planned answer for long buses (repeaters at placed points along
-  the rings and arm) is not written yet.
-- The top's ECO round mends hold with buffers that it times without their wires, and legalization
-  can then place them far from their pins: in the release run one on an L2 fill port drives
-  68.9 fF, and the top reads -1,019.5 ps at SS where the round's repair had left -309.4 ps. Its
-  setup repair's bound (`-max_iterations 300`) does not count endpoints, as the top's ECO wrapper
-  said until this record; what it counts has not been read.
+- The top does not route clean. In the fourth start of the release run (commit a200d1d), with two
+  cuts a rail via stack, the detailed route ends at 439 router violations after six iterations,
+  but the ECO round destroys the wires of 1,401 nets and its route ends at 2,178 after five, with
+  2,183 in the whole run's routing check, 179 DRC markers and 74 LVS shorts, in the horizontal arm
+  and the west ring's output region (runs/, Release run of the current flow). The global route
+  leaves 2,031 overflows after its 10 congestion iterations.
+- Setup at the top: -341.0 ps at SS in the whole run. The worst path runs from `l2_fill_data[18]`
+  through its input buffer, which has stood 80 um east of its port and its loads since placement
+  and drives 74.4 fF; the same net holds the worst slew of the electrical miss (0.892 ns). Why
+  the ECO round's repair_design left it has not been traced. Beyond that net, 1,072 endpoints
+  miss; the route's extraction read -317.6 ps before the ECO round, worst into the low ROB macro's
+  write data, and a planned answer for long buses (repeaters at placed points along the rings and
+  arm) is not written yet. The ECO round's setup repair bound (`-max_iterations 300`) does not
+  count endpoints; what it counts has not been read.
+- The top's ECO round moves its new hold buffers onto their loads before legalization (39 of 244
+  stood more than 10 um from their goal, the farthest 23.4 um); it still times new nets without
+  their wires. Hold misses by 6.0 ps at FF in func and 11.8 ps at FF in shift.
+- The top's clocks: clock slew 82.6 ps at TT on four pins after the leaf split (pending row
+  `yambio_tl1:clocks`), insertion 672.0 ps against 595, skew 106.0 ps against 100 and tap spread
+  28.2 ps at SS against 20 (own checks).
 - A whole `make signoff` from a clean checkout takes longer than one working session: the bank
   took 4 h 28 min from synthesis to its views in the rebuild on a new machine (detailed route 70
   minutes, four ECO rounds 2 h 50 min, the first with two retries on pins without access), and
-  the top about five hours more (global-route stage 110 minutes, detailed route 48, the ECO round
-  about 40 with one retry). Each stage writes its database under a temporary name and is kept when
-  its inputs are unchanged, so the run goes on from its last finished stage, but a machine that is
-  replaced takes every stage with it.
-- Four top registers (`u_miss_arbiter/g_held[*].id_q[5]`) were unconstrained in the release run,
-  since the bank drives `miss_id[5]` from a tie cell and its timing views have no arc from that
-  pin (pending row `yambio_tl1:constrained`). The top's constraints now hold that pin at 0 by case
-  analysis; no whole run has read it yet.
+  the top about five and a half hours more in the fourth start (global-route stage 130 minutes,
+  detailed route 69, the ECO round 107 with one retry on a pin without access). Each stage writes
+  its database under a temporary name and is kept when its inputs are unchanged, so the run goes
+  on from its last finished stage, but a machine that is replaced takes every stage with it.
 - The bank passes with thin margins: hold +7.7 ps at FF, under the 10 ps that flat timing was seen
   to take from a block, and FF port register skew 3.7 ps inside its limit. The flow's stages before
   the closing rounds, and the top's ECO stages, still read the SDC before the parasitics, so their
   own reports misjudge the port paths by about 22 ps (runs/, Bank closing ECO rounds).
-- The top's other misses in the release run's whole run, each a row of `signoff/pending`: clock
-  slew at TT on 13 pins, slew on 146 pins and capacitance on 11, all at the ECO round's far hold
-  buffers, LVS (the merged GDS's bank cell is not drawn as in the bank's own GDS) and DRC
-  (13,314 markers, mostly M4 width and spacing in the channels). The top's IR drop now passes with the new grid (VDD 1.21%, VSS 1.14% against 1.5%).
-  Flat setup (-1,021.2 ps), insertion (669.9 ps), skew (105.5 ps) and tap spread at SS (27.6
-  ps) miss in the release run's own checks.
 - Surviving mutants. In the mutant runs at commit d526ac2 one survives, in the bank: the fill
   buffer's tag register loading on every cycle instead of on `fill_accept` (19 of 20 control
   mutants). The register is read only while its fill is pending or draining, when `fill_ready` is
