@@ -1,4 +1,6 @@
-# Top ECO round: the shared round (flow/scripts/eco.tcl) with its setup repair bounded.
+# Top ECO round: the shared round (flow/scripts/eco.tcl) with its setup repair bounded and limited
+# to threshold flavor swaps, slow routed wires split halfway, hold buffers moved onto their loads
+# and long clock leaves split.
 #
 # On the routed top, setup misses by about 400 ps at some 1,500 endpoints, and the shared round's
 # setup repair ran 75 minutes on extracted parasitics without ending its first 1,500 iterations
@@ -7,14 +9,33 @@
 # hold repair whole, and is the top's only ECO round; the bank keeps its four. The option does not
 # count endpoints: with 300, the release run's repair table reached iteration 1,776 and ended with
 # 1,014 of 1,492 endpoints failing (-349.4 to -309.4 ps).
+#
+# Setup repair only swaps threshold flavors. In the release run at commit a200d1d the round's setup
+# repair resized 261 cells up and swapped pins on 239, on top of 855 flavor swaps, and took the
+# extracted worst slack from -321.8 to -298.6 ps. Every resized cell changes its footprint and
+# every pin swap its nets, so their wires were destroyed and laid again, through the horizontal
+# arm: the round's route ended at 2,178 violations against the detailed route's 439, and the final
+# stage read -330.3 ps, worse than the extraction before repair. A flavor swap keeps the cell's
+# pins and place, so its wires stay.
 rename repair_timing repair_timing_stock
 proc repair_timing {args} {
-  if {"-setup" in $args && [info exists ::env(ECO_SETUP_ITERATIONS)]} {
-    lappend args -max_iterations $::env(ECO_SETUP_ITERATIONS)
-    puts "Setup repair bounded at $::env(ECO_SETUP_ITERATIONS) iterations"
+  if {"-setup" in $args} {
+    lappend args -sequence vt_swap
+    puts "Setup repair by threshold flavor swaps only"
+    if {[info exists ::env(ECO_SETUP_ITERATIONS)]} {
+      lappend args -max_iterations $::env(ECO_SETUP_ITERATIONS)
+      puts "Setup repair bounded at $::env(ECO_SETUP_ITERATIONS) iterations"
+    }
+    split_slow_wires
   }
   repair_timing_stock {*}$args
 }
+
+# The round's route runs six optimization iterations, as the top's detailed route does, not the
+# four that route.mk gives (which the clock tree stage on also reads, so it is set here). In the
+# release run at commit a200d1d its four left 2,921 and then 2,178 violations, a quarter fewer
+# each, at 9 to 11 minutes an iteration.
+set ::env(ECO_ROUTE_ITERATIONS) 6
 
 # Hold repair puts its buffers where the channels are full. With the legalizer's default search
 # (500 sites, 100 rows) the top's round failed on 14 of the 91 cells it had to place (DPL-0036,
@@ -117,11 +138,11 @@ proc load_group {inst} {
   return NULL
 }
 
-proc report_hold_buffer_moves {} {
+proc report_moves {{goals hold_buffer_goal} {what "moved hold buffers"} {where "load centre"}} {
   set far 0
   set worst 0
   set worst_name {}
-  dict for {name goal} $::hold_buffer_goal {
+  dict for {name goal} [set ::$goals] {
     set inst [$::block findInst $name]
     lassign [$inst getLocation] x y
     set distance [expr {double(abs($x - [lindex $goal 0]) + abs($y - [lindex $goal 1])) / [$::block getDbUnitsPerMicron]}]
@@ -133,8 +154,8 @@ proc report_hold_buffer_moves {} {
       set worst_name $name
     }
   }
-  puts [format "ECO: after legalization %d moved hold buffers stand over 10 um from their load centre, farthest %s at %.1f um" \
-    $far $worst_name $worst]
+  puts [format "ECO: after legalization %d %s stand over 10 um from their %s, farthest %s at %.1f um" \
+    $far $what $where $worst_name $worst]
 }
 
 # A pin that loses its access point in the round's route stops it (DRT-1231), and the next attempt
@@ -316,6 +337,91 @@ proc split_clock_leaves {} {
   puts "ECO: $split clock leaves split with $::clock_leaf_copies copies of their buffers"
 }
 
+# Slow routed wires
+# The round's repair_design times a net by wire load models (EST-0027 in the release run at commit
+# a200d1d), not by the routed wire that the extraction describes, and it left
+# u_rob/u_ram_low/place4245/A at 526.6 ps of slew and output6972/A at 529.3 ps: a BUFx16f drives a
+# long routed wire whose far end is slow, and on the worst ROB write path the wire alone took
+# 250 ps. A net whose loads read over three quarters of the slew limit at any corner gets a buffer
+# halfway between its driver and those loads, which take the buffer's output; each half of the
+# wire then has about a quarter of the whole wire's delay. Nets that a port drives and clock nets
+# are left to the repair and the tree.
+# The split comes after repair_design and before setup repair. The driver's net keeps its
+# extraction, which still holds the whole wire, so until the route lays the two halves the driver
+# is timed as slow as before; repair_design, which had the split nets before it, would resize the
+# drivers for that. Read on the routed database of the release run at commit a200d1d (a session of
+# its own), 220 of 225 such nets were split and the worst setup slack went from -317.6 to -285.8 ps
+# before any repair, with the driver's side still timed on the whole wire.
+set slow_wire_cell BUFx6f_ASAP7_75t_SL
+proc split_slow_wires {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set report [sta::redirect_string_end]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((VIOLATED|MET)\)} $report match limit]} {
+    error "ECO: no slew limit in the slew report:\n$report"
+  }
+  set threshold [expr {0.75 * $limit}]
+  set_max_transition $threshold [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set nets {}
+  foreach {match pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+    # A port in the list stands on a net that a port drives or loads; the repair keeps those.
+    set pin [get_pins -quiet $pin]
+    if {[llength $pin]} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set ::slow_wire_goal {}
+  set cell [lindex [get_lib_cells */$::slow_wire_cell] 0]
+  set dbu [$::block getDbUnitsPerMicron]
+  set splits 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} {
+      continue
+    }
+    set driver {}
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    set far {}
+    set x 0
+    set y 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $threshold} {
+        lappend far $pin
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+        incr x $px
+        incr y $py
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set bx [expr {($dx + $x / [llength $far]) / 2}]
+    set by [expr {($dy + $y / [llength $far]) / 2}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net $net -load_pins $far \
+      -buffer_name slow_wire$splits -net_name slow_wire_net$splits]]
+    $buffer setLocation $bx $by
+    dict set ::slow_wire_goal [$buffer getName] [list $bx $by]
+    puts [format "ECO: net %s split halfway, %d far loads on %s at (%.1f, %.1f) um" $name [llength $far] \
+      [$buffer getName] [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]]
+    incr splits
+  }
+  puts "ECO: $splits of [dict size $nets] nets with loads over $threshold (the slew report's unit) split halfway"
+}
+
 rename repair_design repair_design_stock
 proc repair_design {args} {
   split_clock_leaves
@@ -326,7 +432,10 @@ rename detailed_placement detailed_placement_stock
 proc detailed_placement {args} {
   move_hold_buffers
   detailed_placement_stock -max_displacement {2000 300} {*}$args
-  report_hold_buffer_moves
+  report_moves
+  if {[info exists ::slow_wire_goal]} {
+    report_moves slow_wire_goal "slow wire buffers" "halfway point"
+  }
 }
 
 source flow/scripts/eco.tcl
