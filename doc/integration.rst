@@ -7,14 +7,13 @@ around the block and what the delivered views contain. Port behaviour is
 specified in yambio-tl1 interface, and the block's structure in yambio-tl1
 plan.
 
-Figures below name the run that gave them. The routed figures of the top
-come from the release run's fourth start at commit a200d1d (runs: Release
-run of the current flow, section Fourth start), whose top is routed but not
-clean and not signed off; the port budget table's slacks are still those of
-the release run at commit 6e8409d, as its heading says; where neither run
-has a figure, the clean rebuild's of commit 49c9de4 (runs: Clean rebuild
-by make signoff) stands, which has the earlier RTL and top floorplan, and says
-so. The bank's figures and views come from the closed bank (runs: Bank closing
+Figures below name the run that gave them. The routed figures of the top,
+the port budget table's slacks among them, come from release 1.0, the release
+run's fifth start at commit 3e65c36 (runs: Release run of the current flow,
+section Fifth start), whose top is routed but not clean and not signed off;
+where that run has no figure, the clean rebuild's of commit 49c9de4 (runs:
+Clean rebuild by make signoff) stands, which has the earlier RTL and top
+floorplan, and says so. The bank's figures and views come from the closed bank (runs: Bank closing
 ECO rounds), which the release run read as it was built.
 
 Rules for the chip
@@ -133,21 +132,21 @@ is the insertion delay that the chip sees.
      - Run
    * - clock tree path of the top's Liberty view, least to most (no
        derate)
-     - 272.4 to 318.5
-     - 221.3 to 257.5
-     - 194.3 to 224.8
-     - fourth start, ``make handoff``
+     - 271.4 to 317.3
+     - 220.3 to 256.4
+     - 206.9 to 223.8 (max only, see below)
+     - release 1.0, ``make handoff``
    * - every flop of both levels, SS late with 5% OCV
-     - up to 672.0 (release run at commit 6e8409d: 564.4 to 669.9, top
-       flops 571.8 to 650.4)
+     - up to 670.8 (fourth start 672.0; release run at commit 6e8409d:
+       564.4 to 669.9, top flops 571.8 to 650.4)
      -
      -
-     - fourth start, ``make own-checks``
+     - release 1.0, ``make own-checks``
    * - tap buffer outputs and bank clock pins, SS late and FF early
-     - 301.2 to 329.4
+     - 300.1 to 329.7
      -
-     - 186.4 to 195.3
-     - fourth start, ``make clock-record``
+     - 185.5 to 195.4
+     - release 1.0, ``make clock-record``
    * - top flops, and bank flops through the bank's view (placement
        parasitics)
      - 504.5 to 595.4, banks to 597.7
@@ -155,10 +154,21 @@ is the insertion delay that the chip sees.
      - from 281.5
      - new floorplan, tree stage
 
-The limit is 595 ps from the pin to any flop. The fourth start misses it by
-77.0 ps (672.0 ps); the release run at commit 6e8409d missed it by 74.9 ps at
-the latest bank flop (``u_bank0``'s valid bits, 669.9 ps), with its top flops
-at up to 650.4 ps; the clean rebuild reached 781.6 ps.
+The top's Liberty views give some ``min_clock_tree_path`` values above the
+``max_clock_tree_path`` ones: the fall value at SS (501.8 ps) and both
+values at FF (325.6 ps rise, 341.0 ps fall, against a max of 206.9 and
+223.8 ps). The fourth start's views had the same at SS and in the FF fall
+value (507.7 and 341.6 ps), and a second session of the same command on the
+release's database wrote the same FF view again. The cause has not been
+traced, so the chip should take the block's early clock arrival from the
+clock record (185.5 ps at FF at the earliest bank pin) rather than from these
+values. The table above gives the values that lie in order.
+
+The limit is 595 ps from the pin to any flop. Release 1.0 misses it by
+75.8 ps (670.8 ps) and the fourth start by 77.0 ps (672.0 ps); the release
+run at commit 6e8409d missed it by 74.9 ps at the latest bank flop
+(``u_bank0``'s valid bits, 669.9 ps), with its top flops at up to 650.4 ps;
+the clean rebuild reached 781.6 ps.
 
 The chip's registers at the block's ports must be clocked to match the
 block's registers, because every port budget counts from the mean clock
@@ -228,8 +238,8 @@ the limit between the levels, since a bank cell sees the drop of both.
      - closed bank, its whole sign-off run in the release run
    * - top, as routed, two cuts a rail via stack
      - 1.5% (9.45 mV)
-     - 1.34%, 1.14%
-     - fourth start, top's whole sign-off run
+     - 1.34%, 1.14% (release 1.0; fourth start the same)
+     - release 1.0 and fourth start, top's whole sign-off run
    * - top, as routed, stacks as wide as the strap
      - 1.5% (9.45 mV)
      - 1.21%, 1.14%
@@ -358,14 +368,13 @@ trunk's 0.68 ps per um, so the allowance per um below is compared with it.
 The distances are from the new floorplan, from the bank's pins to the region
 that holds the top register. The slacks are the worst over the four copies,
 measured at the far side of each bank port in the flat timing of both levels
-with their extracted parasitics, as ``make own-checks`` of the release run
-at commit 6e8409d reports them by port group (``scripts/flat_timing.tcl``,
-functional mode, SS and FF; runs: Release run of the current flow). Over the
-whole boundary the worst there are setup -267.0 ps at SS (``fill_data`` into
-``u_bank2``) and +66.9 ps at FF, hold +20.2 ps at SS and +15.4 ps at FF. The
-fourth start's own checks read setup -175.1 ps at SS and +63.1 ps at FF,
-hold +21.2 ps at SS and +16.3 ps at FF over the whole boundary; the table
-has not been filled from them by port group. ``capture`` gives the same slacks as ``func`` at SS.
+with their extracted parasitics, as ``make own-checks`` of release 1.0
+reports them by port group (``scripts/flat_timing.tcl``, functional mode, SS
+and FF; runs: Release run of the current flow, section Fifth start). Over the
+whole boundary the worst there are setup -116.2 ps at SS (``breq_lanes`` into
+``u_bank3``) and +63.5 ps at FF, hold +20.8 ps at SS and +16.0 ps at FF (the
+fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
+6e8409d: -267.0, +66.9, +20.2 and +15.4 ps). ``capture`` gives the same slacks as ``func`` at SS.
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +385,8 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
      - ``func``, ``shift``, ``capture`` (ps)
      - Top register and distance
      - How the budget follows
-     - Flat SS setup, hold (ps), release run
-     - Flat FF setup, hold (ps), release run
+     - Flat SS setup, hold (ps), release
+     - Flat FF setup, hold (ps), release
    * - ``breq_valid``, ``breq_cmd``, ``breq_rob``, ``breq_lanes``,
        ``breq_tag``, ``breq_set``, ``breq_words``, ``breq_arg``
      - in
@@ -388,8 +397,8 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
      - 232 ps for 15 um leaves much room on the top's side, and the bank
        keeps 582 ps, which ``breq_valid`` needs to cross the bank to the
        PRQ's clock gate enables
-     - -3.2 (``breq_valid``, ``u_bank0``), +90.2 (``breq_cmd``, ``u_bank3``)
-     - +389.5 (``breq_valid``, ``u_bank0``), +44.6 (``breq_cmd``, ``u_bank3``)
+     - -116.2 (``breq_lanes``, ``u_bank3``), +93.1 (``breq_cmd``, ``u_bank3``)
+     - +310.1 (``breq_lanes``, ``u_bank3``), +45.1 (``breq_cmd``, ``u_bank3``)
    * - ``breq_credit``, ``breq_ready``
      - out
      - 400, 4,200, 400
@@ -399,8 +408,8 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
      - about 1.5 ps per um at 240 um after the setup, ahead of the credit
        counter's adder, and the reset hold's AND of the four ``breq_ready``
        ahead of its register
-     - -179.6 (``breq_ready``, ``u_bank1``), +349.7 (``breq_ready``, ``u_bank0``)
-     - +121.1 (``breq_ready``, ``u_bank1``), +192.0 (``breq_ready``, ``u_bank0``)
+     - -98.8 (``breq_ready``, ``u_bank3``), +337.6 (``breq_ready``, ``u_bank2``)
+     - +222.5 (``breq_ready``, ``u_bank3``), +194.3 (``breq_ready``, ``u_bank2``)
    * - ``bresp_valid``, ``bresp_rob``, ``bresp_lanes``, ``bresp_data``
      - out
      - 400, 4,200, 400
@@ -410,15 +419,15 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
      - far more than the wire needs, and the top spends it on
        ``bresp_valid``, which reaches a slot's clock gate enable and the
        next ``bresp_ready``
-     - +107.0 (``bresp_valid``, ``u_bank0``), +20.2 (``bresp_data``, ``u_bank1``)
-     - +443.8 (``bresp_valid``, ``u_bank0``), +15.4 (``bresp_data``, ``u_bank1``)
+     - +117.2 (``bresp_valid``, ``u_bank0``), +20.8 (``bresp_data``, ``u_bank1``)
+     - +447.8 (``bresp_valid``, ``u_bank0``), +16.0 (``bresp_data``, ``u_bank1``)
    * - ``bresp_ready``
      - in
      - 300, 4,200, 300
      - ``bresp_ready`` register of the response buffer, 1 to 11 um
      - as for ``breq_*``
-     - +73.1 (``u_bank3``), +263.8 (``u_bank0``)
-     - +389.7 (``u_bank3``), +139.2 (``u_bank0``)
+     - +114.5 (``u_bank2``), +302.2 (``u_bank1``)
+     - +429.9 (``u_bank0``), +164.7 (``u_bank2``)
    * - ``miss_valid``, ``miss_tag``, ``miss_set``, ``miss_id``
      - out
      - 400, 4,200, 400
@@ -427,15 +436,15 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
        of the centre), within 15 um for banks 0 and 1, about 140 um for
        banks 2 and 3
      - about 2.7 ps per um for the south banks after the setup
-     - +287.4 (``miss_valid``, ``u_bank2``), +192.4 (``miss_tag``, ``u_bank1``)
-     - +513.6 (``miss_id``, ``u_bank2``), +129.1 (``miss_tag``, ``u_bank1``)
+     - +227.9 (``miss_valid``, ``u_bank3``), +190.1 (``miss_tag``, ``u_bank0``)
+     - +472.1 (``miss_valid``, ``u_bank3``), +129.6 (``miss_tag``, ``u_bank3``)
    * - ``miss_ready``
      - in
      - 300, 4,200, 300
      - ``miss_ready`` register of the miss arbiter, same distances
      - about 1.7 ps per um for the south banks
-     - -8.4 (``u_bank3``), +340.4 (``u_bank1``)
-     - +395.1 (``u_bank3``), +138.6 (``u_bank1``)
+     - +8.6 (``u_bank3``), +371.1 (``u_bank1``)
+     - +416.7 (``u_bank3``), +148.8 (``u_bank0``)
    * - ``fill_valid``, ``fill_id``, ``fill_beat``, ``fill_data``
      - in
      - 450, 4,200, 450
@@ -447,8 +456,8 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
      - the largest input budget, because one register drives four banks:
        about 1.8 ps per um along the arms, and the bank keeps 432 ps for
        its fill buffer registers below the data channels
-     - -267.0 (``fill_data``, ``u_bank2``), +273.8 (``fill_data``, ``u_bank1``)
-     - +127.5 (``fill_data``, ``u_bank2``), +162.6 (``fill_data``, ``u_bank1``)
+     - -86.6 (``fill_data``, ``u_bank0``), +289.8 (``fill_data``, ``u_bank1``)
+     - +280.5 (``fill_data``, ``u_bank0``), +157.2 (``fill_data``, ``u_bank1``)
    * - ``fill_ready``
      - out
      - 400, 4,200, 400
@@ -457,8 +466,8 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
        distances
      - about 1.9 ps per um along the arms, less the OR and the gate
        enables' setup
-     - +18.5 (``u_bank0``), +345.9 (``u_bank1``)
-     - +378.7 (``u_bank0``), +179.5 (``u_bank3``)
+     - +15.5 (``u_bank3``), +332.2 (``u_bank0``)
+     - +391.3 (``u_bank3``), +176.8 (``u_bank1``)
    * - ``rst_n``
      - in
      - 300, 4,200, 300
@@ -466,8 +475,8 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
        region, west ring), about 40 um for banks 0 and 2, 270 um for banks
        1 and 3
      - about 0.86 ps per um for the east banks, just above the trunk's rate
-     - +11.5 (``u_bank3``), +407.3 (``u_bank0``)
-     - +412.6 (``u_bank3``), +177.2 (``u_bank0``)
+     - +106.9 (``u_bank3``), +300.8 (``u_bank0``)
+     - +465.7 (``u_bank3``), +133.3 (``u_bank0``)
    * - ``scan_in``
      - in
      - 555, 4,200, 555
@@ -476,15 +485,15 @@ has not been filled from them by port group. ``capture`` gives the same slacks a
      - the top's test budget of 455 ps at its pin plus 100 ps for the wire
        across the top, 0.4 ps per um for the east banks (in ``shift`` the
        top's 4,000 ps plus 200 ps)
-     - -79.9 (``u_bank1``), +157.7 (``u_bank3``)
-     - +119.2 (``u_bank1``), +84.9 (``u_bank0``)
+     - -99.8 (``u_bank3``), +175.0 (``u_bank2``)
+     - +114.6 (``u_bank3``), +79.0 (``u_bank2``)
    * - ``scan_out``
      - out
      - 555, 4,200, 555
      - the top's ``scan_out`` pins on the south edge, 130 to 225 um
      - as for ``scan_in``
-     - -77.9 (``u_bank0``), +288.2 (``u_bank1``)
-     - +66.9 (``u_bank1``), +166.7 (``u_bank1``)
+     - -52.4 (``u_bank1``), +288.7 (``u_bank1``)
+     - +63.5 (``u_bank1``), +165.9 (``u_bank0``)
    * - ``scan_en``, ``test_mode``
      - in
      - 555, 4,200, 555
@@ -511,22 +520,24 @@ router is fenced in the north ring. The budgets date from the first
 constraints (commit 4a579fd), before the top was placed, and were not changed
 since.
 
-In ``shift`` every setup slack across the boundaries of the release run
-exceeds 5.4 ns (5,413.9 ps at SS), and the worst hold across them is +77.2 ps
-at FF. The clock record (runs: Clock record) gives hold across each boundary
-from the top's view of the banks, with +21.2 ps at FF as its worst
+In ``shift`` every setup slack across the boundaries of release 1.0 exceeds
+5.3 ns (5,393.9 ps at SS), and the worst hold across them is +87.1 ps at FF.
+The clock record (runs: Clock record) gives hold across each boundary from
+the top's view of the banks, with +21.8 ps at FF as its worst
 (``u_bank1/bresp_data[69]`` into a response buffer slot).
 
-Setup misses across the boundary at SS: ``fill_data`` into ``u_bank2``
-(-267.0 ps, at the hold buffer ``u_bank2/hold4969`` behind the pin), ``breq_ready`` and
-``breq_credit`` out of ``u_bank1`` and ``u_bank3`` (-179.6 and -166.2 ps) into
-the reset hold and the coalescer's credit counters in the west ring, the test
-ports ``scan_in`` and ``scan_out`` (-79.9 and -77.9 ps), ``fill_id``
-(-19.3 ps), ``miss_ready`` (-8.4 ps) and ``breq_valid`` (-3.2 ps). None of them
-has been traced in the release run. In the current floorplan the coalescer's credit counters lie 160 to 240
-um from the banks' ``breq_credit`` pins, and the east banks' scan pins 250 um
-from the top's pins, where the 100 ps that the test budget allows for the wire
-cannot cover it at the trunk's rate.
+Setup misses across the boundary at SS in release 1.0: ``breq_lanes`` into
+``u_bank3`` (-116.2 ps, at the repeater ``u_bank3/wire4209`` behind the pin),
+the test input ``scan_in`` into ``u_bank3`` (-99.8 ps), ``breq_ready`` out of
+``u_bank3`` into the reset hold in the west ring (-98.8 ps), ``fill_data``
+into ``u_bank0`` (-86.6 ps, at the hold buffer ``u_bank0/hold4972``),
+``scan_out`` out of ``u_bank1`` (-52.4 ps), ``breq_credit`` out of
+``u_bank1`` into the coalescer's credit counters (-28.0 ps) and ``fill_beat``
+into ``u_bank2`` (-8.8 ps). None of them has been traced. In the current
+floorplan the coalescer's credit counters lie 160 to 240 um from the banks'
+``breq_credit`` pins, and the east banks' scan pins 250 um from the top's
+pins, where the 100 ps that the test budget allows for the wire cannot cover
+it at the trunk's rate.
 
 Hand-off views
 --------------

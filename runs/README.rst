@@ -874,6 +874,17 @@ fakeregfile views are estimates, because those views are typical only.
      - 179
      - 4,512.8
      - Release run of the current flow
+   * - same, fifth start, commit 3e65c36: ECO round with setup repair by
+       flavor swaps, slow wires split halfway, seven route iterations
+     - top
+     - whole run (``--record``)
+     - -343.9 (SS, sign-off; TNS and hold better, route worse)
+     - -128,400
+     - -12.0 (FF, shift)
+     - 4,009 routing violations, 64 LVS shorts
+     - 399
+     - 4,526.0
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
@@ -881,7 +892,9 @@ its whole run with ``--record`` and ``signoff run --release -j 4``, the top's
 the tree stage's own report with placement parasitics. In the fourth start
 the top's rows are the global-route stage's own report, the ECO round's
 reading of the route's extraction before its repair, and the whole run of
-``make signoff-top`` at commit a200d1d.
+``make signoff-top`` at commit a200d1d. The fifth start's row is the whole run inside ``make signoff`` at
+commit 3e65c36, which rebuilt only the top's ECO round and the stages after
+it; release 1.0 is taken from it.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

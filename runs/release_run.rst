@@ -366,3 +366,133 @@ behind it have a cause found in this run (an input buffer 80 um from its
 port and loads since placement) with no attempt at it yet, and the routing,
 DRC and LVS misses of the ECO round's route are five times those of the
 detailed route before it.
+
+Fifth start, commit 3e65c36
+---------------------------
+
+Commit 3e65c36 changes the top's ECO round alone (``flow/yambio_tl1/eco.tcl``),
+so ``make signoff`` in the release clone, started again at 16:28 after ``git
+pull``, kept every bank stage and every top stage up to the detailed route,
+and rebuilt the ECO round, the final stage, the views, the GDS and the whole
+run. The round's three changes each answer a finding of the fourth start:
+
+- setup repair by threshold flavor swaps only (``-sequence vt_swap``): the
+  fourth start's repair had resized 261 cells up and swapped pins on 239,
+  whose wires were destroyed and laid again, and its final stage read
+  -330.3 ps against -317.6 ps extracted before the round;
+- slow routed wires split halfway: a net whose loads read over three quarters
+  of the slew limit gets a BUFx6f halfway between its driver and those loads
+  (repair_design times the routed nets by wire load models and had left
+  526.6 ps of slew on the ROB's long data wires, where one wire took 250 ps
+  of the worst ROB write path);
+- six route iterations instead of four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Ended
+     - Result
+   * - ECO round (109 minutes, first attempt)
+     - 18:21
+     - extracted before it: setup -317.6 ps, hold -26.1 ps, as in the
+       fourth start; three clock leaves split; slew repair 26 buffers on 82
+       nets and 29 resized cells; 188 of 192 slow nets split halfway; setup
+       repair by flavor swaps on 1,050 cells, -288.4 to -288.6 ps (TNS
+       -142.8 to -116.3 ns, 949 of 1,427 endpoints left; the worst endpoint,
+       the high ROB macro's ``wmask_in[41]``, has no cell left to swap); 243
+       hold buffers at 451 endpoints and 38 delay cells (-5.1 ps left in the
+       round's own report); after legalization 43 hold buffers stand more
+       than 10 um from their load centre (farthest 23.4 um) and 90 of the
+       188 split buffers more than 10 um from their halfway point (farthest
+       69.1 um, where the halfway point fell on a macro); 743 new or changed
+       cells and the wires of 880 nets destroyed (755 and 1,401 in the
+       fourth start); route violations after iterations 0 to 6: 27,577;
+       8,172; 6,743; 5,214; 4,752; 4,381; 4,004 (fourth start: 23,070 to
+       2,178 after five), 96 minutes; no pin lost its access point
+   * - final stage, views and GDS merge
+     - 18:24
+     - the stage's own report: setup -333.1 ps (TNS -127.2 ns), hold
+       -3.1 ps (fourth start -330.3 ps, -156.6 ns, -6.9 ps)
+
+The top's whole run (``make signoff-top`` inside ``make signoff``,
+``--record``, runs/signoff.csv): SIGNOFF OPEN yambio_tl1 (not signed off): 22
+passed; open: routing, drc, lvs, slack, clocks, electrical. Against the fourth
+start:
+
+- slack: setup -343.9 ps at SS in func and capture (1,051 of 10,702
+  endpoints, TNS -128.4 ns; fourth start -341.0 ps, 1,072, -158.1 ns),
+  -179.9 ps at TT (39 endpoints), -104.8 ps at FF (2); output setup -73.8 ps
+  at ``l2_req_id[1]`` (22 of 215 outputs); hold -0.9 ps at FF on one
+  endpoint (``u_miss_arbiter/miss_ready[1]`` scan input; -6.0 ps before),
+  shift hold -2.2 ps at SS, -5.2 ps at TT and -12.0 ps at FF (61 endpoints,
+  ``req_addr[157]`` into the request input's payload). The ROB write path
+  that was second worst gains 53 ps (-327.0 to -273.7 ps). The worst path is
+  again an L2 fill data input, ``l2_fill_data[17]``: its input buffer
+  ``input6445`` (BUFx2) drives 74.0 fF at a 487 ps slew and the next gate
+  takes 387 ps. A session on the three databases read the buffer's net:
+  in the detailed route it holds 85.8 um of wire from the buffer to the fill
+  router's gate and the tree stage's hold buffer ``hold9333``; both rounds
+  replaced that hold buffer's cell (HB4xp67 by BUFx4), so the net was laid
+  again, over 171.7 um in the fourth start and 494.1 um in this one (251.5 um
+  of it on M7). The fourth start's worst, ``l2_fill_data[18]`` (``input6456``
+  and ``hold9372``), went the same way, from 88.3 um to 504.9 um. The
+  round's route, not the placement, makes these nets slow.
+- electrical: slew over 0.32 ns on 12 pins at SS (125 before), 8 at TT and
+  7 at FF, worst 0.857 ns at ``u_fill_router/_1695_/A2`` on the net above
+  and 0.851 ns at a split buffer's input (``slow_wire17112462/A``);
+  capacitance over the limit on one pin, ``u_crossbar/_1004_/Y`` 49.4 fF
+  against 46.1 fF (none before).
+- clocks: clock slew 87.3 ps at TT on five pins (82.6 ps on four before).
+  A session on the fourth start's final database traced the worst,
+  ``g_response[0].u_response_buffer/write_pointer``: it is the one flop on
+  the leaf net ``clknet_1_1__leaf_htree_tap_nw_regs``, 102 um from the leaf
+  buffer at (126.9, 137.7) um, whose other five loads are pad buffers beside
+  it. The round's leaf split takes only a leaf whose every load is a flop's
+  clock pin, so it left this one.
+- routing: 4,009 violations (2,183 before): 2,937 in the horizontal arm (y
+  120 to 150 um), 1,065 in the west ring (x under 14 um), mostly shorts and
+  end-of-line keep-outs on M2 to M4, around the ROB's select nets in the
+  arm and the output buffers in the west ring; of the 188 split buffers' halfway
+  points, 37 are in the arm and 74 in the west ring.
+- drc: 399 markers over 16 rules (179 over 11 before): M4.S.2 148, V4.S.1-2-3
+  46, M5.S.2 50, M5.S.1 36, M4.AUX.3 34, M4.S.1 20, M5.AUX.3 18, M6.S.1 12,
+  V3.S.2 10, V5.S.1-2-3 7, M6.S.2 6, M6.AUX.3 4, V6.S.1-2-3 4, M7.S.2 2,
+  V3.S.1 1, V3.W.1 1, all at the routing violations.
+- lvs: 64 shorts (74 before), VDD to VSS among them, at the routing
+  violations.
+
+It passes ``ir`` (VDD 1.34%), ``constrained`` (26 of 26) and every other check.
+
+``make clock-record`` (runs/clock_record.rst): tap buffer outputs and bank
+pins within 29.6 ps at SS (limit 20 ps) and 9.9 ps at FF; worst hold across
+a bank boundary +21.8 ps at FF (``u_bank1/bresp_data[69]``).
+
+``make own-checks``: 30 passed and 13 failed. Flat setup -346.3 ps at SS (func
+and capture) and -120.6 ps at FF; flat hold +5.2 ps at SS and -0.9 ps at FF
+in every mode; shift setup +4,576.2 ps at SS; across the bank boundaries
+setup -116.2 ps at SS (``breq_lanes`` into ``u_bank3``) and +63.5 ps at FF,
+hold +20.8 ps at SS and +16.0 ps at FF; insertion 670.8 ps (``u_bank0``'s
+valid bits) and skew 106.0 ps (from ``u_bank3``'s response queue at
+564.8 ps); tap spread 29.6 ps at SS and 9.9 ps at FF; SLVT share 20.10%
+(18.57% before, with 1,050 flavor swaps), hold-buffer area 3.17%; 25,850
+routed top cells.
+
+``signoff run --release`` at each level, each with its own ``--out`` beside
+the flow (the two commands of ``make release-check``, at ``-j 4``):
+
+- bank: SIGNOFF PASS tl1_bank: 28 passed; not applicable: lock, frozen,
+  antenna, rebuilt, levels, faults
+- top: SIGNOFF FAIL yambio_tl1 (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The round gained where it aimed, at the ROB write path (53 ps), the slew
+miss (125 to 12 pins), the setup TNS (-158.1 to -128.4 ns) and hold (-6.0 to
+-0.9 ps), and lost on the route: its splits lay 376 long nets again through
+the horizontal arm and the west ring, and the route ends at 4,009
+violations against 2,183. The worst setup path did not move, since its
+cause is the round's own route of a rebuilt fill data net.
+
+Release 1.0 is taken from this run at commit 3e65c36, not signed off at the
+top. The fourth start's route is cleaner, but the committed flow rebuilds
+this run's databases and not that one's. The README sums up each miss with
+its best figure, cause and attempts.

@@ -17,15 +17,15 @@ tl1_bank,wire_length_um,305923
 yambio_tl1,bench_cycles,3708
 yambio_tl1,bench_hit_latency_cycles,12
 yambio_tl1,bench_hit_quads_per_cycle,1
-yambio_tl1,cell_area_um2,4512.8
+yambio_tl1,cell_area_um2,4525.97
 yambio_tl1,core_area_um2,86375.4
 yambio_tl1,die_area_um2,87655
 yambio_tl1,excepted_endpoints,0
 yambio_tl1,exceptions,5
-yambio_tl1,hold_slack_ns,-0.011775
+yambio_tl1,hold_slack_ns,-0.011973
 yambio_tl1,period_ns,0.909
-yambio_tl1,power_mw,245.547
-yambio_tl1,setup_slack_ns,-0.340999
+yambio_tl1,power_mw,245.442
+yambio_tl1,setup_slack_ns,-0.343891
 yambio_tl1,synth_cells,17907
 yambio_tl1,timed_endpoints,32751
-yambio_tl1,wire_length_um,677614
+yambio_tl1,wire_length_um,672275

@@ -8,97 +8,93 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 1.1 GHz (909 ps) as a top level, `yambio_tl1`, with four copies of one hardened bank partition,
 `tl1_bank`, 35 SRAM macros in all.
 
+## Status: release 1.0
+
+Version 1.0 is taken from commit 3e65c36. The bank partition `tl1_bank` is signed off. The top
+level `yambio_tl1` is not: its misses are listed below, each with its best figure, its cause and
+the attempts at it, and each stays a row of `signoff/pending`. The release goes out from the
+release run's routed databases, as they are.
+
+The release run is `make signoff` in a fresh clone with an empty HOME, carried by `git pull` and
+8 threads a stage (runs/, Release run of the current flow). It was started from synthesis on a new
+machine at commit 03ae032. Its stages are kept while their inputs do not change, and over three
+sessions it ran to commit 3e65c36, which changed only the top's ECO round (section Fifth start).
+Every figure below comes from that run at commit 3e65c36 unless another run is named.
+
+| Level | Whole run (`make signoff`, `--record`) | `signoff run --release` |
+|---|---|---|
+| `tl1_bank` | SIGNOFF PASS tl1_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record | SIGNOFF PASS tl1_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults |
+| `yambio_tl1` | SIGNOFF OPEN yambio_tl1 (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record | SIGNOFF FAIL yambio_tl1 (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults |
+
+The two `--release` runs are the two commands of `make release-check`, each run alone at `-j 4`
+with its own `--out`, beside the flow. `make release-check` itself was not run as one command.
+
+What is signed off: the bank, with setup +7.8 ps at SS (+114.5 ps at FF), hold +14.0 ps at SS and
++7.7 ps at FF in every mode, no slew or capacitance miss, no router violation, DRC and LVS passing,
+and IR drop 0.63%. Its views are the ones the top was built with. What is not signed off: the top,
+and with it the flat timing over both levels and the top's clock targets. `make own-checks` reads 30 passed and 13 failed: flat setup -346.3 ps at SS and -120.6 ps at FF, flat hold +5.2 ps at SS and -0.9 ps at FF (in every mode), setup across the bank boundaries -116.2 ps at SS, insertion 670.8 ps, skew 106.0 ps and tap spread 29.6 ps at SS. The SLVT share (20.10%), hold-buffer area (3.17%), channels and the bank's utilization pass.
+
+Misses of the top, by row of `signoff/pending`:
+
+| Row | Best figure (run) | Cause | Attempts (runs/) |
+|---|---|---|---|
+| `yambio_tl1:slack`, `flat_timing` | setup -341.0 ps at SS, TNS -158.1 ns (fourth start, commit a200d1d); -343.9 ps, TNS -128.4 ns, hold -0.9 ps at FF and shift hold -12.0 ps at FF in the release (flat: setup -346.3 ps at SS, -120.6 ps at FF, hold -0.9 ps at FF) | the ECO round rebuilds the L2 fill data nets whose tree-stage hold buffer it resizes, and its route lays them again over up to 505 um of wire (86 um in the detailed route); behind them, the ROB write path at -273.7 ps and about a thousand endpoints on the long buses of the horizontal arm | Top cells and the ROB write path; Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top ECO round, GDS merge and the constant miss ID bit; Release run, fourth and fifth starts |
+| `yambio_tl1:electrical` | slew over 0.32 ns on 12 pins, capacitance on one pin at 49.4 fF against 46.1 fF (release); 125 slew pins and no capacitance miss in the fourth start | the same rebuilt fill data nets (0.857 ns), and split buffers that legalization put up to 69 um from their halfway point | Top ECO round, GDS merge and the constant miss ID bit; Release run, fourth start (hold buffers onto their loads) and fifth start (slow wires split halfway) |
+| `yambio_tl1:clocks` | clock slew 82.6 ps at TT on four pins (fourth start); 87.3 ps on five in the release, against 60 ps | one response-buffer flop 102 um from its leaf buffer, on a leaf whose other loads are pad buffers, which the ECO round's leaf split skips | Top-level clock tree; Top miss arbiter in the east arm and channel taps; Top ECO round, GDS merge and the constant miss ID bit |
+| `yambio_tl1:routing`, `drc`, `lvs` | 2,183 routing violations, 179 DRC markers and 74 shorts (fourth start); 4,009, 399 and 64 in the release | the ECO round's route: the detailed route before it ends at 439 violations, and the round destroys the wires of 880 to 1,401 nets in the horizontal arm and the west ring, whose global route had 2,031 overflows | Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top rail via stacks; Release run, fourth and fifth starts |
+| `clock_insertion`, `clock_skew`, `tap_spread_slow` | insertion 670.8 ps against 595 ps, skew 106.0 ps against 100 ps (release); tap spread 27.6 ps at SS against 20 ps (release run at commit 6e8409d), 29.6 ps in the release | both ends of the skew are bank flops, `u_bank3`'s response queue at 564.8 ps and `u_bank0`'s valid bits at 670.8 ps: the bank's own tree puts its flops 265 to 361 ps behind a bank pin that arrives at 300.1 to 309.7 ps; the latest tap point is the south-west tap buffer's output (329.7 ps), which drives 82.3 fF (the fourth start's SS path report; the release's reports give 9.2 to 27.6 fF at the other three taps) | Top-level clock tree; Top miss arbiter in the east arm and channel taps (five variants of the tree stage); Top write merger in the vertical arm |
+
+Figures that rest on the fakeram and fakeregfile views are estimates, because those views are
+typical only; every top path into or out of an SRAM macro is one of them.
+
+The release's top is a step back from the fourth start on the route and a step forward on timing.
+Its ECO round limits setup repair to flavor swaps and splits slow routed wires halfway. That gains
+53 ps on the ROB write path, takes the slew miss from 125 pins to 12, setup TNS from -158.1 to
+-128.4 ns and hold from -6.0 to -0.9 ps. The route gets worse, from 2,183 violations to 4,009,
+and the worst setup does not move. The release is taken from this run and not from the fourth
+start, whose route is cleaner, because `make` at commit 3e65c36 rebuilds this run's databases and
+the fourth start's flow is no longer the committed one. CI (`.ci/run` with an empty HOME, fresh
+clone of commit 3e65c36, at the lowest priority beside the flow) printed "ci: 6 passed, 0 failed"
+in 1,073 s.
+
 ![Routed top level](doc/images/yambio_tl1_routed.png)
 
-## Status
-
-The bank partition `tl1_bank` is signed off: its whole run reads SIGNOFF PASS (27 passed, run at
-commit 8ab146a on the databases of the record Bank closing ECO rounds), and it read the same twice
-in the release clone's `make signoff` (commits de2db80 and 6e8409d). Its two closing ECO rounds
-read the SDC again after the extraction, split four long select nets and move the late port
-registers onto a leaf buffer of their own: setup +7.8 ps at SS (+114.5 ps at FF), hold +14.0 ps at
-SS and +7.7 ps at FF, port register skew 41.8 ps, no slew or capacitance miss, no router
-violation, DRC and LVS pass, IR drop 0.63% (runs/signoff.csv). `signoff run --release` on it in
-the release clone reads SIGNOFF PASS (28 passed, commit 6e8409d).
-
-The release run (`make signoff` in a fresh clone with an empty HOME, carried by `git pull`, 8
-threads a stage) was started again from synthesis on a new machine at commit 03ae032 and ran over
-two sessions to commit a200d1d (runs/, Release run of the current flow, sections Rebuild on a new
-machine and Fourth start). Built from synthesis to its last ECO round in one run (4 h 28 min), the
-bank's whole run there reads SIGNOFF PASS tl1_bank (27 passed, twice) with every figure of
-runs/signoff.csv as before, to the last digit: setup +7.8 ps, hold +7.7 ps; `signoff run
---release` on it reads SIGNOFF PASS tl1_bank (28 passed).
-
-The top is not signed off, and release 1.0 has not been taken. In the same run the top was built
-from synthesis with two cuts a rail via stack, routed, and given its ECO round with hold buffers
-moved onto their loads and long clock leaves split. Its detailed route ended at 439 router
-violations after six iterations (2,852 in the release run at commit 6e8409d), and its ECO round's
-route at 2,178 after five, on its second attempt (the first stopped on a pin without access,
-DRT-1231). The GDS merge then stopped on its temporary output name; commit a200d1d fixes it, and
-`make signoff-top` in the same clone merged the GDS and ran the top's whole run. Its figures are
-below and in runs/signoff.csv; the figures of the release run at commit 6e8409d, before the
-changes of the records Top ECO round, GDS merge and the constant miss ID bit, and Top rail via
-stacks, are kept where they are named.
-
-The top's whole run (`make signoff-top`, commit a200d1d, `--record`) reads SIGNOFF FAIL yambio_tl1 (not signed off): 21 passed; failed: constrained; open: routing, drc, lvs, slack, clocks, electrical. Its one
-failure, `constrained`, is its pending row, which no longer had a miss: the case analysis on the
-banks' constant `miss_id[5]` constrains the four registers. The row is removed, and `signoff run
---only constrained` with its own `--out` then reads PASS constrained, 26 of 26 items passed (SIGNOFF PARTIAL, as a run of one check is). It now passes `ir` (VDD 1.34%,
-VSS 1.14% against 1.5%), and the bank cell of its merged GDS matches the bank's own GDS. Open, each
-a row of `signoff/pending`: slack (setup -341.0 ps at SS, -181.8 ps at TT, -109.1 ps at FF; hold
--6.0 ps at FF, shift hold -11.8 ps at FF), electrical (slew on 125 pins, worst 0.892 ns), both at
-their worst on one L2 fill port whose input buffer has stood 80 um from its port and its loads
-since placement; clock slew 82.6 ps at TT on four pins (196.8 ps on 13 before); routing (2,183
-violations, in the horizontal arm and the west ring's output region), LVS (74 shorts at those
-violations) and DRC (179 markers over 11 rules, in the west ring's output region and the horizontal arm: M4.S.2 92, M5.S.2 26, V4.S.1-2-3 15, M6.S.1 10, M4.AUX.3 8, V5.S.1-2-3 8, M4.S.1 6, M6.AUX.3 6, M7.S.2 4, M5.AUX.3 2, V6.S.1-2-3 2). Its clock record puts the tap buffers' outputs and the bank pins
-within 28.2 ps at SS (limit 20 ps) and 8.9 ps at FF, and the worst hold across a bank boundary at
-+22.0 ps (runs/, Clock record). Its own checks (`make own-checks`) read 30 passed and 13 failed: flat setup
--344.2 ps at SS and -124.7 ps at FF, flat hold +1.6 ps at SS and -6.0 ps at FF, insertion
-672.0 ps against 595, skew 106.0 ps against 100 and tap spread 28.2 ps at SS; the SLVT share
-(18.57%), hold-buffer area (3.18%), channels and the bank's utilization pass. `signoff run
---release` on the top reads SIGNOFF FAIL yambio_tl1 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, constrained (the last on the pending row that no longer had a miss, as in the whole run).
-
-The top level has every unit fenced next to its pins, banks and macros (plan, Top regions and
-layers), with the write merger in the vertical arm around the centre. Each miss is a row of
-`signoff/pending` (`yambio_tl1:*` and the own checks' rows). The RTL is frozen at commit 0a5bcbe,
-with later changes whose reasons are recorded (runs/, RTL freeze; Top RTL changes after the
-freeze). The picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the routed top of the
-release run's fourth start (commit a200d1d, after its ECO round, with the 2,183 routing violations
-still in it): the top's
-M2 to M7 wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
+The picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the release's routed top,
+with the 4,009 routing violations still in it. It shows the top's M2 to M7 wires over the four
+banks' abstracts, with the top's cells in the 12 um channels (grey).
 `doc/images/yambio_tl1_placed.png` is the placed top of the current floorplan (`make top-image` in
-a scratch clone of commit a225d67) and `doc/images/yambio_tl1_route_stage.png` its detailed route
-with the old derating (30,096 violations).
+a scratch clone of commit a225d67). `doc/images/yambio_tl1_route_stage.png` is its detailed route
+with the old derating (30,096 violations). Every unit of the top is fenced next to its pins, banks
+and macros (plan, Top regions and layers). The RTL is frozen at commit 0a5bcbe; the changes after
+it have their reasons recorded (runs/, RTL freeze; Top RTL changes after the freeze).
 
-| Target | Specification | Measured | Run |
+Targets of the specification:
+
+| Target | Specification | Measured (release run at commit 3e65c36 unless named) | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank (closing ECO rounds, whole run at commit 8ab146a): setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top (fourth start, commit a200d1d): setup -341.0 ps (SS), -181.8 ps (TT), -109.1 ps (FF), hold -6.0 ps (FF), shift hold -11.8 ps (FF) (release run at commit 6e8409d: setup -1,019.5 ps at SS); flat over both levels: setup -344.2 ps (SS), -124.7 ps (FF), hold +1.6 ps (SS), -6.0 ps (FF) | bank: whole run; top: whole run; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank: setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top: setup -343.9 ps (SS), -179.9 ps (TT), -104.8 ps (FF), hold -0.9 ps (FF), shift hold -12.0 ps (FF) (fourth start: -341.0 ps at SS; release run at commit 6e8409d: -1,019.5 ps); flat over both levels: setup -346.3 ps (SS), -120.6 ps (FF), hold +5.2 ps (SS), -0.9 ps (FF); across the bank boundaries setup -116.2 ps (SS) and +63.5 ps (FF), hold +20.8 ps (SS) and +16.0 ps (FF) | bank and top: whole runs; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
-| Partition utilization | 54% starting | 53.8% at the floorplan, 58.1% routed (release run); outline 147.312 x 123.120 um | `make own-checks` |
+| Partition utilization | 54% starting | 53.8% at the floorplan, 58.1% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed (closing rounds, commit 8ab146a); top 17,907 at synthesis and 25,671 routed (fourth start, commit a200d1d; 25,786 in the release run at commit 6e8409d, 21,701 and 28,689 in the clean rebuild); 133,299 routed over all levels | whole runs; `make top-netlist`, `make top-report` |
-| SLVT share | at most 25% of cells | bank 4.47% (closing rounds, commit 8ab146a), top 18.57% (fourth start) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Hold buffers | under 10% of cell area | bank 6.75% (closing rounds, commit 8ab146a), top 3.18% (fourth start) | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Insertion delay | at most 595 ps from the corner pin | 672.0 ps (fourth start; 669.9 ps in the release run at commit 6e8409d, 781.6 ps in the clean rebuild) | `make own-checks` |
-| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 106.0 ps; tap spread 28.2 ps at SS and 8.9 ps at FF over the tap buffers' outputs and the bank pins (fourth start; 105.5, 27.6 and 10.4 ps in the release run at commit 6e8409d, 299.8 and 26.0 ps in the clean rebuild) | `make own-checks`; `make clock-record` |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63% (fresh clone); top VDD 1.34%, VSS 1.14% against the top's 1.5% (fourth start, two cuts a rail via stack; 1.21% and 1.14% in the release run at commit 6e8409d; the clean rebuild's old grid read 6.13% and 5.90%, runs/, Top static IR drop) | whole runs |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top (clean rebuild): overflow 0 after 35 congestion iterations, 5,438 router violations left by the iteration cap, 51,603 DRC markers; top of the current floorplan (fourth start, commit a200d1d, not signed off): 2,031 overflows after 10 congestion iterations, 439 router violations after six detailed-route iterations, 2,183 routing violations after the ECO round (whole run), 179 DRC markers, 74 shorts in LVS; release run at commit 6e8409d: 2,595 overflows, 2,852 router violations, 5,524 routing violations, 13,314 DRC markers; earlier: 30,096 and 14,022 router violations before the pin-access derating and density | whole runs; stage logs |
-| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2 (the whole run of the top read 29 of 30) |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed; top 17,907 at synthesis and 25,850 routed (25,671 in the fourth start, 21,701 and 28,689 in the clean rebuild of earlier RTL) | whole runs; `make top-netlist`, `make top-report` |
+| SLVT share | at most 25% of cells | bank 4.47%, top 20.10% | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 6.75%, top 3.17% | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
+| Insertion delay | at most 595 ps from the corner pin | 670.8 ps (fourth start 672.0 ps, clean rebuild 781.6 ps) | `make own-checks` |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 106.0 ps; tap spread 29.6 ps at SS and 9.9 ps at FF over the tap buffers' outputs and the bank pins (fourth start: 106.0, 28.2 and 8.9 ps; release run at commit 6e8409d: 105.5, 27.6 and 10.4 ps) | `make own-checks`; `make clock-record` |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63%; top VDD 1.34%, VSS 1.14% against the top's 1.5% (two cuts a rail via stack; the clean rebuild's old grid read 6.13%, runs/, Top static IR drop) | whole runs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top: 2,031 overflows after 10 congestion iterations, 439 router violations after six detailed-route iterations, 4,009 routing violations after the ECO round, 399 DRC markers, 64 shorts in LVS (fourth start: 2,183, 179 and 74; clean rebuild of the earlier floorplan: 5,438 router violations, 51,603 DRC markers) | whole runs; stage logs |
+| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only lock,design,bench,coverage,mutants` at commit d526ac2; the mutants check passes in both whole runs |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run with `--record` at commit 8ab146a, and in the release run at commits de2db80 and 6e8409d); top SIGNOFF FAIL, 21 passed (fourth start, commit a200d1d, `--record`; 20 passed in the release run at commit 6e8409d) | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run) and 28 passed (`--release`); top SIGNOFF OPEN, 22 passed (whole run) and SIGNOFF FAIL, 23 passed (`--release`) | whole runs, `signoff run --release` |
 
-The bank's figure marked "fresh clone" (IR) comes from `make handoff-bank` in a fresh clone of
-commit 4ea5387 and its whole run; the bank's other figures come from its closing rounds' whole run
-at commit 8ab146a and the release run. The top's figures marked "fourth start" and the flat ones
-come from `make signoff` and then `make signoff-top` in the release clone at commit a200d1d (runs/,
-Release run of the current flow, section Fourth start), which wrote the top's row of
-runs/signoff.csv; those marked "release run at commit 6e8409d" from its second start; figures marked "clean rebuild" come from
-`make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/, Clean rebuild by make signoff) and
-are of the earlier RTL and floorplan. `make ci` (run by `.ci/run` with an empty HOME) took 1,198 s
-(6 passed) in a fresh clone of commit 3835e08, at the lowest priority beside the top's flow (1,165 s at
-commit 2c5def9; 598 s on an idle machine at commit 4533053). The earlier runs are in `runs/`. Figures that rest
-on the fakeram and fakeregfile views are estimates, because those views are typical only.
+The bank's figures are those of its whole run in the release run; they have been the same to the
+last digit since its closing rounds (whole run at commit 8ab146a, the release run at commits
+de2db80, 6e8409d, a200d1d and 3e65c36). runs/signoff.csv holds both levels' recorded figures
+from the release run at commit 3e65c36. The figures marked "fourth start" come from the same
+clone at commit a200d1d, those marked "release run at commit 6e8409d" from its second start, and
+those marked "clean rebuild" from `make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/,
+Clean rebuild by make signoff), of the earlier RTL and floorplan. The earlier runs are in `runs/`.
 
 ## Layout of the repository
 
@@ -126,7 +122,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (1,198 s by `.ci/run` with an empty HOME in a fresh clone of commit 3835e08 beside the top's flow; 598 s on an idle machine at commit 4533053) |
+| `make ci` | the test command: what CI runs on every landing (1,073 s by `.ci/run` with an empty HOME in a fresh clone of commit 3e65c36 beside the top's flow; 598 s on an idle machine at commit 4533053) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -136,7 +132,7 @@ package `rumur` for `make model`.
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
 | `make bank-final bank-gds` | bank through the clock tree, routing, four ECO rounds on the routed database (hold, setup and slew; setup and slew on the first round's wires; the closing round on the SDC read after the extraction; hold) and extraction to GDS |
-| `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (slew, setup repair with `-max_iterations 300`, hold) and extraction to GDS with the bank's layout merged in |
+| `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (long clock leaves split, slew repair, slow routed wires split halfway, setup repair by threshold flavor swaps with `-max_iterations 300`, hold repair with the buffers moved onto their loads, six route iterations) and extraction to GDS with the bank's layout merged in |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of both levels in `build/handoff/`, with a README in each level's folder |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (figures into `runs/signoff.csv`), the clock record, the own checks and the scan shift simulation |
@@ -158,31 +154,41 @@ rebuild of every level from a clean checkout by `make signoff`.
 
 Open:
 
-- The top does not route clean. In the fourth start of the release run (commit a200d1d), with two
-  cuts a rail via stack, the detailed route ends at 439 router violations after six iterations,
-  but the ECO round destroys the wires of 1,401 nets and its route ends at 2,178 after five, with
-  2,183 in the whole run's routing check, 179 DRC markers and 74 LVS shorts, in the horizontal arm
-  and the west ring's output region (runs/, Release run of the current flow). The global route
-  leaves 2,031 overflows after its 10 congestion iterations.
-- Setup at the top: -341.0 ps at SS in the whole run. The worst path runs from `l2_fill_data[18]`
-  through its input buffer, which has stood 80 um east of its port and its loads since placement
-  and drives 74.4 fF; the same net holds the worst slew of the electrical miss (0.892 ns). Why
-  the ECO round's repair_design left it has not been traced. Beyond that net, 1,072 endpoints
-  miss; the route's extraction read -317.6 ps before the ECO round, worst into the low ROB macro's
-  write data, and a planned answer for long buses (repeaters at placed points along the rings and
-  arm) is not written yet. The ECO round's setup repair bound (`-max_iterations 300`) does not
-  count endpoints; what it counts has not been read.
-- The top's ECO round moves its new hold buffers onto their loads before legalization (39 of 244
-  stood more than 10 um from their goal, the farthest 23.4 um); it still times new nets without
-  their wires. Hold misses by 6.0 ps at FF in func and 11.8 ps at FF in shift.
-- The top's clocks: clock slew 82.6 ps at TT on four pins after the leaf split (pending row
-  `yambio_tl1:clocks`), insertion 672.0 ps against 595, skew 106.0 ps against 100 and tap spread
-  28.2 ps at SS against 20 (own checks).
+- The top does not route clean. The detailed route ends at 439 router violations after six
+  iterations, but the ECO round lays many nets again. Its route ends at 4,004 violations in the
+  release (2,178 in the fourth start) after the round destroyed the wires of 880 nets (1,401
+  before), and the whole run counts 4,009 routing violations, 399 DRC markers and 64 LVS shorts, in
+  the horizontal arm and the west ring (runs/, Release run of the current flow, section Fifth
+  start). The global route leaves 2,031 overflows after its 10 congestion iterations.
+- Setup at the top: -343.9 ps at SS in the whole run. The worst paths run from the L2 fill data
+  ports, whose nets the ECO round rebuilds when it resizes their tree-stage hold buffer (HB4xp67
+  to BUFx4). Its route then lays them over up to 505 um of wire, 252 um of it on M7, where the
+  detailed route had 86 um. Behind them come the ROB write path at -273.7 ps and about a thousand
+  endpoints on the long buses of the horizontal arm. The ECO round's setup repair bound
+  (`-max_iterations 300`) does not count endpoints, and what it counts has not been read. The slow
+  wire splits stand up to 69 um from their halfway point where that point falls on a macro.
+- The top's ECO round moves its new hold buffers onto their loads before legalization (43 of 243
+  stood more than 10 um from their goal, the farthest 23.4 um). It still times new nets without
+  their wires. Hold misses by 0.9 ps at FF in func and 12.0 ps at FF in shift.
+- The top's clocks: clock slew 87.3 ps at TT on five pins, at a response-buffer flop 102 um from
+  its leaf buffer on a leaf that the round's split skips (pending row `yambio_tl1:clocks`).
+  Insertion is 670.8 ps against 595, skew 106.0 ps against 100, and tap spread 29.6 ps at SS
+  against 20 (own checks).
+- The top's Liberty views give some `min_clock_tree_path` values above the `max_clock_tree_path`
+  ones (SS fall 501.8 ps; FF 325.6 and 341.0 ps against a max of 206.9 and 223.8 ps). The fourth
+  start's views had the same at SS and in the FF fall value, and a second session of the same
+  command wrote the same FF view again. The cause has not been traced; doc/integration.rst tells
+  the chip to take the early clock arrival from the clock record.
+- The ECO round's leaf split skips a leaf that also drives pad buffers, and the clock slew miss
+  sits on such a leaf. The ECO round also rebuilds a fill data net when it resizes the tree
+  stage's hold buffer on it, and the route then lays the net 5.8 times as long. Neither has an
+  attempt yet.
 - A whole `make signoff` from a clean checkout takes longer than one working session: the bank
   took 4 h 28 min from synthesis to its views in the rebuild on a new machine (detailed route 70
   minutes, four ECO rounds 2 h 50 min, the first with two retries on pins without access), and
   the top about five and a half hours more in the fourth start (global-route stage 130 minutes,
-  detailed route 69, the ECO round 107 with one retry on a pin without access). Each stage writes
+  detailed route 69, the ECO round 107 with one retry on a pin without access; 109 minutes without
+  a retry at commit 3e65c36). Each stage writes
   its database under a temporary name and is kept when its inputs are unchanged, so the run goes
   on from its last finished stage, but a machine that is replaced takes every stage with it.
 - The bank passes with thin margins: hold +7.7 ps at FF, under the 10 ps that flat timing was seen
