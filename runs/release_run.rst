@@ -399,8 +399,8 @@ run. The round's three changes each answer a finding of the fourth start:
        fourth start; three clock leaves split; slew repair 26 buffers on 82
        nets and 29 resized cells; 188 of 192 slow nets split halfway; setup
        repair by flavor swaps on 1,050 cells, -288.4 to -288.6 ps (TNS
-       -142.8 to -116.3 ns, 949 of 1,427 endpoints left; the worst endpoint,
-       the high ROB macro's ``wmask_in[41]``, has no cell left to swap); 243
+       -142.8 to -116.3 ns, 949 of 1,427 endpoints left; the swaps did not
+       improve the worst endpoint, the high ROB macro's ``wmask_in[41]``); 243
        hold buffers at 451 endpoints and 38 delay cells (-5.1 ps left in the
        round's own report); after legalization 43 hold buffers stand more
        than 10 um from their load centre (farthest 23.4 um) and 90 of the
@@ -437,7 +437,17 @@ start:
   again, over 171.7 um in the fourth start and 494.1 um in this one (251.5 um
   of it on M7). The fourth start's worst, ``l2_fill_data[18]`` (``input6456``
   and ``hold9372``), went the same way, from 88.3 um to 504.9 um. The
-  round's route, not the placement, makes these nets slow.
+  round's route, not the placement, makes these nets slow. A scratch session
+  (scripts of commit 3e65c36) ran the round's repair steps on the route's
+  database and printed the two hold buffers' cells after each: HB4xp67_R
+  after the slew repair, BUFx4_SL after the setup repair by flavor swaps
+  (1,050 cells swapped, as in the round), and the same after hold repair.
+  The swap takes a hold buffer to a cell that the round's footprint test
+  counts as changed, so its nets lose their wires. It also takes away the
+  delay that the buffer was placed for. The route's database holds 1,139
+  HB4xp67_R hold buffers and no BUFx4_SL; after the round, 1,166 HB4xp67_R
+  and 216 BUFx4_SL (``make own-checks``, cells report), so the swap took 216
+  of the tree stage's hold buffers, and the round's 243 new ones came after it.
 - electrical: slew over 0.32 ns on 12 pins at SS (125 before), 8 at TT and
   7 at FF, worst 0.857 ns at ``u_fill_router/_1695_/A2`` on the net above
   and 0.851 ns at a split buffer's input (``slow_wire17112462/A``);

@@ -10,7 +10,7 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 
 ## Status: release 1.0
 
-Version 1.0 is taken from commit 3e65c36. The bank partition `tl1_bank` is signed off. The top
+Version 1.0 is taken from commit 3e65c36, and tag v1.0 marks the commit that records it. The bank partition `tl1_bank` is signed off. The top
 level `yambio_tl1` is not: its misses are listed below, each with its best figure, its cause and
 the attempts at it, and each stays a row of `signoff/pending`. The release goes out from the
 release run's routed databases, as they are.
@@ -38,7 +38,7 @@ Misses of the top, by row of `signoff/pending`:
 
 | Row | Best figure (run) | Cause | Attempts (runs/) |
 |---|---|---|---|
-| `yambio_tl1:slack`, `flat_timing` | setup -341.0 ps at SS, TNS -158.1 ns (fourth start, commit a200d1d); -343.9 ps, TNS -128.4 ns, hold -0.9 ps at FF and shift hold -12.0 ps at FF in the release (flat: setup -346.3 ps at SS, -120.6 ps at FF, hold -0.9 ps at FF) | the ECO round rebuilds the L2 fill data nets whose tree-stage hold buffer it resizes, and its route lays them again over up to 505 um of wire (86 um in the detailed route); behind them, the ROB write path at -273.7 ps and about a thousand endpoints on the long buses of the horizontal arm | Top cells and the ROB write path; Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top ECO round, GDS merge and the constant miss ID bit; Release run, fourth and fifth starts |
+| `yambio_tl1:slack`, `flat_timing` | setup -341.0 ps at SS, TNS -158.1 ns (fourth start, commit a200d1d); -343.9 ps, TNS -128.4 ns, hold -0.9 ps at FF and shift hold -12.0 ps at FF in the release (flat: setup -346.3 ps at SS, -120.6 ps at FF, hold -0.9 ps at FF) | the ECO round's setup repair swaps the tree-stage hold buffers on the L2 fill data nets from HB4xp67_R to BUFx4_SL, so those nets are laid again, over up to 505 um of wire (86 um in the detailed route); behind them, the ROB write path at -273.7 ps and about a thousand endpoints on the long buses of the horizontal arm | Top cells and the ROB write path; Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top ECO round, GDS merge and the constant miss ID bit; Release run, fourth and fifth starts |
 | `yambio_tl1:electrical` | slew over 0.32 ns on 12 pins, capacitance on one pin at 49.4 fF against 46.1 fF (release); 125 slew pins and no capacitance miss in the fourth start | the same rebuilt fill data nets (0.857 ns), and split buffers that legalization put up to 69 um from their halfway point | Top ECO round, GDS merge and the constant miss ID bit; Release run, fourth start (hold buffers onto their loads) and fifth start (slow wires split halfway) |
 | `yambio_tl1:clocks` | clock slew 82.6 ps at TT on four pins (fourth start); 87.3 ps on five in the release, against 60 ps | one response-buffer flop 102 um from its leaf buffer, on a leaf whose other loads are pad buffers, which the ECO round's leaf split skips | Top-level clock tree; Top miss arbiter in the east arm and channel taps; Top ECO round, GDS merge and the constant miss ID bit |
 | `yambio_tl1:routing`, `drc`, `lvs` | 2,183 routing violations, 179 DRC markers and 74 shorts (fourth start); 4,009, 399 and 64 in the release | the ECO round's route: the detailed route before it ends at 439 violations, and the round destroys the wires of 880 to 1,401 nets in the horizontal arm and the west ring, whose global route had 2,031 overflows | Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top rail via stacks; Release run, fourth and fifth starts |
@@ -149,8 +149,10 @@ shifts a pattern through its eight scan chains, and runs `signoff run --early` o
 Done so far: scan chains with lockup latches at the top and the two-level shift simulation, the
 bank's clock tree with early macro clocks, the top's H-tree stage, routing, GDS and hand-off views
 of both levels, a whole signoff run of each level, the own checks on both routed levels, the clock
-record of the routed top, the miss arbiter's output queue, coverage in CI, RTL freeze, and a
-rebuild of every level from a clean checkout by `make signoff`.
+record of the routed top, the miss arbiter's output queue, coverage in CI, RTL freeze, a
+rebuild of every level from a clean checkout by `make signoff`, and release 1.0, signed off at the
+bank and not at the top. The release run was carried over three sessions by its kept stages, and
+no uninterrupted `make signoff` from an empty build folder has run within one session.
 
 Open:
 
@@ -161,9 +163,11 @@ Open:
   the horizontal arm and the west ring (runs/, Release run of the current flow, section Fifth
   start). The global route leaves 2,031 overflows after its 10 congestion iterations.
 - Setup at the top: -343.9 ps at SS in the whole run. The worst paths run from the L2 fill data
-  ports, whose nets the ECO round rebuilds when it resizes their tree-stage hold buffer (HB4xp67
-  to BUFx4). Its route then lays them over up to 505 um of wire, 252 um of it on M7, where the
-  detailed route had 86 um. Behind them come the ROB write path at -273.7 ps and about a thousand
+  ports. The ECO round's setup repair, limited to flavor swaps, still takes the tree stage's
+  hold buffers on them from HB4xp67_R to BUFx4_SL, which the round counts as a changed cell, so
+  their nets lose their wires. Its route then lays them over up to 505 um of wire, 252 um of it on
+  M7, where the detailed route had 86 um. The swap took 216 of the tree stage's 1,139 hold buffers,
+  and it also takes away the delay they were placed for. Behind them come the ROB write path at -273.7 ps and about a thousand
   endpoints on the long buses of the horizontal arm. The ECO round's setup repair bound
   (`-max_iterations 300`) does not count endpoints, and what it counts has not been read. The slow
   wire splits stand up to 69 um from their halfway point where that point falls on a macro.
@@ -180,9 +184,10 @@ Open:
   command wrote the same FF view again. The cause has not been traced; doc/integration.rst tells
   the chip to take the early clock arrival from the clock record.
 - The ECO round's leaf split skips a leaf that also drives pad buffers, and the clock slew miss
-  sits on such a leaf. The ECO round also rebuilds a fill data net when it resizes the tree
-  stage's hold buffer on it, and the route then lays the net 5.8 times as long. Neither has an
-  attempt yet.
+  sits on such a leaf. The setup repair's swap of hold buffers to BUFx4_SL rebuilds the fill data
+  nets, and the route then lays them 5.8 times as long. A scratch session that ran the round's repair steps on the route's
+  database showed the swap after setup repair and not after the slew repair. Neither has an attempt yet; keeping the hold buffers out of setup repair, as the
+  bank's closing round keeps its delay cells, is the next one.
 - A whole `make signoff` from a clean checkout takes longer than one working session: the bank
   took 4 h 28 min from synthesis to its views in the rebuild on a new machine (detailed route 70
   minutes, four ECO rounds 2 h 50 min, the first with two retries on pins without access), and
