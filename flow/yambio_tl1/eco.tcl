@@ -16,7 +16,11 @@
 # every pin swap its nets, so their wires were destroyed and laid again, through the horizontal
 # arm: the round's route ended at 2,178 violations against the detailed route's 439, and the final
 # stage read -330.3 ps, worse than the extraction before repair. A flavor swap keeps the cell's
-# pins and place, so its wires stay.
+# pins and place, so its wires stay, but not for the hold buffers: the swap also takes HB4xp67_R
+# to BUFx4_SL, which the round counts as a changed cell (footprint, flow/scripts/eco.tcl). In the
+# release run at commit 3e65c36 it took 216 of the tree stage's 1,139 hold buffers so, and their
+# fill data nets were laid again over up to 494 um against 86 um (runs/, Release run of the
+# current flow, section Fifth start).
 rename repair_timing repair_timing_stock
 proc repair_timing {args} {
   if {"-setup" in $args} {
