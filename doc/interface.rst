@@ -240,7 +240,9 @@ whose lanes name the same word gets that word in each lane. The texels are the
 memory contents that the L2 returned for the line, whatever the order of the
 fills. ``tex_valid`` is low during reset. ``tex_ready`` may stay low for any
 number of cycles. The ROB then fills and ``req_ready`` falls, but no request is
-lost and misses keep being served.
+lost and misses keep being served. With ``tex_ready`` low from an idle start,
+133 quads are accepted: 128 in the ROB, three in the texel output buffer and
+two in the request input.
 
 L2 port
 -------
@@ -248,13 +250,20 @@ L2 port
 A miss sends one request ``(l2_req_line, l2_req_id)``. The ID is
 ``{bank, PRQ index}`` and stays in use until the bank has answered every
 request that waits on the line, so at most one request per ID is outstanding.
-The L2 may return fills in any order. Each fill is two beats, beat 0 first,
-with no other fill's beat between them, and both carry the same
-``l2_fill_id``. Gaps between the beats are allowed. A fill whose ID has no
-outstanding request when its beat 0 is taken is accepted and dropped. Once the
-request for an ID is out, a fill for that ID is taken as its answer. ``l2_fill_ready`` can fall between
-fills while the bank of the next fill is still answering from its fill buffer,
-and it falls only between beat 1 of one fill and beat 0 of the next.
+The L2 returns exactly one fill per request, in any order. Each fill is two
+beats, beat 0 first, with no other fill's beat between them, and both carry the
+same ``l2_fill_id``. Gaps between the beats are allowed. A request is
+outstanding from its transfer on ``l2_req_*`` until beat 0 of a fill for its
+ID is taken. A fill whose ID has an outstanding request when its beat 0 is
+taken is that request's answer. Every other fill, such as one for a miss
+whose request is still waiting at the miss port or has not yet been offered
+there, is accepted and dropped, both beats, and the request's own fill answers
+it once it is out. While the top holds a fill for a bank that is still
+answering from its fill buffer, ``l2_fill_ready`` is low for fills of every
+bank. This lasts while lookups of the line just filled keep arriving at that
+bank. A quad that waits at the ROB head for a held fill ends it by filling the
+ROB. ``l2_fill_ready`` falls only between beat 1 of one fill and beat 0 of the
+next.
 
 The miss port sends requests for one bank in the order of its primary misses
 and serves the four banks round-robin. While misses of two or more banks are
@@ -385,7 +394,10 @@ the ROB head or reset. Reference writes, flag clears and comparisons take
 effect in request order. A reference write right behind an end-of-tile quad
 does not change that quad's comparison, and a flag clear right behind a
 mismatching end-of-tile quad leaves the flag low. In that last case the flag is
-high for the one cycle between the two updates.
+high for the one cycle between the two updates. A quad leaves the ROB head
+into the texel output buffer, which holds three quads, so a comparison can act
+before the texel transfers of its end-of-tile quad and of up to two older
+quads, and a flag clear before those of up to two older quads.
 
 .. list-table:: Configuration state
    :header-rows: 1
@@ -535,7 +547,7 @@ miss addresses and IDs.
      - 8
      - the bank's eight scan chains
 
-The top holds ``PRQ_DEPTH`` credits for each bank after reset and spends one on
+The top holds ``PRQ_DEPTH`` (24) credits for each bank after reset and spends one on
 every ``breq_valid``. The bank returns a credit, one per cycle at most, for
 each PRQ entry that it frees, so a request always finds a free PRQ entry.
 ``breq_ready``, ``breq_credit``, ``bresp_*``, ``miss_*`` outputs and
@@ -623,7 +635,10 @@ Miss handling
    miss queue, to be sent on the miss port.
 3. A fill is kept only if, when its beat 0 is accepted, its ID names a primary
    that has been sent on the miss port and has no fill yet. Beat 1 follows
-   the decision made at beat 0. Any other fill is accepted and dropped.
+   the decision made at beat 0. Any other fill is accepted and dropped. Inside
+   the block the top passes a bank only the fills that answer an outstanding
+   request at the L2 port (L2 port), so a primary whose request still waits
+   in the top's miss arbiter gets no fill.
 4. When beat 1 arrives the fill takes a slot. Lookups with an earlier slot see
    the old line in both macros, lookups with a later slot see the new one.
 5. After the fill's slot, every entry waiting on the ID, the primary itself
@@ -684,7 +699,11 @@ Where requests meet
    * - configuration packets and tiles in flight
      - configuration acts in request order relative to every quad
    * - two fills for one ID
-     - the second is dropped
+     - the second is dropped if its beat 0 is taken before the ID is sent
+       again
+   * - a fill for an ID whose request waits at the miss port or has not been
+       offered there
+     - accepted and dropped; the request's own fill answers it once it is out
    * - ``l2_req_ready`` low
      - misses queue in their banks; hits keep flowing until the ROB head waits
        on a miss and the ROB fills

@@ -42,8 +42,8 @@ The whole block is about 106,000 cells and 35 macros. The top was first
 estimated at 16,000 cells. Its synthesized netlist has 17,907, broken down by
 unit under Units below, and we keep that size rather than give up function to
 reach the estimate. The pending-request queue depth per bank (``PRQ_DEPTH``)
-sets the size of the partition. We plan 16 entries, and any depth from 8 to
-32 is acceptable. Each level has its own
+sets the size of the partition. Any depth from 8 to 32 is acceptable, and the
+block is built with 24. Each level has its own
 sign-off configuration (``tl1_bank`` and ``yambio_tl1``), which includes the
 locked limits of the same name.
 

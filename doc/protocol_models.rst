@@ -12,14 +12,19 @@ part of CI.
 Message model
 -------------
 
-``formal/tl1_messages.m`` holds two banks and the L2. Each bank has three PRQ
-entries, two lines, one set of one way, its miss queue and its fill buffer. A
-lookup is one step at this level: it hits, or it becomes a primary or a
-secondary miss. The L2 takes each miss with the ID {bank, PRQ index} and
-answers the misses in any order, each with two beats. It may also send a stray
-fill for an ID that has no request. Reset clears the banks together with the
-L2 port. Every other rule is one message or one table action (miss sent, beat
-taken, fill slot, drain, release, parity error).
+``formal/tl1_messages.m`` holds two banks, the top's miss arbiter and fill
+filter, and the L2. Each bank has three PRQ entries, two lines, one set of one
+way, its miss queue and its fill buffer. A lookup is one step at this level: it
+hits, or it becomes a primary or a secondary miss. A miss that the bank sends
+waits in the top's miss arbiter until the L2 takes it with the ID {bank, PRQ
+index}, in any order over the waiting misses. The L2 answers its requests in
+any order, each with two beats. It may also send a stray fill for an ID that
+has no request at the L2, also while the miss for that ID waits in the top.
+The top passes a fill on to its bank only if its ID has a request outstanding
+at the L2 port when its beat 0 is taken, and drops every other fill with its
+beat 1. Reset clears the banks and the top together with the L2 port. Every
+other rule is one message or one table action (miss sent, request
+transferred, beat taken, fill slot, drain, release, parity error).
 
 The model checks that every answer, from a hit or a drain, carries the data of
 its own line, that a secondary waits only on a live primary of its line, and
@@ -92,11 +97,14 @@ Results
 -------
 
 ``formal/run_models.sh`` builds each configuration in ``build/formal/``,
-runs it with two threads and a limit of 300 s, and fails on any error,
+runs it with four threads and a limit of 600 s, and fails on any error,
 failed invariant, deadlock, failed liveness or time-out. Each variant sets
-one flag in the model and must end in the counterexample named below. The
-times are from one run of the whole script on the development machine, with
-other work running, and the whole script took 4.5 minutes.
+one flag in the model and must end in the counterexample named below; the
+three that break a bank rule also turn the top's arbiter and filter off
+(banks alone). The
+times are from one run of the whole script (``make model`` at the commit that
+added the top's arbiter and filter to the message model) on the development
+machine, with other work running, and the whole script took about 5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -107,48 +115,54 @@ other work running, and the whole script took 4.5 minutes.
      - Time
      - Outcome
    * - ``messages``
-     - two banks, three entries, two lines each
-     - 2,924,910
-     - 114 s
+     - two banks, three entries, two lines each, the top's arbiter and
+       filter
+     - 6,364,246
+     - 179 s
      - pass
    * - ``messages-free-primary-first``
-     - ``FreePrimaryFirst``
-     - 3,130
+     - ``FreePrimaryFirst``, banks alone
+     - 5,262
      - 0 s
      - secondary waits on a freed primary
    * - ``messages-accept-at-beat-1``
-     - ``AcceptAtBeatOne``
-     - 848
+     - ``AcceptAtBeatOne``, banks alone
+     - 3,573
      - 0 s
      - request answered with another line's data
    * - ``messages-reset-alone``
-     - ``ResetAlone``
-     - 488
+     - ``ResetAlone``, banks alone
+     - 224
      - 0 s
      - beat 1 without its beat 0
+   * - ``messages-no-top-filter``
+     - ``TopFilter`` off
+     - 3,450
+     - 0 s
+     - request answered with another line's data
    * - ``pipeline``
      - three entries, injection
      - 4,939,840
-     - 95 s
+     - 75 s
      - pass
    * - ``pipeline-flips``
      - two entries, injection and bit flips, liveness
      - 559,947
-     - 19 s
+     - 23 s
      - pass
    * - ``pipeline-weak-release``
      - ``WeakRelease``, three entries
-     - 11,022
-     - 0 s
+     - 15,063
+     - 1 s
      - secondary waits on a freed primary
    * - ``pipeline-flips-weak-release``
      - ``WeakRelease``, two entries, bit flips
-     - 1,840
+     - 2,095
      - 0 s
      - secondary waits on a freed primary
 
 A variant stops at its first error, so its state count changes a little from
-run to run with two threads, and so can the trace it prints.
+run to run with four threads, and so can the trace it prints.
 
 Decisions the specification does not state
 ------------------------------------------
@@ -321,18 +335,33 @@ this trace shows that the answer matters. Bank 1:
      - the fill slot installs the stray's data as line 1, and the next lookup
        of line 1 hits and returns data of no line
 
-We propose for rule 3: "A fill is kept only if, when its beat 0 is accepted,
+Rule 3 of "Miss handling" therefore decides at beat 0: a fill is kept only if
 its ID names a primary that has been sent on the miss port and has no fill
-yet. Beat 1 follows the decision made at beat 0. Any other fill is accepted
-and dropped." The L2 port section should add that a fill whose ID has no
-outstanding request when its beat 0 is transferred is dropped. Once the
-request is out, a stray fill for that ID cannot be told from its answer, and
-the model assumes none is sent then.
+yet, and beat 1 follows that decision. Once the request is out at the L2 port,
+a stray fill for that ID cannot be told from its answer, and the model assumes
+none is sent then. This variant, like the other two that break a bank rule,
+runs on the banks alone (``TopQueue`` and ``TopFilter`` off), each miss going
+straight to the L2 and each fill straight to its bank.
 
 Bench test (three rounds in the ``reset`` run): the bench L2 sends beat 0 of
 a stray fill for an ID of a bank and holds beat 1 back. Lookups then miss in that bank, and beat 1
 follows only after a request with ID 0 has gone out. The stray is dropped,
 the real fill is kept, and the texels are those of the line.
+
+Fill for a miss still in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``TopFilter`` off, the top passes every fill to its bank. A bank marks a
+primary as sent when the top's miss arbiter takes the miss, and the request
+can then wait in the arbiter while ``l2_req_ready`` is low. A stray fill for
+that ID, which the L2 may send since it has no such request, reaches the bank
+as the answer to a sent primary, and the lookup is answered with data of no
+line (``messages-no-top-filter``). The block's top therefore keeps an
+outstanding bit per ID, set when the request is transferred at the L2 port and
+cleared when beat 0 of its answer is taken, and drops every fill whose ID has
+no such bit (yambio-tl1 interface, L2 port). The top-level bench's ``misses``
+run sends stray fills for IDs whose requests wait at the closed miss port or
+have not been offered there, for every ID of every bank in turn.
 
 Reset without the L2 port
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -4,8 +4,8 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/formal
-threads=2
-limit=300
+threads=4
+limit=600
 failed=0
 
 for tool in rumur cc timeout; do
@@ -78,14 +78,17 @@ check() {
   printf '%-26s %10s states %5d s  %s\n' "$name" "${count:-?}" "$seconds" "$verdict"
 }
 
-# Message model and the variants that break one of its rules
+# Message model and the variants that break one of its rules. The bank's own rules are broken on
+# the banks alone, each miss going straight to the L2 and every fill straight to its bank.
 check messages tl1_messages.m pass
 check messages-free-primary-first tl1_messages.m \
-  "secondary waits on a live primary" FreePrimaryFirst=true
+  "secondary waits on a live primary" FreePrimaryFirst=true TopQueue=false TopFilter=false
 check messages-accept-at-beat-1 tl1_messages.m \
-  "request answered with another line's data" AcceptAtBeatOne=true
+  "request answered with another line's data" AcceptAtBeatOne=true TopQueue=false TopFilter=false
 check messages-reset-alone tl1_messages.m \
-  "beat 1 without its beat 0" ResetAlone=true
+  "beat 1 without its beat 0" ResetAlone=true TopQueue=false TopFilter=false
+check messages-no-top-filter tl1_messages.m \
+  "request answered with another line's data" TopFilter=false
 
 # Pipeline model at three entries, at two entries with bit flips and the
 # liveness check, and with the weaker release rule at both sizes

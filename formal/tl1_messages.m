@@ -14,6 +14,12 @@ const
   -- Reset the block without its L2 port
   ResetAlone: false;
 
+  -- A miss waits in the top's miss arbiter between the bank's miss port and the L2 port
+  TopQueue: true;
+
+  -- The top passes a bank only fills for IDs whose request is outstanding at the L2 port
+  TopFilter: true;
+
 type
   BankId: 0..BankCount-1;
   PrqIndex: 0..PrqDepth-1;
@@ -62,7 +68,11 @@ type
     buffer: FillBuffer;
   end;
 
+  -- A miss handed to the top waits in its miss arbiter (inTop) until the L2 takes it (pending).
+  -- The top's outstanding bit is set at that transfer and cleared when a beat 0 answers it.
   L2Request: record
+    inTop: boolean;
+    outstanding: boolean;
     pending: boolean;
     line: LineId;
   end;
@@ -74,6 +84,7 @@ type
     bank: BankId;
     id: PrqIndex;
     data: Data;
+    dropped: boolean;
   end;
 
 var
@@ -136,6 +147,21 @@ begin
   undefine fill.bank;
   undefine fill.id;
   undefine fill.data;
+  undefine fill.dropped;
+end;
+
+-- The top's miss arbiter and outstanding bits, reset with the block
+procedure ClearTop();
+begin
+  for b: BankId do
+    for i: PrqIndex do
+      request[b][i].inTop := false;
+      request[b][i].outstanding := false;
+      if !request[b][i].pending then
+        undefine request[b][i].line;
+      end;
+    end;
+  end;
 end;
 
 procedure ClearBank(var k: Bank);
@@ -157,7 +183,6 @@ begin
   for b: BankId do
     for i: PrqIndex do
       request[b][i].pending := false;
-      undefine request[b][i].line;
     end;
   end;
   ClearFill();
@@ -187,12 +212,27 @@ begin
   fill.beatOne := true;
 end;
 
+-- Beat 0 at the top: an answer to an outstanding request goes on to its bank, any other fill
+-- is dropped there with its beat 1
+procedure TopBeat0();
+begin
+  if TopFilter & !request[fill.bank][fill.id].outstanding then
+    fill.dropped := true;
+    fill.beatOne := true;
+  else
+    fill.dropped := false;
+    request[fill.bank][fill.id].outstanding := false;
+    TakeBeat0();
+  end;
+end;
+
 startstate
 begin
   for b: BankId do
     ClearBank(bank[b]);
   end;
   ClearL2();
+  ClearTop();
   resetArmed := true;
 end;
 
@@ -236,7 +276,7 @@ begin
 end;
 end;
 
--- Miss port, where the arbiter may pick any bank
+-- Bank miss port: the top's miss arbiter takes the miss
 ruleset b: BankId do
 rule "miss sent"
   bank[b].misses.count > 0
@@ -247,11 +287,13 @@ begin
   head := bank[b].misses.item[0];
   assert bank[b].entry[head].state = Primary & !bank[b].entry[head].sent
     "miss queue names no waiting primary";
-  assert !request[b][head].pending "second L2 request for one ID";
+  assert !request[b][head].pending & !request[b][head].inTop "second L2 request for one ID";
   assert !((bank[b].buffer.state = Complete | bank[b].buffer.state = Installed)
            & bank[b].buffer.id = head)
     "ID reissued while its fill is in use";
-  request[b][head].pending := true;
+  request[b][head].inTop := TopQueue;
+  request[b][head].pending := !TopQueue;
+  request[b][head].outstanding := !TopQueue;
   request[b][head].line := LineOf(b, bank[b].entry[head].tag);
   bank[b].entry[head].sent := true;
   for k: PrqIndex do
@@ -264,8 +306,18 @@ begin
 end;
 end;
 
--- L2 answers its requests in any order
+-- L2 port, where the arbiter may pick any waiting miss
 ruleset b: BankId; i: PrqIndex do
+rule "request transferred"
+  request[b][i].inTop
+==>
+begin
+  request[b][i].inTop := false;
+  request[b][i].pending := true;
+  request[b][i].outstanding := true;
+end;
+
+-- L2 answers its requests in any order
 rule "L2 offers a fill"
   !fill.valid & request[b][i].pending
 ==>
@@ -276,7 +328,9 @@ begin
   fill.id := i;
   fill.data := request[b][i].line;
   request[b][i].pending := false;
-  undefine request[b][i].line;
+  if !request[b][i].inTop then
+    undefine request[b][i].line;
+  end;
 end;
 
 -- A stray fill is sent only while its ID has no request, because once the
@@ -289,7 +343,7 @@ begin
   fill.bank := b;
   fill.id := i;
   fill.data := NoLine;
-  TakeBeat0();
+  TopBeat0();
 end;
 end;
 
@@ -298,27 +352,29 @@ rule "beat 0 taken"
   fill.valid & !fill.beatOne & FillReady(fill.bank)
 ==>
 begin
-  TakeBeat0();
+  TopBeat0();
 end;
 
 rule "beat 1 taken"
-  fill.valid & fill.beatOne & FillReady(fill.bank)
+  fill.valid & fill.beatOne & (fill.dropped | FillReady(fill.bank))
 ==>
 var
   b: BankId;
 begin
   b := fill.bank;
-  if bank[b].buffer.state = Empty then
-    error "beat 1 without its beat 0";
-  end;
-  if bank[b].buffer.id != fill.id then
-    error "beat 1 of another fill";
-  end;
-  if bank[b].buffer.state = HalfFull & (!AcceptAtBeatOne | Keeps(b, fill.id)) then
-    bank[b].buffer.state := Complete;
-    bank[b].buffer.beat1 := fill.data;
-  else
-    ClearBuffer(bank[b].buffer);
+  if !fill.dropped then
+    if bank[b].buffer.state = Empty then
+      error "beat 1 without its beat 0";
+    end;
+    if bank[b].buffer.id != fill.id then
+      error "beat 1 of another fill";
+    end;
+    if bank[b].buffer.state = HalfFull & (!AcceptAtBeatOne | Keeps(b, fill.id)) then
+      bank[b].buffer.state := Complete;
+      bank[b].buffer.beat1 := fill.data;
+    else
+      ClearBuffer(bank[b].buffer);
+    end;
   end;
   ClearFill();
 end;
@@ -402,6 +458,7 @@ begin
   if !ResetAlone then
     ClearL2();
   end;
+  ClearTop();
   resetArmed := false;
 end;
 
@@ -432,7 +489,7 @@ invariant "fill buffer held by its primary"
   end;
 
 invariant "fill port ready while a fill is half received"
-  fill.valid & fill.beatOne -> FillReady(fill.bank);
+  fill.valid & fill.beatOne & !fill.dropped -> FillReady(fill.bank);
 
 liveness "every request is answered"
   forall b: BankId do

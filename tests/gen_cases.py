@@ -438,6 +438,7 @@ def case_misses():
         if index % 130 == 129:
             case.sync()
     case.sync()
+    stray_fill_rounds(case)
     return case
 
 
@@ -1400,6 +1401,56 @@ def case_random():
     case.l2req(0)
     case.sync()
     return case
+
+
+def stray_fill_rounds(case):
+    """Stray fills for IDs whose requests are still inside the block, waiting at the closed miss
+    port or not yet offered there. Each is accepted and dropped, and every quad takes its texels
+    from the fill that answers its request once the port opens (interface, L2 port)."""
+    case.l2fill(8, 24, 1, 1)
+
+    def stray_round(lines, banks):
+        case.l2req(1)
+        for missed in lines:
+            case.line_quad(missed)
+        case.wait(24)
+        for bank in banks:
+            for index in range(64):
+                case.stray((bank << 6) | index)
+        case.l2req(0)
+        case.sync(True)
+
+    # One quad on one new line of bank 1: its request waits at the port
+    first = [line(0x3000000, 12, 1)]
+    stray_round(first, [1])
+    # Two new lines of bank 2: the first request waits at the port, the second inside the block
+    second = [line(0x3000100, 13, 2), line(0x3000101, 14, 2)]
+    stray_round(second, [2])
+    # A new line of bank 1 after the first round's fill: the freed ID goes out again and waits
+    third = [line(0x3000200, 15, 1)]
+    stray_round(third, [1])
+    # New lines of every bank, two each, behind the closed port, and strays for every ID
+    fourth = [line(0x3000300 + index, 16 + index // 4, index % 4) for index in range(8)]
+    stray_round(fourth, range(4))
+    # Every line now hits with its own data
+    for resident in first + second + third + fourth:
+        case.line_quad(resident)
+    case.sync(True)
+
+    # Each ID of every bank in turn waits at the closed port while a stray for it comes. The
+    # misses of the bank before it are out and their fills held, so the new primary takes the
+    # next PRQ index.
+    for bank in range(4):
+        case.l2fill(8, 24, 1, 1, hold=True)
+        for index in range(PRQ_DEPTH):
+            case.l2req(1)
+            case.line_quad(line(0x3100000 + index, 40 + index, bank))
+            case.wait(24)
+            case.stray((bank << 6) | index)
+            case.l2req(0)
+            case.wait_l2(index + 1)
+        case.release_all(0, hold_off=True)
+        case.sync(True)
 
 
 CASES = {

@@ -1,6 +1,12 @@
 // L2 fill beats pass an input register, which doubles as the skid slot behind the registered
 // l2_fill_ready, into one fill register that is broadcast to the four banks. The bank in
 // l2_fill_id[7:6] sees fill_valid, and the register waits for that bank's fill_ready.
+//
+// A fill is kept only as the answer to a request that has been transferred at the L2 port and has
+// had no fill yet. An outstanding bit per ID is set one edge after its request's transfer and
+// cleared when the beat 0 of its answer is taken; the transfer still in that register counts as
+// outstanding. Every other fill is accepted and dropped here, beat 1 with its beat 0, so a bank
+// never sees a fill for a miss that is still waiting in the miss arbiter.
 module tl1_fill_router
   import tl1_pkg::*;
 (
@@ -9,6 +15,9 @@ module tl1_fill_router
   input  logic                 port_reset,
   input  logic                 bank_port_reset,
   input  logic                 scan_en,
+  input  logic                 l2_req_valid,
+  input  logic                 l2_req_ready,
+  input  logic [7:0]           l2_req_id,
   input  logic                 l2_fill_valid,
   output logic                 l2_fill_ready,
   input  logic [7:0]           l2_fill_id,
@@ -24,6 +33,12 @@ module tl1_fill_router
   localparam int PAYLOAD_WIDTH = 8 + 1 + BEAT_BITS;
 
   logic                     transfer;
+  logic                     take;
+  logic [BANKS*PRQ_DEPTH-1:0] outstanding;
+  logic                     sent;
+  logic [7:0]               sent_id;
+  logic                     answer;
+  logic                     beat1_keep;
   logic                     input_valid;
   logic                     input_valid_next;
   logic [PAYLOAD_WIDTH-1:0] input_payload;
@@ -39,8 +54,58 @@ module tl1_fill_router
   assign port_payload = {l2_fill_id, l2_fill_beat, l2_fill_data};
   assign fill_free = ~|(fill_valid & ~fill_ready);
 
+  // Requests transferred at the L2 port, registered before they reach the outstanding bits so
+  // that the late l2_req_ready drives two flops only
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= l2_req_valid & l2_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_id <= l2_req_id;
+  end
+
+  // ID {bank, index} has bit bank * PRQ_DEPTH + index. A beat 0 is an answer when its ID is
+  // outstanding; a beat 1 is kept when its beat 0 was. IDs whose PRQ index lies beyond the queue
+  // are never sent.
+  function automatic logic [7:0] id_of(input int bit_index);
+    return {2'(bit_index / PRQ_DEPTH), 6'(bit_index % PRQ_DEPTH)};
+  endfunction
+
+  always_comb begin
+    answer = sent && sent_id == l2_fill_id;
+    for (int n = 0; n < BANKS * PRQ_DEPTH; n++) begin
+      if (outstanding[n] && l2_fill_id == id_of(n)) begin
+        answer = 1'b1;
+      end
+    end
+  end
+  assign take = transfer & (l2_fill_beat ? beat1_keep : answer);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      outstanding <= '0;
+      beat1_keep <= 1'b0;
+    end else begin
+      for (int n = 0; n < BANKS * PRQ_DEPTH; n++) begin
+        if (sent && sent_id == id_of(n)) begin
+          outstanding[n] <= 1'b1;
+        end
+        if (transfer && !l2_fill_beat && answer && l2_fill_id == id_of(n)) begin
+          outstanding[n] <= 1'b0;
+        end
+      end
+      if (transfer && !l2_fill_beat) begin
+        beat1_keep <= answer;
+      end
+    end
+  end
+
   // Input register, held while the fill register is busy
-  assign input_valid_next = fill_free ? input_valid & transfer : input_valid | transfer;
+  assign input_valid_next = fill_free ? input_valid & take : input_valid | take;
 
   tl1_clock_gate u_input_gate (
     .clk       (clk),
@@ -61,7 +126,7 @@ module tl1_fill_router
     fill_valid_next = fill_valid & ~fill_ready;
     if (fill_free) begin
       fill_valid_next = '0;
-      if (input_valid || transfer) begin
+      if (input_valid || take) begin
         fill_valid_next[fill_bank] = 1'b1;
       end
     end

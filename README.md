@@ -213,8 +213,8 @@ Open:
   fails in the reset and random runs of the RTL before commit afce45a. It is not proven formally
   and is not part of the gate-level runs. The top's registers that drive `breq_valid`,
   `bresp_ready`, `miss_ready` and `fill_valid` are now reset one edge ahead of the control behind
-  them (yambio-tl1 interface, section Reset at the bank ports), and the top's physical flow has
-  not yet been rerun with that change. The bank's own late cycle (its outputs in the cycle after
+  them (yambio-tl1 interface, section Reset at the bank ports); every run of the top's physical
+  flow from commit 03ae032 on, the release run's among them, has that change. The bank's own late cycle (its outputs in the cycle after
   the edge that samples `rst_n` low) is checked by the bank bench's `reset` run and never meets a
   transfer inside the top.
 - The ROB's side queue works only at a power-of-two depth, because its pointers wrap at the width
