@@ -147,11 +147,13 @@ handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS) $(foreach mode,$(HANDOFF_MODE
 # Each mode's SDC written from the routed database
 $(BANK_BUILD)/views/tl1_bank_%.sdc: $(BANK_BUILD)/6_1_final.odb flow/scripts/mode_sdc.tcl constraints/tl1_bank/%.sdc constraints/tl1_bank/interface.sdc
 	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/tl1_bank/$*.sdc SDC_OUTPUT=$(CURDIR)/$@
+	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/tl1_bank/$*.sdc \
+	  MODE_SPEF=$(CURDIR)/$(BANK_FINAL)/6_final.spef SDC_OUTPUT=$(CURDIR)/$@
 
 $(TOP_BUILD)/views/yambio_tl1_%.sdc: $(TOP_BUILD)/6_1_final.odb flow/scripts/mode_sdc.tcl constraints/yambio_tl1/%.sdc constraints/yambio_tl1/interface.sdc
 	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/yambio_tl1/$*.sdc SDC_OUTPUT=$(CURDIR)/$@
+	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/yambio_tl1/$*.sdc \
+	  MODE_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef SDC_OUTPUT=$(CURDIR)/$@
 
 # Sign-off of every level, then the clock record and the own checks, which read the routed levels
 # (the own checks take the tap spread from the clock record).

@@ -33,8 +33,9 @@ A chip that resets the block alone risks a stale line. Request IDs restart
 after reset, so the first miss can reuse the ID of a fill that the L2 still
 holds from before the reset. That fill is then installed under the new line's
 tag and answers the new request with the old line's data, and the real fill is
-dropped when it arrives. A stray fill for an ID that has no outstanding miss
-is harmless, because the block accepts and drops it. We rejected a reset-free
+dropped when it arrives. A stray fill for an ID that has no outstanding request
+at the L2 port is harmless, because the block accepts and drops it, also while
+the miss for that ID waits at the miss port. We rejected a reset-free
 epoch bit in the ID, which would catch such fills, because it leaves the ID
 unknown in four-state simulation.
 
@@ -578,15 +579,15 @@ layout hold the bank as a cell.
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
      - each mode's constraints as written by the tool from the routed
        database, with every port budget set against one register near the
-       mean clock arrival (``-reference_pin``), so no procedure of the
-       sign-off installation is needed
+       mean clock arrival (``-reference_pin``), picked on the extracted
+       parasitics as sign-off picks it, so no procedure of the sign-off
+       installation is needed
 
-The Makefile builds every view from a clean checkout. The SDC files are
-written by ``flow/scripts/mode_sdc.tcl`` in a session of their own. That rule
-has not yet run inside ``make handoff``. A scratch session on the clean
-rebuild's routed bank wrote the ``shift`` SDC, and sta read it back, comment
-line included, on the bank's netlist (``test_clk`` at 10 ns, both test
-controls at 1).
+The Makefile builds every view from a clean checkout, and ``make handoff``,
+on which the sign-off targets depend, writes the SDC files with
+``flow/scripts/mode_sdc.tcl``, each in a session of its own. That session
+reads the level's extracted parasitics and then the mode's SDC again, so that
+the register is chosen on the routed tree with its wires.
 
 Limits of the views
 -------------------
