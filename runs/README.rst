@@ -1015,7 +1015,7 @@ congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
 and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
 Top RTL changes after the freeze, Scrubber start set and bank reset outputs,
-and Review of the top RTL changes. Top cells reads the first-pass top's
+Review of the top RTL changes, and Stray fills for misses still in the top. Top cells reads the first-pass top's
 databases and reports, and ran no flow stage. Top static IR drop split the
 drop on the first-pass databases and measured the new grid in scratch
 sessions.

@@ -1,0 +1,94 @@
+Stray fills for misses still in the top
+=======================================
+
+A bank marks a primary as sent when its miss port hands the miss to the top,
+and keeps a fill for any sent primary that has no fill yet (yambio-tl1
+interface, Miss handling, rule 3). Between the bank's miss port and the L2
+port the miss arbiter holds each bank's miss in a holding register and two
+misses in its output queue, and a request can wait there as long as
+``l2_req_ready`` is low. The fill router passed every fill to its bank, so a
+stray fill for the ID of such a request was taken as the answer before the L2
+had seen the request, and the quad's texels were the stray's data. The
+existing stray rounds of the ``reset`` case missed it, because their strays
+named IDs that were still inside the bank.
+
+Fix (commit 07ac739): the fill router keeps an outstanding bit for each of
+the 96 IDs in use (four banks of 24 PRQ indices). The bit is set one edge
+after the request's transfer on ``l2_req_*``, from a register of that
+transfer, so that ``l2_req_ready`` drives only that register, and the
+transfer still in it counts as outstanding. The bit is cleared when beat 0 of
+the answer is taken. A beat 0 for any other ID is accepted and dropped at the
+router, its beat 1 follows that decision, and neither reaches a bank.
+
+Bench
+-----
+
+The ``misses`` case now ends with stray fills for misses behind a closed miss
+port: one miss in bank 1 with its request waiting at the port; two misses in
+bank 2, the first at the port and the second not yet offered; a freed ID of
+bank 1 sent again; two misses in every bank with strays for all 256 IDs; and,
+with the fills held at the L2, each of the 96 IDs in turn while its request
+waits at the port. Each round then opens the port and checks the texels.
+``signoff run signoff/yambio_tl1.toml --only bench``, with the new case in a
+clone of the RTL before the fix and then on the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and case
+     - ``misses`` run
+   * - before the fix, whole case
+     - ``BENCH FAIL cycle 2426: record 586 lane 0: texel bad5ee40 is data of
+       a stray fill`` (ID 0x40, waiting at the port)
+   * - before the fix, first round taken out
+     - ``BENCH FAIL cycle 2427: record 587 lane 0: texel bad5ee80 is data of
+       a stray fill`` (ID 0x80, waiting at the port)
+   * - before the fix, first round out and no stray for ID 0x80
+     - ``BENCH FAIL cycle 2649: record 588 lane 0: texel bad5ee81 is data of
+       a stray fill`` (ID 0x81, not yet offered)
+   * - commit 07ac739
+     - pass; lock, design, bench (12 runs), coverage and mutants pass
+
+The mutant run of the first version of the case left
+``u_fill_router.outstanding[67]`` stuck at 1 alive, since no stray for ID
+0x93 came while its request waited in the top. The last round, one ID at a
+time, was added for it and catches it. The top's run then leaves one
+survivor, ``u_bank0``'s ``fill_ok`` stuck at 1: inside the top every fill
+that reaches a bank answers a request outstanding at the L2 port, so the
+bank's own check never drops one. In a scratch clone with that mutant written
+into the RTL, the bank's own bench fails it (``reset`` run, assertion
+``fill_needs_sent``).
+
+The message model (doc, Protocol models) now holds the top's miss arbiter
+between the bank and the L2 and the top's filter. ``make model`` passes with
+6,364,246 states for the model and ends in "request answered with another
+line's data" with the filter off.
+
+Cells
+-----
+
+``make top-netlist`` in a clone of commit adaf259 and at commit 07ac739,
+counted with ``scripts/cells_by_unit.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Fill router cells
+     - Fill router flops
+     - Top cells
+     - Yosys chip area
+   * - adaf259
+     - 1,418
+     - 534
+     - 17,907
+     - 3,592.3 um²
+   * - 07ac739
+     - 2,298
+     - 640
+     - 18,500
+     - 3,667.4 um²
+
+The write merger, whose RTL did not change, came out of synthesis with 940
+cells instead of 1,227. The layout of the new RTL is recorded in Release run
+of the current flow.
