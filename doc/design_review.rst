@@ -103,7 +103,8 @@ The models are described in yambio-tl1 protocol models.
        the real fill was dropped when it came.
      - The chip resets the block only together with its L2 port, which drops
        the block's outstanding fills (yambio-tl1 integration notes). A fill
-       whose ID has no outstanding miss is dropped. An epoch bit in the ID that
+       whose ID has no request outstanding at the L2 port is dropped, and
+       reset clears every outstanding request. An epoch bit in the ID that
        survives reset was rejected, because it leaves the ID unknown in
        four-state simulation. A chip that breaks the rule can still get a
        stale line installed.
