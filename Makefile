@@ -118,7 +118,9 @@ define handoff_level
 	  { echo "/* $(call macro_note,$(5)) */"; cat $(3)/$(1)_$$corner.lib; } > $(HANDOFF)/$(1)/$(1)_$$corner.lib; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	  { echo "# $(call macro_note,$(5))"; cat $(3)/$(1)_$$mode.sdc; } > $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    { echo "# $(call macro_note,$(5))"; cat $(3)/$(1)_$${mode}_$$corner.sdc; } > $(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc; \
+	  done; \
 	done
 	{ echo "Hand-off views of $(1), from the routed database of this checkout"; \
 	  echo ""; \
@@ -127,7 +129,7 @@ define handoff_level
 	  echo "$(1)_slow.lib, $(1)_typical.lib, $(1)_fast.lib: timing models at SS, TT and FF, clock arcs through the routed tree"; \
 	  echo "$(1).v: netlist with the scan flops and the clock tree"; \
 	  echo "$(1)_slow.spef, $(1)_typical.spef, $(1)_fast.spef: parasitics, one extraction, since the kit's rules hold one RC corner"; \
-	  echo "$(1)_func.sdc, $(1)_shift.sdc, $(1)_capture.sdc: constraints by mode, port budgets against a register of the routed tree"; \
+	  echo "$(1)_MODE_CORNER.sdc: constraints of the modes func, shift and capture at slow, typical and fast, port budgets against the register of the routed tree that sign-off picks at that corner"; \
 	  echo ""; \
 	  echo "$(call macro_note,$(5)) The same macro view serves SS, TT and FF, and the SDC derates the macros by 10% for that reason."; \
 	  echo "The kit has no layout for these macros, so their cells in the GDS are empty."; \
@@ -138,22 +140,26 @@ endef
 .PHONY: handoff handoff-bank handoff-top
 handoff: handoff-bank handoff-top
 
-handoff-bank: $(BANK_FINAL)/6_final.gds $(BANK_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(BANK_BUILD)/views/tl1_bank_$(mode).sdc)
+mode_sdc_views = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/views/$(2)_$(mode)_$(corner).sdc))
+
+handoff-bank: $(BANK_FINAL)/6_final.gds $(BANK_VIEWS) $(call mode_sdc_views,$(BANK_BUILD),tl1_bank)
 	$(call handoff_level,tl1_bank,$(BANK_FINAL),$(BANK_BUILD)/views,the kit's cells,fakeram_256x128 and fakeram7_64x28)
 
-handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS) $(foreach mode,$(HANDOFF_MODES),$(TOP_BUILD)/views/yambio_tl1_$(mode).sdc)
+handoff-top: $(TOP_FINAL)/6_final.gds $(TOP_VIEWS) $(call mode_sdc_views,$(TOP_BUILD),yambio_tl1)
 	$(call handoff_level,yambio_tl1,$(TOP_FINAL),$(TOP_BUILD)/views,the kit's cells and the layout of tl1_bank,fakeregfile_128x64 and fakeram7_256x32 here and those of tl1_bank)
 
-# Each mode's SDC written from the routed database
-$(BANK_BUILD)/views/tl1_bank_%.sdc: $(BANK_BUILD)/6_1_final.odb flow/scripts/mode_sdc.tcl constraints/tl1_bank/%.sdc constraints/tl1_bank/interface.sdc
-	$(call orfs,tl1_bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/tl1_bank/$*.sdc \
-	  MODE_SPEF=$(CURDIR)/$(BANK_FINAL)/6_final.spef SDC_OUTPUT=$(CURDIR)/$@
-
-$(TOP_BUILD)/views/yambio_tl1_%.sdc: $(TOP_BUILD)/6_1_final.odb flow/scripts/mode_sdc.tcl constraints/yambio_tl1/%.sdc constraints/yambio_tl1/interface.sdc
-	$(call orfs,yambio_tl1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/mode_sdc.tcl \
-	  RUN_LOG_NAME_STEM=mode_sdc_$* STAGE_INPUT=$(CURDIR)/$< MODE_SDC=constraints/yambio_tl1/$*.sdc \
-	  MODE_SPEF=$(CURDIR)/$(TOP_FINAL)/6_final.spef SDC_OUTPUT=$(CURDIR)/$@
+# Each mode's SDC at each corner, written from the routed database in a session with that corner
+# alone, as sign-off times it: the register nearest the mean clock arrival differs by corner.
+# $(call mode_sdc_rule,LEVEL,BUILD,FINAL_RESULTS,MODE,CORNER)
+define mode_sdc_rule
+$(2)/views/$(1)_$(4)_$(5).sdc: $(2)/6_1_final.odb flow/scripts/mode_sdc.tcl constraints/$(1)/$(4).sdc constraints/$(1)/interface.sdc
+	$$(call orfs,$(1)) run RUN_SCRIPT=$$(CURDIR)/flow/scripts/mode_sdc.tcl \
+	  RUN_LOG_NAME_STEM=mode_sdc_$(4)_$(5) STAGE_INPUT=$$(CURDIR)/$$< MODE_SDC=constraints/$(1)/$(4).sdc \
+	  CORNERS=$(5) MODE_SPEF=$$(CURDIR)/$(3)/6_final.spef SDC_OUTPUT=$$(CURDIR)/$$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call mode_sdc_rule,tl1_bank,$(BANK_BUILD),$(BANK_FINAL),$(mode),$(corner)))\
+  $(eval $(call mode_sdc_rule,yambio_tl1,$(TOP_BUILD),$(TOP_FINAL),$(mode),$(corner)))))
 
 # Sign-off of every level, then the clock record and the own checks, which read the routed levels
 # (the own checks take the tap spread from the clock record).

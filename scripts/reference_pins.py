@@ -6,7 +6,8 @@ import pathlib
 import re
 import sys
 
-REFERENCE = re.compile(r"-clock\s+\[get_clocks\s+\{?([^}\]\s]+)\}?\]\s.*?-reference_pin\s+\[get_pins\s+\{?([^}\]]+?)\}?\]")
+REFERENCE = re.compile(r"-clock \[get_clocks \{([^}]+)\}\] .*-reference_pin \[get_pins \{([^}]+)\}\]")
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
 
 def plain(name):
@@ -41,33 +42,32 @@ def chosen(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
-    parser.add_argument("--views", required=True, type=pathlib.Path, help="folder of LEVEL_MODE.sdc")
+    parser.add_argument("--views", required=True, type=pathlib.Path, help="folder of LEVEL_MODE_CORNER.sdc")
     parser.add_argument("--signoff", required=True, type=pathlib.Path, help="the level's sign-off run folder")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "capture"])
     arguments = parser.parse_args()
 
     failed = 0
     for mode in arguments.modes:
-        name = f"reference_pins_{arguments.level}_{mode}"
-        sdc = arguments.views / f"{arguments.level}_{mode}.sdc"
-        sessions = sorted((arguments.signoff / "timing" / mode).glob("*/sta.tsv"))
-        if not sdc.is_file() or not sessions:
-            print(f"FAIL {name} missing {sdc if not sdc.is_file() else arguments.signoff / 'timing' / mode}")
-            failed += 1
-            continue
-        ours = written(sdc)
-        if not ours:
-            print(f"FAIL {name} no-reference-pin {sdc}")
-            failed += 1
-            continue
-        for session in sessions:
-            corner = session.parent.name
-            theirs = chosen(session)
+        for corner, session_corner in CORNERS.items():
+            name = f"reference_pins_{arguments.level}_{mode}_{corner}"
+            sdc = arguments.views / f"{arguments.level}_{mode}_{corner}.sdc"
+            session = arguments.signoff / "timing" / mode / session_corner / "sta.tsv"
+            missing = [str(path) for path in (sdc, session) if not path.is_file()]
+            if missing:
+                print(f"FAIL {name} missing {' '.join(missing)}")
+                failed += 1
+                continue
+            ours, theirs = written(sdc), chosen(session)
+            if not ours or not theirs:
+                print(f"FAIL {name} no-reference-pin {sdc if not ours else session}")
+                failed += 1
+                continue
             for clock in sorted(set(ours) | set(theirs)):
                 mine, signed = ours.get(clock, set()), theirs.get(clock, set())
                 verdict = "PASS" if mine == signed else "FAIL"
                 failed += verdict == "FAIL"
-                print(f"{verdict} {name}_{corner}_{clock} hand-off={','.join(sorted(mine)) or 'none'} "
+                print(f"{verdict} {name}_{clock} hand-off={','.join(sorted(mine)) or 'none'} "
                       f"sign-off={','.join(sorted(signed)) or 'none'}")
     return 1 if failed else 0
 
