@@ -576,18 +576,25 @@ layout hold the bank as a cell.
      - extracted parasitics, the same extraction in all three files, since
        the kit's extraction rules hold one RC corner
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func``, ``shift`` and
+       ``capture`` at ``slow``, ``typical`` and ``fast``
      - each mode's constraints as written by the tool from the routed
-       database, with every port budget set against one register near the
-       mean clock arrival (``-reference_pin``), picked on the extracted
-       parasitics as sign-off picks it, so no procedure of the sign-off
-       installation is needed
+       database, with every port budget set against the register nearest
+       the mean clock arrival at that corner (``-reference_pin``), so no
+       procedure of the sign-off installation is needed
 
 The Makefile builds every view from a clean checkout, and ``make handoff``,
 on which the sign-off targets depend, writes the SDC files with
-``flow/scripts/mode_sdc.tcl``, each in a session of its own. That session
-reads the level's extracted parasitics and then the mode's SDC again, so that
-the register is chosen on the routed tree with its wires.
+``flow/scripts/mode_sdc.tcl``, each in a session of its own with one corner,
+as sign-off times each corner. The register nearest the mean differs by
+corner, so each corner has its own file. That session reads the level's
+extracted parasitics and then the mode's SDC again, so that the register is
+chosen on the routed tree with its wires, and it reads the kit's sequential
+libraries from a copy whose clock gate arcs have no ``when`` condition, as
+sign-off's do. With the condition, the gated flops lose their rising clock
+edge in ``shift``, where ``scan_en`` is set by case analysis. ``make
+own-checks`` compares each file's reference register with the one that the
+level's sign-off run picked at that corner (``scripts/reference_pins.py``).
 
 Limits of the views
 -------------------

@@ -35,6 +35,13 @@ purpose, in a scratch copy, and failed as below. The bad inputs are not kept.
        moved north
      - ``FAIL bank u_bank1 is R0``, ``FAIL port req_valid lies at north, the
        plan gives west``, ``CHECK FAIL: 11 failures``
+   * - ``scripts/reference_pins.py`` on the bank
+     - the release run's bank SDC of commit c1aff2c, written before the
+       parasitics with both corners loaded, copied for each corner, against
+       the bank's whole run at that commit
+     - ``FAIL reference_pins_tl1_bank_func_slow_core_clk
+       hand-off=u_prq/g_entry[11].set[0]$_DFF_P_/CLK
+       sign-off=u_prq/g_entry[7].arg[1]$_DFF_P_/CLK`` and eight more, exit 1
    * - ``formal/run_models.sh``
      - the weaker release rule left on and the time limit cut to 5 s
      - ``FAIL: timed out after 5 s``, ``FAIL: invariant "secondary waits on a

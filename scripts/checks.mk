@@ -33,10 +33,10 @@ define run_check
 	! grep -q '^FAIL' $(CHECKS)/$(1).result
 endef
 
-.PHONY: own-checks flat-timing cell-checks outline-checks flat-timing-bank tap-spread
+.PHONY: own-checks flat-timing cell-checks outline-checks flat-timing-bank tap-spread reference-pins
 own-checks:
 	@rm -f $(CHECKS)/*.result
-	-@$(MAKE) --no-print-directory -k flat-timing cell-checks outline-checks tap-spread
+	-@$(MAKE) --no-print-directory -k flat-timing cell-checks outline-checks tap-spread reference-pins
 	@cat $(CHECKS)/*.result > $(CHECKS)/summary.txt
 	@echo "own checks: $$(grep -c '^PASS' $(CHECKS)/summary.txt) passed, $$(grep -c '^FAIL' $(CHECKS)/summary.txt) failed"
 	@! grep -q '^FAIL' $(CHECKS)/summary.txt
@@ -93,3 +93,11 @@ $(CHECKS)/tap_spread.result: FORCE
 	$(call run_check,tap_spread,python3 scripts/clock_record.py --slow $(TOP_BUILD)/reports/clock_record_slow.txt \
 	  --fast $(TOP_BUILD)/reports/clock_record_fast.txt --out $(CHECKS)/clock_record.rst --result $(CHECKS)/tap_spread.lines \
 	  && cat $(CHECKS)/tap_spread.lines)
+
+# Each hand-off SDC names the register that the level's sign-off run picked at that corner for
+# its port budgets, so the whole runs of make signoff must have run on the same databases
+reference-pins: $(CHECKS)/reference_pins_tl1_bank.result $(CHECKS)/reference_pins_yambio_tl1.result
+
+$(CHECKS)/reference_pins_%.result: FORCE
+	$(call run_check,reference_pins_$*,python3 scripts/reference_pins.py --level $* --views build/$*/views \
+	  --signoff build/signoff/$*)

@@ -133,8 +133,8 @@ package `rumur` for `make model`.
 | `make top-place top-report` | top flow through detailed placement |
 | `make bank-final bank-gds` | bank through the clock tree, routing, four ECO rounds on the routed database (hold, setup and slew; setup and slew on the first round's wires; the closing round on the SDC read after the extraction; hold) and extraction to GDS |
 | `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (long clock leaves split, slew repair, slow routed wires split halfway, setup repair by threshold flavor swaps with `-max_iterations 300`, hold repair with the buffers moved onto their loads, six route iterations) and extraction to GDS with the bank's layout merged in |
-| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode of both levels in `build/handoff/`, with a README in each level's folder |
-| `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode and corner of both levels in `build/handoff/`, with a README in each level's folder |
+| `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels, and the hand-off SDC's reference registers against those of each level's sign-off run |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (figures into `runs/signoff.csv`), the clock record, the own checks and the scan shift simulation |
 | `make release-check` | `signoff run --release` at both levels on what `make signoff` built |
 
