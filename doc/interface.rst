@@ -636,9 +636,9 @@ Miss handling
 3. A fill is kept only if, when its beat 0 is accepted, its ID names a primary
    that has been sent on the miss port and has no fill yet. Beat 1 follows
    the decision made at beat 0. Any other fill is accepted and dropped. Inside
-   the block the top passes a bank only the fills that answer an outstanding
-   request at the L2 port (L2 port), so a primary whose request still waits
-   in the top's miss arbiter gets no fill.
+   the block the top drops, with its beat 1, every fill whose ID at beat 0
+   names a miss that still waits in the top's miss arbiter, so a primary gets
+   no fill before its request has been transferred at the L2 port.
 4. When beat 1 arrives the fill takes a slot. Lookups with an earlier slot see
    the old line in both macros, lookups with a later slot see the new one.
 5. After the fill's slot, every entry waiting on the ID, the primary itself

@@ -20,9 +20,8 @@ waits in the top's miss arbiter until the L2 takes it with the ID {bank, PRQ
 index}, in any order over the waiting misses. The L2 answers its requests in
 any order, each with two beats. It may also send a stray fill for an ID that
 has no request at the L2, also while the miss for that ID waits in the top.
-The top passes a fill on to its bank only if its ID has a request outstanding
-at the L2 port when its beat 0 is taken, and drops every other fill with its
-beat 1. Reset clears the banks and the top together with the L2 port. Every
+The top drops a fill with its beat 1 when, at beat 0, its ID names a miss
+that still waits in the arbiter, and passes every other fill to its bank. Reset clears the banks and the top together with the L2 port. Every
 other rule is one message or one table action (miss sent, request
 transferred, beat taken, fill slot, drain, release, parity error).
 
@@ -356,10 +355,10 @@ primary as sent when the top's miss arbiter takes the miss, and the request
 can then wait in the arbiter while ``l2_req_ready`` is low. A stray fill for
 that ID, which the L2 may send since it has no such request, reaches the bank
 as the answer to a sent primary, and the lookup is answered with data of no
-line (``messages-no-top-filter``). The block's top therefore keeps an
-outstanding bit per ID, set when the request is transferred at the L2 port and
-cleared when beat 0 of its answer is taken, and drops every fill whose ID has
-no such bit (yambio-tl1 interface, L2 port). The top-level bench's ``misses``
+line (``messages-no-top-filter``). The block's top therefore drops every fill
+whose ID matches a miss held or queued in its miss arbiter at beat 0, and the
+bank's rule 3 drops the other fills that answer no outstanding request
+(yambio-tl1 interface, L2 port). The top-level bench's ``misses``
 run sends stray fills for IDs whose requests wait at the closed miss port or
 have not been offered there, for every ID of every bank in turn.
 

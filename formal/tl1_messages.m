@@ -17,7 +17,7 @@ const
   -- A miss waits in the top's miss arbiter between the bank's miss port and the L2 port
   TopQueue: true;
 
-  -- The top passes a bank only fills for IDs whose request is outstanding at the L2 port
+  -- The top drops fills for IDs whose miss still waits in its miss arbiter
   TopFilter: true;
 
 type
@@ -68,11 +68,9 @@ type
     buffer: FillBuffer;
   end;
 
-  -- A miss handed to the top waits in its miss arbiter (inTop) until the L2 takes it (pending).
-  -- The top's outstanding bit is set at that transfer and cleared when a beat 0 answers it.
+  -- A miss handed to the top waits in its miss arbiter (inTop) until the L2 takes it (pending)
   L2Request: record
     inTop: boolean;
-    outstanding: boolean;
     pending: boolean;
     line: LineId;
   end;
@@ -150,13 +148,12 @@ begin
   undefine fill.dropped;
 end;
 
--- The top's miss arbiter and outstanding bits, reset with the block
+-- The top's miss arbiter, reset with the block
 procedure ClearTop();
 begin
   for b: BankId do
     for i: PrqIndex do
       request[b][i].inTop := false;
-      request[b][i].outstanding := false;
       if !request[b][i].pending then
         undefine request[b][i].line;
       end;
@@ -212,16 +209,15 @@ begin
   fill.beatOne := true;
 end;
 
--- Beat 0 at the top: an answer to an outstanding request goes on to its bank, any other fill
--- is dropped there with its beat 1
+-- Beat 0 at the top: a fill for a miss that waits in the arbiter is dropped there with its
+-- beat 1, any other goes on to its bank
 procedure TopBeat0();
 begin
-  if TopFilter & !request[fill.bank][fill.id].outstanding then
+  if TopFilter & request[fill.bank][fill.id].inTop then
     fill.dropped := true;
     fill.beatOne := true;
   else
     fill.dropped := false;
-    request[fill.bank][fill.id].outstanding := false;
     TakeBeat0();
   end;
 end;
@@ -293,7 +289,6 @@ begin
     "ID reissued while its fill is in use";
   request[b][head].inTop := TopQueue;
   request[b][head].pending := !TopQueue;
-  request[b][head].outstanding := !TopQueue;
   request[b][head].line := LineOf(b, bank[b].entry[head].tag);
   bank[b].entry[head].sent := true;
   for k: PrqIndex do
@@ -314,7 +309,6 @@ rule "request transferred"
 begin
   request[b][i].inTop := false;
   request[b][i].pending := true;
-  request[b][i].outstanding := true;
 end;
 
 -- L2 answers its requests in any order

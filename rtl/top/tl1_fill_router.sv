@@ -2,11 +2,11 @@
 // l2_fill_ready, into one fill register that is broadcast to the four banks. The bank in
 // l2_fill_id[7:6] sees fill_valid, and the register waits for that bank's fill_ready.
 //
-// A fill is kept only as the answer to a request that has been transferred at the L2 port and has
-// had no fill yet. An outstanding bit per ID is set one edge after its request's transfer and
-// cleared when the beat 0 of its answer is taken; the transfer still in that register counts as
-// outstanding. Every other fill is accepted and dropped here, beat 1 with its beat 0, so a bank
-// never sees a fill for a miss that is still waiting in the miss arbiter.
+// A bank marks a primary as sent when the miss arbiter takes its miss, but the request can wait
+// there until l2_req_ready rises. A beat 0 whose ID matches a miss still waiting in the arbiter
+// is therefore accepted and dropped here, with its beat 1, so that no bank takes a fill for a
+// request that the L2 has not seen. The bank itself drops every other fill that answers no
+// outstanding request.
 module tl1_fill_router
   import tl1_pkg::*;
 (
@@ -15,9 +15,8 @@ module tl1_fill_router
   input  logic                 port_reset,
   input  logic                 bank_port_reset,
   input  logic                 scan_en,
-  input  logic                 l2_req_valid,
-  input  logic                 l2_req_ready,
-  input  logic [7:0]           l2_req_id,
+  input  logic [BANKS+1:0]     waiting_valid,
+  input  logic [BANKS+1:0][7:0] waiting_id,
   input  logic                 l2_fill_valid,
   output logic                 l2_fill_ready,
   input  logic [7:0]           l2_fill_id,
@@ -33,12 +32,9 @@ module tl1_fill_router
   localparam int PAYLOAD_WIDTH = 8 + 1 + BEAT_BITS;
 
   logic                     transfer;
-  logic                     take;
-  logic [BANKS*PRQ_DEPTH-1:0] outstanding;
-  logic                     sent;
-  logic [7:0]               sent_id;
-  logic                     answer;
+  logic                     waiting;
   logic                     beat1_keep;
+  logic                     take;
   logic                     input_valid;
   logic                     input_valid_next;
   logic [PAYLOAD_WIDTH-1:0] input_payload;
@@ -54,53 +50,23 @@ module tl1_fill_router
   assign port_payload = {l2_fill_id, l2_fill_beat, l2_fill_data};
   assign fill_free = ~|(fill_valid & ~fill_ready);
 
-  // Requests transferred at the L2 port, registered before they reach the outstanding bits so
-  // that the late l2_req_ready drives two flops only
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      sent <= 1'b0;
-    end else begin
-      sent <= l2_req_valid & l2_req_ready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    sent_id <= l2_req_id;
-  end
-
-  // ID {bank, index} has bit bank * PRQ_DEPTH + index. A beat 0 is an answer when its ID is
-  // outstanding; a beat 1 is kept when its beat 0 was. IDs whose PRQ index lies beyond the queue
-  // are never sent.
-  function automatic logic [7:0] id_of(input int bit_index);
-    return {2'(bit_index / PRQ_DEPTH), 6'(bit_index % PRQ_DEPTH)};
-  endfunction
-
+  // Fills for misses still in the arbiter
   always_comb begin
-    answer = sent && sent_id == l2_fill_id;
-    for (int n = 0; n < BANKS * PRQ_DEPTH; n++) begin
-      if (outstanding[n] && l2_fill_id == id_of(n)) begin
-        answer = 1'b1;
+    waiting = 1'b0;
+    for (int w = 0; w < BANKS + 2; w++) begin
+      if (waiting_valid[w] && waiting_id[w] == l2_fill_id) begin
+        waiting = 1'b1;
       end
     end
   end
-  assign take = transfer & (l2_fill_beat ? beat1_keep : answer);
+
+  assign take = transfer & (l2_fill_beat ? beat1_keep : ~waiting);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      outstanding <= '0;
       beat1_keep <= 1'b0;
-    end else begin
-      for (int n = 0; n < BANKS * PRQ_DEPTH; n++) begin
-        if (sent && sent_id == id_of(n)) begin
-          outstanding[n] <= 1'b1;
-        end
-        if (transfer && !l2_fill_beat && answer && l2_fill_id == id_of(n)) begin
-          outstanding[n] <= 1'b0;
-        end
-      end
-      if (transfer && !l2_fill_beat) begin
-        beat1_keep <= answer;
-      end
+    end else if (transfer && !l2_fill_beat) begin
+      beat1_keep <= ~waiting;
     end
   end
 

@@ -2,7 +2,8 @@
 // round-robin into a two-entry output queue whose head drives the L2 request port through a
 // 2:1 multiplexer. The queue is there so that l2_req_ready, which arrives late from the L2
 // crossbar, reaches only the read pointer and the two entry valid flops, never the load
-// enables of the 42 request bits.
+// enables of the 42 request bits. The IDs of the misses held and queued go to the fill router,
+// which drops fills for them until they have been sent.
 module tl1_miss_arbiter
   import tl1_pkg::*;
 (
@@ -19,7 +20,9 @@ module tl1_miss_arbiter
   output logic                                l2_req_valid,
   input  logic                                l2_req_ready,
   output logic [LINE_WIDTH-1:0]               l2_req_line,
-  output logic [7:0]                          l2_req_id
+  output logic [7:0]                          l2_req_id,
+  output logic [BANKS+1:0]                    waiting_valid,
+  output logic [BANKS+1:0][7:0]               waiting_id
 );
 
   logic [BANKS-1:0]                held_valid;
@@ -142,5 +145,14 @@ module tl1_miss_arbiter
   assign l2_req_valid = entry_valid[read_pointer];
   assign l2_req_line = entry_line[read_pointer];
   assign l2_req_id = entry_id[read_pointer];
+
+  // Misses not yet sent: the holding registers, then the queue entries
+  for (genvar b = 0; b < BANKS; b++) begin : g_waiting
+    assign waiting_valid[b] = held_valid[b];
+    assign waiting_id[b] = {2'(b), held_id[b]};
+  end
+  assign waiting_valid[BANKS +: 2] = entry_valid;
+  assign waiting_id[BANKS] = entry_id[0];
+  assign waiting_id[BANKS+1] = entry_id[1];
 
 endmodule

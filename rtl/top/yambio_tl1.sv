@@ -110,6 +110,8 @@ module yambio_tl1
   logic [BANKS-1:0][TAG_WIDTH-1:0]          miss_tag;
   logic [BANKS-1:0][SET_WIDTH-1:0]          miss_set;
   logic [BANKS-1:0][5:0]                    miss_id;
+  logic [BANKS+1:0]                         miss_waiting_valid;
+  logic [BANKS+1:0][7:0]                    miss_waiting_id;
 
   logic [BANKS-1:0]                         fill_valid;
   logic [BANKS-1:0]                         fill_ready;
@@ -466,7 +468,9 @@ module yambio_tl1
     .l2_req_valid    (l2_req_valid),
     .l2_req_ready    (l2_req_ready),
     .l2_req_line     (l2_req_line),
-    .l2_req_id       (l2_req_id)
+    .l2_req_id       (l2_req_id),
+    .waiting_valid   (miss_waiting_valid),
+    .waiting_id      (miss_waiting_id)
   );
 
   tl1_fill_router u_fill_router (
@@ -475,9 +479,8 @@ module yambio_tl1
     .port_reset      (port_reset),
     .bank_port_reset (bank_port_reset),
     .scan_en         (scan_en),
-    .l2_req_valid    (l2_req_valid),
-    .l2_req_ready    (l2_req_ready),
-    .l2_req_id       (l2_req_id),
+    .waiting_valid   (miss_waiting_valid),
+    .waiting_id      (miss_waiting_id),
     .l2_fill_valid   (l2_fill_valid),
     .l2_fill_ready   (l2_fill_ready),
     .l2_fill_id      (l2_fill_id),
