@@ -101,9 +101,9 @@ failed invariant, deadlock, failed liveness or time-out. Each variant sets
 one flag in the model and must end in the counterexample named below; the
 three that break a bank rule also turn the top's arbiter and filter off
 (banks alone). The
-times are from one run of the whole script (``make model`` at the commit that
-added the top's arbiter and filter to the message model) on the development
-machine, with other work running, and the whole script took about 5 minutes.
+times are from one run of the whole script (``formal/run_models.sh`` at commit
+7538791) on the development machine, with other work running, and the whole
+script took about 5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -116,47 +116,47 @@ machine, with other work running, and the whole script took about 5 minutes.
    * - ``messages``
      - two banks, three entries, two lines each, the top's arbiter and
        filter
-     - 6,364,246
-     - 179 s
+     - 7,355,414
+     - 201 s
      - pass
    * - ``messages-free-primary-first``
      - ``FreePrimaryFirst``, banks alone
-     - 5,262
+     - 6,913
      - 0 s
      - secondary waits on a freed primary
    * - ``messages-accept-at-beat-1``
      - ``AcceptAtBeatOne``, banks alone
-     - 3,573
+     - 4,100
      - 0 s
      - request answered with another line's data
    * - ``messages-reset-alone``
      - ``ResetAlone``, banks alone
-     - 224
+     - 468
      - 0 s
      - beat 1 without its beat 0
    * - ``messages-no-top-filter``
      - ``TopFilter`` off
-     - 3,450
+     - 689
      - 0 s
      - request answered with another line's data
    * - ``pipeline``
      - three entries, injection
      - 4,939,840
-     - 75 s
+     - 50 s
      - pass
    * - ``pipeline-flips``
      - two entries, injection and bit flips, liveness
      - 559,947
-     - 23 s
+     - 16 s
      - pass
    * - ``pipeline-weak-release``
      - ``WeakRelease``, three entries
-     - 15,063
-     - 1 s
+     - 25,463
+     - 0 s
      - secondary waits on a freed primary
    * - ``pipeline-flips-weak-release``
      - ``WeakRelease``, two entries, bit flips
-     - 2,095
+     - 11,512
      - 0 s
      - secondary waits on a freed primary
 

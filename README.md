@@ -84,7 +84,7 @@ Targets of the specification:
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 106.0 ps; tap spread 29.6 ps at SS and 9.9 ps at FF over the tap buffers' outputs and the bank pins (fourth start: 106.0, 28.2 and 8.9 ps; release run at commit 6e8409d: 105.5, 27.6 and 10.4 ps) | `make own-checks`; `make clock-record` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63%; top VDD 1.34%, VSS 1.14% against the top's 1.5% (two cuts a rail via stack; the clean rebuild's old grid read 6.13%, runs/, Top static IR drop) | whole runs |
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top: 2,031 overflows after 10 congestion iterations, 439 router violations after six detailed-route iterations, 4,009 routing violations after the ECO round, 399 DRC markers, 64 shorts in LVS (fourth start: 2,183, 179 and 74; clean rebuild of the earlier floorplan: 5,438 router violations, 51,603 DRC markers) | whole runs; stage logs |
-| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | `--only mutants` on each level at commit 07ac739 |
+| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only mutants` on each level at commit 7538791 |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run) and 28 passed (`--release`); top SIGNOFF OPEN, 22 passed (whole run) and SIGNOFF FAIL, 23 passed (`--release`) | whole runs, `signoff run --release` |
 
@@ -200,17 +200,12 @@ Open:
   to take from a block, and FF port register skew 3.7 ps inside its limit. The flow's stages before
   the closing rounds, and the top's ECO stages, still read the SDC before the parasitics, so their
   own reports misjudge the port paths by about 22 ps (runs/, Bank closing ECO rounds).
-- Surviving mutants. In the mutant runs at commit 07ac739 (`signoff run --only mutants` on each
-  level) one survives in each. The bank's run leaves the fill buffer's tag register loading on
+- Surviving mutants. In the mutant runs at commit 7538791 (`signoff run --only mutants` on each
+  level) the top has no survivor and the bank one: the fill buffer's tag register loading on
   every cycle instead of on `fill_accept`. The register is read only while its fill is pending or
   draining, when `fill_ready` is low and the primary keeps its PRQ entry, so no request sent with
-  a credit can change what it loads. The top's run leaves `u_bank0`'s `fill_ok` stuck at 1. Inside
-  the top every fill that reaches a bank answers a request outstanding at the L2 port, so its
-  primary is sent and has no fill, and the bank's own check never drops one. The bank's own bench
-  sends stray fills at the bank's ports and fails on that mutant (its `reset` run stops on the
-  assertion `fill_needs_sent`, in a scratch clone with the mutant written into the RTL). The
-  bank's bench at its own ports also catches `breq_ready` stuck at 1, which the top hides behind
-  its reset hold.
+  a credit can change what it loads. The bank's bench at its own ports catches `breq_ready` stuck
+  at 1, which the top hides behind its reset hold.
 - The rule that no bank port offers or accepts a transfer while the logic behind it is in reset is
   held by an assertion in the top's RTL, which runs in every RTL simulation of the top's bench and
   fails in the reset and random runs of the RTL before commit afce45a. It is not proven formally
