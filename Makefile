@@ -109,6 +109,7 @@ macro_note = The SRAM macros ($(1)) are the kit's stand-ins, whose Liberty is ty
 
 # $(call handoff_level,LEVEL,FINAL_RESULTS,VIEWS_FOLDER,GDS_CONTENTS,MACROS) copies a level's views and writes its README
 define handoff_level
+	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
