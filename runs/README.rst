@@ -885,6 +885,47 @@ fakeregfile views are estimates, because those views are typical only.
      - 399
      - 4,526.0
      - Release run of the current flow
+   * - sixth start, a new machine, bank from synthesis (commits adaf259 and
+       7538791)
+     - bank
+     - whole run (``--record``)
+     - +7.8 (SS)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 4,156.3
+     - Release run of the current flow
+   * - same, fill router with an outstanding table (commit c1aff2c)
+     - top
+     - detailed placement
+     - -125.0 (fill router, port paths)
+     - -64,116
+     - +2.0
+     -
+     -
+     - 3,680.5
+     - Stray fills for misses still in the top
+   * - same, fill router comparing the arbiter's waiting IDs (commit 7538791)
+     - top
+     - detailed placement
+     - -58.0 (``rst_n`` to ``l2_fill_ready``)
+     - -248
+     - +1.7
+     -
+     -
+     - 3,624.0
+     - Stray fills for misses still in the top
+   * - same
+     - top
+     - tree stage
+     - -129.95
+     - -10,311
+     - +9.2
+     -
+     -
+     - 3,930.3
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
@@ -894,7 +935,11 @@ the top's rows are the global-route stage's own report, the ECO round's
 reading of the route's extraction before its repair, and the whole run of
 ``make signoff-top`` at commit a200d1d. The fifth start's row is the whole run inside ``make signoff`` at
 commit 3e65c36, which rebuilt only the top's ECO round and the stages after
-it; release 1.0 is taken from it.
+it; release 1.0 is taken from it. In the sixth start the bank's row is its whole run at
+commit 7538791 on stages built from synthesis at commit adaf259, the top's
+placement rows are ``flow/scripts/report_timing.tcl`` in scratch sessions
+on the release clone's ``3_3_detail.odb`` (func, SS, ideal clocks, placement
+parasitics), and the tree stage's row is its own report.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

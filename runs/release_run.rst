@@ -506,3 +506,71 @@ Release 1.0 is taken from this run at commit 3e65c36, not signed off at the
 top. The fourth start's route is cleaner, but the committed flow rebuilds
 this run's databases and not that one's. The README sums up each miss with
 its best figure, cause and attempts.
+
+Sixth start, a new machine, commits adaf259 to 7538791
+------------------------------------------------------
+
+The machine was replaced, and every database of the release clone with it.
+The release clone was made again (fresh clone, empty HOME, 8 threads a
+stage), and ``make -k -j2 signoff-bank scan-sim-bank`` started at 05:45 on
+commit adaf259, the bank from synthesis. The top's RTL then changed (record
+Stray fills for misses still in the top), which no bank stage reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank stage
+     - Ended
+     - Result
+   * - synthesis to detailed placement
+     - 05:49
+     -
+   * - tree stage, global-route stage
+     - 05:58, 06:00
+     -
+   * - detailed route (49 minutes)
+     - 06:49
+     -
+   * - four ECO rounds
+     - 07:35, 07:55, 08:13, 08:27
+     - the first round stopped on pins without access and destroyed their
+       nets' wires for its next attempt, as in the fourth start
+   * - final stage, GDS and views
+     - 08:28 to 08:50
+     -
+   * - bank's whole run (``--record``)
+     - 08:50
+     - SIGNOFF PASS tl1_bank: 27 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran at commit c1aff2c (the fill router with a table of
+outstanding IDs) from 08:50, and again at commit 7538791 (the fill router
+comparing the miss arbiter's waiting IDs) from 09:08, after the placed top of
+the first had read -125.0 ps on the table's port paths. Both kept every bank
+stage. At commit 7538791 the bank's SDC views were written again, one file
+per mode and corner, the bank's whole run read SIGNOFF PASS tl1_bank, 27
+passed, and left runs/signoff.csv unchanged, so every recorded bank figure is
+the same to the last digit. Both shift simulations passed (8 chains and 40
+chains, 770 shift cycles). ``scripts/reference_pins.py`` on the bank's nine
+SDC files and its whole run read PASS on all nine (SS
+``u_prq/g_entry[7].arg[1]``, TT ``u_response_queue/g_store[5].entry[69]``,
+FF ``u_response_queue/g_store[5].entry[97]``, the same in every mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage (commit 7538791)
+     - Ended
+     - Result
+   * - synthesis to detailed placement
+     - 09:21
+     - 21,656 cells; func at SS with ideal clocks and placement parasitics
+       (scratch report): setup -58.0 ps, TNS -247.5 ps, seven fill router
+       endpoints, the worst ``rst_n`` to ``l2_fill_ready`` through the
+       reset hold, the rest from ``l2_fill_id`` through the new compares
+   * - tree stage
+     - 09:33
+     - setup -129.95 ps (TNS -10.3 ns) at ``u_fill_router/l2_fill_ready``,
+       hold +9.2 ps, 967 hold buffers (release run at commit 3e65c36:
+       -120.3 ps, -4.6 ns, +7.7 ps); tap spread 6.5 ps, top flops' skew
+       59.1 ps at SS
