@@ -15,6 +15,15 @@ level `yambio_tl1` is not: its misses are listed below, each with its best figur
 the attempts at it, and each stays a row of `signoff/pending`. The release goes out from the
 release run's routed databases, as they are.
 
+After release 1.0 the top's RTL changed once. The fill router now drops a fill whose ID names a
+miss that still waits in the miss arbiter, which a bank had taken as the answer before the
+request reached the L2 (runs/, Stray fills for misses still in the top). The hand-off SDC is now
+written for each mode and corner, with the register that sign-off picks at that corner. Release
+1.0's netlist, GDS and views have neither change. The layout of the current RTL has been started
+in a new release clone on a new machine (runs/, Release run of the current flow, section Sixth
+start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures, and the
+top has passed its tree stage. The top's figures below are release 1.0's until that run ends.
+
 The release run is `make signoff` in a fresh clone with an empty HOME, carried by `git pull` and
 8 threads a stage (runs/, Release run of the current flow). It was started from synthesis on a new
 machine at commit 03ae032. Its stages are kept while their inputs do not change, and over three
@@ -156,6 +165,12 @@ no uninterrupted `make signoff` from an empty build folder has run within one se
 
 Open:
 
+- The layout of the current RTL. The top of commit 7538791 has passed its tree stage in the
+  release clone, and its global route, detailed route, ECO round, views, whole run, clock
+  record and own checks are still to run. The fill router's new compares lengthen its port
+  paths: after the tree stage's repair, func at SS with ideal clocks reads -28.8 ps from
+  `l2_fill_id[6]` to `fill_valid[0]`, behind -55.6 ps from `rst_n` to `l2_fill_ready` through
+  the reset hold (scratch reports on the tree stage's database).
 - The top does not route clean. The detailed route ends at 439 router violations after six
   iterations, but the ECO round lays many nets again. Its route ends at 4,004 violations in the
   release (2,178 in the fourth start) after the round destroyed the wires of 880 nets (1,401
