@@ -131,7 +131,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (1,073 s by `.ci/run` with an empty HOME in a fresh clone of commit 3e65c36 beside the top's flow; 598 s on an idle machine at commit 4533053) |
+| `make ci` | the test command: what CI runs on every landing (786 s by `.ci/run` with an empty HOME in a fresh clone of commit ea73b50 at the lowest priority beside the top's flow; 598 s on an idle machine at commit 4533053) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
