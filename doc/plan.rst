@@ -214,7 +214,11 @@ which the copy is stale, and a response takes at least eight cycles from
 allocation, so this never happens, and a simulation assertion in the merger
 checks it. The miss arbiter serves the four banks round-robin, and the fill
 router picks the bank from ``l2_fill_id[7:6]`` and broadcasts one fill data
-register to all banks.
+register to all banks. A bank marks a primary as sent when the arbiter takes
+its miss, so the fill router compares each beat 0's ID with the six misses
+that the arbiter holds or queues and drops a fill for any of them, with its
+beat 1. The bank would otherwise take a stray fill as the answer to a request
+that the L2 has not yet seen.
 
 The top's synthesized netlist has the cells below (the synthesis stage of the
 release run at commit 03ae032, counted by ``scripts/cells_by_unit.py``). The
