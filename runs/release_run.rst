@@ -574,3 +574,15 @@ FF ``u_response_queue/g_store[5].entry[97]``, the same in every mode).
        hold +9.2 ps, 967 hold buffers (release run at commit 3e65c36:
        -120.3 ps, -4.6 ns, +7.7 ps); tap spread 6.5 ps, top flops' skew
        59.1 ps at SS
+   * - global-route stage
+     - running at the end of the session
+     - the first global route left 2,315 overflows after its 10 congestion
+       iterations (1,518 on M6, 497 on M4, 275 on M2; 2,031 in the fourth
+       start), and setup repair started from -467.0 ps over 1,330
+       endpoints, the worst at ``u_rob/u_ram_low/u_macro/wdata_in[10]``
+
+The session ended with the top's global-route stage running, and the run
+stops with it. Every bank stage and the top's stages up to the tree stage are
+kept in the release clone. Not run yet at commit 7538791: the top's global
+route to its views, GDS and whole run, the clock record, the own checks with
+the top's reference registers, and ``make release-check``.

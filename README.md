@@ -22,7 +22,8 @@ written for each mode and corner, with the register that sign-off picks at that 
 1.0's netlist, GDS and views have neither change. The layout of the current RTL has been started
 in a new release clone on a new machine (runs/, Release run of the current flow, section Sixth
 start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures, and the
-top has passed its tree stage. The top's figures below are release 1.0's until that run ends.
+top has passed its tree stage and was in its global-route stage at the end of the session. The
+top's figures below are release 1.0's until that run ends.
 
 The release run is `make signoff` in a fresh clone with an empty HOME, carried by `git pull` and
 8 threads a stage (runs/, Release run of the current flow). It was started from synthesis on a new
