@@ -226,12 +226,200 @@ proc widen_reroute_list {} {
   puts "ECO: [llength $listed] nets listed by earlier attempts widened to [dict size $names] nets of the cells stacked with theirs"
 }
 
+# The round's detailed route reads a guide set for every net without wires. In the release run at
+# commit f1da54f it stopped while reading them, in all six attempts: "Guide is not connected to
+# design for net u_output_buffer/_0272_" (DRT-0218), a net on which a hold buffer's input had taken
+# the place of a scan input. A session on the database before that route (written by the round's
+# own steps from the same route database) counted 3,775 nets without wires. 2,219 of them had only
+# the guides that the detailed route had stored in the routed database, with no guide marked as
+# reaching a pin as the global router marks its own. 2,173 of these had been routed, had the same
+# pins, and had a cell that setup repair had swapped to another threshold flavor, and their wires
+# were gone; 20 had a new hold buffer on them. The incremental global route had laid none of them
+# again, and a second incremental route after reconnecting a pin of each changed none of them. So each
+# such net whose stored guides do not join its pins (guides on one layer that touch, on
+# neighbouring layers that overlap, each pin touching one on its own layer) gets one more guide on
+# each layer from its lowest pin's to two above, over its pins' box widened to whole global-route
+# cells. With that done for the 530 nets that needed it, the detailed route read the guides and
+# started its first iteration (scratch session on that database).
+
+# A pin's layer (its lowest) and its box
+proc guide_pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set level 99
+    set layer NULL
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set candidate [$box getTechLayer]
+        if {$candidate ne "NULL" && [$candidate getRoutingLevel] > 0 && [$candidate getRoutingLevel] < $level} {
+          set level [$candidate getRoutingLevel]
+          set layer $candidate
+        }
+      }
+    }
+    set box [$iterm getBBox]
+    lappend points [list $level [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend points [list [[$box getTechLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        break
+      }
+      break
+    }
+  }
+  return $points
+}
+
+proc guide_find {parents i} {
+  upvar $parents parent
+  while {$parent($i) != $i} {
+    set parent($i) $parent($parent($i))
+    set i $parent($i)
+  }
+  return $i
+}
+
+# 1 when a net's guides and pins form one connected set: guides on one layer that touch, guides on
+# neighbouring layers that overlap, and each pin touching a guide on its own layer
+proc guides_connected {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set points [guide_pin_points $net]
+  if {[llength $points] < 2} {
+    return 1
+  }
+  if {[llength $guides] == 0} {
+    return 0
+  }
+  set n [llength $guides]
+  array set parent {}
+  for {set i 0} {$i < $n + [llength $points]} {incr i} {
+    set parent($i) $i
+  }
+  for {set i 0} {$i < $n} {incr i} {
+    lassign [lindex $guides $i] li ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < $n} {incr j} {
+      lassign [lindex $guides $j] lj bx0 by0 bx1 by1
+      if {$li == $lj} {
+        set joined [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+      } elseif {abs($li - $lj) == 1} {
+        set joined [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+      } else {
+        set joined 0
+      }
+      if {$joined} {
+        set parent([guide_find parent $i]) [guide_find parent $j]
+      }
+    }
+  }
+  set k $n
+  foreach point $points {
+    lassign $point level px0 py0 px1 py1
+    set found 0
+    for {set i 0} {$i < $n} {incr i} {
+      lassign [lindex $guides $i] li ax0 ay0 ax1 ay1
+      if {$li == $level && $ax0 <= $px1 && $px0 <= $ax1 && $ay0 <= $py1 && $py0 <= $ay1} {
+        set parent([guide_find parent $k]) [guide_find parent $i]
+        set found 1
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+    incr k
+  }
+  set root [guide_find parent 0]
+  for {set i 1} {$i < $k} {incr i} {
+    if {[guide_find parent $i] != $root} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A guide on each layer from the lowest pin's to two above it (or to the highest pin's), over the
+# pins' box widened to whole global-route cells
+proc add_pin_box_guides {net} {
+  set block [$net getBlock]
+  set tech [[$block getDataBase] getTech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set step_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set step_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set low 99
+  set high 0
+  foreach point [guide_pin_points $net] {
+    lassign $point level x0 y0 x1 y1
+    set low [expr {min($low, $level)}]
+    set high [expr {max($high, $level)}]
+    lappend px $x0 $x1
+    lappend py $y0 $y1
+  }
+  set die [$block getDieArea]
+  set x0 [expr {[tcl::mathfunc::min {*}$px] / $step_x * $step_x}]
+  set y0 [expr {[tcl::mathfunc::min {*}$py] / $step_y * $step_y}]
+  set x1 [expr {min(([tcl::mathfunc::max {*}$px] / $step_x + 1) * $step_x, [$die xMax])}]
+  set y1 [expr {min(([tcl::mathfunc::max {*}$py] / $step_y + 1) * $step_y, [$die yMax])}]
+  set layers {}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $low && $level <= max($high, $low + 2)} {
+      dict set layers $level $layer
+    }
+  }
+  dict for {level layer} $layers {
+    set up [expr {$level + 1}]
+    set via [expr {[dict exists $layers $up] ? [dict get $layers $up] : $layer}]
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $via $box 0
+  }
+}
+
+proc mend_stored_guides {} {
+  set stale 0
+  set mended 0
+  foreach net [$::block getNets] {
+    if {[$net getWire] ne "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set stored 1
+    foreach guide [$net getGuides] {
+      if {[$guide isConnectedToTerm]} {
+        set stored 0
+        break
+      }
+    }
+    if {!$stored} {
+      continue
+    }
+    incr stale
+    if {![guides_connected $net]} {
+      add_pin_box_guides $net
+      incr mended
+      if {![guides_connected $net]} {
+        error "ECO: the guides of [$net getName] still do not join its pins"
+      }
+    }
+  }
+  puts "ECO: $stale nets without wires keep the detailed route's stored guides; $mended of them had guides that do not join their pins, and got guides over their pins"
+}
+
 rename global_route global_route_stock
 proc global_route {args} {
   if {"-end_incremental" in $args} {
     widen_reroute_list
   }
   global_route_stock {*}$args
+  if {"-end_incremental" in $args} {
+    mend_stored_guides
+  }
 }
 
 # A leaf net of the tree builder can hold flops far apart: in the release run at commit 6e8409d,
