@@ -926,6 +926,36 @@ fakeregfile views are estimates, because those views are typical only.
      -
      - 3,930.3
      - Release run of the current flow
+   * - seventh start (commit f1da54f, the flow and RTL of commit 7538791)
+     - top
+     - global route
+     - -368.7
+     - -162,576
+     - -85.9
+     - 2,315
+     -
+     -
+     - Release run of the current flow
+   * - same
+     - top
+     - detailed route
+     - -346.1 (extracted, at the ECO round's start)
+     - -174,745
+     - -18.7
+     - 353 router violations
+     -
+     -
+     - Release run of the current flow
+   * - same
+     - top
+     - ECO round, stopped at its route's start (DRT-0218) in six attempts
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
@@ -939,7 +969,10 @@ it; release 1.0 is taken from it. In the sixth start the bank's row is its whole
 commit 7538791 on stages built from synthesis at commit adaf259, the top's
 placement rows are ``flow/scripts/report_timing.tcl`` in scratch sessions
 on the release clone's ``3_3_detail.odb`` (func, SS, ideal clocks, placement
-parasitics), and the tree stage's row is its own report.
+parasitics), and the tree stage's row is its own report. In the seventh start
+the top's rows are the global-route stage's own report, the ECO round's
+reading of the route's extraction before its repair, and the ECO round whose
+route stopped on guides that did not join a net's pins.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

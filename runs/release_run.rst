@@ -586,3 +586,96 @@ stops with it. Every bank stage and the top's stages up to the tree stage are
 kept in the release clone. Not run yet at commit 7538791: the top's global
 route to its views, GDS and whole run, the clock record, the own checks with
 the top's reference registers, and ``make release-check``.
+
+Seventh start, commit f1da54f
+-----------------------------
+
+The machine stayed, and so did the release clone's databases. ``git pull``
+carried in only documents, and ``make signoff`` started again at 11:55 with
+the same command. Every bank stage and the top's stages up to the tree stage
+were kept. The bank's whole run read SIGNOFF PASS tl1_bank: 27 passed once
+more, and runs/signoff.csv did not change. Both shift simulations passed
+again (8 chains and 40 chains, 770 shift cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage (commit 7538791's RTL and flow)
+     - Ended
+     - Result
+   * - global-route stage (122 minutes)
+     - 13:58
+     - the first global route left 2,315 overflows after its 10 congestion
+       iterations (1,518 on M6, 497 on M4, 275 on M2); repair_design added
+       1,865 buffers on 1,656 nets (1,649 long wires, 36 slew misses);
+       setup repair went from -467.0 to -338.9 ps (825 cells resized, 755 of
+       them flavor swaps, 37 buffers, 49 pin swaps; 1,322 of 1,330 endpoints
+       left, the worst at ``u_rob/u_ram_low/u_macro/wdata_in[10]``); the
+       stage's own report: setup -368.7 ps (TNS -162.6 ns), hold -85.9 ps
+       (fifth start -287.1 ps, -123.7 ns, -45.7 ps)
+   * - detailed route (40 minutes)
+     - 14:38
+     - router violations after iterations 0 to 6: 19,052; 4,745; 4,780;
+       1,112; 532; 414; 353 (fifth start 439); no antenna violation
+   * - ECO round
+     - failed, six attempts from 14:39 to 15:47
+     - extracted before it: setup -346.1 ps, hold -18.7 ps (fifth start
+       -317.6 ps, -26.1 ps); two clock leaves over 80 um split (five copies
+       of their buffers); slew repair 22 buffers on 76 nets and 24 resized
+       cells; 180 of 185 slow nets split halfway; setup repair by flavor
+       swaps on 1,038 cells, its own table from -255.1 ps with the changed
+       nets on wire load models, 959 of 1,278 endpoints left, the worst
+       unchanged at ``u_rob/u_ram_low/u_macro/wdata_in[26]``; hold repair at
+       762 endpoints with 386 buffers and 177 delay cells (-20.2 ps left in
+       its table, -30.4 ps in the round's report); after legalization 54 of
+       the 386 moved hold buffers stand more than 10 um from their load
+       centre (farthest 28.2 um) and 110 split buffers more than 10 um from
+       their halfway point (farthest 65.9 um); 894 new or changed cells,
+       wires of 894 nets destroyed. The detailed route then stopped while
+       it read the guides: "Guide is not connected to design for net
+       u_output_buffer/_0272_" (DRT-0218). Every attempt did the same, three
+       in the first step of ``make signoff`` and three in ``make
+       signoff-top``.
+
+So the top has no routed database at commit 7538791. ``make signoff`` went
+on to the clock record, which stopped for want of the top's final database,
+and to the own checks: 13 passed and 18 failed, the bank's nine reference
+registers passing as before and the top's nine failing because their SDC
+files and the top's whole run are missing.
+
+A scratch session ran the round's own steps on the same route database and
+wrote the database that its detailed route reads. It held 3,775 nets without
+wires. 2,219 of them had only the guides that the detailed route had stored
+in the routed database, where the global router marks the guides that reach
+a pin and these had no such mark. Comparing the two databases' cells and nets:
+2,173 of those nets had been routed, had the same pins, and had a cell that
+setup repair had swapped to another threshold flavor, and their wires were
+gone; 20 had a new hold buffer on them, ``u_output_buffer/_0272_`` among
+them. The incremental global route had laid none of them again, and a second
+incremental route in the same session, after reconnecting a pin of each, left
+all of them as they were. In the fifth start, on the machine before, a flavor
+swap kept its nets' wires (section Fifth start).
+
+The top's ECO round now mends such guides after its incremental global route
+(commit 60f89f1, ``flow/yambio_tl1/eco.tcl``): a net without wires
+that keeps only stored guides, and whose guides do not join its pins (guides
+on one layer that touch, on neighbouring layers that overlap, each pin
+touching one on its own layer), gets one more guide on each layer from its
+lowest pin's to two above, over its pins' box widened to whole global-route
+cells. On the database above the check finds 530 such nets, ``_0272_`` among
+them, and joins each one; the detailed route then read the guides without
+DRT-0218 and began its first iteration (scratch session, stopped there).
+
+``make signoff`` started again at 16:35 after ``git pull`` had carried in
+commit 60f89f1, which reruns only the top's ECO round and the stages after
+it. The bank's whole run read SIGNOFF PASS tl1_bank: 27 passed again, and
+both shift simulations passed. The round's route read the guides this time. Its first attempt went from
+47,567 violations after iteration 0 to 15,730 after iteration 1 (fifth start
+27,577 and 8,172), and stopped at the start of its second iteration on a pin
+without an access point (DRT-1231, the scan input of
+``u_crossbar/g_bank[1].line_q[17]``). The second attempt destroyed the wires
+of that net and of the five others of its flop stack, and started its route
+again. It was in its first iteration when the session ended, and the stop
+ends the run. Not run yet at commit 60f89f1: the top's ECO round to its end,
+its final stage, GDS, views and whole run, the clock record, the own checks
+with the top's reference registers, and ``make release-check``.

@@ -19,11 +19,13 @@ After release 1.0 the top's RTL changed once. The fill router now drops a fill w
 miss that still waits in the miss arbiter, which a bank had taken as the answer before the
 request reached the L2 (runs/, Stray fills for misses still in the top). The hand-off SDC is now
 written for each mode and corner, with the register that sign-off picks at that corner. Release
-1.0's netlist, GDS and views have neither change. The layout of the current RTL has been started
-in a new release clone on a new machine (runs/, Release run of the current flow, section Sixth
-start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures, and the
-top has passed its tree stage and was in its global-route stage at the end of the session. The
-top's figures below are release 1.0's until that run ends.
+1.0's netlist, GDS and views have neither change. The layout of the current RTL runs in a new
+release clone on a new machine (runs/, Release run of the current flow, sections Sixth start and
+Seventh start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures.
+The top has passed its global route and detailed route (353 router violations), but its ECO round
+stopped at the start of its route on guides that no longer joined their nets' pins. The round now
+mends those guides (commit 60f89f1) and has not yet run to its end with the change. The top's
+figures below are release 1.0's until that run ends.
 
 The release run is `make signoff` in a fresh clone with an empty HOME, carried by `git pull` and
 8 threads a stage (runs/, Release run of the current flow). It was started from synthesis on a new
@@ -142,7 +144,7 @@ package `rumur` for `make model`.
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
 | `make bank-final bank-gds` | bank through the clock tree, routing, four ECO rounds on the routed database (hold, setup and slew; setup and slew on the first round's wires; the closing round on the SDC read after the extraction; hold) and extraction to GDS |
-| `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (long clock leaves split, slew repair, slow routed wires split halfway, setup repair by threshold flavor swaps with `-max_iterations 300`, hold repair with the buffers moved onto their loads, six route iterations) and extraction to GDS with the bank's layout merged in |
+| `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (long clock leaves split, slew repair, slow routed wires split halfway, setup repair by threshold flavor swaps with `-max_iterations 300`, hold repair with the buffers moved onto their loads, guides over the pins of nets whose stored guides do not join them, six route iterations) and extraction to GDS with the bank's layout merged in |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode and corner of both levels in `build/handoff/`, with a README in each level's folder |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels, and the hand-off SDC's reference registers against those of each level's sign-off run |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (figures into `runs/signoff.csv`), the clock record, the own checks and the scan shift simulation |
@@ -166,10 +168,17 @@ no uninterrupted `make signoff` from an empty build folder has run within one se
 
 Open:
 
-- The layout of the current RTL. The top of commit 7538791 has passed its tree stage in the
-  release clone, and its global route, detailed route, ECO round, views, whole run, clock
-  record and own checks are still to run. The fill router's new compares lengthen its port
-  paths: after the tree stage's repair, func at SS with ideal clocks reads -28.8 ps from
+- The layout of the current RTL. The top of commit 7538791 has passed its global-route stage
+  (setup -368.7 ps, hold -85.9 ps in the stage's own report) and its detailed route (353 router
+  violations after six iterations) in the release clone. Its ECO round, views, whole run, clock
+  record and own checks are still to run. The round's route stopped in six attempts on
+  DRT-0218 (guides that do not join a net's pins): on this machine the nets of the cells that
+  the round's setup repair swaps to another threshold flavor lose their wires (2,173 nets), and
+  the incremental global route does not lay them again, so the detailed route reads the guides
+  that it stored itself. The round now adds guides over the pins of each such net whose stored guides do not
+  join them (530 nets in a scratch session, whose detailed route then started). Its route then
+  has 3,775 nets without wires to lay; the fifth start's round had destroyed the wires of 880.
+  The fill router's new compares lengthen its port paths: after the tree stage's repair, func at SS with ideal clocks reads -28.8 ps from
   `l2_fill_id[6]` to `fill_valid[0]`, behind -55.6 ps from `rst_n` to `l2_fill_ready` through
   the reset hold (scratch reports on the tree stage's database).
 - The top does not route clean. The detailed route ends at 439 router violations after six
