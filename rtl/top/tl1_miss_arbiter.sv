@@ -2,8 +2,8 @@
 // round-robin into a two-entry output queue whose head drives the L2 request port through a
 // 2:1 multiplexer. The queue is there so that l2_req_ready, which arrives late from the L2
 // crossbar, reaches only the read pointer and the two entry valid flops, never the load
-// enables of the 42 request bits. The IDs of the misses held and queued go to the fill router,
-// which drops fills for them until they have been sent.
+// enables of the 42 request bits. Each transfer at the port is registered once more, with its
+// ID, for the fill router's table of outstanding requests.
 module tl1_miss_arbiter
   import tl1_pkg::*;
 (
@@ -21,8 +21,8 @@ module tl1_miss_arbiter
   input  logic                                l2_req_ready,
   output logic [LINE_WIDTH-1:0]               l2_req_line,
   output logic [7:0]                          l2_req_id,
-  output logic [BANKS+1:0]                    waiting_valid,
-  output logic [BANKS+1:0][7:0]               waiting_id
+  output logic                                sent_valid,
+  output logic [7:0]                          sent_id
 );
 
   logic [BANKS-1:0]                held_valid;
@@ -146,13 +146,18 @@ module tl1_miss_arbiter
   assign l2_req_line = entry_line[read_pointer];
   assign l2_req_id = entry_id[read_pointer];
 
-  // Misses not yet sent: the holding registers, then the queue entries
-  for (genvar b = 0; b < BANKS; b++) begin : g_waiting
-    assign waiting_valid[b] = held_valid[b];
-    assign waiting_id[b] = {2'(b), held_id[b]};
+  // Transfers at the port, one edge later. The ID register loads at every edge, so that
+  // l2_req_ready reaches only the sent_valid flop.
+  always_ff @(posedge clk) begin
+    if (port_reset) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= pop;
+    end
   end
-  assign waiting_valid[BANKS +: 2] = entry_valid;
-  assign waiting_id[BANKS] = entry_id[0];
-  assign waiting_id[BANKS+1] = entry_id[1];
+
+  always_ff @(posedge clk) begin
+    sent_id <= l2_req_id;
+  end
 
 endmodule

@@ -110,8 +110,8 @@ module yambio_tl1
   logic [BANKS-1:0][TAG_WIDTH-1:0]          miss_tag;
   logic [BANKS-1:0][SET_WIDTH-1:0]          miss_set;
   logic [BANKS-1:0][5:0]                    miss_id;
-  logic [BANKS+1:0]                         miss_waiting_valid;
-  logic [BANKS+1:0][7:0]                    miss_waiting_id;
+  logic                                     miss_sent_valid;
+  logic [7:0]                               miss_sent_id;
 
   logic [BANKS-1:0]                         fill_valid;
   logic [BANKS-1:0]                         fill_ready;
@@ -469,8 +469,8 @@ module yambio_tl1
     .l2_req_ready    (l2_req_ready),
     .l2_req_line     (l2_req_line),
     .l2_req_id       (l2_req_id),
-    .waiting_valid   (miss_waiting_valid),
-    .waiting_id      (miss_waiting_id)
+    .sent_valid      (miss_sent_valid),
+    .sent_id         (miss_sent_id)
   );
 
   tl1_fill_router u_fill_router (
@@ -479,8 +479,8 @@ module yambio_tl1
     .port_reset      (port_reset),
     .bank_port_reset (bank_port_reset),
     .scan_en         (scan_en),
-    .waiting_valid   (miss_waiting_valid),
-    .waiting_id      (miss_waiting_id),
+    .sent_valid      (miss_sent_valid),
+    .sent_id         (miss_sent_id),
     .l2_fill_valid   (l2_fill_valid),
     .l2_fill_ready   (l2_fill_ready),
     .l2_fill_id      (l2_fill_id),
