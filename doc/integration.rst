@@ -34,8 +34,10 @@ after reset, so the first miss can reuse the ID of a fill that the L2 still
 holds from before the reset. That fill is then installed under the new line's
 tag and answers the new request with the old line's data, and the real fill is
 dropped when it arrives. A stray fill for an ID that has no outstanding request
-at the L2 port is harmless, because the block accepts and drops it, also while
-the miss for that ID waits at the miss port. We rejected a reset-free
+at the L2 port when its beat 0 is taken is harmless, because the block accepts
+and drops it. This holds also while the miss for that ID waits at the miss
+port, and when a request with that ID goes out while the stray still waits in
+the block for its bank. We rejected a reset-free
 epoch bit in the ID, which would catch such fills, because it leaves the ID
 unknown in four-state simulation.
 

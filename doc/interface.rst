@@ -253,8 +253,9 @@ request that waits on the line, so at most one request per ID is outstanding.
 The L2 returns exactly one fill per request, in any order. Each fill is two
 beats, beat 0 first, with no other fill's beat between them, and both carry the
 same ``l2_fill_id``. Gaps between the beats are allowed. A request is
-outstanding from its transfer on ``l2_req_*`` until beat 0 of a fill for its
-ID is taken. A fill whose ID has an outstanding request when its beat 0 is
+outstanding from the edge after its transfer on ``l2_req_*`` until beat 0 of
+a fill for its ID is taken, so a fill taken at the edge that transfers its
+request does not answer it. A fill whose ID has an outstanding request when its beat 0 is
 taken is that request's answer. Every other fill, such as one for a miss
 whose request is still waiting at the miss port or has not yet been offered
 there, is accepted and dropped, both beats, and the request's own fill answers
@@ -635,10 +636,12 @@ Miss handling
    miss queue, to be sent on the miss port.
 3. A fill is kept only if, when its beat 0 is accepted, its ID names a primary
    that has been sent on the miss port and has no fill yet. Beat 1 follows
-   the decision made at beat 0. Any other fill is accepted and dropped. Inside
-   the block the top drops, with its beat 1, every fill whose ID at beat 0
-   names a miss that still waits in the top's miss arbiter, so a primary gets
-   no fill before its request has been transferred at the L2 port.
+   the decision made at beat 0. Any other fill is accepted and dropped. The
+   top passes a fill to a bank only if its ID had an outstanding request at
+   the L2 port when its beat 0 was taken there (section L2 port), and it takes
+   that decision in the next cycle, before the bank sees the beat. A bank
+   therefore gets only answers, whatever happens to its misses while the fill
+   waits in the top.
 4. When beat 1 arrives the fill takes a slot. Lookups with an earlier slot see
    the old line in both macros, lookups with a later slot see the new one.
 5. After the fill's slot, every entry waiting on the ID, the primary itself

@@ -214,17 +214,25 @@ which the copy is stale, and a response takes at least eight cycles from
 allocation, so this never happens, and a simulation assertion in the merger
 checks it. The miss arbiter serves the four banks round-robin, and the fill
 router picks the bank from ``l2_fill_id[7:6]`` and broadcasts one fill data
-register to all banks. A bank marks a primary as sent when the arbiter takes
-its miss, so the fill router compares each beat 0's ID with the six misses
-that the arbiter holds or queues and drops a fill for any of them, with its
-beat 1. The bank would otherwise take a stray fill as the answer to a request
-that the L2 has not yet seen.
+register to all banks. The fill router also decides whether a fill answers a
+request. It keeps one bit per ID (4 banks of 24 PRQ entries), set one edge
+after the request's transfer on ``l2_req_*`` and cleared by beat 0 of its
+answer. A beat 0 is looked up in the cycle after it was taken, with its ID
+from a register, so the table sees exactly the requests that were outstanding
+when the beat was taken at the port. Meanwhile the beat waits in the input
+register, or in the fill register with no valid bit, and is then passed on or
+dropped with its beat 1. A bank therefore gets only answers. We need the
+decision at the port because a bank marks a primary as sent when the arbiter
+takes its miss, and a fill can wait in the top for its bank for more than a
+hundred cycles, so the bank's own check would take a stray as the answer to a
+request that went out in the meantime. The lookup costs a kept fill one cycle
+when its beat 0 goes straight to the fill register.
 
 The top's synthesized netlist has the cells below (the synthesis stage of the
-release run at commit 03ae032, counted by ``scripts/cells_by_unit.py``). The
-count at commit 9a18b2f, recorded in Top RTL changes after the freeze, was
-17,813: since then the signature unit gained 44 cells, the miss arbiter 45,
-the fill router and the configuration, reset and clock mux units 1 and 4.
+release run at commit d9648f3, counted by ``scripts/cells_by_unit.py``). The
+same run at commit 03ae032 counted 17,907 cells. Since then the fill router
+has gained 942 cells and 110 flops for its table of outstanding requests, and
+the write merger, whose RTL has not changed, came out 591 cells smaller.
 
 .. list-table::
    :header-rows: 1
@@ -250,11 +258,11 @@ the fill router and the configuration, reset and clock mux units 1 and 4.
      - 390
      - 3
    * - fill router
-     - 1,418
-     - 534
+     - 2,360
+     - 644
      - 2
    * - write merger
-     - 1,227
+     - 636
      - 7
      - 0
    * - coalescer
@@ -262,8 +270,8 @@ the fill router and the configuration, reset and clock mux units 1 and 4.
      - 234
      - 1
    * - miss arbiter
-     - 931
-     - 246
+     - 908
+     - 255
      - 4
    * - crossbar
      - 833
@@ -282,8 +290,8 @@ the fill router and the configuration, reset and clock mux units 1 and 4.
      - 0
      - 0
    * - total
-     - 17,907
-     - 4,487
+     - 18,235
+     - 4,606
      - 44
 
 The bank contains the input arbiter with its credits, the tag stage (four tag

@@ -60,8 +60,10 @@ REQUEST_ALIGNED = 1 << 16
 SCRUB_CHECKED = 1 << 17
 
 # Stray fill flags of stray and reset records: the bench L2 holds beat 1 until the
-# request for the fill's ID is out
+# request for the fill's ID is out. With STRAY_FREE it takes the lowest index of the ID's
+# bank that has no request out when the stray starts.
 STRAY_HOLD = 1 << 8
+STRAY_FREE = 1 << 9
 RESET_STRAY = 1 << 16
 RESET_STRAY_HOLD = 1 << 17
 
@@ -170,6 +172,34 @@ def stall_accepts(requests, held=1, held_side=0):
         side += int(needs_side(request))
         ref_writes += int(ref_write)
     raise ValueError("nothing stops the request port")
+
+
+class L2Port:
+    """Requests outstanding at the L2 port, by ID, edge by edge.
+
+    A request is outstanding from the edge after its transfer until beat 0 of a fill for its ID
+    is taken, and that fill is its answer. A fill whose ID has no outstanding request at that
+    edge is dropped, both beats, whatever becomes of the ID inside the block later. The bench L2
+    starts a stray fill only for an ID with no request out, so no stray changes a texel or an
+    L2 count."""
+
+    def __init__(self):
+        self.outstanding = {}
+
+    def edge(self, request=None, fill_id=None):
+        """One edge with an optional transfer (ID, line) and beat 0 of a fill. Returns the line
+        that the fill answers, or None if it is dropped."""
+        answered = None
+        if fill_id is not None:
+            answered = self.outstanding.pop(fill_id, None)
+        if request is not None:
+            if request[0] in self.outstanding:
+                raise ValueError("ID %02x sent again while its request is outstanding" % request[0])
+            self.outstanding[request[0]] = request[1]
+        return answered
+
+    def reset(self):
+        self.outstanding = {}
 
 
 class Outcome:
@@ -674,6 +704,22 @@ def self_test():
         predictor.quad(Request(OP_QUAD, [lines[0] << 6] * 4))
         check(predictor.sync() == (expected_fetches, []),
               "scrubber %s decides whether line 0 survives" % ("on" if enable else "off"))
+
+    # Fills at the L2 port. A stray taken while the miss for its ID is still in the block is
+    # dropped, and the request's own fill answers it once the request is out.
+    port = L2Port()
+    port.edge(request=(0x40, 0x300000F51))
+    check(port.edge(fill_id=0x43) is None, "stray taken while the miss for its ID is in the arbiter")
+    port.edge(request=(0x43, 0x300001245))
+    check(port.edge(fill_id=0x43) == 0x300001245, "the request's own fill after the stray")
+    check(port.edge(fill_id=0x43) is None, "a second fill for an answered ID")
+    check(port.edge(fill_id=0x40) == 0x300000F51, "fills answer in any order")
+    check(port.edge(request=(0xC4, 0x3000003A7), fill_id=0xC4) is None,
+          "a fill taken at the edge of its request's transfer")
+    check(port.edge(fill_id=0xC4) == 0x3000003A7, "the request counts from the next edge")
+    port.edge(request=(0xC4, 0x3000003A7))
+    port.reset()
+    check(port.edge(fill_id=0xC4) is None, "reset forgets the outstanding requests")
 
     # Request port stall behind a head entry that cannot leave
     plain = Request(OP_QUAD, [0, 0, 0, 0])

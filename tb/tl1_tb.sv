@@ -498,8 +498,8 @@ module tl1_tb;
   endtask
 
   task automatic push_command(input logic [3:0] command, input logic [33:0] line, input logic [15:0] delay,
-                              input logic [7:0] id, input logic flag);
-    command_ring[command_write % 64] <= {command, line, delay, id, 1'b0, flag};
+                              input logic [7:0] id, input logic [1:0] flags);
+    command_ring[command_write % 64] <= {command, line, delay, id, flags};
     command_write++;
     command_count <= command_write;
   endtask
@@ -645,7 +645,7 @@ module tl1_tb;
       prepresented_index = next;
     end
     if (arg[16]) begin
-      push_command(L2_STRAY, '0, '0, arg[25:18], arg[17]);
+      push_command(L2_STRAY, '0, '0, arg[25:18], {1'b0, arg[17]});
     end
     repeat (cycles) @(negedge core_clk);
     rst_n <= 1;
@@ -679,10 +679,10 @@ module tl1_tb;
         fill_generation++;
       end
       K_RELEASE: begin
-        push_command(L2_RELEASE, stim[index][39:6], arg[15:0], '0, 1'b0);
+        push_command(L2_RELEASE, stim[index][39:6], arg[15:0], '0, 2'b00);
       end
       K_RELEASE_ALL: begin
-        push_command(L2_RELEASE_ALL, '0, arg[15:0], '0, arg[16]);
+        push_command(L2_RELEASE_ALL, '0, arg[15:0], '0, {1'b0, arg[16]});
       end
       default: begin
       end
@@ -837,7 +837,7 @@ module tl1_tb;
         K_STRAY: begin
           wait_accepted();
           strays = arg[8] ? stray_start_total + 1 : stray_total + 1;
-          push_command(L2_STRAY, '0, '0, arg[7:0], arg[8]);
+          push_command(L2_STRAY, '0, '0, arg[7:0], arg[9:8]);
           while ((arg[8] ? stray_start_total : stray_total) < strays) begin
             @(negedge core_clk);
           end

@@ -75,7 +75,7 @@ module tl1_tb_l2
   int unsigned hold_cleared_generation;
 
   longint filled_at [256];
-  logic [8:0] stray_queue [$];
+  logic [9:0] stray_queue [$];
   bit epoch_lines [logic [33:0]];
   bit filled_lines [logic [33:0]];
 
@@ -156,6 +156,18 @@ module tl1_tb_l2
       end
     end
     return chosen;
+  endfunction
+
+  // Lowest PRQ index of the bank with no request out
+  function automatic logic [7:0] free_id(input logic [1:0] bank, output logic found);
+    found = 0;
+    free_id = {bank, 6'd0};
+    for (int index = PRQ_DEPTH - 1; index >= 0; index--) begin
+      if (entry_state[{bank, 6'(index)}] == FREE) begin
+        free_id = {bank, 6'(index)};
+        found = 1;
+      end
+    end
   endfunction
 
   function automatic longint fill_delay();
@@ -290,6 +302,7 @@ module tl1_tb_l2
     logic [3:0] command;
     logic [63:0] word;
     logic [33:0] line;
+    logic pick_free;
 
     // Miss order phase. Every line that no quad has touched since reset must miss and be
     // requested exactly once, in quad order within its bank; the case keeps every other line of
@@ -478,7 +491,7 @@ module tl1_tb_l2
         release_all_time = cycle + longint'(word[25:10]);
         release_all_hold_off = word[0];
       end else if (command == L2_STRAY) begin
-        stray_queue.push_back({word[0], word[9:2]});
+        stray_queue.push_back({word[1:0], word[9:2]});
       end
       command_read++;
     end
@@ -527,7 +540,13 @@ module tl1_tb_l2
         l2_fill_valid_next <= 1;
       end else if (!fill_active && !chance(100 * fill_gap / 16)) begin
         if (stray_queue.size() != 0) begin
-          {stray_hold, id} = stray_queue.pop_front();
+          {pick_free, stray_hold, id} = stray_queue.pop_front();
+          if (pick_free) begin
+            id = free_id(id[7:6], found);
+            if (!found) begin
+              fail($sformatf("stray fill for bank %0d, which has no free ID", id[7:6]));
+            end
+          end
           if (entry_state[id] != FREE) begin
             fail($sformatf("stray fill for ID %h, which is in use", id));
           end

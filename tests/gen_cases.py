@@ -19,6 +19,13 @@ PRQ_DEPTH = 24
 FILL_RELEASE_DELAY = 4
 CALIBRATION_OFFSETS = 21
 
+# Waits between a miss and a stray for its ID, one per round. They move the stray's beat 0
+# over the edges around the one at which the miss arbiter takes the miss.
+STRAY_WAITS = 15
+
+# Secondaries ahead of a fill whose drains keep the bank busy while the sequencer sends a stray
+DRAIN_SECONDARIES = 6
+
 # Scrubber after reset, from the interface specification: a packet accepted in the first four
 # cycles with req_ready high finds its scrubber at this set or below
 SCRUB_START_LIMIT = 12
@@ -150,8 +157,11 @@ class Case:
     def release_all(self, delay=0, hold_off=True):
         return self.add(model.K_RELEASE_ALL, delay | (int(hold_off) << 16))
 
-    def stray(self, fill_id, hold=False):
-        return self.add(model.K_STRAY, fill_id | (model.STRAY_HOLD if hold else 0))
+    def stray(self, fill_id, hold=False, free=False):
+        """Stray fill; with free set, for the lowest index of the ID's bank that has no request
+        out when it starts."""
+        arg = fill_id | (model.STRAY_HOLD if hold else 0) | (model.STRAY_FREE if free else 0)
+        return self.add(model.K_STRAY, arg)
 
     def window(self, start):
         return self.add(model.K_WINDOW, int(start))
@@ -439,6 +449,7 @@ def case_misses():
             case.sync()
     case.sync()
     stray_fill_rounds(case)
+    stray_drain_rounds(case)
     return case
 
 
@@ -1352,6 +1363,8 @@ def case_reset():
 
     # Scrubbers start from set 0 after every reset
     scrubber_start_rounds(case, [0x8820 + way for way in range(4)], 0x8830)
+
+    stray_capture_rounds(case)
     return case
 
 
@@ -1450,6 +1463,73 @@ def stray_fill_rounds(case):
             case.l2req(0)
             case.wait_l2(index + 1)
         case.release_all(0, hold_off=True)
+        case.sync(True)
+
+
+def stray_capture_rounds(case):
+    """Stray fills around the edge at which the miss arbiter takes the miss for their ID.
+
+    Each round starts from a reset and gives bank 1 a primary miss in every PRQ entry but one,
+    with the fills held by the L2. The miss port is then closed, one more miss takes the last
+    entry, and a stray follows it for the one ID of the bank with no request out. Its wait grows
+    by a cycle per round, so the stray's beat 0 passes the edge at which the arbiter takes the
+    miss, and every stray is taken before the request is out. Each must be dropped and the last
+    miss answered by its own fill (interface, L2 port)."""
+    bank = 1
+    for wait in range(STRAY_WAITS):
+        case.reset(16)
+        case.l2req(0)
+        case.l2fill(10, 10, 0, 0, hold=True)
+        tag = 0x8D00 + wait
+        for set_index in range(PRQ_DEPTH - 1):
+            case.line_quad(line(tag, set_index, bank))
+        case.wait_l2(PRQ_DEPTH - 1)
+        case.l2req(1)
+        last = line(tag, PRQ_DEPTH - 1, bank)
+        case.line_quad(last)
+        case.wait(wait)
+        case.stray(bank << 6, free=True)
+        case.l2req(0)
+        case.release_all(0, hold_off=True)
+        case.sync(True)
+        case.line_quad(last)
+        case.sync(True)
+
+
+def stray_drain_rounds(case):
+    """A stray fill that waits behind a bank answering from its fill buffer, while a miss takes
+    the stray's ID and its request goes out.
+
+    A new line of bank 3 misses with a few secondaries, and the stray follows its fill at the
+    port. A stream of lookups of that line then keeps the bank answering from its fill buffer, so
+    the fill register waits for the bank, and another new line misses in the middle of the
+    stream. The stray must be dropped and the second line answered by its own fill (interface,
+    L2 port). Every round starts from a reset and the stray's ID goes over all PRQ indices, one
+    per round, so that one round meets the ID that the second miss takes, whichever entry the
+    bank gives it."""
+    bank = 3
+    for index in range(PRQ_DEPTH):
+        case.reset(16)
+        case.l2req(0)
+        case.l2fill(10, 10, 0, 0, hold=True)
+        filled = line(0x3200000 + index, 2, bank)
+        missed = line(0x3200100 + index, 3, bank)
+        for _ in range(DRAIN_SECONDARIES + 1):
+            case.line_quad(filled)
+        case.wait_l2(1)
+        # The bench L2 sends a stray ahead of any fill that is due, so the stray is queued a
+        # cycle after the release, once the fill has started.
+        case.release(filled)
+        case.wait(1)
+        case.stray((bank << 6) | index)
+        for _ in range(20):
+            case.line_quad(filled)
+        case.line_quad(missed)
+        for _ in range(30):
+            case.line_quad(filled)
+        case.release_all(0, hold_off=True)
+        case.sync(True)
+        case.line_quad(missed)
         case.sync(True)
 
 
