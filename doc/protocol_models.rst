@@ -12,33 +12,52 @@ part of CI.
 Message model
 -------------
 
-``formal/tl1_messages.m`` holds two banks, the top's miss arbiter and fill
-filter, and the L2. Each bank has three PRQ entries, two lines, one set of one
-way, its miss queue and its fill buffer. A lookup is one step at this level: it
-hits, or it becomes a primary or a secondary miss. A miss that the bank sends
-waits in the top's miss arbiter until the L2 takes it with the ID {bank, PRQ
-index}, in any order over the waiting misses. The L2 answers its requests in
-any order, each with two beats. It may also send a stray fill for an ID that
-has no request at the L2, also while the miss for that ID waits in the top.
-The top drops a fill with its beat 1 when, at beat 0, its ID names a miss
-that still waits in the arbiter, and passes every other fill to its bank. Reset clears the banks and the top together with the L2 port. Every
-other rule is one message or one table action (miss sent, request
-transferred, beat taken, fill slot, drain, release, parity error).
+``formal/tl1_messages.m`` holds two banks, the top and the L2. Each bank has
+three PRQ entries, two lines, one set of one way, its miss queue and its fill
+buffer. A lookup is one step at this level: it hits, or it becomes a primary or
+a secondary miss. A miss that the bank sends waits in the top's miss arbiter
+until it is transferred at the L2 port with the ID {bank, PRQ index}, in any
+order over the waiting misses. The request is then outstanding until beat 0 of
+a fill for its ID is taken at the port. The L2 answers its outstanding
+requests in any order, each with two beats. It may also send a stray fill for
+any ID that has no outstanding request, also while the miss for that ID waits
+in the top or before the bank has made it.
+
+The top decides in the step that takes beat 0 at the L2 port whether the fill
+is an answer. It keeps the fill if its ID has an outstanding request there,
+and drops it with its beat 1 otherwise. A kept fill waits in the top's fill
+registers, and its bank takes each beat at any later step at which its fill
+buffer is free. The bank applies rule 3 of "Miss handling" again when it takes
+beat 0. While the fill waits, lookups, misses and transfers at the port go on
+in both banks. Reset clears the banks and the top together with the L2 port.
+Every other rule is one message or one table action (miss sent, request
+transferred, beat taken at the port, beat taken by the bank, fill slot,
+drain, release, parity error).
 
 The model checks that every answer, from a hit or a drain, carries the data of
-its own line, that a secondary waits only on a live primary of its line, and
-that a line has at most one primary. Messages that a state doesn't expect are
-errors: beat 0 while another fill is half received, beat 1 without its beat 0,
-a second L2 request for an ID that is still outstanding, an ID sent again
-while its fill is in the buffer, and a fill installed for an ID without a sent
-primary. ``fill_ready`` must stay high between the two beats of a fill. A
-liveness property asks that from every state all requests can still be
-answered without a reset.
+its own line and never that of a stray fill, that a secondary waits only on a
+live primary of its line, and that a line has at most one primary. Messages
+that a state doesn't expect are errors: beat 0 while another fill is half
+received, beat 1 without its beat 0, a second L2 request for an ID that is
+still outstanding, an ID sent again while its fill is in the buffer, and a
+fill installed for an ID without a sent primary. A bank's ``fill_ready`` must
+stay high between the two beats of a fill, and the top must have room for
+beat 1 of a fill that it keeps. A liveness property asks that from every state
+all requests can still be answered without a reset.
 
 The order of the two beats and the rule that no other fill comes between them
 are checked. The order of drains (lowest index first) and of a bank's misses
 (order of its primaries) are built into the model and not checked on their
 own. The miss arbiter may pick any bank next, which covers round-robin.
+
+The top holds one fill with both its beats, and the port takes a beat 0 only
+while the top holds none. In the block, beat 0 of the next fill can enter the
+fill register at the edge at which the bank takes beat 1 of the last one, and
+the model takes these as two steps. The L2 offering a beat and the port taking
+it are one step. The top's decision is part of that step, while the block
+makes it in the next cycle from a registered copy of the beat's ID, so the
+model doesn't check from which edge a transferred request counts as
+outstanding. The top-level bench checks that.
 
 Lookups are atomic here, so the hazards between tag read and miss check
 cannot appear. They are the pipeline model's job. The model leaves out the ROB
@@ -98,12 +117,12 @@ Results
 ``formal/run_models.sh`` builds each configuration in ``build/formal/``,
 runs it with four threads and a limit of 600 s, and fails on any error,
 failed invariant, deadlock, failed liveness or time-out. Each variant sets
-one flag in the model and must end in the counterexample named below; the
-three that break a bank rule also turn the top's arbiter and filter off
-(banks alone). The
-times are from one run of the whole script (``formal/run_models.sh`` at commit
-7538791) on the development machine, with other work running, and the whole
-script took about 5 minutes.
+one flag in the model and must end in the counterexample named below. The
+three that break a bank rule also take the top out (``WithTop`` and
+``TopFilter`` off), so that each miss goes straight to the L2 and each fill
+straight to its bank. The times are from one run of the whole script on the
+development machine, with other work running, and the whole script took about
+5 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -114,49 +133,49 @@ script took about 5 minutes.
      - Time
      - Outcome
    * - ``messages``
-     - two banks, three entries, two lines each, the top's arbiter and
-       filter
-     - 7,355,414
-     - 201 s
+     - two banks, three entries, two lines each, the top's miss arbiter,
+       decision and fill registers
+     - 6,540,980
+     - 187 s
      - pass
    * - ``messages-free-primary-first``
      - ``FreePrimaryFirst``, banks alone
-     - 6,913
+     - 3,916
      - 0 s
      - secondary waits on a freed primary
    * - ``messages-accept-at-beat-1``
      - ``AcceptAtBeatOne``, banks alone
-     - 4,100
+     - 3,244
      - 0 s
-     - request answered with another line's data
+     - request answered with a stray fill's data
    * - ``messages-reset-alone``
      - ``ResetAlone``, banks alone
-     - 468
+     - 443
      - 0 s
      - beat 1 without its beat 0
    * - ``messages-no-top-filter``
      - ``TopFilter`` off
-     - 689
+     - 29,819
      - 0 s
-     - request answered with another line's data
+     - request answered with a stray fill's data
    * - ``pipeline``
      - three entries, injection
      - 4,939,840
-     - 50 s
+     - 47 s
      - pass
    * - ``pipeline-flips``
      - two entries, injection and bit flips, liveness
      - 559,947
-     - 16 s
+     - 15 s
      - pass
    * - ``pipeline-weak-release``
      - ``WeakRelease``, three entries
-     - 25,463
+     - 23,132
      - 0 s
      - secondary waits on a freed primary
    * - ``pipeline-flips-weak-release``
      - ``WeakRelease``, two entries, bit flips
-     - 11,512
+     - 3,317
      - 0 s
      - secondary waits on a freed primary
 
@@ -175,8 +194,9 @@ specification should take them over.
    * - Point
      - Decision
    * - fill kept or dropped
-     - decided when beat 0 is accepted; beat 1 follows that decision (see the
-       third counterexample)
+     - decided when beat 0 is accepted, by the top at the L2 port and by the
+       bank when it takes the beat from the top; beat 1 follows that decision
+       (see the third counterexample)
    * - fill slot
      - starts at the edge after beat 1 is accepted, when both beats are in
        the buffer
@@ -339,28 +359,57 @@ its ID names a primary that has been sent on the miss port and has no fill
 yet, and beat 1 follows that decision. Once the request is out at the L2 port,
 a stray fill for that ID cannot be told from its answer, and the model assumes
 none is sent then. This variant, like the other two that break a bank rule,
-runs on the banks alone (``TopQueue`` and ``TopFilter`` off), each miss going
-straight to the L2 and each fill straight to its bank.
+runs on the banks alone (``WithTop`` and ``TopFilter`` off).
 
 Bench test (three rounds in the ``reset`` run): the bench L2 sends beat 0 of
 a stray fill for an ID of a bank and holds beat 1 back. Lookups then miss in that bank, and beat 1
 follows only after a request with ID 0 has gone out. The stray is dropped,
 the real fill is kept, and the texels are those of the line.
 
-Fill for a miss still in the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fill for a request not yet out at the L2 port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``TopFilter`` off, the top passes every fill to its bank. A bank marks a
-primary as sent when the top's miss arbiter takes the miss, and the request
-can then wait in the arbiter while ``l2_req_ready`` is low. A stray fill for
-that ID, which the L2 may send since it has no such request, reaches the bank
-as the answer to a sent primary, and the lookup is answered with data of no
-line (``messages-no-top-filter``). The block's top therefore drops every fill
-whose ID matches a miss held or queued in its miss arbiter at beat 0, and the
-bank's rule 3 drops the other fills that answer no outstanding request
-(yambio-tl1 interface, L2 port). The top-level bench's ``misses``
-run sends stray fills for IDs whose requests wait at the closed miss port or
-have not been offered there, for every ID of every bank in turn.
+With ``TopFilter`` off, the top passes every fill to its bank, and only the
+bank's rule 3 decides, when it takes beat 0 from the top's fill registers. A
+bank marks a primary as sent when the top's miss arbiter takes the miss, and
+the request can then wait in the arbiter while ``l2_req_ready`` is low
+(``messages-no-top-filter``, bank 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Event
+   * - 1
+     - a lookup of line 1 misses and becomes the primary in entry 0
+   * - 2
+     - the miss arbiter takes the miss, and the bank marks entry 0 as sent
+   * - 3
+     - the L2 sends both beats of a stray fill for ID {0, 0}, which has no
+       request out at the L2 port, and the top holds them for bank 0
+   * - 4
+     - the bank takes both beats and keeps the fill, because ID {0, 0} is a
+       sent primary without a fill
+   * - 5
+     - the fill slot installs the stray's data as line 1, and the next lookup
+       of line 1 hits and returns data of no line
+
+A stray can also pass the port before the bank has made the miss for its ID,
+and wait in the top until the arbiter has taken it. The wait can be long,
+because a bank that answers from its fill buffer keeps its ``fill_ready`` low
+while lookups of that line keep arriving. Whatever the block knows of its
+misses when the stray is taken at the port can therefore change before the
+bank sees it. The top decides in the step that takes beat 0 at the L2 port,
+from the requests outstanding there (yambio-tl1 interface, L2 port), so every
+fill that reaches a bank answers a request, and the model passes.
+
+Bench tests: the top-level bench's ``misses`` run sends stray fills for IDs
+whose requests wait at the closed miss port or have not been offered there,
+for every ID of every bank in turn. Its last rounds send a stray to a bank
+that is answering from its fill buffer, while a new miss of that bank gets the
+stray's ID and sends its request. The last rounds of the ``reset`` run move a
+stray's beat 0, one edge per round, over the edge at which the miss arbiter
+takes the miss for its ID.
 
 Reset without the L2 port
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -82,13 +82,13 @@ check() {
 # the banks alone, each miss going straight to the L2 and every fill straight to its bank.
 check messages tl1_messages.m pass
 check messages-free-primary-first tl1_messages.m \
-  "secondary waits on a live primary" FreePrimaryFirst=true TopQueue=false TopFilter=false
+  "secondary waits on a live primary" FreePrimaryFirst=true WithTop=false TopFilter=false
 check messages-accept-at-beat-1 tl1_messages.m \
-  "request answered with another line's data" AcceptAtBeatOne=true TopQueue=false TopFilter=false
+  "request answered with a stray fill's data" AcceptAtBeatOne=true WithTop=false TopFilter=false
 check messages-reset-alone tl1_messages.m \
-  "beat 1 without its beat 0" ResetAlone=true TopQueue=false TopFilter=false
+  "beat 1 without its beat 0" ResetAlone=true WithTop=false TopFilter=false
 check messages-no-top-filter tl1_messages.m \
-  "request answered with another line's data" TopFilter=false
+  "request answered with a stray fill's data" TopFilter=false
 
 # Pipeline model at three entries, at two entries with bit flips and the
 # liveness check, and with the weaker release rule at both sizes

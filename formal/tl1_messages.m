@@ -14,10 +14,11 @@ const
   -- Reset the block without its L2 port
   ResetAlone: false;
 
-  -- A miss waits in the top's miss arbiter between the bank's miss port and the L2 port
-  TopQueue: true;
+  -- The top sits between the banks and the L2. A miss waits in its miss arbiter, and a kept
+  -- fill in its fill registers until the bank takes each beat.
+  WithTop: true;
 
-  -- The top drops fills for IDs whose miss still waits in its miss arbiter
+  -- The top keeps a fill only if its ID has a request outstanding at the L2 port at beat 0
   TopFilter: true;
 
 type
@@ -68,27 +69,39 @@ type
     buffer: FillBuffer;
   end;
 
-  -- A miss handed to the top waits in its miss arbiter (inTop) until the L2 takes it (pending)
+  -- A miss handed to the top waits in its miss arbiter (inTop) until it is transferred at the
+  -- L2 port. It is then outstanding until beat 0 of a fill for its ID is taken there.
   L2Request: record
     inTop: boolean;
-    pending: boolean;
+    outstanding: boolean;
     line: LineId;
   end;
 
-  -- The fill on the port, held until both beats are taken
-  L2Fill: record
+  -- A fill at the L2 port whose beat 0 has been taken, until its beat 1 is. With the top,
+  -- only whether it was dropped is kept here.
+  PortFill: record
     valid: boolean;
-    beatOne: boolean;
     bank: BankId;
     id: PrqIndex;
     data: Data;
     dropped: boolean;
   end;
 
+  -- A kept fill in the top's fill registers, until its bank has taken beat 1
+  TopFill: record
+    valid: boolean;
+    bank: BankId;
+    id: PrqIndex;
+    data: Data;
+    beat0: boolean;
+    beat1: boolean;
+  end;
+
 var
   bank: array [BankId] of Bank;
   request: array [BankId] of array [PrqIndex] of L2Request;
-  fill: L2Fill;
+  fill: PortFill;
+  held: TopFill;
   resetArmed: boolean;
 
 const
@@ -141,24 +154,34 @@ end;
 procedure ClearFill();
 begin
   fill.valid := false;
-  undefine fill.beatOne;
   undefine fill.bank;
   undefine fill.id;
   undefine fill.data;
   undefine fill.dropped;
 end;
 
--- The top's miss arbiter, reset with the block
+procedure ClearHeld();
+begin
+  held.valid := false;
+  undefine held.bank;
+  undefine held.id;
+  undefine held.data;
+  undefine held.beat0;
+  undefine held.beat1;
+end;
+
+-- The top's miss arbiter and fill registers, reset with the block
 procedure ClearTop();
 begin
   for b: BankId do
     for i: PrqIndex do
       request[b][i].inTop := false;
-      if !request[b][i].pending then
+      if !request[b][i].outstanding then
         undefine request[b][i].line;
       end;
     end;
   end;
+  ClearHeld();
 end;
 
 procedure ClearBank(var k: Bank);
@@ -179,7 +202,7 @@ procedure ClearL2();
 begin
   for b: BankId do
     for i: PrqIndex do
-      request[b][i].pending := false;
+      request[b][i].outstanding := false;
     end;
   end;
   ClearFill();
@@ -187,38 +210,81 @@ end;
 
 procedure Answer(b: BankId; t: Tag; beat0: Data; beat1: Data);
 begin
+  assert beat0 != NoLine & beat1 != NoLine "request answered with a stray fill's data";
   assert beat0 = LineOf(b, t) & beat1 = LineOf(b, t)
     "request answered with another line's data";
 end;
 
-procedure TakeBeat0();
-var
-  b: BankId;
+-- Fill port of a bank
+procedure BankBeat0(b: BankId; id: PrqIndex; data: Data);
 begin
-  b := fill.bank;
   if bank[b].buffer.state != Empty then
     error "beat 0 while another fill is half received";
   end;
-  bank[b].buffer.id := fill.id;
-  if AcceptAtBeatOne | Keeps(b, fill.id) then
+  bank[b].buffer.id := id;
+  if AcceptAtBeatOne | Keeps(b, id) then
     bank[b].buffer.state := HalfFull;
-    bank[b].buffer.beat0 := fill.data;
+    bank[b].buffer.beat0 := data;
   else
     bank[b].buffer.state := Dropping;
   end;
-  fill.beatOne := true;
 end;
 
--- Beat 0 at the top: a fill for a miss that waits in the arbiter is dropped there with its
--- beat 1, any other goes on to its bank
-procedure TopBeat0();
+procedure BankBeat1(b: BankId; id: PrqIndex; data: Data);
 begin
-  if TopFilter & request[fill.bank][fill.id].inTop then
+  if bank[b].buffer.state = Empty then
+    error "beat 1 without its beat 0";
+  end;
+  if bank[b].buffer.id != id then
+    error "beat 1 of another fill";
+  end;
+  if bank[b].buffer.state = HalfFull & (!AcceptAtBeatOne | Keeps(b, id)) then
+    bank[b].buffer.state := Complete;
+    bank[b].buffer.beat1 := data;
+  else
+    ClearBuffer(bank[b].buffer);
+  end;
+end;
+
+-- The L2 port takes beat 1 only into the fill registers that hold its beat 0, and beat 0 only
+-- when they are empty
+function PortReady(b: BankId): boolean;
+begin
+  if WithTop then
+    return !fill.valid & !held.valid;
+  else
+    return !fill.valid & FillReady(b);
+  end;
+end;
+
+-- Beat 0 taken at the L2 port. The top decides there whether the fill answers a request, from
+-- the requests outstanding at the port, and holds a kept fill for its bank.
+procedure PortBeat0(b: BankId; id: PrqIndex; data: Data);
+var
+  answer: boolean;
+begin
+  answer := request[b][id].outstanding;
+  request[b][id].outstanding := false;
+  if !request[b][id].inTop then
+    undefine request[b][id].line;
+  end;
+  fill.valid := true;
+  if !WithTop then
+    fill.bank := b;
+    fill.id := id;
+    fill.data := data;
+    fill.dropped := false;
+    BankBeat0(b, id, data);
+  elsif TopFilter & !answer then
     fill.dropped := true;
-    fill.beatOne := true;
   else
     fill.dropped := false;
-    TakeBeat0();
+    held.valid := true;
+    held.bank := b;
+    held.id := id;
+    held.data := data;
+    held.beat0 := true;
+    held.beat1 := false;
   end;
 end;
 
@@ -283,12 +349,12 @@ begin
   head := bank[b].misses.item[0];
   assert bank[b].entry[head].state = Primary & !bank[b].entry[head].sent
     "miss queue names no waiting primary";
-  assert !request[b][head].pending & !request[b][head].inTop "second L2 request for one ID";
+  assert !request[b][head].outstanding & !request[b][head].inTop "second L2 request for one ID";
   assert !((bank[b].buffer.state = Complete | bank[b].buffer.state = Installed)
            & bank[b].buffer.id = head)
     "ID reissued while its fill is in use";
-  request[b][head].inTop := TopQueue;
-  request[b][head].pending := !TopQueue;
+  request[b][head].inTop := WithTop;
+  request[b][head].outstanding := !WithTop;
   request[b][head].line := LineOf(b, bank[b].entry[head].tag);
   bank[b].entry[head].sent := true;
   for k: PrqIndex do
@@ -307,70 +373,59 @@ rule "request transferred"
   request[b][i].inTop
 ==>
 begin
+  assert !request[b][i].outstanding "second L2 request for one ID";
   request[b][i].inTop := false;
-  request[b][i].pending := true;
+  request[b][i].outstanding := true;
 end;
 
--- L2 answers its requests in any order
-rule "L2 offers a fill"
-  !fill.valid & request[b][i].pending
+-- The L2 answers its requests in any order. The L2 offering a beat and the port taking it are
+-- one step.
+rule "L2 sends beat 0 of an answer"
+  request[b][i].outstanding & PortReady(b)
 ==>
 begin
-  fill.valid := true;
-  fill.beatOne := false;
-  fill.bank := b;
-  fill.id := i;
-  fill.data := request[b][i].line;
-  request[b][i].pending := false;
-  if !request[b][i].inTop then
-    undefine request[b][i].line;
-  end;
+  PortBeat0(b, i, request[b][i].line);
 end;
 
--- A stray fill is sent only while its ID has no request, because once the
+-- A stray fill is sent only while its ID has no request outstanding, because once the
 -- request is out a stray can't be told from the answer
-rule "L2 sends a stray beat 0"
-  !fill.valid & !request[b][i].pending & FillReady(b)
+rule "L2 sends beat 0 of a stray"
+  !request[b][i].outstanding & PortReady(b)
 ==>
 begin
-  fill.valid := true;
-  fill.bank := b;
-  fill.id := i;
-  fill.data := NoLine;
-  TopBeat0();
+  PortBeat0(b, i, NoLine);
 end;
 end;
 
--- Fill port, routed by the bank field of the ID
-rule "beat 0 taken"
-  fill.valid & !fill.beatOne & FillReady(fill.bank)
+rule "L2 sends beat 1"
+  fill.valid & (fill.dropped | WithTop | FillReady(fill.bank))
 ==>
 begin
-  TopBeat0();
-end;
-
-rule "beat 1 taken"
-  fill.valid & fill.beatOne & (fill.dropped | FillReady(fill.bank))
-==>
-var
-  b: BankId;
-begin
-  b := fill.bank;
   if !fill.dropped then
-    if bank[b].buffer.state = Empty then
-      error "beat 1 without its beat 0";
-    end;
-    if bank[b].buffer.id != fill.id then
-      error "beat 1 of another fill";
-    end;
-    if bank[b].buffer.state = HalfFull & (!AcceptAtBeatOne | Keeps(b, fill.id)) then
-      bank[b].buffer.state := Complete;
-      bank[b].buffer.beat1 := fill.data;
+    if WithTop then
+      held.beat1 := true;
     else
-      ClearBuffer(bank[b].buffer);
+      BankBeat1(fill.bank, fill.id, fill.data);
     end;
   end;
   ClearFill();
+end;
+
+-- Fill registers to the bank named by the ID, at any later step
+rule "bank takes beat 0"
+  held.valid & held.beat0 & FillReady(held.bank)
+==>
+begin
+  BankBeat0(held.bank, held.id, held.data);
+  held.beat0 := false;
+end;
+
+rule "bank takes beat 1"
+  held.valid & !held.beat0 & held.beat1 & FillReady(held.bank)
+==>
+begin
+  BankBeat1(held.bank, held.id, held.data);
+  ClearHeld();
 end;
 
 ruleset b: BankId do
@@ -483,7 +538,11 @@ invariant "fill buffer held by its primary"
   end;
 
 invariant "fill port ready while a fill is half received"
-  fill.valid & fill.beatOne & !fill.dropped -> FillReady(fill.bank);
+  (!WithTop & fill.valid -> FillReady(fill.bank))
+  & (held.valid & !held.beat0 -> FillReady(held.bank));
+
+invariant "L2 port ready for beat 1 of a kept fill"
+  WithTop & fill.valid & !fill.dropped -> held.valid & !held.beat1;
 
 liveness "every request is answered"
   forall b: BankId do
