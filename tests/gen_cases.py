@@ -14,10 +14,16 @@ import tl1_model as model  # noqa: E402
 
 PRQ_DEPTH = 24
 
-# Release delay of the first of four fills sent back to back, and the request gaps that
-# the calibration tries after it
+# Release delay of the first of four fills, and the request gaps that the calibration tries
+# after it
 FILL_RELEASE_DELAY = 4
 CALIBRATION_OFFSETS = 21
+
+# Cycles between the four fills, and between the lookups timed against them. Fills sent back to
+# back reach the banks three cycles apart, because the fill router holds each beat 0 for a
+# cycle. At four cycles every fill passes the router alone, so each bank sees the first bank's
+# timing.
+FILL_SPACING = 4
 
 # Waits between a miss and a stray for its ID, one per round. They move the stray's beat 0
 # over the edges around the one at which the miss arbiter takes the miss.
@@ -595,9 +601,9 @@ def case_victim():
 def fill_slot_calibration(case, offsets):
     """Finds the request gap at which a lookup of a fill's victim first comes after the fill.
 
-    Each round holds one miss per bank, releases the four fills back to back and looks up
-    each victim, the lookups spaced like the fills. A lookup with an earlier slot than its
-    fill hits, a later one fetches the victim again."""
+    Each round holds one miss per bank, releases the four fills FILL_SPACING cycles apart
+    and looks up each victim, the lookups spaced like the fills. A lookup with an earlier
+    slot than its fill hits, a later one fetches the victim again."""
     predictor = replay(case)
     for offset in offsets:
         set_index = offset
@@ -612,9 +618,9 @@ def fill_slot_calibration(case, offsets):
         case.quad([line_address(incoming[bank], case.random.randrange(16)) for bank in range(4)])
         case.wait_l2(4)
         for bank in range(4):
-            case.release(incoming[bank], FILL_RELEASE_DELAY + 2 * bank)
+            case.release(incoming[bank], FILL_RELEASE_DELAY + FILL_SPACING * bank)
         for bank in range(4):
-            case.line_quad(victims[bank], offset if bank == 0 else 1)
+            case.line_quad(victims[bank], offset if bank == 0 else FILL_SPACING - 1)
         case.release_all(0, hold_off=True)
         case.l2fill(10, 10, 0, 0, in_order=True)
         case.calibration_sync(offset, 4)
@@ -652,9 +658,9 @@ def same_edge_rounds(case, tags, fill_ways, new_tag):
         case.quad([line_address(refetched[bank], case.random.randrange(16)) for bank in range(4)])
         case.wait_l2(4)
         for bank in range(4):
-            case.release(refetched[bank], FILL_RELEASE_DELAY + 2 * bank, late=True)
+            case.release(refetched[bank], FILL_RELEASE_DELAY + FILL_SPACING * bank, late=True)
         for bank in range(4):
-            case.line_quad(hits[bank], 0 if bank == 0 else 1, aligned=bank == 0)
+            case.line_quad(hits[bank], 0 if bank == 0 else FILL_SPACING - 1, aligned=bank == 0)
         case.l2fill(10, 10, 0, 0, in_order=True)
         case.sync(True)
 
@@ -1452,18 +1458,21 @@ def stray_fill_rounds(case):
 
     # Each ID of every bank in turn waits at the closed port while a stray for it comes. The
     # misses of the bank before it are out and their fills held, so the new primary takes the
-    # next PRQ index.
-    for bank in range(4):
-        case.l2fill(8, 24, 1, 1, hold=True)
-        for index in range(PRQ_DEPTH):
-            case.l2req(1)
-            case.line_quad(line(0x3100000 + index, 40 + index, bank))
-            case.wait(24)
-            case.stray((bank << 6) | index)
-            case.l2req(0)
-            case.wait_l2(index + 1)
-        case.release_all(0, hold_off=True)
-        case.sync(True)
+    # next PRQ index. In the second pass every ID has been answered once since the reset, and
+    # its new miss sits in the miss arbiter, so the bank has marked it sent. The stray must
+    # still be dropped, because the answer ended the ID's outstanding request.
+    for tag in (0x3100000, 0x3100100):
+        for bank in range(4):
+            case.l2fill(8, 24, 1, 1, hold=True)
+            for index in range(PRQ_DEPTH):
+                case.l2req(1)
+                case.line_quad(line(tag + index, 40 + index, bank))
+                case.wait(24)
+                case.stray((bank << 6) | index)
+                case.l2req(0)
+                case.wait_l2(index + 1)
+            case.release_all(0, hold_off=True)
+            case.sync(True)
 
 
 def stray_capture_rounds(case):
