@@ -956,6 +956,26 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Release run of the current flow
+   * - eighth start (commit d9648f3, fill router deciding at the L2 port)
+     - top
+     - detailed placement
+     - -20.2 (ROB entry pending bits)
+     - -61
+     -
+     -
+     -
+     -
+     - Stray fills held in the top
+   * - same
+     - top
+     - tree stage
+     - -94.6
+     - -36,603
+     - +6.7
+     -
+     -
+     -
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
@@ -972,7 +992,10 @@ on the release clone's ``3_3_detail.odb`` (func, SS, ideal clocks, placement
 parasitics), and the tree stage's row is its own report. In the seventh start
 the top's rows are the global-route stage's own report, the ECO round's
 reading of the route's extraction before its repair, and the ECO round whose
-route stopped on guides that did not join a net's pins.
+route stopped on guides that did not join a net's pins. In the eighth start
+the placement row is the last line of the placement stage's setup repair
+(ideal clocks, placement parasitics, its start-point TNS), and the tree
+stage's row is its own report.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on
@@ -1093,7 +1116,7 @@ congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
 and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
 Top RTL changes after the freeze, Scrubber start set and bank reset outputs,
-Review of the top RTL changes, and Stray fills for misses still in the top. Top cells reads the first-pass top's
+Review of the top RTL changes, Stray fills for misses still in the top, and Stray fills held in the top. Top cells reads the first-pass top's
 databases and reports, and ran no flow stage. Top static IR drop split the
 drop on the first-pass databases and measured the new grid in scratch
 sessions.

@@ -679,3 +679,40 @@ again. It was in its first iteration when the session ended, and the stop
 ends the run. Not run yet at commit 60f89f1: the top's ECO round to its end,
 its final stage, GDS, views and whole run, the clock record, the own checks
 with the top's reference registers, and ``make release-check``.
+
+Eighth start, commit d9648f3
+----------------------------
+
+Commit d9648f3 changed the top's fill router and miss arbiter (record Stray
+fills held in the top), so the top's layout had to be built again from
+synthesis, and the ECO round of commit 60f89f1 never reached its end on the
+RTL before. ``git pull`` carried the change into the release clone, and
+``make signoff`` started at 17:55 with the same command. The bank's stages
+were kept, and its whole run read SIGNOFF PASS tl1_bank: 27 passed again.
+Both shift simulations passed, the top's now with 776 shift cycles over its
+40 chains (the router's 110 new flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage (commit d9648f3)
+     - Ended
+     - Result
+   * - synthesis
+     - 17:58
+     - 18,235 cells, 4,606 flops, 44 clock gates (``scripts/cells_by_unit.py``)
+   * - detailed placement
+     - 18:14
+     - setup repair from -268.5 to -20.2 ps with ideal clocks (912
+       endpoints, 619 left, the worst a ROB entry's pending bits; the
+       seventh start's database read -60.2 ps at ``u_fill_router/l2_fill_ready``)
+   * - tree stage
+     - 18:24
+     - setup repair from -208.9 ps (at the router's input clock gate) to
+       -62.7 ps; hold repair to +8.2 ps; the stage's own report: setup
+       -94.6 ps (TNS -36.6 ns), hold +6.7 ps (seventh start -129.95 ps,
+       -10.3 ns, +9.2 ps)
+   * - first global route of the global-route stage
+     - by 18:39
+     - 2,413 overflows after its 10 congestion iterations (1,639 on M6, 433
+       on M4, 317 on M2; seventh start 2,315)

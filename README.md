@@ -15,17 +15,17 @@ level `yambio_tl1` is not: its misses are listed below, each with its best figur
 the attempts at it, and each stays a row of `signoff/pending`. The release goes out from the
 release run's routed databases, as they are.
 
-After release 1.0 the top's RTL changed once. The fill router now drops a fill whose ID names a
-miss that still waits in the miss arbiter, which a bank had taken as the answer before the
-request reached the L2 (runs/, Stray fills for misses still in the top). The hand-off SDC is now
-written for each mode and corner, with the register that sign-off picks at that corner. Release
-1.0's netlist, GDS and views have neither change. The layout of the current RTL runs in a new
-release clone on a new machine (runs/, Release run of the current flow, sections Sixth start and
-Seventh start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures.
-The top has passed its global route and detailed route (353 router violations), but its ECO round
-stopped at the start of its route on guides that no longer joined their nets' pins. The round now
-mends those guides (commit 60f89f1) and has not yet run to its end with the change. The top's
-figures below are release 1.0's until that run ends.
+After release 1.0 the top's RTL changed twice, both times in how it treats a stray fill. The fill
+router now decides, for the edge at which a fill's beat 0 is taken at the L2 port, whether the
+fill answers a request outstanding there, and passes a bank only answers (runs/, Stray fills for
+misses still in the top, and Stray fills held in the top). The hand-off SDC is now written for
+each mode and corner, with the register that sign-off picks at that corner. Release 1.0's
+netlist, GDS and views have none of these changes. The layout of the current RTL runs in a
+release clone on a new machine (runs/, Release run of the current flow, sections Sixth start to
+Eighth start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures.
+The top is being laid out again from synthesis at commit d9648f3, and has passed its tree stage
+(setup -94.6 ps in the stage's own report). The top's figures below are release 1.0's until that
+run ends.
 
 The release run is `make signoff` in a fresh clone with an empty HOME, carried by `git pull` and
 8 threads a stage (runs/, Release run of the current flow). It was started from synthesis on a new
@@ -168,19 +168,17 @@ no uninterrupted `make signoff` from an empty build folder has run within one se
 
 Open:
 
-- The layout of the current RTL. The top of commit 7538791 has passed its global-route stage
-  (setup -368.7 ps, hold -85.9 ps in the stage's own report) and its detailed route (353 router
-  violations after six iterations) in the release clone. Its ECO round, views, whole run, clock
-  record and own checks are still to run. The round's route stopped in six attempts on
-  DRT-0218 (guides that do not join a net's pins): on this machine the nets of the cells that
-  the round's setup repair swaps to another threshold flavor lose their wires (2,173 nets), and
-  the incremental global route does not lay them again, so the detailed route reads the guides
-  that it stored itself. The round now adds guides over the pins of each such net whose stored guides do not
-  join them (530 nets in a scratch session, whose detailed route then started). Its route then
-  has 3,775 nets without wires to lay; the fifth start's round had destroyed the wires of 880.
-  The fill router's new compares lengthen its port paths: after the tree stage's repair, func at SS with ideal clocks reads -28.8 ps from
-  `l2_fill_id[6]` to `fill_valid[0]`, behind -55.6 ps from `rst_n` to `l2_fill_ready` through
-  the reset hold (scratch reports on the tree stage's database).
+- The layout of the current RTL. The top of commit d9648f3 is in its global-route stage in the
+  release clone (2,413 overflows after the first global route). Its detailed route, ECO round,
+  views, whole run, clock record and own checks are still to run. On this machine the nets of
+  the cells that the ECO round's setup repair swaps to another threshold flavor lose their
+  wires, and the incremental global route does not lay them again. The round therefore adds
+  guides over the pins of each such net whose stored guides do not join them (commit 60f89f1;
+  530 nets on the seventh start's database). Its route then had 3,775 nets without wires to lay
+  where the fifth start's round had destroyed the wires of 880, and it stopped once on a pin
+  without an access point (DRT-1231) before the retry (runs/, Release run of the current flow,
+  section Seventh start). After the tree stage the enable paths of the fill router's two clock
+  gates read -57.3 and -15.1 ps, from `u_bank0/fill_ready` (scratch session, propagated clocks).
 - The top does not route clean. The detailed route ends at 439 router violations after six
   iterations, but the ECO round lays many nets again. Its route ends at 4,004 violations in the
   release (2,178 in the fourth start) after the round destroyed the wires of 880 nets (1,401
@@ -225,12 +223,16 @@ Open:
   to take from a block, and FF port register skew 3.7 ps inside its limit. The flow's stages before
   the closing rounds, and the top's ECO stages, still read the SDC before the parasitics, so their
   own reports misjudge the port paths by about 22 ps (runs/, Bank closing ECO rounds).
-- Surviving mutants. In the mutant runs at commit 7538791 (`signoff run --only mutants` on each
-  level) the top has no survivor and the bank one: the fill buffer's tag register loading on
-  every cycle instead of on `fill_accept`. The register is read only while its fill is pending or
-  draining, when `fill_ready` is low and the primary keeps its PRQ entry, so no request sent with
-  a credit can change what it loads. The bank's bench at its own ports catches `breq_ready` stuck
-  at 1, which the top hides behind its reset hold.
+- Surviving mutants. In the top's mutant run at commit e378de5 (`signoff run --only
+  lock,design,bench,coverage,mutants`, 30 of 30 and 19 of 20 control mutants caught) the one
+  survivor is the bank's `fill_ok` stuck at 1. The top passes a bank only answers, so no top-level
+  run can reach it. With the mutant written into a scratch copy of the RTL, the bank's own bench
+  fails it in its `reset` and both `traffic` runs. The bank's mutant run at commit ff72134 did not
+  draw it. Its one survivor is, as before, the fill buffer's tag register loading on every cycle
+  instead of on `fill_accept`. The register is read only while its fill is pending or draining,
+  when `fill_ready` is low and the primary keeps its PRQ entry, so no request sent with a credit
+  can change what it loads. The bank's bench at its own ports catches `breq_ready` stuck at 1,
+  which the top hides behind its reset hold.
 - The rule that no bank port offers or accepts a transfer while the logic behind it is in reset is
   held by an assertion in the top's RTL, which runs in every RTL simulation of the top's bench and
   fails in the reset and random runs of the RTL before commit afce45a. It is not proven formally
