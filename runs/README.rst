@@ -976,6 +976,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Release run of the current flow
+   * - same
+     - top
+     - global route
+     - -336.0
+     - -168,227
+     - -64.7
+     - 2,413
+     -
+     -
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
@@ -995,7 +1005,7 @@ reading of the route's extraction before its repair, and the ECO round whose
 route stopped on guides that did not join a net's pins. In the eighth start
 the placement row is the last line of the placement stage's setup repair
 (ideal clocks, placement parasitics, its start-point TNS), and the tree
-stage's row is its own report.
+stage's and global-route stage's rows are their own reports.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

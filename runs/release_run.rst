@@ -716,3 +716,12 @@ Both shift simulations passed, the top's now with 776 shift cycles over its
      - by 18:39
      - 2,413 overflows after its 10 congestion iterations (1,639 on M6, 433
        on M4, 317 on M2; seventh start 2,315)
+   * - global-route stage (103 minutes)
+     - 20:07
+     - repair_design added 1,869 buffers on 1,648 nets (1,633 long wires,
+       63 slew misses); setup repair went from -470.4 to -293.5 ps (576
+       cells resized, 463 of them flavor swaps, 66 buffers, 66 pin swaps;
+       1,583 of 1,590 endpoints left, the worst at
+       ``u_rob/u_ram_high/u_macro/wmask_in[2]``); the stage's own report:
+       setup -336.0 ps (TNS -168.2 ns), hold -64.7 ps (seventh start
+       -368.7 ps, -162.6 ns, -85.9 ps)
