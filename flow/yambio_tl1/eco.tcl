@@ -20,7 +20,8 @@
 # to BUFx4_SL, which the round counts as a changed cell (footprint, flow/scripts/eco.tcl). In the
 # release run at commit 3e65c36 it took 216 of the tree stage's 1,139 hold buffers so, and their
 # fill data nets were laid again over up to 494 um against 86 um (runs/, Release run of the
-# current flow, section Fifth start).
+# current flow, section Fifth start). The setup repair therefore leaves the HB delay cells as
+# they are, as the bank's closing round does.
 rename repair_timing repair_timing_stock
 proc repair_timing {args} {
   if {"-setup" in $args} {
@@ -31,6 +32,11 @@ proc repair_timing {args} {
       puts "Setup repair bounded at $::env(ECO_SETUP_ITERATIONS) iterations"
     }
     split_slow_wires
+    set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
+    set_dont_touch $delay_cells
+    repair_timing_stock {*}$args
+    unset_dont_touch $delay_cells
+    return
   }
   repair_timing_stock {*}$args
 }
@@ -411,13 +417,72 @@ proc mend_stored_guides {} {
   puts "ECO: $stale nets without wires keep the detailed route's stored guides; $mended of them had guides that do not join their pins, and got guides over their pins"
 }
 
+# The incremental global route destroys the wires of every net on a cell that changed while it
+# ran, a flavor swap included, and lays none of them again. On the seventh start's route database
+# (scratch sessions, commit 1f9230b) ten cells swapped from R to SL by replace_cell kept all 22 of
+# their nets' wires until global_route -end_incremental, and had none after it, nor a guide from
+# it. A flavor swap keeps the cell's pins and place, so the round copies the wires of such nets
+# onto nets of their own before the incremental route ends, and gives each net that the route
+# left without wires and without a new guide its copy back. Taking the wires off instead made
+# the route lay 3,032 untouched nets again, and 575 of the swapped ones. Nets whose wires the
+# shared round destroyed on purpose have none to keep.
+proc swap_nets {} {
+  set nets [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::routed_masters $name] || [dict get $::routed_masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {![dict exists $::routed_cells $name] || [dict get $::routed_cells $name] ne [footprint $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 rename global_route global_route_stock
 proc global_route {args} {
+  if {"-start_incremental" in $args} {
+    set ::routed_masters [dict create]
+    foreach inst [$::block getInsts] {
+      dict set ::routed_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set kept {}
   if {"-end_incremental" in $args} {
     widen_reroute_list
+    foreach net [swap_nets] {
+      set copy [odb::dbNet_create $::block eco_keep[expr {[llength $kept] / 2}]]
+      [odb::dbWire_create $copy] append [$net getWire]
+      lappend kept $net $copy
+    }
   }
   global_route_stock {*}$args
   if {"-end_incremental" in $args} {
+    set restored 0
+    foreach {net copy} $kept {
+      set rerouted 0
+      foreach guide [$net getGuides] {
+        if {[$guide isConnectedToTerm]} {
+          set rerouted 1
+          break
+        }
+      }
+      if {[$net getWire] eq "NULL" && !$rerouted} {
+        set wire [$copy getWire]
+        $wire detach
+        $wire attach $net
+        incr restored
+      }
+      odb::dbNet_destroy $copy
+    }
+    puts "ECO: wires of $restored of [expr {[llength $kept] / 2}] nets on cells that only changed flavor put back after the incremental global route"
     mend_stored_guides
   }
 }
