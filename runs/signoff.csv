@@ -1,5 +1,5 @@
 name,figure,value
-tl1_bank,bench_cycles,3708
+tl1_bank,bench_cycles,3855
 tl1_bank,bench_hit_latency_cycles,12
 tl1_bank,bench_hit_quads_per_cycle,1
 tl1_bank,cell_area_um2,4156.34
@@ -9,7 +9,7 @@ tl1_bank,excepted_endpoints,0
 tl1_bank,exceptions,4
 tl1_bank,hold_slack_ns,0.007746
 tl1_bank,period_ns,0.909
-tl1_bank,power_mw,51.717
+tl1_bank,power_mw,51.6112
 tl1_bank,setup_slack_ns,0.007781
 tl1_bank,synth_cells,22234
 tl1_bank,timed_endpoints,30105
