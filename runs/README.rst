@@ -986,6 +986,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Release run of the current flow
+   * - same
+     - top
+     - detailed route
+     -
+     -
+     -
+     - 418 router violations
+     -
+     -
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is

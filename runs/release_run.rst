@@ -725,3 +725,7 @@ Both shift simulations passed, the top's now with 776 shift cycles over its
        ``u_rob/u_ram_high/u_macro/wmask_in[2]``); the stage's own report:
        setup -336.0 ps (TNS -168.2 ns), hold -64.7 ps (seventh start
        -368.7 ps, -162.6 ns, -85.9 ps)
+   * - detailed route (41 minutes)
+     - 20:48
+     - router violations after iterations 0 to 6: 20,606; 5,478; 5,199;
+       1,406; 683; 548; 418 (seventh start 353)
