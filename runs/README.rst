@@ -996,6 +996,16 @@ fakeregfile views are estimates, because those views are typical only.
      -
      -
      - Release run of the current flow
+   * - same, ECO round of commit 8207387
+     - top
+     - whole run
+     - -400.0
+     - -233,100
+     - -29.7 (shift, FF)
+     - 4,842 routing violations
+     - 415
+     - 4,593.3
+     - Release run of the current flow
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
@@ -1015,7 +1025,8 @@ reading of the route's extraction before its repair, and the ECO round whose
 route stopped on guides that did not join a net's pins. In the eighth start
 the placement row is the last line of the placement stage's setup repair
 (ideal clocks, placement parasitics, its start-point TNS), and the tree
-stage's and global-route stage's rows are their own reports.
+stage's and global-route stage's rows are their own reports. The whole run's row
+is ``signoff run signoff/yambio_tl1.toml --record`` inside ``make signoff``.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

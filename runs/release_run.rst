@@ -729,3 +729,95 @@ Both shift simulations passed, the top's now with 776 shift cycles over its
      - 20:48
      - router violations after iterations 0 to 6: 20,606; 5,478; 5,199;
        1,406; 683; 548; 418 (seventh start 353)
+   * - ECO round (76 minutes, first attempt, with commit 8207387)
+     - 22:16
+     - extracted before it: setup -405.1 ps (TNS -222.1 ns), hold -17.3 ps
+       (seventh start -346.1 ps, -18.7 ps); four clock leaves over 80 um
+       split (nine copies of their buffers); 184 of 190 slow nets split
+       halfway; setup repair by flavor swaps on 1,073 cells with the HB
+       delay cells left alone, its table from -343.5 to -289.4 ps (1,194
+       of 1,375 endpoints left, the worst a ROB entry's pending bits); hold
+       repair at 375 endpoints with 224 buffers and 25 delay cells (-12.8
+       ps left in its table); 497 new or changed cells, wires of 497 nets
+       destroyed (894 and 894 in the seventh start); the wires of 2,327 of
+       2,327 nets on cells that only changed flavor put back after the
+       incremental global route; 55 nets left with stored guides, 21 of them
+       mended; router violations after iterations 0 to 6: 18,287; 7,814;
+       6,890; 5,575; 5,254; 5,006; 4,813 (the seventh start's first attempt
+       47,567 and 15,730 after iterations 0 and 1; the fifth start's round
+       ended at 4,004)
+   * - final stage
+     - 22:17
+     - the stage's own report on its extraction: setup -400.0 ps (TNS
+       -233.9 ns), hold -27.8 ps
+   * - GDS, views and the whole run (``signoff run --record``)
+     - 22:44
+     - SIGNOFF OPEN yambio_tl1 (not signed off): 22 passed; open: routing,
+       drc, lvs, slack, clocks, electrical (the release: the same checks
+       open)
+
+The whole run's figures against the release (commit 3e65c36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release
+     - Eighth start
+   * - setup, func, SS
+     - -343.9 ps, TNS -128.4 ns
+     - -400.0 ps, 1,282 of 10,941 endpoints, TNS -233.1 ns
+   * - setup, func, TT
+     -
+     - -137.4 ps, 278 endpoints
+   * - output ports, func, SS
+     -
+     - -99.9 ps (``l2_req_line[31]``)
+   * - hold, func, FF
+     - -0.9 ps
+     - -16.8 ps (``l2_fill_data[241]`` to the fill router's input register)
+   * - hold, shift, FF
+     - -12.0 ps
+     - -29.7 ps, 34 endpoints
+   * - slew over 0.32 ns, SS
+     - 12 pins
+     - 103 pins, worst 0.715 ns at ``hold13399/A``
+   * - capacitance
+     - one pin, 49.4 fF
+     - one pin, 48.45 fF (``u_coalescer/dispatch_valid``)
+   * - clock slew at TT
+     - 87.3 ps, five pins
+     - 73.7 ps, 13 pins
+   * - routing violations
+     - 4,009
+     - 4,842
+   * - DRC markers beyond a stock block's
+     - 399 over 16 rules
+     - 415 over 15 rules
+   * - shorts in LVS
+     - 64
+     - 42
+   * - mutants
+     - pass
+     - pass, survivor: the bank's ``fill_ok`` stuck at 1
+
+The worst setup path runs from ``g_response[0].u_response_buffer/read_pointer``
+through the write merger to ``u_rob/u_ram_high/u_macro/wmask_in[1]``, the ROB
+write path. Its launch clock arrives at 639.9 ps: the ECO round split the
+leaf behind ``htree_pad_ne_135``, a BUFx2 pad buffer, and put both copies on
+that buffer's output, which then drives 22.4 fF at a 129 ps slew. Its capture
+clock reaches the ROB macro's ``wclk`` through ``htree_pad_nw_11``, a BUFx2
+that drives the macro's two clock pins, 59.7 fF at a 335 ps slew. The ECO
+round's repair table ended at -289.4 ps, with its new nets timed without
+wires. Neither clock effect has been traced further.
+
+The clock record and ``make own-checks`` then ran on the same databases. The
+own checks read 51 passed and 10 failed: flat setup -400.0 ps at SS (func and
+capture) and +1.1 ps at FF, flat hold -4.8 ps at FF, setup across the bank
+boundaries -300.0 ps at SS (the release: -116.2 ps), insertion 670.3 ps, skew
+104.4 ps and tap spread 30.8 ps at SS. All eighteen hand-off reference
+registers, the top's nine among them, match their whole runs' registers. The
+SLVT share reads 18.02% and the hold-buffer area 3.05%.
+
+Not run on this layout: ``make release-check`` (started after the own checks;
+see below if it ended), and any further ECO on the routed top.

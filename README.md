@@ -23,9 +23,27 @@ each mode and corner, with the register that sign-off picks at that corner. Rele
 netlist, GDS and views have none of these changes. The layout of the current RTL runs in a
 release clone on a new machine (runs/, Release run of the current flow, sections Sixth start to
 Eighth start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures.
-The top is being laid out again from synthesis at commit d9648f3, and has passed its tree stage
-(setup -94.6 ps in the stage's own report). The top's figures below are release 1.0's until that
-run ends.
+The top was laid out again from synthesis at commit d9648f3, with the ECO round of commit
+8207387, and its whole run reads:
+
+| Level | Whole run (`make signoff`, `--record`), eighth start |
+|---|---|
+| `tl1_bank` | SIGNOFF PASS tl1_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record |
+| `yambio_tl1` | SIGNOFF OPEN yambio_tl1 (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record |
+
+Its top reads setup -400.0 ps at SS (TNS -233.1 ns) on the ROB write path, hold -16.8 ps at FF
+and -29.7 ps in shift at FF, slew over the limit on 103 pins, clock slew 73.7 ps at TT, 4,842
+routing violations, 415 DRC markers and 42 shorts. `make own-checks` reads 51 passed and 10
+failed: flat setup -400.0 ps at SS and +1.1 ps at FF, flat hold -4.8 ps at FF, setup across the
+bank boundaries -300.0 ps at SS, insertion 670.3 ps, skew 104.4 ps and tap spread 30.8 ps at SS.
+The top's nine hand-off reference registers now match those of its whole run, and the SLVT share
+(18.02%) and hold-buffer area (3.05%) pass. That is worse than release 1.0 on setup, hold, slew,
+the route and the bank-boundary setup, and better on shorts, clock slew and flat setup at FF
+(runs/, Release run of the current flow, section Eighth start; the clock record in runs/ is this
+run's). The tables below stay release 1.0's, the release that goes out.
+`make release-check` has not been run on the new layout. Its routed top is
+`doc/images/yambio_tl1_routed_eighth.png` (`make build/yambio_tl1/reports/6_1_final_wires.png` in
+the release clone), with the 4,842 routing violations still in it.
 
 The release run is `make signoff` in a fresh clone with an empty HOME, carried by `git pull` and
 8 threads a stage (runs/, Release run of the current flow). It was started from synthesis on a new
@@ -96,7 +114,7 @@ Targets of the specification:
 | Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 106.0 ps; tap spread 29.6 ps at SS and 9.9 ps at FF over the tap buffers' outputs and the bank pins (fourth start: 106.0, 28.2 and 8.9 ps; release run at commit 6e8409d: 105.5, 27.6 and 10.4 ps) | `make own-checks`; `make clock-record` |
 | Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63%; top VDD 1.34%, VSS 1.14% against the top's 1.5% (two cuts a rail via stack; the clean rebuild's old grid read 6.13%, runs/, Top static IR drop) | whole runs |
 | Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top: 2,031 overflows after 10 congestion iterations, 439 router violations after six detailed-route iterations, 4,009 routing violations after the ECO round, 399 DRC markers, 64 shorts in LVS (fourth start: 2,183, 179 and 74; clean rebuild of the earlier floorplan: 5,438 router violations, 51,603 DRC markers) | whole runs; stage logs |
-| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 20 of 20 | `--only mutants` on each level at commit 7538791 |
+| Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | `--only mutants` on the bank at commit ff72134 and on the top at commit e378de5 |
 | Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run) and 28 passed (`--release`); top SIGNOFF OPEN, 22 passed (whole run) and SIGNOFF FAIL, 23 passed (`--release`) | whole runs, `signoff run --release` |
 
@@ -134,7 +152,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (786 s by `.ci/run` with an empty HOME in a fresh clone of commit ea73b50 at the lowest priority beside the top's flow; 598 s on an idle machine at commit 4533053) |
+| `make ci` | the test command: what CI runs on every landing (1,359 s by `.ci/run` with an empty HOME in a fresh clone of commit 29d9700 at nice 10 beside the top's ECO round, "ci: 6 passed, 0 failed"; 598 s on an idle machine at commit 4533053) |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
@@ -144,7 +162,7 @@ package `rumur` for `make model`.
 | `make bank-abstract` | the bank's LEF and Liberty views for the top |
 | `make top-place top-report` | top flow through detailed placement |
 | `make bank-final bank-gds` | bank through the clock tree, routing, four ECO rounds on the routed database (hold, setup and slew; setup and slew on the first round's wires; the closing round on the SDC read after the extraction; hold) and extraction to GDS |
-| `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (long clock leaves split, slew repair, slow routed wires split halfway, setup repair by threshold flavor swaps with `-max_iterations 300`, hold repair with the buffers moved onto their loads, guides over the pins of nets whose stored guides do not join them, six route iterations) and extraction to GDS with the bank's layout merged in |
+| `make top-final top-gds` | top through the H-tree stage, routing, one ECO round on the routed database (long clock leaves split, slew repair, slow routed wires split halfway, setup repair by threshold flavor swaps with `-max_iterations 300`, the HB delay cells left alone, hold repair with the buffers moved onto their loads, the wires of nets on cells that only changed flavor kept through the incremental global route, guides over the pins of nets whose stored guides do not join them, six route iterations) and extraction to GDS with the bank's layout merged in |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF per corner and SDC per mode and corner of both levels in `build/handoff/`, with a README in each level's folder |
 | `make own-checks` | flat timing of both levels, insertion, skew, tap spread, hold-buffer and SLVT shares, utilization and channels, and the hand-off SDC's reference registers against those of each level's sign-off run |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run --record` at both levels (figures into `runs/signoff.csv`), the clock record, the own checks and the scan shift simulation |
@@ -168,17 +186,15 @@ no uninterrupted `make signoff` from an empty build folder has run within one se
 
 Open:
 
-- The layout of the current RTL. The top of commit d9648f3 is in its global-route stage in the
-  release clone (2,413 overflows after the first global route). Its detailed route, ECO round,
-  views, whole run, clock record and own checks are still to run. On this machine the nets of
-  the cells that the ECO round's setup repair swaps to another threshold flavor lose their
-  wires, and the incremental global route does not lay them again. The round therefore adds
-  guides over the pins of each such net whose stored guides do not join them (commit 60f89f1;
-  530 nets on the seventh start's database). Its route then had 3,775 nets without wires to lay
-  where the fifth start's round had destroyed the wires of 880, and it stopped once on a pin
-  without an access point (DRT-1231) before the retry (runs/, Release run of the current flow,
-  section Seventh start). After the tree stage the enable paths of the fill router's two clock
-  gates read -57.3 and -15.1 ps, from `u_bank0/fill_ready` (scratch session, propagated clocks).
+- The layout of the current RTL (commit d9648f3, ECO round of commit 8207387) ran to its whole
+  run (above), and none of the top's misses closed. The ECO round now keeps the wires of 2,327
+  nets whose cells only changed flavor and leaves the HB delay cells out of setup repair, so its
+  route started from 18,287 violations (47,567 in the seventh start), but it ended at 4,813
+  after six iterations. The worst setup path's launch clock goes through a pad buffer that the
+  round's clock leaf split loaded with both copies of the leaf buffer (22.4 fF, 129 ps slew),
+  and its capture clock reaches the ROB macro through a BUFx2 at 335 ps slew. After the tree
+  stage the enable paths of the fill router's two clock gates read -57.3 and -15.1 ps, from
+  `u_bank0/fill_ready` (scratch session, propagated clocks).
 - The top does not route clean. The detailed route ends at 439 router violations after six
   iterations, but the ECO round lays many nets again. Its route ends at 4,004 violations in the
   release (2,178 in the fourth start) after the round destroyed the wires of 880 nets (1,401
