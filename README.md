@@ -120,8 +120,9 @@ Targets of the specification:
 
 The bank's figures are those of its whole run in the release run; they have been the same to the
 last digit since its closing rounds (whole run at commit 8ab146a, the release run at commits
-de2db80, 6e8409d, a200d1d and 3e65c36). runs/signoff.csv holds both levels' recorded figures
-from the release run at commit 3e65c36. The figures marked "fourth start" come from the same
+de2db80, 6e8409d, a200d1d, 3e65c36 and d9648f3, except its power, 51.61 mW at d9648f3 from the
+new bench's activity). runs/signoff.csv holds both levels' recorded figures from the release
+run's eighth start at commit d9648f3; release 1.0's are in it at commit 3e65c36. The figures marked "fourth start" come from the same
 clone at commit a200d1d, those marked "release run at commit 6e8409d" from its second start, and
 those marked "clean rebuild" from `make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/,
 Clean rebuild by make signoff), of the earlier RTL and floorplan. The earlier runs are in `runs/`.
