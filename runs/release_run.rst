@@ -819,5 +819,11 @@ boundaries -300.0 ps at SS (the release: -116.2 ps), insertion 670.3 ps, skew
 registers, the top's nine among them, match their whole runs' registers. The
 SLVT share reads 18.02% and the hold-buffer area 3.05%.
 
-Not run on this layout: ``make release-check`` (started after the own checks;
-see below if it ended), and any further ECO on the routed top.
+``make release-check`` then read SIGNOFF PASS tl1_bank: 28 passed, and
+SIGNOFF FAIL yambio_tl1 (not signed off): 22 passed; failed: routing, drc,
+lvs, slack, clocks, electrical, record. The ``record`` check compared this
+run's figures with release 1.0's, because the clone's runs/signoff.csv had
+been put back to the committed file before the command ran ("setup_slack_ns:
+-0.40002, recorded as -0.34389"); runs/signoff.csv now holds this run's
+figures, and the check was not run again. No further ECO ran on the routed
+top.

@@ -41,7 +41,10 @@ The top's nine hand-off reference registers now match those of its whole run, an
 the route and the bank-boundary setup, and better on shorts, clock slew and flat setup at FF
 (runs/, Release run of the current flow, section Eighth start; the clock record in runs/ is this
 run's). The tables below stay release 1.0's, the release that goes out.
-`make release-check` has not been run on the new layout. Its routed top is
+`make release-check` on the new layout reads SIGNOFF PASS tl1_bank: 28 passed, and SIGNOFF FAIL
+yambio_tl1 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical,
+record. The `record` check failed because the release clone's runs/signoff.csv had been put back
+to release 1.0's figures before the command ran; the committed file holds this run's. Its routed top is
 `doc/images/yambio_tl1_routed_eighth.png` (`make build/yambio_tl1/reports/6_1_final_wires.png` in
 the release clone), with the 4,842 routing violations still in it.
 
