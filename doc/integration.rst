@@ -8,12 +8,12 @@ specified in yambio-tl1 interface, and the block's structure in yambio-tl1
 plan.
 
 Figures below name the run that gave them. The routed figures of the top,
-the port budget table's slacks among them, come from release 1.0, the release
-run's fifth start at commit 3e65c36 (runs: Release run of the current flow,
-section Fifth start), whose top is routed but not clean and not signed off;
-where that run has no figure, the clean rebuild's of commit 49c9de4 (runs:
-Clean rebuild by make signoff) stands, which has the earlier RTL and top
-floorplan, and says so. The bank's figures and views come from the closed bank (runs: Bank closing
+the port budget table's slacks among them, come from release 1.1, the release
+run's eighth start, with the RTL of commit d9648f3 and the ECO round of commit
+8207387 (runs: Release run of the current flow, section Eighth start), whose
+top is routed but not clean and not signed off; where that run has no figure,
+the clean rebuild's of commit 49c9de4 (runs: Clean rebuild by make signoff)
+stands, which has the earlier RTL and top floorplan, and says so. The bank's figures and views come from the closed bank (runs: Bank closing
 ECO rounds), which the release run read as it was built.
 
 Rules for the chip
@@ -37,8 +37,8 @@ dropped when it arrives. A stray fill for an ID that has no outstanding request
 at the L2 port when its beat 0 is taken is harmless, because the block accepts
 and drops it. This holds also while the miss for that ID waits at the miss
 port, and when a request with that ID goes out while the stray still waits in
-the block for its bank. We rejected a reset-free
-epoch bit in the ID, which would catch such fills, because it leaves the ID
+the block for its bank. A reset-free epoch bit in
+the ID, which would catch such fills, was not taken, because it leaves the ID
 unknown in four-state simulation.
 
 Second, in the ``shift`` and ``capture`` modes the cluster's clock controller
@@ -135,21 +135,20 @@ is the insertion delay that the chip sees.
      - Run
    * - clock tree path of the top's Liberty view, least to most (no
        derate)
-     - 271.4 to 317.3
-     - 220.3 to 256.4
-     - 206.9 to 223.8 (max only, see below)
-     - release 1.0, ``make handoff``
+     - 272.0 to 316.5
+     - 220.6 to 255.7
+     - 206.4 to 223.0 (max only, see below)
+     - release 1.1, ``make handoff``
    * - every flop of both levels, SS late with 5% OCV
-     - up to 670.8 (fourth start 672.0; release run at commit 6e8409d:
-       564.4 to 669.9, top flops 571.8 to 650.4)
+     - 565.9 to 670.3
      -
      -
-     - release 1.0, ``make own-checks``
+     - release 1.1, ``make own-checks``
    * - tap buffer outputs and bank clock pins, SS late and FF early
-     - 300.1 to 329.7
+     - 301.1 to 331.9
      -
-     - 185.5 to 195.4
-     - release 1.0, ``make clock-record``
+     - 185.7 to 196.0
+     - release 1.1, ``make clock-record``
    * - top flops, and bank flops through the bank's view (placement
        parasitics)
      - 504.5 to 595.4, banks to 597.7
@@ -158,20 +157,18 @@ is the insertion delay that the chip sees.
      - new floorplan, tree stage
 
 The top's Liberty views give some ``min_clock_tree_path`` values above the
-``max_clock_tree_path`` ones: the fall value at SS (501.8 ps) and both
-values at FF (325.6 ps rise, 341.0 ps fall, against a max of 206.9 and
-223.8 ps). The fourth start's views had the same at SS and in the FF fall
-value (507.7 and 341.6 ps), and a second session of the same command on the
-release's database wrote the same FF view again. The cause has not been
-traced, so the chip should take the block's early clock arrival from the
-clock record (185.5 ps at FF at the earliest bank pin) rather than from these
-values. The table above gives the values that lie in order.
+``max_clock_tree_path`` ones: the fall values at SS (496.6 ps) and TT
+(394.9 ps) and both values at FF (321.8 ps rise, 336.6 ps fall, against a
+max of 206.4 and 223.0 ps). Views of earlier layouts had the same at SS and
+FF, and a second session of the same command on one of those databases wrote
+the same FF view again. The cause has not been traced, so the chip should
+take the block's early clock arrival from the clock record (185.7 ps at FF at
+the earliest bank pin) rather than from these values. The table above gives
+the values that lie in order.
 
-The limit is 595 ps from the pin to any flop. Release 1.0 misses it by
-75.8 ps (670.8 ps) and the fourth start by 77.0 ps (672.0 ps); the release
-run at commit 6e8409d missed it by 74.9 ps at the latest bank flop
-(``u_bank0``'s valid bits, 669.9 ps), with its top flops at up to 650.4 ps;
-the clean rebuild reached 781.6 ps.
+The limit is 595 ps from the pin to any flop. Release 1.1 misses it by
+75.3 ps at the latest bank flop (``u_bank0``'s valid bits, 670.3 ps); the
+clean rebuild reached 781.6 ps.
 
 The chip's registers at the block's ports must be clocked to match the
 block's registers, because every port budget counts from the mean clock
@@ -221,7 +218,7 @@ The block's supply pins are the straps of its M8 and M9 mesh, ``VDD`` and
 straps from above. On M9 each rail has 15 straps 1.6 um wide at a pitch of
 21.6 um, which run the full height of the block (``VDD`` from x = 5.48 um,
 ``VSS`` from x = 2.28 um). The chip lands its grid on these M9 straps. The
-release run's LEF also lists 50 M8 straps a rail as pins (the clean rebuild's
+LEF of release 1.1 also lists 50 M8 straps a rail as pins (the clean rebuild's
 13).
 
 The static IR limit of 2.5% per rail covers the block from the M9 straps
@@ -241,8 +238,8 @@ the limit between the levels, since a bank cell sees the drop of both.
      - closed bank, its whole sign-off run in the release run
    * - top, as routed, two cuts a rail via stack
      - 1.5% (9.45 mV)
-     - 1.34%, 1.14% (release 1.0; fourth start the same)
-     - release 1.0 and fourth start, top's whole sign-off run
+     - 1.45%, 1.26%
+     - release 1.1, top's whole sign-off run
    * - top, as routed, stacks as wide as the strap
      - 1.5% (9.45 mV)
      - 1.21%, 1.14%
@@ -252,8 +249,11 @@ the limit between the levels, since a bank cell sees the drop of both.
      - 6.13%, 5.90%
      - clean rebuild, top's whole sign-off run
 
-The top's share is met by the new grid in the flow. The macros draw an estimated 86.5 mW, and the cells' power comes from
-the sustained workload's activity.
+The top's share is met by the new grid in the flow. In the top's whole
+sign-off run of release 1.1 the block draws 245.1 mW, 228.3 mW of it in its
+macros (the four banks through their views, and the top's SRAMs), with the
+cells' activity from the sustained workload; the SRAM figures in it are
+estimates.
 
 Scan
 ----
@@ -269,13 +269,13 @@ enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
    * - Chains
      - Where
      - Flops per chain, clean rebuild
-     - Flops per chain, release run
+     - Flops per chain, release 1.1
      - ``scan_in`` on the south edge (um)
      - ``scan_out`` on the south edge (um)
    * - 0 to 7
      - top level
      - 697 (chain 0), 696
-     - 561 (chains 0 to 6), 560
+     - 576 (chains 0 to 5), 575
      - 14.1 to 14.7
      - 161.8 to 162.6
    * - 8 to 15
@@ -305,17 +305,18 @@ enters chain *k* of bank *b* and leaves it at ``scan_out[8 + 8b + k]``.
 
 The flow orders the top's chains by the quadrant tap that clocks each flop and
 puts a lockup latch (``DLLx1_ASAP7_75t_R``, transparent while its clock is
-low) wherever a chain passes to another tap. The release run's stitch has two:
-``scan_lockup_0`` in chain 1 (northeast to southeast) and ``scan_lockup_1`` in
-chain 3 (southeast to southwest); the clean rebuild had two as well, in chains
-2 and 4. The longest chains, the banks', take 570 shift cycles, about 5.7 us at
-100 MHz. ``make scan-sim`` in the release run shifted 200 random bits through
-all 40 chains of the placed top, the banks' chains through the bank's placed
-netlist, in 770 shift cycles without a mismatch.
+low) wherever a chain passes to another tap. The stitch of release 1.1 has
+three: ``scan_lockup_0`` in chain 1 (northwest to northeast),
+``scan_lockup_1`` in chain 4 (northeast to southeast) and ``scan_lockup_2``
+in chain 6 (southeast to southwest); the clean rebuild had two, in chains 2
+and 4. The longest chains, the top's, take 576 shift cycles, about 5.8 us at
+100 MHz. ``make scan-sim`` in the release run's eighth start shifted 200
+random bits through all 40 chains of the placed top, the banks' chains
+through the bank's placed netlist, in 776 shift cycles without a mismatch.
 
 The scan flops have only an inverted output, so a chain may invert its data.
-In the release run the top's chains 0 to 6 invert and chain 7 and the banks'
-chains do not (the clean rebuild inverted chain 0 only). The test pattern tool
+In release 1.1 the top's chains 6 and 7 invert and its chains 0 to 5 and the
+banks' chains do not (the clean rebuild inverted chain 0 only). The test pattern tool
 reads this from the netlist. Clock gates pass the clock while ``scan_en`` is
 high.
 
@@ -371,13 +372,13 @@ trunk's 0.68 ps per um, so the allowance per um below is compared with it.
 The distances are from the new floorplan, from the bank's pins to the region
 that holds the top register. The slacks are the worst over the four copies,
 measured at the far side of each bank port in the flat timing of both levels
-with their extracted parasitics, as ``make own-checks`` of release 1.0
+with their extracted parasitics, as ``make own-checks`` of release 1.1
 reports them by port group (``scripts/flat_timing.tcl``, functional mode, SS
-and FF; runs: Release run of the current flow, section Fifth start). Over the
-whole boundary the worst there are setup -116.2 ps at SS (``breq_lanes`` into
-``u_bank3``) and +63.5 ps at FF, hold +20.8 ps at SS and +16.0 ps at FF (the
-fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
-6e8409d: -267.0, +66.9, +20.2 and +15.4 ps). ``capture`` gives the same slacks as ``func`` at SS.
+and FF; runs: Release run of the current flow, section Eighth start). Over the
+whole boundary the worst there are setup -300.0 ps at SS (``fill_ready`` out
+of ``u_bank2``) and +55.8 ps at FF (``scan_out`` out of ``u_bank0``), hold
++18.2 ps at SS and +14.0 ps at FF (both ``bresp_data`` out of ``u_bank0``).
+``capture`` gives the same slacks as ``func``.
 
 .. list-table::
    :header-rows: 1
@@ -388,8 +389,8 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
      - ``func``, ``shift``, ``capture`` (ps)
      - Top register and distance
      - How the budget follows
-     - Flat SS setup, hold (ps), release
-     - Flat FF setup, hold (ps), release
+     - Flat SS setup, hold (ps), release 1.1
+     - Flat FF setup, hold (ps), release 1.1
    * - ``breq_valid``, ``breq_cmd``, ``breq_rob``, ``breq_lanes``,
        ``breq_tag``, ``breq_set``, ``breq_words``, ``breq_arg``
      - in
@@ -400,8 +401,8 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
      - 232 ps for 15 um leaves much room on the top's side, and the bank
        keeps 582 ps, which ``breq_valid`` needs to cross the bank to the
        PRQ's clock gate enables
-     - -116.2 (``breq_lanes``, ``u_bank3``), +93.1 (``breq_cmd``, ``u_bank3``)
-     - +310.1 (``breq_lanes``, ``u_bank3``), +45.1 (``breq_cmd``, ``u_bank3``)
+     - +75.9 (``breq_tag``, ``u_bank2``), +88.4 (``breq_cmd``, ``u_bank3``)
+     - +452.9 (``breq_cmd``, ``u_bank0``), +42.6 (``breq_cmd``, ``u_bank3``)
    * - ``breq_credit``, ``breq_ready``
      - out
      - 400, 4,200, 400
@@ -411,8 +412,8 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
      - about 1.5 ps per um at 240 um after the setup, ahead of the credit
        counter's adder, and the reset hold's AND of the four ``breq_ready``
        ahead of its register
-     - -98.8 (``breq_ready``, ``u_bank3``), +337.6 (``breq_ready``, ``u_bank2``)
-     - +222.5 (``breq_ready``, ``u_bank3``), +194.3 (``breq_ready``, ``u_bank2``)
+     - -196.5 (``breq_ready``, ``u_bank1``), +381.2 (``breq_ready``, ``u_bank2``)
+     - +140.6 (``breq_ready``, ``u_bank1``), +214.0 (``breq_ready``, ``u_bank2``)
    * - ``bresp_valid``, ``bresp_rob``, ``bresp_lanes``, ``bresp_data``
      - out
      - 400, 4,200, 400
@@ -422,15 +423,15 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
      - far more than the wire needs, and the top spends it on
        ``bresp_valid``, which reaches a slot's clock gate enable and the
        next ``bresp_ready``
-     - +117.2 (``bresp_valid``, ``u_bank0``), +20.8 (``bresp_data``, ``u_bank1``)
-     - +447.8 (``bresp_valid``, ``u_bank0``), +16.0 (``bresp_data``, ``u_bank1``)
+     - +100.7 (``bresp_valid``, ``u_bank0``), +18.2 (``bresp_data``, ``u_bank0``)
+     - +442.1 (``bresp_valid``, ``u_bank0``), +14.0 (``bresp_data``, ``u_bank0``)
    * - ``bresp_ready``
      - in
      - 300, 4,200, 300
      - ``bresp_ready`` register of the response buffer, 1 to 11 um
      - as for ``breq_*``
-     - +114.5 (``u_bank2``), +302.2 (``u_bank1``)
-     - +429.9 (``u_bank0``), +164.7 (``u_bank2``)
+     - +158.7 (``u_bank3``), +268.2 (``u_bank0``)
+     - +445.3 (``u_bank3``), +145.7 (``u_bank0``)
    * - ``miss_valid``, ``miss_tag``, ``miss_set``, ``miss_id``
      - out
      - 400, 4,200, 400
@@ -439,15 +440,15 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
        of the centre), within 15 um for banks 0 and 1, about 140 um for
        banks 2 and 3
      - about 2.7 ps per um for the south banks after the setup
-     - +227.9 (``miss_valid``, ``u_bank3``), +190.1 (``miss_tag``, ``u_bank0``)
-     - +472.1 (``miss_valid``, ``u_bank3``), +129.6 (``miss_tag``, ``u_bank3``)
+     - +284.5 (``miss_valid``, ``u_bank2``), +191.1 (``miss_tag``, ``u_bank0``)
+     - +530.1 (``miss_valid``, ``u_bank2``), +126.7 (``miss_tag``, ``u_bank3``)
    * - ``miss_ready``
      - in
      - 300, 4,200, 300
      - ``miss_ready`` register of the miss arbiter, same distances
      - about 1.7 ps per um for the south banks
-     - +8.6 (``u_bank3``), +371.1 (``u_bank1``)
-     - +416.7 (``u_bank3``), +148.8 (``u_bank0``)
+     - +57.2 (``u_bank2``), +333.7 (``u_bank1``)
+     - +459.2 (``u_bank2``), +133.8 (``u_bank1``)
    * - ``fill_valid``, ``fill_id``, ``fill_beat``, ``fill_data``
      - in
      - 450, 4,200, 450
@@ -459,8 +460,8 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
      - the largest input budget, because one register drives four banks:
        about 1.8 ps per um along the arms, and the bank keeps 432 ps for
        its fill buffer registers below the data channels
-     - -86.6 (``fill_data``, ``u_bank0``), +289.8 (``fill_data``, ``u_bank1``)
-     - +280.5 (``fill_data``, ``u_bank0``), +157.2 (``fill_data``, ``u_bank1``)
+     - -155.6 (``fill_data``, ``u_bank2``), +264.5 (``fill_beat``, ``u_bank1``)
+     - +220.9 (``fill_data``, ``u_bank2``), +144.5 (``fill_beat``, ``u_bank1``)
    * - ``fill_ready``
      - out
      - 400, 4,200, 400
@@ -469,8 +470,8 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
        distances
      - about 1.9 ps per um along the arms, less the OR and the gate
        enables' setup
-     - +15.5 (``u_bank3``), +332.2 (``u_bank0``)
-     - +391.3 (``u_bank3``), +176.8 (``u_bank1``)
+     - -300.0 (``u_bank2``), +381.7 (``u_bank3``)
+     - +105.6 (``u_bank2``), +216.4 (``u_bank3``)
    * - ``rst_n``
      - in
      - 300, 4,200, 300
@@ -478,8 +479,8 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
        region, west ring), about 40 um for banks 0 and 2, 270 um for banks
        1 and 3
      - about 0.86 ps per um for the east banks, just above the trunk's rate
-     - +106.9 (``u_bank3``), +300.8 (``u_bank0``)
-     - +465.7 (``u_bank3``), +133.3 (``u_bank0``)
+     - +77.2 (``u_bank3``), +295.4 (``u_bank0``)
+     - +429.6 (``u_bank3``), +134.8 (``u_bank0``)
    * - ``scan_in``
      - in
      - 555, 4,200, 555
@@ -488,15 +489,15 @@ fourth start: -175.1, +63.1, +21.2 and +16.3 ps; the release run at commit
      - the top's test budget of 455 ps at its pin plus 100 ps for the wire
        across the top, 0.4 ps per um for the east banks (in ``shift`` the
        top's 4,000 ps plus 200 ps)
-     - -99.8 (``u_bank3``), +175.0 (``u_bank2``)
-     - +114.6 (``u_bank3``), +79.0 (``u_bank2``)
+     - -92.2 (``u_bank2``), +174.7 (``u_bank1``)
+     - +114.9 (``u_bank3``), +78.6 (``u_bank0``)
    * - ``scan_out``
      - out
      - 555, 4,200, 555
      - the top's ``scan_out`` pins on the south edge, 130 to 225 um
      - as for ``scan_in``
-     - -52.4 (``u_bank1``), +288.7 (``u_bank1``)
-     - +63.5 (``u_bank1``), +165.9 (``u_bank0``)
+     - -99.9 (``u_bank0``), +285.3 (``u_bank1``)
+     - +55.8 (``u_bank0``), +162.0 (``u_bank2``)
    * - ``scan_en``, ``test_mode``
      - in
      - 555, 4,200, 555
@@ -523,20 +524,21 @@ router is fenced in the north ring. The budgets date from the first
 constraints (commit 4a579fd), before the top was placed, and were not changed
 since.
 
-In ``shift`` every setup slack across the boundaries of release 1.0 exceeds
-5.3 ns (5,393.9 ps at SS), and the worst hold across them is +87.1 ps at FF.
+In ``shift`` every setup slack across the boundaries of release 1.1 exceeds
+5.4 ns (5,404.8 ps at SS), and the worst hold across them is +79.2 ps at FF.
 The clock record (runs: Clock record) gives hold across each boundary from
-the top's view of the banks, with +21.8 ps at FF as its worst
-(``u_bank1/bresp_data[69]`` into a response buffer slot).
+the top's view of the banks, with +19.4 ps at FF as its worst
+(``u_bank0/bresp_data[71]`` into a response buffer slot).
 
-Setup misses across the boundary at SS in release 1.0: ``breq_lanes`` into
-``u_bank3`` (-116.2 ps, at the repeater ``u_bank3/wire4209`` behind the pin),
-the test input ``scan_in`` into ``u_bank3`` (-99.8 ps), ``breq_ready`` out of
-``u_bank3`` into the reset hold in the west ring (-98.8 ps), ``fill_data``
-into ``u_bank0`` (-86.6 ps, at the hold buffer ``u_bank0/hold4972``),
-``scan_out`` out of ``u_bank1`` (-52.4 ps), ``breq_credit`` out of
-``u_bank1`` into the coalescer's credit counters (-28.0 ps) and ``fill_beat``
-into ``u_bank2`` (-8.8 ps). None of them has been traced. In the current
+Setup misses across the boundary at SS in release 1.1: ``fill_ready`` out of
+``u_bank2`` (-300.0 ps, at the ECO round's split buffer
+``u_fill_router/slow_wire6413078``), ``breq_ready`` out of ``u_bank1`` into
+the reset hold in the west ring (-196.5 ps, at the repeater
+``u_reset/wire12296``), ``fill_data`` into ``u_bank2`` (-155.6 ps, at the hold
+buffer ``u_bank2/hold5775``), ``scan_out`` out of ``u_bank0`` (-99.9 ps), the
+test input ``scan_in`` into ``u_bank2`` (-92.2 ps) and ``breq_credit`` out of
+``u_bank3`` into the coalescer's credit counters (-60.8 ps). None of them has
+been traced. In the current
 floorplan the coalescer's credit counters lie 160 to 240 um from the banks'
 ``breq_credit`` pins, and the east banks' scan pins 250 um from the top's
 pins, where the 100 ps that the test budget allows for the wire cannot cover

@@ -426,8 +426,8 @@ exactly 1.2:1.
 The die is 12.000 + 2 x 147.312 + 11.976 + 5.724 = 324.324 um wide and
 6.024 + 2 x 123.120 + 11.976 + 6.030 = 270.270 um tall, 1.2:1 and 87,655 um².
 The top keeps about 15,100 um² outside the partitions, with about 10,100 um²
-of cell rows. Its 17,907 cells (2,698 um² at synthesis in the release run at
-commit 03ae032) and 913 um² of macros
+of cell rows. Its 18,235 cells (2,760 um² at synthesis in the release run at
+commit d9648f3) and 913 um² of macros
 fill those rows to 36%, before placement adds scan flops, buffers and the
 clock tree.
 

@@ -1026,7 +1026,8 @@ route stopped on guides that did not join a net's pins. In the eighth start
 the placement row is the last line of the placement stage's setup repair
 (ideal clocks, placement parasitics, its start-point TNS), and the tree
 stage's and global-route stage's rows are their own reports. The whole run's row
-is ``signoff run signoff/yambio_tl1.toml --record`` inside ``make signoff``.
+is ``signoff run signoff/yambio_tl1.toml --record`` inside ``make signoff``. Release 1.1 is taken from the databases
+of that whole run.
 
 The rows of the write merger in the vertical arm come from ``make top-check
 top-report top-grt FLOW_THREADS=4`` in a scratch clone of commit a225d67 on

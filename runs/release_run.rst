@@ -825,5 +825,37 @@ lvs, slack, clocks, electrical, record. The ``record`` check compared this
 run's figures with release 1.0's, because the clone's runs/signoff.csv had
 been put back to the committed file before the command ran ("setup_slack_ns:
 -0.40002, recorded as -0.34389"); runs/signoff.csv now holds this run's
-figures, and the check was not run again. No further ECO ran on the routed
-top.
+figures; the check ran again with it in the next session (section Release
+1.1). No further ECO ran on the routed top.
+
+Release 1.1
+-----------
+
+Release 1.1 is taken from the eighth start's databases, in place of release
+1.0 (fifth start, commit 3e65c36), whose top RTL keeps a stray fill for a miss
+still waiting in the top and whose hand-off SDC chose each port budget's
+register before the parasitics were read. No stage ran again for it.
+
+``make release-check`` then ran once more as one command in the release
+clone, now at commit de59818 (documents only after commit e29f645), with
+runs/signoff.csv as committed, from 00:14 to 00:43 (28 min 51 s, ``-j 8`` a
+level, empty HOME):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``signoff run --release``
+   * - ``tl1_bank``
+     - SIGNOFF PASS tl1_bank: 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults
+   * - ``yambio_tl1``
+     - SIGNOFF FAIL yambio_tl1 (not signed off): 23 passed; failed: routing,
+       drc, lvs, slack, clocks, electrical; not applicable: lock, frozen,
+       antenna, rebuilt, faults
+
+Its ``record`` check passed at both levels (17 of 17 items at the top), and
+every other figure is the whole run's: setup -400.0 ps at SS, hold -16.8 ps at
+FF and -29.7 ps in shift, 103 slew pins, clock slew 73.7 ps, 42 shorts. Its
+mutant run on the top again left the bank's ``fill_ok`` stuck at 1 as the one
+survivor (control mutant 109).

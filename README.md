@@ -8,93 +8,64 @@ by configuration packets, and a mismatch raises the safety flag. It is built in 
 1.1 GHz (909 ps) as a top level, `yambio_tl1`, with four copies of one hardened bank partition,
 `tl1_bank`, 35 SRAM macros in all.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Version 1.0 is taken from commit 3e65c36, and tag v1.0 marks the commit that records it. The bank partition `tl1_bank` is signed off. The top
-level `yambio_tl1` is not: its misses are listed below, each with its best figure, its cause and
+Version 1.1 is taken from the release run's routed databases at commit e29f645: the RTL of commit
+d9648f3, whose fill router passes a bank only the fills that answer a request outstanding at the
+L2 port, and the top's ECO round of commit 8207387. Later commits change only documents and
+records. It replaces release 1.0 (commit 3e65c36), because that release's top netlist keeps a
+stray fill whose ID names a miss still waiting in the top and gives its data as that request's
+texels, and its hand-off SDC set the port budgets against a register chosen before the
+parasitics were read.
+
+The bank partition `tl1_bank` is signed off. The top level `yambio_tl1` is not: its misses are
+listed below, each with its figure in this release, the best figure of any run, its cause and
 the attempts at it, and each stays a row of `signoff/pending`. The release goes out from the
-release run's routed databases, as they are.
-
-After release 1.0 the top's RTL changed twice, both times in how it treats a stray fill. The fill
-router now decides, for the edge at which a fill's beat 0 is taken at the L2 port, whether the
-fill answers a request outstanding there, and passes a bank only answers (runs/, Stray fills for
-misses still in the top, and Stray fills held in the top). The hand-off SDC is now written for
-each mode and corner, with the register that sign-off picks at that corner. Release 1.0's
-netlist, GDS and views have none of these changes. The layout of the current RTL runs in a
-release clone on a new machine (runs/, Release run of the current flow, sections Sixth start to
-Eighth start). There the bank, rebuilt from synthesis, reads SIGNOFF PASS with the same figures.
-The top was laid out again from synthesis at commit d9648f3, with the ECO round of commit
-8207387, and its whole run reads:
-
-| Level | Whole run (`make signoff`, `--record`), eighth start |
-|---|---|
-| `tl1_bank` | SIGNOFF PASS tl1_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record |
-| `yambio_tl1` | SIGNOFF OPEN yambio_tl1 (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record |
-
-Its top reads setup -400.0 ps at SS (TNS -233.1 ns) on the ROB write path, hold -16.8 ps at FF
-and -29.7 ps in shift at FF, slew over the limit on 103 pins, clock slew 73.7 ps at TT, 4,842
-routing violations, 415 DRC markers and 42 shorts. `make own-checks` reads 51 passed and 10
-failed: flat setup -400.0 ps at SS and +1.1 ps at FF, flat hold -4.8 ps at FF, setup across the
-bank boundaries -300.0 ps at SS, insertion 670.3 ps, skew 104.4 ps and tap spread 30.8 ps at SS.
-The top's nine hand-off reference registers now match those of its whole run, and the SLVT share
-(18.02%) and hold-buffer area (3.05%) pass. That is worse than release 1.0 on setup, hold, slew,
-the route and the bank-boundary setup, and better on shorts, clock slew and flat setup at FF
-(runs/, Release run of the current flow, section Eighth start; the clock record in runs/ is this
-run's). The tables below stay release 1.0's, the release that goes out.
-`make release-check` on the new layout reads SIGNOFF PASS tl1_bank: 28 passed, and SIGNOFF FAIL
-yambio_tl1 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical,
-record. The `record` check failed because the release clone's runs/signoff.csv had been put back
-to release 1.0's figures before the command ran; the committed file holds this run's. Its routed top is
-`doc/images/yambio_tl1_routed_eighth.png` (`make build/yambio_tl1/reports/6_1_final_wires.png` in
-the release clone), with the 4,842 routing violations still in it.
+release run's routed databases as they are, with the top's routing violations still in them.
 
 The release run is `make signoff` in a fresh clone with an empty HOME, carried by `git pull` and
-8 threads a stage (runs/, Release run of the current flow). It was started from synthesis on a new
-machine at commit 03ae032. Its stages are kept while their inputs do not change, and over three
-sessions it ran to commit 3e65c36, which changed only the top's ECO round (section Fifth start).
-Every figure below comes from that run at commit 3e65c36 unless another run is named.
+8 threads a stage (runs/, Release run of the current flow). Its stages are kept while their
+inputs do not change. Its clone was last made afresh on a new machine at commit adaf259, where
+the bank was built from synthesis (section Sixth start), and in its eighth start the top was laid
+out again from synthesis at commit d9648f3 with the bank's stages kept. Every figure below comes
+from that run unless another run is named.
 
-| Level | Whole run (`make signoff`, `--record`) | `signoff run --release` |
+| Level | Whole run (`make signoff`, `--record`) | `make release-check` (`signoff run --release`) |
 |---|---|---|
 | `tl1_bank` | SIGNOFF PASS tl1_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record | SIGNOFF PASS tl1_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults |
 | `yambio_tl1` | SIGNOFF OPEN yambio_tl1 (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record | SIGNOFF FAIL yambio_tl1 (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults |
 
-The two `--release` runs are the two commands of `make release-check`, each run alone at `-j 4`
-with its own `--out`, beside the flow. `make release-check` itself was not run as one command.
+`make release-check` ran as one command in the release clone, on the same databases and with
+runs/signoff.csv as committed, in 28 min 51 s (`-j 8` a level); its `record` check passes at both
+levels.
 
 What is signed off: the bank, with setup +7.8 ps at SS (+114.5 ps at FF), hold +14.0 ps at SS and
 +7.7 ps at FF in every mode, no slew or capacitance miss, no router violation, DRC and LVS passing,
 and IR drop 0.63%. Its views are the ones the top was built with. What is not signed off: the top,
-and with it the flat timing over both levels and the top's clock targets. `make own-checks` reads 30 passed and 13 failed: flat setup -346.3 ps at SS and -120.6 ps at FF, flat hold +5.2 ps at SS and -0.9 ps at FF (in every mode), setup across the bank boundaries -116.2 ps at SS, insertion 670.8 ps, skew 106.0 ps and tap spread 29.6 ps at SS. The SLVT share (20.10%), hold-buffer area (3.17%), channels and the bank's utilization pass.
+and with it the flat timing over both levels and the top's clock targets. `make own-checks` reads
+51 passed and 10 failed: flat setup -400.0 ps at SS (+1.1 ps at FF), flat hold -4.8 ps at FF
+(+11.2 ps at SS), setup across the bank boundaries -300.0 ps at SS, insertion 670.3 ps, skew
+104.4 ps and tap spread 30.8 ps at SS. The SLVT share (18.02%), hold-buffer area (3.05%),
+channels, the bank's utilization and all 18 hand-off reference registers pass.
 
 Misses of the top, by row of `signoff/pending`:
 
-| Row | Best figure (run) | Cause | Attempts (runs/) |
-|---|---|---|---|
-| `yambio_tl1:slack`, `flat_timing` | setup -341.0 ps at SS, TNS -158.1 ns (fourth start, commit a200d1d); -343.9 ps, TNS -128.4 ns, hold -0.9 ps at FF and shift hold -12.0 ps at FF in the release (flat: setup -346.3 ps at SS, -120.6 ps at FF, hold -0.9 ps at FF) | the ECO round's setup repair swaps the tree-stage hold buffers on the L2 fill data nets from HB4xp67_R to BUFx4_SL, so those nets are laid again, over up to 505 um of wire (86 um in the detailed route); behind them, the ROB write path at -273.7 ps and about a thousand endpoints on the long buses of the horizontal arm | Top cells and the ROB write path; Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top ECO round, GDS merge and the constant miss ID bit; Release run, fourth and fifth starts |
-| `yambio_tl1:electrical` | slew over 0.32 ns on 12 pins, capacitance on one pin at 49.4 fF against 46.1 fF (release); 125 slew pins and no capacitance miss in the fourth start | the same rebuilt fill data nets (0.857 ns), and split buffers that legalization put up to 69 um from their halfway point | Top ECO round, GDS merge and the constant miss ID bit; Release run, fourth start (hold buffers onto their loads) and fifth start (slow wires split halfway) |
-| `yambio_tl1:clocks` | clock slew 82.6 ps at TT on four pins (fourth start); 87.3 ps on five in the release, against 60 ps | one response-buffer flop 102 um from its leaf buffer, on a leaf whose other loads are pad buffers, which the ECO round's leaf split skips | Top-level clock tree; Top miss arbiter in the east arm and channel taps; Top ECO round, GDS merge and the constant miss ID bit |
-| `yambio_tl1:routing`, `drc`, `lvs` | 2,183 routing violations, 179 DRC markers and 74 shorts (fourth start); 4,009, 399 and 64 in the release | the ECO round's route: the detailed route before it ends at 439 violations, and the round destroys the wires of 880 to 1,401 nets in the horizontal arm and the west ring, whose global route had 2,031 overflows | Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top rail via stacks; Release run, fourth and fifth starts |
-| `clock_insertion`, `clock_skew`, `tap_spread_slow` | insertion 670.8 ps against 595 ps, skew 106.0 ps against 100 ps (release); tap spread 27.6 ps at SS against 20 ps (release run at commit 6e8409d), 29.6 ps in the release | both ends of the skew are bank flops, `u_bank3`'s response queue at 564.8 ps and `u_bank0`'s valid bits at 670.8 ps: the bank's own tree puts its flops 265 to 361 ps behind a bank pin that arrives at 300.1 to 309.7 ps; the latest tap point is the south-west tap buffer's output (329.7 ps), which drives 82.3 fF (the fourth start's SS path report; the release's reports give 9.2 to 27.6 fF at the other three taps) | Top-level clock tree; Top miss arbiter in the east arm and channel taps (five variants of the tree stage); Top write merger in the vertical arm |
+| Row | This release | Best of any run | Cause | Attempts (runs/) |
+|---|---|---|---|---|
+| `yambio_tl1:slack`, `flat_timing` | setup -400.0 ps at SS (1,282 of 10,941 endpoints, TNS -233.1 ns), -137.4 ps at TT, +1.1 ps at FF; output ports -99.9 ps at SS; hold -16.8 ps at FF, shift hold -29.7 ps at FF; flat setup -400.0 ps at SS, flat hold -4.8 ps at FF, across the bank boundaries -300.0 ps at SS | setup -341.0 ps at SS (fourth start, commit a200d1d); hold -0.9 ps at FF (release 1.0) | the ROB write path, from a response buffer's read pointer through the write merger to the high ROB macro's write mask: its launch clock passes a BUFx2 pad buffer that the ECO round's leaf split loaded with both copies of a leaf buffer (22.4 fF, 129 ps slew), and its capture clock reaches the macro through a BUFx2 at 335 ps slew; the worst hold is at the fill router's input register on `l2_fill_data[241]`; the boundary miss (`fill_ready` out of `u_bank2`) is not traced | Top cells and the ROB write path; Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top ECO round, GDS merge and the constant miss ID bit; Release run of the current flow, fourth to eighth starts |
+| `yambio_tl1:electrical` | slew over 0.32 ns on 103 pins at SS, worst 0.715 ns at `hold13399/A`; capacitance 48.45 fF against 46.08 fF at `u_coalescer/dispatch_valid` | 12 slew pins (release 1.0); no capacitance miss (fourth start) | not traced in this release; its worst pins are the input of a hold buffer and, at FF, the scan enable pins of ROB entries (0.53 ns) | Top ECO round, GDS merge and the constant miss ID bit; Release run of the current flow, fourth start (hold buffers onto their loads) and fifth start (slow wires split halfway) |
+| `yambio_tl1:clocks` | clock slew 73.7 ps at TT on 13 pins against 60 ps (`g_response[0].u_response_buffer/slot_valid[0]`) | this release | not traced in this release; in release 1.0 the miss was a flop on a leaf that the ECO round's leaf split skips, because the leaf also drives pad buffers | Top-level clock tree; Top miss arbiter in the east arm and channel taps; Top ECO round, GDS merge and the constant miss ID bit |
+| `yambio_tl1:routing`, `drc`, `lvs` | 4,842 routing violations (3,215 in the horizontal arm around the ROB, 1,588 in the west ring's output region, 39 elsewhere), 415 DRC markers over 15 rules, 42 shorts in LVS | 2,183 violations and 179 DRC markers (fourth start); 42 shorts (this release) | the ECO round's route: the round's 497 new or changed cells lose their nets' wires, its route starts from 18,287 violations and ends at 4,813 after six iterations; the detailed route before it ends at 418 after six, and the global route leaves 2,413 overflows after 10 congestion iterations | Top global route on the regions; Top miss arbiter in the east arm and channel taps; Top write merger in the vertical arm; Top pin access in the channels; Top rail via stacks; Release run of the current flow, fourth to eighth starts |
+| `clock_insertion`, `clock_skew`, `tap_spread_slow` | insertion 670.3 ps against 595 ps, skew 104.4 ps against 100 ps, tap spread 30.8 ps at SS against 20 ps (10.3 ps at FF passes) | insertion 669.9 ps (release run at commit 6e8409d); skew 104.4 ps (this release); tap spread 26.0 ps (clean rebuild) | both ends of the skew are bank flops, `u_bank3`'s response queue at 565.9 ps and `u_bank0`'s valid bits at 670.3 ps: the bank's own tree puts its flops about 265 to 361 ps behind a bank pin that arrives at 301.1 to 309.2 ps; the latest tap point is the south-west tap buffer's output at 331.9 ps | Top-level clock tree; Top miss arbiter in the east arm and channel taps (five variants of the tree stage); Top write merger in the vertical arm |
 
 Figures that rest on the fakeram and fakeregfile views are estimates, because those views are
 typical only; every top path into or out of an SRAM macro is one of them.
 
-The release's top is a step back from the fourth start on the route and a step forward on timing.
-Its ECO round limits setup repair to flavor swaps and splits slow routed wires halfway. That gains
-53 ps on the ROB write path, takes the slew miss from 125 pins to 12, setup TNS from -158.1 to
--128.4 ns and hold from -6.0 to -0.9 ps. The route gets worse, from 2,183 violations to 4,009,
-and the worst setup does not move. The release is taken from this run and not from the fourth
-start, whose route is cleaner, because `make` at commit 3e65c36 rebuilds this run's databases and
-the fourth start's flow is no longer the committed one. CI (`.ci/run` with an empty HOME, fresh
-clone of commit 3e65c36, at the lowest priority beside the flow) printed "ci: 6 passed, 0 failed"
-in 1,073 s.
-
 ![Routed top level](doc/images/yambio_tl1_routed.png)
 
-The picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the release's routed top,
-with the 4,009 routing violations still in it. It shows the top's M2 to M7 wires over the four
-banks' abstracts, with the top's cells in the 12 um channels (grey).
+The picture is `make build/yambio_tl1/reports/6_1_final_wires.png` of the release's routed top in
+the release clone, with the 4,842 routing violations still in it. It shows the top's M2 to M7
+wires over the four banks' abstracts, with the top's cells in the 12 um channels (grey).
 `doc/images/yambio_tl1_placed.png` is the placed top of the current floorplan (`make top-image` in
 a scratch clone of commit a225d67). `doc/images/yambio_tl1_route_stage.png` is its detailed route
 with the old derating (30,096 violations). Every unit of the top is fenced next to its pins, banks
@@ -103,32 +74,31 @@ it have their reasons recorded (runs/, RTL freeze; Top RTL changes after the fre
 
 Targets of the specification:
 
-| Target | Specification | Measured (release run at commit 3e65c36 unless named) | Run |
+| Target | Specification | Measured (release 1.1 unless named) | Run |
 |---|---|---|---|
-| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank: setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top: setup -343.9 ps (SS), -179.9 ps (TT), -104.8 ps (FF), hold -0.9 ps (FF), shift hold -12.0 ps (FF) (fourth start: -341.0 ps at SS; release run at commit 6e8409d: -1,019.5 ps); flat over both levels: setup -346.3 ps (SS), -120.6 ps (FF), hold +5.2 ps (SS), -0.9 ps (FF); across the bank boundaries setup -116.2 ps (SS) and +63.5 ps (FF), hold +20.8 ps (SS) and +16.0 ps (FF) | bank and top: whole runs; flat: `make own-checks` |
+| Clock, SS with 5% OCV, 27 ps setup and 8 ps hold uncertainty | 909 ps, all slack at least 0 | bank: setup +7.8 ps (SS), +114.5 ps (FF), hold +14.0 ps (SS) and +7.7 ps (FF), the same in all three modes but shift setup; top: setup -400.0 ps (SS), -137.4 ps (TT), +1.1 ps (FF), output ports -99.9 ps (SS), hold +7.9 ps (SS), +1.1 ps (TT), -16.8 ps (FF), shift hold -14.8 ps (SS), -16.4 ps (TT), -29.7 ps (FF) (best: -341.0 ps at SS in the fourth start); flat over both levels: setup -400.0 ps (SS), +1.1 ps (FF), hold +11.2 ps (SS), -4.8 ps (FF); across the bank boundaries setup -300.0 ps (SS) and +55.8 ps (FF), hold +18.2 ps (SS) and +14.0 ps (FF) | bank and top: whole runs; flat: `make own-checks` |
 | Hit latency | at most 13 cycles | 12 | bench, every run |
 | Throughput on conflict-free hits | 1 quad per cycle | 1.0 over 1,000 cycles | bench `workload` |
 | Partition utilization | 54% starting | 53.8% at the floorplan, 58.1% routed; outline 147.312 x 123.120 um | `make own-checks` |
 | Die and channels | 1.2:1, channels at most 12 um | 324.324 x 270.270 um, widest channel 12.000 um (routed) | `make own-checks` |
-| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed; top 17,907 at synthesis and 25,850 routed (25,671 in the fourth start, 21,701 and 28,689 in the clean rebuild of earlier RTL) | whole runs; `make top-netlist`, `make top-report` |
-| SLVT share | at most 25% of cells | bank 4.47%, top 20.10% | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Hold buffers | under 10% of cell area | bank 6.75%, top 3.17% | bank: `make build/checks/cells_tl1_bank.result`; top: `make own-checks` |
-| Insertion delay | at most 595 ps from the corner pin | 670.8 ps (fourth start 672.0 ps, clean rebuild 781.6 ps) | `make own-checks` |
-| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 106.0 ps; tap spread 29.6 ps at SS and 9.9 ps at FF over the tap buffers' outputs and the bank pins (fourth start: 106.0, 28.2 and 8.9 ps; release run at commit 6e8409d: 105.5, 27.6 and 10.4 ps) | `make own-checks`; `make clock-record` |
-| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63%; top VDD 1.34%, VSS 1.14% against the top's 1.5% (two cuts a rail via stack; the clean rebuild's old grid read 6.13%, runs/, Top static IR drop) | whole runs |
-| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top: 2,031 overflows after 10 congestion iterations, 439 router violations after six detailed-route iterations, 4,009 routing violations after the ECO round, 399 DRC markers, 64 shorts in LVS (fourth start: 2,183, 179 and 74; clean rebuild of the earlier floorplan: 5,438 router violations, 51,603 DRC markers) | whole runs; stage logs |
+| Cells | about 22,000 per partition, 16,000 at the top | bank 22,234 at synthesis, 26,907 routed; top 18,235 at synthesis and 26,378 routed | whole runs |
+| SLVT share | at most 25% of cells | bank 4.47%, top 18.02% | `make own-checks` |
+| Hold buffers | under 10% of cell area | bank 6.75%, top 3.05% | `make own-checks` |
+| Insertion delay | at most 595 ps from the corner pin | 670.3 ps | `make own-checks` |
+| Skew and tap spread | 100 ps across both levels, 20 ps tap to tap | skew 104.4 ps; tap spread 30.8 ps at SS and 10.3 ps at FF over the tap buffers' outputs and the bank pins | `make own-checks`; `make clock-record` |
+| Static IR | 2.5% per rail, 1.0% in the partition | bank 0.63%; top VDD 1.45%, VSS 1.26% against the top's 1.5% | whole runs |
+| Routing | no overflow, no DRC beyond a stock block's | bank: overflow 0, no router violation, no DRC marker beyond a stock block's, LVS passes; top: 2,413 overflows after 10 congestion iterations, 418 router violations after six detailed-route iterations, 4,813 after the ECO round's route, 4,842 routing violations, 415 DRC markers and 42 shorts in LVS in the whole run | whole runs; stage logs |
 | Mutants caught | 85% of all, 70% of control | bank 30 of 30 and 19 of 20, top 30 of 30 and 19 of 20 | `--only mutants` on the bank at commit ff72134 and on the top at commit e378de5 |
-| Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.75% and 98.19% | whole runs |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run) and 28 passed (`--release`); top SIGNOFF OPEN, 22 passed (whole run) and SIGNOFF FAIL, 23 passed (`--release`) | whole runs, `signoff run --release` |
+| Coverage | 90% of lines and branches | bank 100% and 97.5%, top 99.78% and 98.44% | whole runs |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS, 27 passed (whole run) and 28 passed (`make release-check`); top SIGNOFF OPEN, 22 passed (whole run) and SIGNOFF FAIL, 23 passed (`make release-check`) | whole runs, `make release-check` |
 
-The bank's figures are those of its whole run in the release run; they have been the same to the
-last digit since its closing rounds (whole run at commit 8ab146a, the release run at commits
-de2db80, 6e8409d, a200d1d, 3e65c36 and d9648f3, except its power, 51.61 mW at d9648f3 from the
-new bench's activity). runs/signoff.csv holds both levels' recorded figures from the release
-run's eighth start at commit d9648f3; release 1.0's are in it at commit 3e65c36. The figures marked "fourth start" come from the same
-clone at commit a200d1d, those marked "release run at commit 6e8409d" from its second start, and
-those marked "clean rebuild" from `make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/,
-Clean rebuild by make signoff), of the earlier RTL and floorplan. The earlier runs are in `runs/`.
+The bank's figures have been the same to the last digit since its closing rounds (whole run at
+commit 8ab146a, and every start of the release run), except its power, 51.61 mW in this release
+from the top bench's activity. runs/signoff.csv holds both levels' recorded figures from this
+release's whole runs. The figures marked "fourth start" come from the same clone at commit
+a200d1d, those marked "release run at commit 6e8409d" from its second start, and "clean rebuild"
+from `make -j2 signoff` in a fresh clone of commit 49c9de4 (runs/, Clean rebuild by make signoff),
+of the earlier RTL and floorplan. The earlier runs are in `runs/`.
 
 ## Layout of the repository
 
@@ -184,61 +154,54 @@ Done so far: scan chains with lockup latches at the top and the two-level shift 
 bank's clock tree with early macro clocks, the top's H-tree stage, routing, GDS and hand-off views
 of both levels, a whole signoff run of each level, the own checks on both routed levels, the clock
 record of the routed top, the miss arbiter's output queue, coverage in CI, RTL freeze, a
-rebuild of every level from a clean checkout by `make signoff`, and release 1.0, signed off at the
-bank and not at the top. The release run was carried over three sessions by its kept stages, and
+rebuild of every level from a clean checkout by `make signoff`, and release 1.1, signed off at the
+bank and not at the top. The release run was carried over several sessions by its kept stages, and
 no uninterrupted `make signoff` from an empty build folder has run within one session.
 
 Open:
 
-- The layout of the current RTL (commit d9648f3, ECO round of commit 8207387) ran to its whole
-  run (above), and none of the top's misses closed. The ECO round now keeps the wires of 2,327
-  nets whose cells only changed flavor and leaves the HB delay cells out of setup repair, so its
-  route started from 18,287 violations (47,567 in the seventh start), but it ended at 4,813
-  after six iterations. The worst setup path's launch clock goes through a pad buffer that the
-  round's clock leaf split loaded with both copies of the leaf buffer (22.4 fF, 129 ps slew),
-  and its capture clock reaches the ROB macro through a BUFx2 at 335 ps slew. After the tree
-  stage the enable paths of the fill router's two clock gates read -57.3 and -15.1 ps, from
-  `u_bank0/fill_ready` (scratch session, propagated clocks).
-- The top does not route clean. The detailed route ends at 439 router violations after six
-  iterations, but the ECO round lays many nets again. Its route ends at 4,004 violations in the
-  release (2,178 in the fourth start) after the round destroyed the wires of 880 nets (1,401
-  before), and the whole run counts 4,009 routing violations, 399 DRC markers and 64 LVS shorts, in
-  the horizontal arm and the west ring (runs/, Release run of the current flow, section Fifth
-  start). The global route leaves 2,031 overflows after its 10 congestion iterations.
-- Setup at the top: -343.9 ps at SS in the whole run. The worst paths run from the L2 fill data
-  ports. The ECO round's setup repair, limited to flavor swaps, still takes the tree stage's
-  hold buffers on them from HB4xp67_R to BUFx4_SL, which the round counts as a changed cell, so
-  their nets lose their wires. Its route then lays them over up to 505 um of wire, 252 um of it on
-  M7, where the detailed route had 86 um. The swap took 216 of the tree stage's 1,139 hold buffers,
-  and it also takes away the delay they were placed for. Behind them come the ROB write path at -273.7 ps and about a thousand
-  endpoints on the long buses of the horizontal arm. The ECO round's setup repair bound
-  (`-max_iterations 300`) does not count endpoints, and what it counts has not been read. The slow
-  wire splits stand up to 69 um from their halfway point where that point falls on a macro.
-- The top's ECO round moves its new hold buffers onto their loads before legalization (43 of 243
-  stood more than 10 um from their goal, the farthest 23.4 um). It still times new nets without
-  their wires. Hold misses by 0.9 ps at FF in func and 12.0 ps at FF in shift.
-- The top's clocks: clock slew 87.3 ps at TT on five pins, at a response-buffer flop 102 um from
-  its leaf buffer on a leaf that the round's split skips (pending row `yambio_tl1:clocks`).
-  Insertion is 670.8 ps against 595, skew 106.0 ps against 100, and tap spread 29.6 ps at SS
-  against 20 (own checks).
+- Setup at the top: -400.0 ps at SS on the ROB write path, from
+  `g_response[0].u_response_buffer/read_pointer` through the write merger to
+  `u_rob/u_ram_high/u_macro/wmask_in[1]`. Its launch clock arrives at 639.9 ps: the ECO round split
+  the leaf behind `htree_pad_ne_135`, a BUFx2 pad buffer, and put both copies of the leaf buffer on
+  that buffer's output, which then drives 22.4 fF at a 129 ps slew. Its capture clock reaches the
+  ROB macro's clock pins through `htree_pad_nw_11`, a BUFx2 that drives 59.7 fF at a 335 ps slew.
+  The ECO round's setup repair, by flavor swaps with the HB delay cells left alone, ended its table
+  at -289.4 ps with its new nets timed without wires. The output ports miss by -99.9 ps
+  (`l2_req_line[31]`, from the miss arbiter's read pointer). After the tree stage the enable paths
+  of the fill router's two clock gates read -57.3 and -15.1 ps, from `u_bank0/fill_ready`
+  (scratch session, propagated clocks), and the flat run's worst bank-boundary setup is
+  `fill_ready` out of `u_bank2` at -300.0 ps at SS; neither has been traced further.
+- The top does not route clean. The global route leaves 2,413 overflows after its 10 congestion
+  iterations, and the detailed route ends at 418 router violations after six iterations. The ECO
+  round then changes 497 cells, whose nets lose their wires; it keeps the wires of the 2,327 nets
+  on cells that only changed flavor through the incremental global route, and its route goes from
+  18,287 violations to 4,813 after six iterations. The whole run counts 4,842 routing violations
+  (3,215 in the horizontal arm around the ROB, 1,588 in the west ring's output region), 415 DRC
+  markers over 15 rules and 42 LVS shorts.
+- Hold at the top: -16.8 ps at FF in func, at the fill router's input register on
+  `l2_fill_data[241]`, and -29.7 ps at FF in shift (34 endpoints). The ECO round moves its new hold
+  buffers onto their loads before legalization, but still times new nets without their wires.
+- Slew over 0.32 ns on 103 pins at SS, worst 0.715 ns at the input of the hold buffer
+  `hold13399`, and at FF the scan enable pins of ROB entries at 0.53 ns; capacitance 48.45 fF at
+  `u_coalescer/dispatch_valid` against 46.08 fF. Not traced in this release.
+- The top's clocks: clock slew 73.7 ps at TT on 13 pins against 60 ps, the worst at
+  `g_response[0].u_response_buffer/slot_valid[0]` (not traced). Insertion is 670.3 ps against 595,
+  skew 104.4 ps against 100, and tap spread 30.8 ps at SS against 20 (own checks). The ECO round's
+  leaf split skips a leaf that also drives pad buffers, and when it splits a leaf behind a pad
+  buffer it loads that pad buffer with the copies.
 - The top's Liberty views give some `min_clock_tree_path` values above the `max_clock_tree_path`
-  ones (SS fall 501.8 ps; FF 325.6 and 341.0 ps against a max of 206.9 and 223.8 ps). The fourth
-  start's views had the same at SS and in the FF fall value, and a second session of the same
-  command wrote the same FF view again. The cause has not been traced; doc/integration.rst tells
-  the chip to take the early clock arrival from the clock record.
-- The ECO round's leaf split skips a leaf that also drives pad buffers, and the clock slew miss
-  sits on such a leaf. The setup repair's swap of hold buffers to BUFx4_SL rebuilds the fill data
-  nets, and the route then lays them 5.8 times as long. A scratch session that ran the round's repair steps on the route's
-  database showed the swap after setup repair and not after the slew repair. Neither has an attempt yet; keeping the hold buffers out of setup repair, as the
-  bank's closing round keeps its delay cells, is the next one.
+  ones: the fall values at SS (496.6 ps) and TT (394.9 ps) and both values at FF (321.8 and
+  336.6 ps against a max of 206.4 and 223.0 ps). Earlier runs' views had the same at SS and FF.
+  The cause has not been traced; doc/integration.rst tells the chip to take the early clock
+  arrival from the clock record.
 - A whole `make signoff` from a clean checkout takes longer than one working session: the bank
   took 4 h 28 min from synthesis to its views in the rebuild on a new machine (detailed route 70
   minutes, four ECO rounds 2 h 50 min, the first with two retries on pins without access), and
-  the top about five and a half hours more in the fourth start (global-route stage 130 minutes,
-  detailed route 69, the ECO round 107 with one retry on a pin without access; 109 minutes without
-  a retry at commit 3e65c36). Each stage writes
-  its database under a temporary name and is kept when its inputs are unchanged, so the run goes
-  on from its last finished stage, but a machine that is replaced takes every stage with it.
+  the top 4 h 49 min in the eighth start from synthesis to its whole run (global-route stage 103
+  minutes, detailed route 41, ECO round 76). Each stage writes its database under a temporary
+  name and is kept when its inputs are unchanged, so the run goes on from its last finished stage,
+  but a machine that is replaced takes every stage with it.
 - The bank passes with thin margins: hold +7.7 ps at FF, under the 10 ps that flat timing was seen
   to take from a block, and FF port register skew 3.7 ps inside its limit. The flow's stages before
   the closing rounds, and the top's ECO stages, still read the SDC before the parasitics, so their
