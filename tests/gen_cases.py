@@ -334,6 +334,34 @@ def scrubber_start_rounds(case, tags, incoming_tag):
         case.sync()
 
 
+def scrubber_place_rounds(case, tags, incoming_tag, bank=2, set_index=48, sets=16, windows=5):
+    """A scrubber keeps its place over every stop.
+
+    As in scrubber_check, a fault in a full set decides the victim of a held fill, here at a
+    set beyond the reach of one window. The windows together walk more than 64 sets, so a
+    scrubber that keeps its place passes the set from wherever it stood and the fill goes to
+    the cleared way. One that went back to set 0 at each stop never gets there, and the tree
+    evicts way 0. One bank takes the windows, because packets beyond 16 would wait behind the
+    held quad at the ROB head."""
+    case.reset(16)
+    for scrubbed_bank in range(4):
+        case.scrub(scrubbed_bank, False)
+    case.l2fill(10, 10, 0, 0, in_order=True)
+    warm_lines(case, tags, [set_index])
+    case.l2fill(10, 10, 0, 0, hold=True, in_order=True)
+    case.line_quad(line(incoming_tag, set_index, bank))
+    case.wait_l2(1)
+    case.inject(line(tags[2], set_index, bank), 2)
+    for window in range(windows):
+        case.scrub(bank, True)
+        case.scrub(bank, False, sets, set_index if window == windows - 1 else None)
+    case.release_all(0, hold_off=True)
+    case.l2fill(10, 10, 0, 0, in_order=True)
+    case.sync(True)
+    case.line_quad(line(tags[0], set_index, bank))
+    case.sync(True)
+
+
 def tile_run(case, tile, count, pool, end=True, gap_max=0):
     for index in range(count):
         lanes = conflict_free_lanes(case, pool)
@@ -1369,6 +1397,9 @@ def case_reset():
 
     # Scrubbers start from set 0 after every reset
     scrubber_start_rounds(case, [0x8820 + way for way in range(4)], 0x8830)
+
+    # Scrubbers keep their place over every stop
+    scrubber_place_rounds(case, [0x8840 + way for way in range(4)], 0x8850)
 
     stray_capture_rounds(case)
     return case
