@@ -922,6 +922,13 @@ reset and how far a window takes it. The RTL stops the scrubbers at sets 5 to
 rounds, and the mutant run of ``yambio_tl1`` at commit d526ac2 catches that
 fault this way. The top reads 30 of 30 mutants there, where it read 29.
 
+The same case then checks that a scrubber keeps its place over a stop. Bank 2
+holds a fill for set 48 with a parity fault in way 2 and gets five windows of
+16 sets, which walk more than 64 sets in all. A scrubber that keeps its place
+passes set 48 and the fill takes way 2. One that starts again from set 0 at
+every stop never reaches it, and the fill evicts way 0. The bank's own bench
+does not check this.
+
 No bench sees the load enable of the fill buffer's tag register. The register
 is read only while its fill is pending or draining, and then ``fill_ready`` is
 low and the primary keeps its PRQ entry, so only a request sent without a

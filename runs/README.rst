@@ -1006,6 +1006,31 @@ fakeregfile views are estimates, because those views are typical only.
      - 415
      - 4,593.3
      - Release run of the current flow
+   * - bench, coverage and mutants, commit f3aff5d
+     - bank
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scrubber place over a stop
+   * - bench, coverage and mutants, commit f3aff5d
+     - top
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - Scrubber place over a stop
+
+The two rows for commit f3aff5d are ``make function-ci`` in the working tree
+(``-j 8``), which builds no layout. They decided that the reset case's new
+round, in which a scrubber must keep its place over every stop, passes at both
+levels with the mutant and coverage figures unchanged.
 
 The rows of the rebuild on a new machine come from ``make signoff`` in a new
 release clone (fresh clone, empty HOME, 8 threads a stage); the bank's row is
@@ -1148,7 +1173,7 @@ congestion, Top-level placement, Top-level clock tree, Top global route and
 clock routing, Clock record, RTL freeze, Own checks on bad inputs, Top cells
 and the ROB write path, Top static IR drop, Clean rebuild by make signoff,
 Top RTL changes after the freeze, Scrubber start set and bank reset outputs,
-Review of the top RTL changes, Stray fills for misses still in the top, and Stray fills held in the top. Top cells reads the first-pass top's
+Review of the top RTL changes, Stray fills for misses still in the top, Stray fills held in the top, and Scrubber place over a stop. Top cells reads the first-pass top's
 databases and reports, and ran no flow stage. Top static IR drop split the
 drop on the first-pass databases and measured the new grid in scratch
 sessions.
