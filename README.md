@@ -228,9 +228,9 @@ Open:
 - The ROB's side queue works only at a power-of-two depth, because its pointers wrap at the width
   that holds the depth. The design uses 16 places; copies with 10 and 12 returned other entries'
   texels (runs/, Review of the top RTL changes).
-- A scrubber keeps its place over a stop only by the top bench's `reset` case: with its set
-  register cleared on every cycle out of reset in a scratch copy of the RTL, that run fails and
-  the bank's own bench still passes (runs/, Scrubber place over a stop). One bank and one set are
-  tested for it.
+- Only the top bench's `reset` case checks that a scrubber keeps its place over a stop, in one
+  bank and at one set. With the scrubber's set register cleared on every cycle out of reset in a
+  scratch copy of the RTL, that run fails and the bank's own bench still passes (runs/, Scrubber
+  place over a stop).
 - The bank's own bench counts only for coverage and mutants, as the sign-off command defines an
   extra bench; its bench check runs the top-level bench alone.
