@@ -126,7 +126,7 @@ package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (903 s by `.ci/run` with an empty HOME in a fresh clone of commit f66768c on an otherwise idle machine, "ci: 6 passed, 0 failed") |
+| `make ci` | the test command: what CI runs on every landing (709 s by `.ci/run` with an empty HOME in a fresh clone of commit e3e1bcb on an otherwise idle machine, "ci: 6 passed, 0 failed") |
 | `make xcheck` | four-state reset check of the RTL in Icarus |
 | `make scan-sim` | scan shift simulation through every chain of the placed levels |
 | `make function` | sign-off's design and bench checks at both levels |
